@@ -26,6 +26,14 @@ define early_stamp
 	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# The tree and repair stages leave out the routing settings.
+define tree_stamp
+	@mkdir -p $(dir $@)
+	@{ md5sum $(2); \
+	  awk '/^# [A-Z ]+$$/ { late = ($$0 ~ /^# ROUTING$$/) } !late' $(1); } > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+endef
+
 # SLICE
 SLICE_BUILD ?= build/flow_slice
 SLICE_CONFIG := flow/hsu_slice/config.mk
@@ -64,7 +72,7 @@ $(SLICE_BUILD)/synth.odb: $(SLICE_BUILD)/synth.stamp
 	cp $(SLICE_RESULTS)/1_synth.odb $@
 
 $(SLICE_BUILD)/floorplan.stamp: FORCE
-	$(call early_stamp,flow/hsu_slice/settings.tcl,flow/scripts/scan_cells.tcl flow/scripts/floorplan.tcl)
+	$(call early_stamp,flow/hsu_slice/settings.tcl,flow/scripts/scan_cells.tcl flow/scripts/floorplan.tcl flow/scripts/pin_slots.tcl)
 
 $(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.odb $(SLICE_BUILD)/floorplan.stamp
 	@mkdir -p $(SLICE_BUILD)/logs
@@ -109,19 +117,19 @@ $(SLICE_BUILD)/stitch.v: $(SLICE_BUILD)/stitch.odb
 # Clock tree, repair against the built tree, global route with repair, and
 # detailed route with fill
 $(SLICE_BUILD)/clock_tree.stamp: FORCE
-	$(call stamp,$(SLICE_SETTINGS) flow/scripts/clock_tree.tcl)
+	$(call tree_stamp,flow/hsu_slice/settings.tcl,flow/scripts/load.tcl flow/scripts/clock_tree.tcl flow/scripts/gate_clones.tcl flow/scripts/clock_balance.tcl)
 
 $(SLICE_BUILD)/clock_tree.odb: $(SLICE_BUILD)/stitch.odb $(SLICE_BUILD)/clock_tree.stamp
 	$(call SLICE_STAGE,clock_tree,clock_tree)
 
 $(SLICE_BUILD)/cts.stamp: FORCE
-	$(call stamp,$(SLICE_SETTINGS) flow/scripts/cts.tcl constraints/hsu_slice_func.sdc constraints/hsu_slice_budgets.sdc)
+	$(call tree_stamp,flow/hsu_slice/settings.tcl,flow/scripts/load.tcl flow/scripts/cts.tcl flow/scripts/clock_balance.tcl constraints/hsu_slice_func.sdc constraints/hsu_slice_budgets.sdc)
 
 $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/clock_tree.odb $(SLICE_BUILD)/cts.stamp
 	$(call SLICE_STAGE,cts,cts)
 
 $(SLICE_BUILD)/route.stamp: FORCE
-	$(call stamp,$(SLICE_SETTINGS) flow/scripts/route.tcl constraints/hsu_slice_func.sdc constraints/hsu_slice_budgets.sdc)
+	$(call stamp,$(SLICE_SETTINGS) flow/scripts/route.tcl flow/scripts/clock_balance.tcl constraints/hsu_slice_func.sdc constraints/hsu_slice_budgets.sdc)
 
 $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/cts.odb $(SLICE_BUILD)/route.stamp
 	$(call SLICE_STAGE,route,route)
@@ -164,6 +172,21 @@ views-final-slice: $(SLICE_FINAL_VIEW_DIR)/hsu_slice_ss.lib $(SLICE_FINAL_VIEW_D
 $(SLICE_FINAL_VIEW_DIR)/hsu_slice_%.lib: $(SLICE_BUILD)/final.odb flow/scripts/views.tcl $(SLICE_SETTINGS)
 	VIEW_STAGE=final VIEW_DIR=$(SLICE_FINAL_VIEW_DIR) VIEW_CORNER=$(shell echo $* | tr a-z A-Z) \
 	  $(call SLICE_STAGE,views_final_$*,views)
+
+$(SLICE_FINAL_VIEW_DIR)/hsu_slice_%.latency: $(SLICE_FINAL_VIEW_DIR)/hsu_slice_%.lib ;
+
+# Views of the slice with its tree, from global route, for a top that starts
+# its tree before the slice is routed in detail.
+SLICE_TREE_VIEW_DIR := $(SLICE_BUILD)/views_tree
+.PHONY: views-tree-slice
+views-tree-slice: $(SLICE_TREE_VIEW_DIR)/hsu_slice_ss.lib $(SLICE_TREE_VIEW_DIR)/hsu_slice_ff.lib \
+  $(SLICE_TREE_VIEW_DIR)/hsu_slice_tt.lib
+
+$(SLICE_TREE_VIEW_DIR)/hsu_slice_%.lib: $(SLICE_BUILD)/route.odb flow/scripts/views.tcl $(SLICE_SETTINGS)
+	VIEW_STAGE=route VIEW_DIR=$(SLICE_TREE_VIEW_DIR) VIEW_CORNER=$(shell echo $* | tr a-z A-Z) \
+	  $(call SLICE_STAGE,views_tree_$*,views)
+
+$(SLICE_TREE_VIEW_DIR)/hsu_slice_%.latency: $(SLICE_TREE_VIEW_DIR)/hsu_slice_%.lib ;
 
 # Chains are stitched after placement, so the placed database is checked without them.
 check-slice: $(SLICE_BUILD)/place.odb
@@ -268,29 +291,37 @@ $(TOP_BUILD)/stitch.odb: $(TOP_BUILD)/place.odb $(TOP_BUILD)/stitch.stamp
 $(TOP_BUILD)/stitch.v: $(TOP_BUILD)/stitch.odb
 
 # Clock tree, repair against the built tree, global and detailed route
-$(TOP_BUILD)/clock_tree.stamp: FORCE
-	$(call stamp,$(TOP_SETTINGS) flow/scripts/clock_tree.tcl)
+# From the tree on, the top times the slices by views with their own tree:
+# the routed slice's, unless another folder is named.
+SLICE_TREE_VIEWS ?= $(SLICE_FINAL_VIEW_DIR)
+SLICE_TREE_FILES = $(foreach corner,ss ff,$(SLICE_TREE_VIEWS)/hsu_slice_$(corner).lib \
+  $(SLICE_TREE_VIEWS)/hsu_slice_$(corner).latency)
+TOP_TREE_STAGE = LEVEL=hsu_top BUILD_DIR=$(TOP_BUILD) SLICE_VIEW_DIR=$(abspath $(SLICE_TREE_VIEWS)) \
+  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(TOP_BUILD)/logs/$(1).log $(2)
+
+$(TOP_BUILD)/clock_tree.stamp: FORCE $(SLICE_TREE_FILES)
+	$(call tree_stamp,flow/hsu_top/settings.tcl,flow/scripts/load.tcl flow/hsu_top/clock_tree.tcl flow/scripts/clock_balance.tcl $(SLICE_TREE_FILES))
 
 $(TOP_BUILD)/clock_tree.odb: $(TOP_BUILD)/stitch.odb $(TOP_BUILD)/clock_tree.stamp
-	$(call TOP_STAGE,clock_tree,flow/scripts/clock_tree.tcl)
+	$(call TOP_TREE_STAGE,clock_tree,flow/hsu_top/clock_tree.tcl)
 
-$(TOP_BUILD)/cts.stamp: FORCE
-	$(call stamp,$(TOP_SETTINGS) flow/scripts/cts.tcl $(TOP_SDC))
+$(TOP_BUILD)/cts.stamp: FORCE $(SLICE_TREE_FILES)
+	$(call tree_stamp,flow/hsu_top/settings.tcl,flow/scripts/load.tcl flow/scripts/cts.tcl flow/scripts/clock_balance.tcl $(TOP_SDC) $(SLICE_TREE_FILES))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/clock_tree.odb $(TOP_BUILD)/cts.stamp
-	$(call TOP_STAGE,cts,flow/scripts/cts.tcl)
+	$(call TOP_TREE_STAGE,cts,flow/scripts/cts.tcl)
 
-$(TOP_BUILD)/route.stamp: FORCE
-	$(call stamp,$(TOP_SETTINGS) flow/scripts/route.tcl $(TOP_SDC))
+$(TOP_BUILD)/route.stamp: FORCE $(SLICE_TREE_FILES)
+	$(call stamp,$(TOP_SETTINGS) flow/scripts/route.tcl flow/scripts/clock_balance.tcl $(TOP_SDC) $(SLICE_TREE_FILES))
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.stamp
-	$(call TOP_STAGE,route,flow/scripts/route.tcl)
+	$(call TOP_TREE_STAGE,route,flow/scripts/route.tcl)
 
 $(TOP_BUILD)/final.stamp: FORCE
 	$(call stamp,$(TOP_SETTINGS) flow/scripts/detail_route.tcl)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/final.stamp
-	$(call TOP_STAGE,detail_route,flow/scripts/detail_route.tcl)
+	$(call TOP_TREE_STAGE,detail_route,flow/scripts/detail_route.tcl)
 
 # The slices go in as instances of the routed slice's GDS.
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(SLICE_BUILD)/final.gds flow/scripts/stream.sh
@@ -335,7 +366,7 @@ views-final-top: $(TOP_FINAL_VIEW_DIR)/hsu_top_ss.lib $(TOP_FINAL_VIEW_DIR)/hsu_
 
 $(TOP_FINAL_VIEW_DIR)/hsu_top_%.lib: $(TOP_BUILD)/final.odb flow/scripts/views.tcl $(TOP_SETTINGS)
 	VIEW_STAGE=final VIEW_DIR=$(TOP_FINAL_VIEW_DIR) VIEW_CORNER=$(shell echo $* | tr a-z A-Z) \
-	  $(call TOP_STAGE,views_final_$*,flow/scripts/views.tcl)
+	  $(call TOP_TREE_STAGE,views_final_$*,flow/scripts/views.tcl)
 
 # HAND-OFF
 # Each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC,

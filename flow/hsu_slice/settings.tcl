@@ -10,23 +10,24 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQN* DFFL* SDFL*}
 set utilization 0.58
 set aspect_ratio 1.0
 set core_margin 2.16                  ;# eight rows, keeps the grid clear of the pins
+set core_margin_pin_edge 4.32         ;# sixteen rows between the pin edge and the rows, for the pins' fan-out
 set tap_distance 25
 set tap_cell TAPCELL_ASAP7_75t_R
-set pin_layers {M4 M5}                ;# left and right edges, top and bottom edges
+set pin_layers {M4 M5}                ;# used only without pin slots
 set pin_min_distance 0.096
 
-# Pin groups along the spine edge, west to east, as fractions of its length.
-# The rasterizer and pass-mask ports sit at the end where the top's north and
-# south routes come down the channel. Store, control, clock and scan take the
-# middle, opposite the spine's per-slice registers, and the depth cache
-# follows them toward the east.
-set pin_groups {
-  {bottom 0.02 0.24 {rz_* pm_*}}
-  {bottom 0.34 0.47 {st_req_*}}
-  {bottom 0.47 0.51 {clk rst_n scan_* ctl_*}}
-  {bottom 0.51 0.62 {st_rsp_*}}
-  {bottom 0.64 0.98 {dc_*}}
+# Pin slots on the spine edge, west to east (Floorplan section of the plan).
+# Crossing pins, which the top routes over a slice on M7, take slots clear of
+# the top's M7 straps over the slice; spine pins take the rest. The straps
+# are the top's slice grid: 0.544 um wide, one every 5.4 um, the first
+# centred 2.7 um from the slice's west edge.
+set pin_slot_groups {
+  {crossing {rz_* pm_*}}
+  {spine {st_* ctl_* clk rst_n scan_*}}
+  {crossing {dc_*}}
 }
+set top_m7_straps {0.544 5.4 2.7}
+set pin_slot_margin 1.0
 
 # POWER GRID
 # Straps on M5 and M6 at 10.8 um leave about 96% of the M5 and 93% of the M6
@@ -57,6 +58,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_cluster_size 30
 set clock_cluster_diameter 60
+set gate_clone_size 24                ;# flops a synthesized clock gate drives at most
+set gate_clone_exclude {*u_gate_*}    ;# the RTL's own gates stay near the root for idle power
+set gate_sink_max 40                  ;# flops that a gate drives itself once its subtree is taken out
+set gate_leaf_master ICGx3_ASAP7_75t_L
+set gate_lead_buffer BUFx2_ASAP7_75t_L
+set port_register_window 30           ;# registers on port paths, either side of their mean
+set clock_balance_buffer {3 BUFx2_ASAP7_75t_L 10 BUFx4_ASAP7_75t_L 24 BUFx8_ASAP7_75t_L 1000 BUFx12f_ASAP7_75t_L}
 
 # TIMING REPAIR
 # Flat timing reads hold inside a block a few picoseconds worse than the
@@ -67,5 +75,8 @@ set repair_iterations 300             ;# unbounded, repair ran 35 min for 4.9 ns
 set hold_margin 15
 
 # ROUTING
-set route_adjustment 0.3
+# The first detailed route left M6 nearly empty and most of its 20,131
+# markers on M2, so global routing keeps more of M2 and M3 free and sends
+# longer routes up.
+set route_adjustment {M2 0.6 M3 0.45 M4 0.3 M5 0.2 M6 0.2}
 set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

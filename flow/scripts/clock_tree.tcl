@@ -8,6 +8,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 # whose 19 ohm/um the builder should see when it sizes and spaces buffers.
 set_wire_rc -clock -layer $clock_wire_layer
 
+# GATE CLONES
+if {[info exists gate_clone_size]} {
+  source [file join $flow_dir gate_clones.tcl]
+  clone_gates $gate_clone_size $gate_clone_exclude
+}
+
 # CLOCK TREE
 # Dummy loads stop the builder (CTS-0118, no master for its inverter), so
 # leaves are balanced by clustering alone. The builder must keep insertion
@@ -20,7 +26,23 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[info exists gate_lead_buffer]} {
+  sink_gates $gate_clone_exclude $gate_sink_max $gate_leaf_master $gate_lead_buffer 18 4
+}
 detailed_placement
+estimate_parasitics -placement
+
+# PORT REGISTERS
+# Port budgets count from the registers' mean arrival, so the registers on
+# port paths are held to a window around it.
+source [file join $flow_dir clock_balance.tcl]
+set_cmd_units -time ps
+set port_pins [port_register_clock_pins]
+report_port_registers $port_pins $port_register_window
+if {[info exists clock_balance_buffer]} {
+  balance_port_registers $port_pins $port_register_window $clock_balance_buffer 4
+  report_port_registers $port_pins $port_register_window
+}
 check_placement -verbose
 
 write_stage clock_tree

@@ -14,6 +14,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 unset_case_analysis [get_ports scan_en]
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
+# Chains shift at 10 ns, so a scan input has ten cycles of setup, as in the
+# shift mode's own constraints, and its hold stays on the same edge.
+set_multicycle_path -setup 10 -to [get_pins -quiet */SI]
+set_multicycle_path -hold 9 -to [get_pins -quiet */SI]
 estimate_parasitics -placement
 
 # REPAIR
@@ -43,6 +47,8 @@ foreach corner [dict keys $timing_corners] {
   report_checks -scenes $corner -path_delay min -format slack_only
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+source [file join $flow_dir clock_balance.tcl]
+report_port_registers [port_register_clock_pins] $port_register_window
 sta::redirect_file_end
 puts [read [open $summary]]
 

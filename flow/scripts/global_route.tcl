@@ -8,4 +8,9 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.3
 global_route -allow_congestion -congestion_iterations 3 \
   -congestion_report_file [report_file global_route_congestion.rpt] -verbose
 
+if {$level eq "hsu_top"} {
+  source [file join $project_dir flow hsu_top congestion_regions.tcl]
+  congestion_by_region [report_file global_route_congestion.rpt]
+}
+
 write_stage global_route

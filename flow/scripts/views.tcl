@@ -40,6 +40,20 @@ set clock_ports [get_ports -quiet {clk pclk}]
 set_drive 0 $clock_ports
 set_input_transition 0 $clock_ports
 
+# The top balances its tree against the mean arrival at the registers on
+# port paths, which the timing model does not carry.
+if {[info exists ::clock_tree_built]} {
+  source [file join $flow_dir clock_balance.tcl]
+  set_propagated_clock [all_clocks]
+  set_cmd_units -time ps
+  set pins [port_register_clock_pins]
+  set property [expr {$view_corner eq "FF" ? "arrival_min_rise" : "arrival_max_rise"}]
+  set values [lmap pin $pins {get_property $pin $property}]
+  set handle [open [file join $view_dir ${level}_[string tolower $view_corner].latency] w]
+  puts $handle [format "%.1f" [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]]
+  close $handle
+}
+
 write_timing_model -library_name ${level}_[string tolower $view_corner] -cell_name $level \
   [file join $view_dir ${level}_[string tolower $view_corner].lib]
 if {$view_corner eq "SS"} {

@@ -1,0 +1,179 @@
+# PORT REGISTERS
+# Registers that a path from a net reaches through logic, forward to their
+# inputs or backward to their outputs, by name.
+proc registers_through {nets direction} {
+  set registers [dict create]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        if {![string match ICG* [$master getName]]} {
+          dict set registers [$inst getName] 1
+        }
+        continue
+      }
+      foreach next [$inst getITerms] {
+        set follow [expr {$direction eq "forward" ? [$next isOutputSignal] : [$next isInputSignal]}]
+        if {$follow && [$next getNet] ne "NULL" && [[$next getNet] getSigType] ni {POWER GROUND CLOCK}} {
+          lappend nets [$next getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+proc clock_pins_of {names} {
+  set pins {}
+  foreach name [lsort -unique $names] {
+    set pin [sta::find_pin $name/CLK]
+    if {$pin ne "NULL" && $pin ne ""} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Registers on the paths of every port but the scan ports, which shift
+# alone uses.
+proc port_register_clock_pins {} {
+  set block [ord::get_db_block]
+  set inputs {}
+  set outputs {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[string match scan_* [$bterm getName]] || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend inputs $net
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+      lappend outputs $net
+    }
+  }
+  return [clock_pins_of [concat [registers_through $inputs forward] [registers_through $outputs backward]]]
+}
+
+# Registers on the paths into and out of every instance of a block, with
+# the port registers.
+proc boundary_register_clock_pins {master_name} {
+  set block [ord::get_db_block]
+  set from {}
+  set to {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || [string match scan_* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend from $net
+      } elseif {[$iterm isInputSignal]} {
+        lappend to $net
+      }
+    }
+  }
+  set names [concat [registers_through $from forward] [registers_through $to backward]]
+  return [lsort -unique [concat [clock_pins_of $names] [port_register_clock_pins]]]
+}
+
+# ARRIVAL WINDOW
+# Clock arrival at each pin, slow corner as the late arrival and fast as the
+# early one, in the command units (ps).
+proc arrival_window {pins window} {
+  set result {}
+  foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+    set values {}
+    foreach pin $pins {
+      set value [get_property $pin $property]
+      if {$value ne "" && $value ne "INF" && $value ne "-INF"} {
+        lappend values $value
+      }
+    }
+    if {![llength $values]} {
+      lappend result $corner {}
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    set outside 0
+    foreach value $values {
+      if {abs($value - $mean) > $window} {
+        incr outside
+      }
+    }
+    lappend result $corner [list [llength $values] $mean [tcl::mathfunc::min {*}$values] \
+      [tcl::mathfunc::max {*}$values] $outside]
+  }
+  return $result
+}
+
+proc report_port_registers {pins window} {
+  foreach {corner figures} [arrival_window $pins $window] {
+    if {![llength $figures]} {
+      puts "port registers $corner: no arrival"
+      continue
+    }
+    lassign $figures count mean low high outside
+    puts [format "port registers %s: %d, mean %.1f, from %.1f to %.1f ps, %d more than %.0f ps from the mean" \
+      $corner $count $mean $low $high $outside $window]
+  }
+}
+
+# BALANCE
+# Registers on port paths that the tree clocks early get a buffer on their
+# leaf, in rounds, until none lies more than the window below the mean. Only
+# the early ones move, and only as far as the window needs, since every
+# picosecond that a port register gains is lost to hold on the paths that
+# reach it from inside. The buffer grows with the registers that it drives,
+# to keep each stage near the same delay.
+proc balance_port_registers {pins window buffer_cells rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set values [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    set early [dict create]
+    foreach pin $pins value $values {
+      if {$value < $mean - 0.8 * $window} {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend early [[$iterm getNet] getName] [get_full_name $pin]
+      }
+    }
+    if {![dict size $early]} {
+      break
+    }
+    set moved 0
+    set leaf 0
+    dict for {net loads} $early {
+      incr leaf
+      set count [llength $loads]
+      foreach {limit cell} $buffer_cells {
+        if {$count <= $limit} {
+          break
+        }
+      }
+      insert_buffer -net [sta::find_net $net] -buffer_cell $cell \
+        -load_pins [lmap load $loads {sta::find_pin $load}] \
+        -buffer_name clock_balance_${round}_$leaf -net_name clock_balance_net_${round}_$leaf
+      incr moved $count
+    }
+    puts [format "balance round %d: mean %.1f ps, %d registers on %d leaves delayed" \
+      $round $mean $moved [dict size $early]]
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
