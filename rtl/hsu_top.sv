@@ -547,11 +547,13 @@ module hsu_top
 
   // SCAN
   // Chain 4c+j runs through chain j of slice c, then of slice c+4. The top's own chains are
-  // inserted in synthesis, so their outputs are tied low here.
+  // inserted in synthesis, so their outputs are tied low here. Outside shift each chain end
+  // holds its scan_out low, so that the far columns' chain ends have no functional path to
+  // the east edge.
   for (genvar c = 0; c < SLICES / 2; c++) begin : g_column
     assign slice_scan_in[c] = scan_in[4*c +: 4];
     assign slice_scan_in[c+4] = slice_scan_out[c];
-    assign scan_out[4*c +: 4] = slice_scan_out[c+4];
+    assign scan_out[4*c +: 4] = slice_scan_out[c+4] & {4{scan_en}};
   end
 
   assign scan_out[20:16] = '0;

@@ -86,8 +86,14 @@ proc cells_in {x1 y1 x2 y2 {skip ""}} {
   return $found
 }
 
+# Keep-out corners may name die_width and die_height.
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
 foreach keepout $keepouts {
   lassign $keepout name x1 y1 x2 y2
+  foreach corner {x1 y1 x2 y2} {
+    set $corner [expr [set $corner]]
+  }
   set dbu [$block getDbUnitsPerMicron]
   set inside [cells_in [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]

@@ -61,6 +61,10 @@ load_ff = 5.0
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
+# The SRAM's view has no power, so each instance is loaded with the 3 mW
+# that the specification gives an SRAM at 1 GHz.
+macro_mw.fakeram_256x64 = 3.0
+
 # OWN CHECKS
 # The slices-off run fails when one clamp's isolate input is cut.
 [[fault]]
@@ -81,3 +85,19 @@ says = "CHECK FAIL xcheck_top_rtl"
 patch = "tests/faults/test_mode_no_force.patch"
 command = "tests/test_mode/run.sh"
 says = "CHECK FAIL test_mode"
+
+# The floorplan stops when a crossing pin falls under an M7 strap.
+[[fault]]
+patch = "tests/faults/top_strap_pitch.patch"
+command = "mkdir -p build/fault_floorplan && cp build/flow_top/synth.odb build/fault_floorplan/ && LEVEL=hsu_top BUILD_DIR=build/fault_floorplan openroad -exit -no_init flow/hsu_top/floorplan.tcl"
+needs = ["build/flow_top/synth.odb"]
+says = "crossing pins misplaced"
+
+# The floorplan check fails on a cell in the north or south margin.
+[[fault]]
+name = "cell_in_margin"
+build = "openroad -exit -no_init tests/faults/cell_in_margin.tcl"
+command = "CHECK_ODB=build/flow_top/place.odb CHECK_TARGETS=scripts/floorplan_targets/hsu_top.tcl CHECK_CHAINS=0 openroad -exit -no_init scripts/check_floorplan.tcl"
+needs = ["build/flow_top/place.odb"]
+says = "FAIL keepout"
+

@@ -66,8 +66,9 @@ foreach inst $slices {
 
 # SPINE HEIGHT
 # Every slice's request bus and the L2 engine's, and every bank's read data,
-# pass each SRAM. The SRAM blocks M1 to M4 over its height, so only M6 crosses
-# it and M2 and M4 take the rest of the spine.
+# grant and owner bits, cross the middle of the spine and pass an SRAM. The
+# SRAM blocks M1 to M4 over its height and M2 belongs to the rows, so the
+# crossbar is counted on M4 beside the SRAM and on M6 over the whole spine.
 set request_bits 0
 foreach mterm [$slice_cell getMTerms] {
   if {[string match st_req_* [$mterm getName]]} {
@@ -80,9 +81,10 @@ foreach mterm [$sram_cell getMTerms] {
     incr read_bits
   }
 }
-set crossbar_nets [expr {([llength $slices] + 1) * $request_bits + [llength $srams] * $read_bits}]
+set requesters [expr {[llength $slices] + 1}]
+set crossbar_nets [expr {$requesters * $request_bits + [llength $srams] * ($read_bits + 2 * $requesters)}]
 set tracks_needed [expr {$crossbar_nets / $spine_track_use}]
-set beside [expr {1.0 / [pitch_of M2] + 1.0 / [pitch_of M4]}]
+set beside [expr {1.0 / [pitch_of M4]}]
 set over [expr {1.0 / [pitch_of M6]}]
 foreach lib [$db getLibs] {
   set site [$lib findSite asap7sc7p5t]
@@ -98,26 +100,29 @@ puts [format "crossbar %d nets, %.0f tracks at %.0f%% use, spine %.2f um" \
   $crossbar_nets $tracks_needed [expr {100 * $spine_track_use}] $spine]
 
 # OUTLINE
-# x positions sit on a common multiple of the site and the M5 pitch, so the
-# slices' pins land on the top's tracks.
+# x positions sit on a common multiple of the site and the M5 and M7
+# pitches (1.728 um), so each slice's M5 pins land on the top's M5 tracks and
+# within 4 nm of an M7 track.
 set x_grid [expr {8 * $site_width}]
+while {abs(round($x_grid / [pitch_of M7]) * [pitch_of M7] - $x_grid) > 1e-6} {
+  set x_grid [expr {$x_grid + 8 * $site_width}]
+}
 set column_pitch [expr {floor(($side + $channel_max) / $x_grid) * $x_grid}]
 set channel [expr {$column_pitch - $side}]
-set margin [snap $edge_margin $x_grid]
-set die_height [expr {2 * $side + $spine + 2 * $margin}]
+set margin [expr {ceil($edge_margin / $x_grid) * $x_grid}]
+set slice_margin_y [expr {ceil($edge_margin / $row_height) * $row_height}]
+set die_height [expr {2 * $side + $spine + 2 * $slice_margin_y}]
 set die_height [expr {ceil($die_height / $row_height) * $row_height}]
 set die_width [snap [expr {$aspect_ratio * $die_height}] $x_grid]
 set east_column [expr {$die_width - 2 * $margin - 4 * $side - 3 * $channel}]
-puts [format "slice %.3f um, channel %.3f um, die %.3f x %.3f um, east column %.3f um" \
-  $side $channel $die_width $die_height $east_column]
+puts [format "slice %.3f um, channel %.3f um, die %.3f x %.3f um, east column %.3f um, x grid %.3f um" \
+  $side $channel $die_width $die_height $east_column $x_grid]
 
-# Rows reach nearly to the north and south edges, so that each port's
-# buffer stands beside its pin and its route runs straight over the slice.
-set slice_margin_y [expr {ceil($margin / $row_height) * $row_height}]
-set core_margin_y [expr {ceil($port_row_margin / $row_height) * $row_height}]
+# The north and south margins have no rows: they carry the port routes over
+# the switched supply, where a cell would have no VDD.
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $core_margin_y [expr {$die_width - $margin}] [expr {$die_height - $core_margin_y}]]
+  -core_area [list $margin $slice_margin_y [expr {$die_width - $margin}] [expr {$die_height - $slice_margin_y}]]
 source [file join $platform_dir openRoad make_tracks.tcl]
 
 # SLICES
@@ -229,73 +234,51 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# The slice M7 straps cover these spans of every column, measured from the
-# slice's west edge, with a wire's spacing either side.
-set m7_width [dict get $upper_width M7]
-set strap_keepout [expr {$m7_width / 2 + 2 * [pitch_of M7]}]
-set strap_spans {}
-for {set centre [expr {$slice_m7_pitch / 4}]} {$centre < $side} {set centre [expr {$centre + $slice_m7_pitch / 2}]} {
-  lappend strap_spans [list [expr {$centre - $strap_keepout}] [expr {$centre + $strap_keepout}]]
-}
-
-# Each pin goes to the first free M7 track at or after its slice pin, in
-# the slices' pin order, at least column_pin_pitch from the last one and
-# clear of the straps. Pins pushed past the column end are packed back from it.
-set track_grid [$block findTrackGrid [$tech findLayer $pin_vertical_layer]]
+# Slice k takes the M7 track nearest its slice pin and slice k + 4 the next
+# track east, so that each route crosses the slices straight and the second
+# slice's route jogs one track in the spine. The slice places its crossing
+# pins where both tracks are clear of the M7 straps over it, and a pin that
+# lands elsewhere means that the slice and the top disagree.
+set m7 [$tech findLayer $pin_vertical_layer]
+set track_grid [$block findTrackGrid $m7]
 lassign [$track_grid getGridPatternX 0] track_origin track_count track_step
 set track_origin [um $track_origin]
 set track_step [um $track_step]
-proc next_track {x direction} {
-  global track_origin track_step
-  set position [expr {($x - $track_origin) / $track_step}]
-  set position [expr {$direction > 0 ? ceil($position - 1e-6) : floor($position + 1e-6)}]
-  return [expr {$track_origin + $position * $track_step}]
-}
-proc clear_of_straps {x column_start direction} {
-  global strap_spans
-  foreach span $strap_spans {
-    lassign $span low high
-    if {$x > $column_start + $low && $x < $column_start + $high} {
-      set x [next_track [expr {$direction > 0 ? $column_start + $high : $column_start + $low}] $direction]
-    }
-  }
-  return $x
+set m7_width [dict get $upper_width M7]
+set strap_keepout [expr {$m7_width / 2 + [um [$m7 getWidth]] / 2 + 0.040}]
+proc under_strap {offset} {
+  global slice_m7_pitch strap_keepout side
+  set centre [expr {$slice_m7_pitch / 4 + round(($offset - $slice_m7_pitch / 4) / ($slice_m7_pitch / 2)) * $slice_m7_pitch / 2}]
+  return [expr {abs($offset - $centre) < $strap_keepout}]
 }
 set pin_length 0.128
 set placed_pins 0
-set largest_shift 0.0
+set misplaced {}
 dict for {key pins} $column_pins {
   lassign $key edge column
   set column_start [lindex $column_x $column]
-  set column_end [expr {$column_start + $side}]
-  set pins [lsort -real -index 1 [lsort -integer -index 2 $pins]]
-  set positions {}
-  set last -1e9
-  foreach pin $pins {
-    set x [next_track [expr {max([lindex $pin 1], $last + $column_pin_pitch)}] 1]
-    set x [clear_of_straps $x $column_start 1]
-    lappend positions $x
-    set last $x
-  }
-  set next 1e9
-  for {set i [expr {[llength $positions] - 1}]} {$i >= 0} {incr i -1} {
-    set x [lindex $positions $i]
-    if {$x > $column_end || $x > $next - $column_pin_pitch} {
-      set x [next_track [expr {min($column_end, $next - $column_pin_pitch)}] -1]
-      set x [clear_of_straps $x $column_start -1]
-      lset positions $i $x
-    }
-    set next $x
-  }
   set y [expr {$edge eq "top" ? $die_height - $pin_length / 2 : $pin_length / 2}]
-  foreach pin $pins x $positions {
-    place_pin -pin_name [lindex $pin 0] -layer $pin_vertical_layer -location [list $x $y] \
-      -pin_size [list [um [[$tech findLayer $pin_vertical_layer] getWidth]] $pin_length] -force_to_die_boundary
-    set largest_shift [expr {max($largest_shift, abs($x - [lindex $pin 1]))}]
+  foreach pin $pins {
+    lassign $pin name slice_x slice
+    set track [expr {$track_origin + round(($slice_x - $track_origin) / $track_step) * $track_step}]
+    if {abs($track - $slice_x) > 0.0045} {
+      lappend misplaced "$name [format %.3f $slice_x] off track"
+    }
+    if {$slice >= 4} {
+      set track [expr {$track + $track_step}]
+    }
+    if {[under_strap [expr {$track - $column_start}]]} {
+      lappend misplaced "$name [format %.3f $track] under a strap"
+    }
+    place_pin -pin_name $name -layer $pin_vertical_layer -location [list $track $y] \
+      -pin_size [list [um [$m7 getWidth]] $pin_length] -force_to_die_boundary
     incr placed_pins
   }
 }
-puts [format "north and south pins %d, largest shift from the slice pin %.3f um" $placed_pins $largest_shift]
+puts "north and south pins $placed_pins, [llength $misplaced] off their track or under a strap"
+if {[llength $misplaced]} {
+  error "crossing pins misplaced: [join [lrange $misplaced 0 9] {, }]"
+}
 
 set east_x1 [expr {$die_width - $margin - $east_column}]
 set_io_pin_constraint -pin_names $dc_bin_pins \

@@ -17,6 +17,18 @@ unset_case_analysis [get_ports test_mode]
 remove_buffers
 buffer_ports -inputs -outputs
 global_placement -timing_driven -density $place_density
+write_stage place_spread
+
+# REGIONS
+# Bank and slice logic is legalized inside its regions and held there while
+# the rest is placed again around it.
+source [file join $project_dir flow hsu_top regions.tcl]
+move_into_regions
+detailed_placement
+hold_members FIRM
+global_placement -timing_driven -density $place_density -skip_initial_place
+hold_members PLACED
+report_regions
 estimate_parasitics -placement
 
 # REPAIR

@@ -21,9 +21,8 @@ proc read_macro_views {} {
 # slice side from its LEF and h the spine height from the crossbar's width.
 set aspect_ratio 2.0
 set edge_margin 6.0                   ;# die edge to the slices, routed over on M7
-set port_row_margin 1.08              ;# die edge to the rows that hold the north and south port buffers
 set channel_max 12.0                  ;# plain channel between slice columns
-set spine_track_use 0.5               ;# leaves half the spine's tracks to the grid, clamps and repeaters
+set spine_track_use 0.65              ;# leaves a third of the crossbar's tracks to jogs, repeaters and the grid
 set sram_logic_column 20.0            ;# bank logic between the two SRAMs of a pair
 set macro_halo 1.08                   ;# rows stop this short of a slice or an SRAM
 set tap_distance 25
@@ -35,7 +34,6 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set pin_vertical_layer M7
 set pin_horizontal_layer M4
 set pin_min_distance 0.128
-set column_pin_pitch 0.064             ;# north and south pins, one M7 track apart
 
 # POWER GRID
 # Each entry: layer width spacing pitch offset. The top's rows get M1 and M2
@@ -55,6 +53,7 @@ set bump_pad 16.0
 
 # PLACEMENT
 set place_density 0.60
+set region_density 0.35               ;# slice strips in the spine beside their pin edge
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_routing_layer M4
@@ -68,6 +67,8 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chains {clk {16 17 18 19} pclk {20}}
 set scan_sync_first_stage *_sync.stage1*
+set scan_enable_port scan_en
+set scan_out_gate AND2x2_ASAP7_75t_R        ;# holds each top chain's scan_out low outside shift
 
 # CLOCK TREE
 set clock_wire_layer M5
@@ -75,6 +76,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_cluster_size 30
 set clock_cluster_diameter 60
+set port_register_window 30           ;# registers on port paths, either side of their mean
+set clock_lead_buffer BUFx4_ASAP7_75t_L ;# one stage of the lead between the slice and register roots
+set clock_lead_tolerance 8
 
 # TIMING REPAIR
 set setup_margin 5

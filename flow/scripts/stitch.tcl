@@ -205,6 +205,19 @@ foreach chain [lsort -integer [concat {*}[dict values $scan_chains]]] {
   if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
     error "$scan_out_port\[$chain\] is not tied off"
   }
+  # Outside shift the chain end holds scan_out low, as the RTL does for the
+  # chains through the slices, so that func mode has no path to the port.
+  if {[info exists scan_out_gate]} {
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate_$chain]
+    set gated [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [[$block findBTerm $scan_enable_port] getNet]
+    [$gate findITerm Y] connect $gated
+    set box [[lindex [[$block findBTerm "$scan_out_port\[$chain\]"] getBPins] 0] getBBox]
+    $gate setLocation [expr {min([$box xMin], [[$block getCoreArea] xMax] - 2000)}] [$box yMin]
+    $gate setPlacementStatus PLACED
+    set net $gated
+  }
   $load disconnect
   $load connect $net
   if {[llength [$tied getITerms]] == 1 && ![llength [$tied getBTerms]]} {
@@ -242,5 +255,8 @@ foreach name [lsort -unique $old_nets] {
 }
 puts "buffers left without a load and removed $removed"
 
+if {[info exists scan_out_gate]} {
+  detailed_placement
+}
 write_stage stitch
 write_verilog [file join $build_dir stitch.v]

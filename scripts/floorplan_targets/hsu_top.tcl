@@ -3,7 +3,11 @@ set utilization_pct {}                       ;# no target yet
 set utilization_tolerance 1.0
 set aspect_ratio 2.0
 set aspect_tolerance 0.02
-set keepouts {}
+# The north and south margins lie over the switched supply and carry wires only.
+set keepouts {
+  {north_margin 0 {$die_height - 6.0} {$die_width} {$die_height}}
+  {south_margin 0 0 {$die_width} 6.0}
+}
 set pin_rules {
   {rz_* top M7}
   {pm_* top M7}
