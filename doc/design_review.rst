@@ -2,9 +2,11 @@ Design review
 =============
 
 The plan was reviewed before design work by reading and arithmetic against
-the requirements, and a second review added the cases SR-1 to SR-6. Each row
-gives the failing case, the fix now in the plan or the interface note, and the
-test or run that covers it. Bench runs are named by their plusargs.
+the requirements, and a second review added the cases SR-1 to SR-6. After the
+first placements the floorplan was revised from the recorded runs, which
+added DR-13 to DR-25. Each row gives the failing case, the fix now in the plan
+or the interface note, and the test or run that covers it. Bench runs are
+named by their plusargs and layout runs by their record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +167,116 @@ test or run that covers it. Bench runs are named by their plusargs.
        beat.
      - Bench ``+test=random +seed=11`` with 24 tiles in play, and the slice's
        own assertion. Passes.
+   * - DR-13
+     - The slices block M1 to M6, so a top route cannot turn over a slice,
+       and the first floorplan packed the 616 ``dc_`` crossings of a column
+       beside the slice's ``dc_`` pins, moving pins up to 15 um off their
+       slice pin (run top-124, 149,629 of overflow).
+     - serious
+     - The 439 crossing pins stand 192 nm apart along the slice's spine
+       edge. Each top pin is on the M7 track nearest its slice pin, the
+       column partner's on the next track east, and jogs are made in the
+       spine.
+     - Top floorplan, which stops on a crossing pin off its track
+       (fault ``top_strap_pitch``), and the top's global route with its
+       congestion by region (run top-spine).
+   * - DR-14
+     - About 70 crossing pins a slice would sit under the top's M7 straps,
+       with no straight route.
+     - serious
+     - A crossing pin takes a slot only where its track and the next are
+       clear of the straps. Spine-only pins take the slots under them.
+     - Slice floorplan (553 clear slots of 639, run slice-slot-pins) and the
+       top floorplan's strap test (fault ``top_strap_pitch``).
+   * - DR-15
+     - Port buffers in the 6 um edge margins would draw about 1 mA through
+       a long channel strap, far from VDD.
+     - serious
+     - North and south port buffers sit in the spine beside the slice pin
+       edge, and the margins have no rows.
+     - Top floorplan (rows start at the slices) and the floorplan check's
+       margin keep-outs (fault ``cell_in_margin``); the top's drop on VDD in
+       its sign-off run.
+   * - DR-16
+     - The placer gathered every bank's multiplexer in the middle of the
+       spine (run top-124), and regions given after global placement made
+       the overflow worse (run top-place-regions).
+     - serious
+     - Each bank's logic goes beside its SRAM and each slice's spine logic
+       beside its pin edge. The members are moved into their boxes after a
+       first global placement and held there while a second one places the
+       rest, because the placer diverges on the regions themselves.
+     - Top placement's region report and global route (run top-spine).
+   * - DR-17
+     - A 70 um spine leaves 1,640 tracks on M4 and M6 through an SRAM for
+       1,385 crossbar nets.
+     - serious
+     - The spine is sized from the crossbar at 65% track use.
+     - Top floorplan (1,358 nets, 81.54 um spine, die 687.744 x 343.440 um)
+       and the top's global route through the SRAMs (run top-spine).
+   * - DR-18
+     - On a macro tree the slices were clocked too late to cover their
+       insertion, and hold repair stopped at 9,575 buffers (run
+       top-clock-tree-views).
+     - serious
+     - The slices' gates hang on their own root, led ahead of the register
+       root by the slice's port-register latency, and the SRAMs hang on the
+       register tree's leaves.
+     - The top's clock tree stage, which prints both sides of every slice
+       boundary at SS and FF, and the hold buffers after the tree (run
+       top-clock-lead).
+   * - DR-19
+     - A heavily loaded delay chain scales from SS to FF unlike the slice's
+       tree.
+     - moderate
+     - The lead is built of single-load stages.
+     - The top's clock tree stage at FF (run top-clock-lead) and sign-off
+       hold at FF.
+   * - DR-20
+     - A register on the bank's read data would make a miss usable only at
+       exactly 7 cycles.
+     - moderate
+     - The bank keeps only a read-owner register and the read data goes
+       straight to the per-slice response registers.
+     - Bench ``+test=miss`` (miss at most 7 cycles behind a hit). Passes.
+   * - DR-21
+     - After the slice's tree the worst endpoints were the enables of the
+       synthesized gates, about 166 ps ahead of their flops, and the skew
+       was 134.1 ps (run slice-first-pass).
+     - serious
+     - Large synthesized gates are split by location, each gate's subtree
+       is taken out so that it drives its flops itself, and the delay goes
+       back as a chain ahead of its clock pin. Registers on port paths are
+       held within 30 ps of their mean.
+     - Slice clock tree stage report and the slice's sign-off timing and
+       clocks checks (run slice-slot-pins).
+   * - DR-22
+     - OpenSTA passes no edge through a gate held open, so shift paths
+       behind gates were untimed in the flow.
+     - serious
+     - The flow leaves ``scan_en`` free in its repairs, so shift paths are
+       timed through the gates and get hold repair at FF.
+     - Sign-off hold in ``shift`` at FF at both levels.
+   * - DR-23
+     - In ``func`` the far columns' chain ends reach ``scan_out`` at the
+       catch-all 400 ps budget and missed by 484 ps.
+     - moderate
+     - Outside shift every chain end holds its ``scan_out`` low (an AND with
+       ``scan_en`` in the RTL for the chains through the slices and at the
+       stitch for the top's own), so ``func`` has no path to the port.
+     - Sign-off timing in ``func``, and the bench (16 of 16 items pass on
+       the change).
+   * - DR-24
+     - The top's shift simulation took 4 h 27 min in Icarus.
+     - moderate
+     - A compiled simulation of the same netlists and chains.
+     - The shift check's own time, in the run record of the full build.
+   * - DR-25
+     - M5 tracks lie at 12 + 48n nm and M7 tracks at 16 + 64n nm, so no pin
+       is on both.
+     - moderate
+     - Crossing pins are on M5 tracks every 192 nm, within 4 nm of an M7
+       track once the slice's x origin is a multiple of 1.728 um, and are
+       reached through an M6 landing.
+     - Top floorplan (slices on the 1.728 um grid) and the top's detailed
+       route and DRC.

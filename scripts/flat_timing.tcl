@@ -124,6 +124,15 @@ if {$parasitics} {
   set clock_tree_built 1
 }
 read_sdc $sdc
+
+# OpenSTA passes no clock edge through an ASAP7 clock gate whose SE is held
+# at 1, which would leave every register behind a gate untimed in shift. The
+# shift mode is therefore timed with scan_en free: each scan flop's SI path
+# is timed at the shift clock as in shift, and its D path is added at the
+# same 10 ns, which only adds checks.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 if {$parasitics} {
   set_propagated_clock [all_clocks]
 
