@@ -297,13 +297,23 @@ module hsu_l2_engine
     end
   end
 
+  // The request type is reset so that it is known from reset on, while
+  // address and data wait for their first load.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l2_req_write <= 1'b0;
+    end else if (port_take && skid_valid) begin
+      l2_req_write <= skid_write;
+    end else if (port_take && load_any) begin
+      l2_req_write <= load_is_write;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (port_take && skid_valid) begin
-      l2_req_write <= skid_write;
       l2_req_addr <= skid_addr;
       l2_req_data <= skid_data;
     end else if (port_take && load_any) begin
-      l2_req_write <= load_is_write;
       l2_req_addr <= load_addr;
       l2_req_data <= load_data;
     end

@@ -3,8 +3,7 @@
 module xcheck_slice_tb;
 
   localparam int RESET_CYCLES = 20;
-  localparam int SETTLE_CYCLES = 4;        // after release, before the first check
-  localparam int FLUSH_CYCLES = 40;        // ctl_flush held after release, as at the top
+  localparam int FLUSH_CYCLES = 44;        // ctl_flush held after release, as at the top
   localparam int RUN_CYCLES = 400;
   localparam int REPORT_LIMIT = 20;
 
@@ -78,6 +77,7 @@ module xcheck_slice_tb;
       if ($isunknown(dc_rsp_ready)) note_unknown("dc_rsp_ready", dc_rsp_ready);
       if ($isunknown(dc_wr_valid)) note_unknown("dc_wr_valid", dc_wr_valid);
       if ($isunknown(st_req_valid)) note_unknown("st_req_valid", st_req_valid);
+      if ($isunknown(st_req_write)) note_unknown("st_req_write", st_req_write);
       if ($isunknown(ctl_flushed)) note_unknown("ctl_flushed", ctl_flushed);
       if ($isunknown(ctl_idle)) note_unknown("ctl_idle", ctl_idle);
     end
@@ -97,7 +97,6 @@ module xcheck_slice_tb;
     repeat (RESET_CYCLES) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
-    repeat (SETTLE_CYCLES) @(posedge clk);
     checking = 1'b1;
     repeat (FLUSH_CYCLES) @(posedge clk);
     @(negedge clk);

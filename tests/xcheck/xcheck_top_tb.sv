@@ -3,8 +3,7 @@
 module xcheck_top_tb;
 
   localparam int RESET_PCLK_CYCLES = 5;
-  localparam int SETTLE_CYCLES = 4;        // after release, before the first check
-  localparam int STATUS_CLK_CYCLES = 300;  // the power-up after the core reset takes about 100
+    localparam int STATUS_CLK_CYCLES = 300;  // the power-up after the core reset takes about 100
   localparam int RUN_CLK_CYCLES = 400;
   localparam int REPORT_LIMIT = 20;
 
@@ -115,6 +114,7 @@ module xcheck_top_tb;
       if ($isunknown(dc_rsp_ready)) note_unknown("dc_rsp_ready", dc_rsp_ready);
       if ($isunknown(dc_wr_valid)) note_unknown("dc_wr_valid", dc_wr_valid);
       if ($isunknown(l2_req_valid)) note_unknown("l2_req_valid", l2_req_valid);
+      if ($isunknown(l2_req_write)) note_unknown("l2_req_write", l2_req_write);
       if ($isunknown(l2_rsp_ready)) note_unknown("l2_rsp_ready", l2_rsp_ready);
       if ($isunknown(pwr_sw_en)) note_unknown("pwr_sw_en", pwr_sw_en);
     end
@@ -153,16 +153,8 @@ module xcheck_top_tb;
     @(negedge pclk);
     rst_n = 1'b1;
     presetn = 1'b1;
-    fork
-      begin
-        repeat (SETTLE_CYCLES) @(posedge clk);
-        clk_checking = 1'b1;
-      end
-      begin
-        repeat (SETTLE_CYCLES) @(posedge pclk);
-        pclk_checking = 1'b1;
-      end
-    join
+    clk_checking = 1'b1;
+    pclk_checking = 1'b1;
 
     // One register read once the power-up that follows the core reset has ended.
     repeat (STATUS_CLK_CYCLES) @(posedge clk);
