@@ -603,8 +603,10 @@ Where requests meet
      - the read sees writes accepted in earlier cycles; a slice never
        presents both in one cycle
    * - slices at one bank
-     - round robin; the order between slices is free, since they own
-       different tiles
+     - round robin: the requester granted last at a bank has the lowest
+       priority at its next grant there, however long the bank has been idle
+       in between; the results do not depend on the order, since the slices
+       own different tiles
    * - the L2 engine and the slices
      - the engine touches the store only while every slice is flushed and
        every slice's store requests have reached their banks

@@ -88,8 +88,11 @@ of its 16 beats. Every beat write carries all 16 new values, so these stay
 exact. The S6 merge only widens the tile bounds, which keeps it to one cycle.
 The exact tile bounds are rebuilt by a 16-way reduction over the beat bounds
 when the entry is written back, and a tile whose minimum equals its maximum is
-compacted to ``base`` with no beat expanded. A summary read on a miss seeds the
-beat bounds from the tile bounds, which is conservative.
+compacted to ``base`` with no beat expanded. The same reduction tightens
+``and_mask`` and ``or_mask``, because every bit above the highest bit in which
+a beat's minimum and maximum differ is common to all of that beat's samples. A
+summary read on a miss seeds the beat bounds from the tile bounds, which is
+conservative.
 
 Hazards
 ~~~~~~~
