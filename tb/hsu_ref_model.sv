@@ -266,6 +266,8 @@ package hsu_ref_pkg;
   function automatic void check_writeback(input logic [10:0] tile, input logic [63:0] word);
     logic [2047:0] samples;
     logic [2047:0] expected;
+    logic [7:0] and_mask;
+    logic [7:0] or_mask;
     string problem;
     samples = word_samples(tile, word, bin_of_old);
     problem = summary_error(word, samples);
@@ -284,7 +286,37 @@ package hsu_ref_pkg;
       if (word[15:8] != sample_min(expected) || word[23:16] != sample_max(expected))
         fail($sformatf("write-back tile %03h word %016h: bounds %02h..%02h, exact %02h..%02h",
                        tile, word, word[15:8], word[23:16], sample_min(expected), sample_max(expected)));
+      prefix_masks(expected, and_mask, or_mask);
+      if ((word[31:24] & and_mask) != and_mask || (word[39:32] & ~or_mask) != 8'd0)
+        fail($sformatf("write-back tile %03h word %016h: masks %02h and %02h, the beat bounds give %02h and %02h",
+                       tile, word, word[31:24], word[39:32], and_mask, or_mask));
       exact_checked++;
+    end
+  endfunction
+
+  // Every bit above the highest bit in which a beat's minimum and maximum
+  // differ is common to all of that beat's samples.
+  function automatic void prefix_masks(input logic [2047:0] samples, output logic [7:0] and_mask,
+                                       output logic [7:0] or_mask);
+    logic [7:0] low;
+    logic [7:0] high;
+    logic [7:0] free;
+    and_mask = 8'hff;
+    or_mask = 8'h00;
+    for (int q = 0; q < 16; q++) begin
+      low = 8'hff;
+      high = 8'h00;
+      for (int i = 16 * q; i < 16 * q + 16; i++) begin
+        if (samples[8*i +: 8] < low)
+          low = samples[8*i +: 8];
+        if (samples[8*i +: 8] > high)
+          high = samples[8*i +: 8];
+      end
+      free = '0;
+      for (int b = 7; b >= 0; b--)
+        free[b] = (b < 7 && free[b+1]) || (low[b] != high[b]);
+      and_mask &= low & ~free;
+      or_mask |= high | free;
     end
   endfunction
 

@@ -157,6 +157,7 @@ module hsu_tb;
   localparam int FAIR_GAP = 9;        // a round of grants to the nine requesters of one bank
   // Test loops take their bounds from variables, so Verilator keeps them as loops.
   int slice_count;
+  int bank_count;
   int lane_count;
   int shape_layers;
   int shape_rows;
@@ -193,6 +194,10 @@ module hsu_tb;
   int fair_gap_max;
   longint unsigned last_mask_cycle [SLICES];
   logic [7:0] bist_fail_expect;
+  bit edge_watch;                    // quads at the flush edge
+  longint unsigned edge_take [SLICES];
+  longint unsigned edge_fall [SLICES];
+  longint unsigned edge_start;
 
   logic [15:0] dc_bin_seen;
   bit pwr_en_seen;
@@ -240,6 +245,7 @@ module hsu_tb;
     apb_pwdata = '0;
     error_count = 0;
     slice_count = SLICES;
+    bank_count = 8;
     lane_count = 16;
     checks_on = 1'b0;
     cycle = 0;
@@ -273,6 +279,7 @@ module hsu_tb;
     first_accept = 0;
     last_accept = 0;
     clamp_window = 1'b0;
+    edge_watch = 1'b0;
     pwr_en_seen = 1'b0;
     good_cycles = 0;
     unblock_kind = 0;
@@ -310,6 +317,10 @@ module hsu_tb;
         fail($sformatf("rz_ready %02h pm_valid %02h in reset", rz_ready, pm_valid));
     end else begin
       core_reset_edges = 0;
+      if (edge_watch)
+        for (int k = 0; k < SLICES; k++)
+          if (edge_fall[k] == 0 && rz_ready[k] === 1'b0)
+            edge_fall[k] = cycle;
       if (checks_on) begin
         check_pass_masks();
         check_bin();
@@ -357,6 +368,8 @@ module hsu_tb;
     pass_t expect_pass;
     if (checks_on && quads_blocked)
       fail($sformatf("slice %0d took a quad (tile %03h quad %0d) while quads are held off", k, q.tile, q.quad));
+    if (edge_watch && edge_take[k] == 0)
+      edge_take[k] = cycle;
     if (!ref_valid)
       return;
     addr = {q.tile, q.quad};
@@ -538,6 +551,7 @@ module hsu_tb;
   int apb_posted;
   int apb_done;
   logic [31:0] apb_last_rdata;
+  longint unsigned apb_end_cycle;     // core cycle of the edge that ended the last access
   int apb_wait_states;
   int apb_last_waits;
   bit apb_start_now;
@@ -579,6 +593,7 @@ module hsu_tb;
           apb_last_rdata = apb_prdata;
           in_reset = apb_in_reset();
           @(posedge pclk);
+          apb_end_cycle = cycle;
           #(0.25);
           if (ready === 1'b1)
             break;
@@ -1166,6 +1181,18 @@ module hsu_tb;
     measuring = 1'b1;
   endtask
 
+  // One quad per cycle in every slice, with one bubble allowed for each
+  // back-to-back writer of one beat
+  task automatic check_slice_rates(input string what);
+    int span;
+    for (int k = 0; k < slice_count; k++) begin
+      span = int'(slice_last[k] - slice_first[k] + 1);
+      if (span > slice_quads[k] + slice_bubbles[k])
+        fail($sformatf("%s: slice %0d took %0d quads in %0d cycles, %0d allowed with %0d back-to-back writers",
+                       what, k, slice_quads[k], span, slice_quads[k] + slice_bubbles[k], slice_bubbles[k]));
+    end
+  endtask
+
   function automatic real samples_per_clock();
     if (accepted_quads == 0)
       return 0.0;
@@ -1403,7 +1430,6 @@ module hsu_tb;
   task automatic test_sweep();
     quad_t q;
     real rate;
-    int span;
     set_partners(1, 16, 100, 0);
     shape_rows = 8;
     shape_columns = 16;
@@ -1443,28 +1469,43 @@ module hsu_tb;
     rate = samples_per_clock();
     $display("sweep: %0d quads in %0d cycles, %0.2f samples per clock",
              accepted_quads, last_accept - first_accept + 1, rate);
-    for (int k = 0; k < slice_count; k++) begin
-      span = int'(slice_last[k] - slice_first[k] + 1);
-      if (span > slice_quads[k] + slice_bubbles[k])
-        fail($sformatf("sweep slice %0d took %0d quads in %0d cycles, %0d allowed with %0d back-to-back writers",
-                       k, slice_quads[k], span, slice_quads[k] + slice_bubbles[k], slice_bubbles[k]));
-    end
+    check_slice_rates("sweep");
 
-    // EXACT BOUNDS
-    // After a clear to 80, one sample of one beat of each tile is replaced,
-    // below 80 in even tiles and above it in odd ones. The lane, the beat
-    // and the value vary, so the beat and tile reductions and the copy to
-    // the write-back register see the extreme at every position, and the
-    // write-back must carry it exactly.
-    apb_write(REG_CLEAR_VALUE, 32'h80);
+    // BACK-TO-BACK MISSES
+    // The flush of the next command leaves every entry free. Each slice then
+    // misses on four new tiles in four cycles and hits on them while their
+    // fills return, four times over. A victim must be ready in every cycle
+    // of a run of misses, whichever entry the miss before it took.
+    apb_write(REG_CLEAR_VALUE, 32'h84);
     issue_command(CMD_WRITEBACK | CMD_CLEAR);
     finish_command(4000);
+    start_measure();
+    for (int group = 0; group < 4; group++)
+      for (int k = 0; k < slice_count; k++)
+        for (int n = 0; n < 16; n++)
+          rz_queue[k].push_back(reader_quad(slice_tile(k, 4 * group + n % 4, shape_rows + group), 4'(n)));
+    wait_drained(4000);
+    measuring = 1'b0;
+    check_slice_rates("back-to-back misses");
+
+    // EXACT BOUNDS
+    // After the clear to 84, one sample of one beat of each tile is replaced,
+    // below 84 in even tiles, well above it in tiles 1 mod 4, and within its
+    // two low bits in tiles 3 mod 4. The lane, the beat and the value vary,
+    // so the beat and tile reductions and the copy to the write-back register
+    // see the extreme at every position, and the write-back must carry it
+    // exactly. In tiles 3 mod 4 every bit from bit 2 up is common to all
+    // samples, which the write-back's AND and OR masks must keep.
     for (int n = 0; n < shape_columns * shape_rows; n++)
       for (int k = 0; k < slice_count; k++) begin
         q = writer_quad(slice_tile(k, n % shape_columns, n / shape_columns), 4'(n + n / 16));
         q.coverage = 16'(1 << ((n + 5 * k + n / 16) % 16));
         q.front = {3'd7, 6'd0, 3'd2};
-        q.ref_value = (n % 2) ? 8'h80 + 8'($urandom_range(127, 1)) : 8'h40 + 8'($urandom_range(63));
+        case (n % 4)
+          1: q.ref_value = 8'h88 + 8'($urandom_range(119));
+          3: q.ref_value = 8'h84 + 8'($urandom_range(3, 1));
+          default: q.ref_value = 8'h40 + 8'($urandom_range(63));
+        endcase
         rz_queue[k].push_back(q);
       end
     wait_drained(4000);
@@ -1508,7 +1549,130 @@ module hsu_tb;
     end
     wait_drained(20000);
     rz_gap_pct = 0;
+    test_flush_edge();
     final_writeback(32'h0540_0000);
+  endtask
+
+  // QUAD AT THE FLUSH EDGE
+  // POWER_DOWN raises the slices' flush a few cycles after its CMD write. A
+  // lone quad reaches each idle slice in the last cycle that rz_ready is
+  // high, so the slice takes it as its flush begins, and the flush must wait
+  // for it. The quad expands a new beat of the tile that the slice's first
+  // entry holds dirty, and the store keeps its summary through the power
+  // cycle, so the final write-back shows a summary that the flush left
+  // behind. The push time that meets the edge is learnt from rz_ready
+  // falling, and rounds go on until every slice has met it.
+  function automatic quad_t edge_quad(input int k, input int round, input bit prime);
+    quad_t q;
+    q = writer_quad(slice_tile(k, 6, 12), prime ? 4'd3 : 4'(4 + round));
+    q.coverage = 16'(1 << ((k + round + 32'(prime)) % 16));
+    q.front[2:0] = 3'd3;
+    return q;
+  endfunction
+
+  task automatic power_cycle(input int round, input int offset [SLICES], input bit push [SLICES]);
+    bit pushed [SLICES];
+    int first;
+    longint unsigned start;
+    for (int k = 0; k < SLICES; k++) begin
+      pushed[k] = !push[k];
+      edge_take[k] = 0;
+      edge_fall[k] = 0;
+    end
+    slices_on_expect = 1'b0;
+    first = apb_posted;
+    fork
+      issue_command(CMD_POWER_DOWN);
+      begin
+        wait (apb_done > first);
+        start = apb_end_cycle;
+        edge_start = start;
+        edge_watch = 1'b1;
+        for (int c = 0; c < 32; c++) begin
+          for (int k = 0; k < slice_count; k++)
+            if (!pushed[k] && longint'(cycle) >= longint'(start) + offset[k]) begin
+              rz_queue[k].push_back(edge_quad(k, round, 1'b0));
+              pushed[k] = 1'b1;
+            end
+          @(posedge clk);
+          #(0.1);
+        end
+      end
+    join
+    finish_command(2000);
+    edge_watch = 1'b0;
+    slices_on_expect = 1'b1;
+    run_command(CMD_POWER_UP);
+  endtask
+
+  task automatic test_flush_edge();
+    int spread [] = '{0, -1, 1, -2, 2, -3, 3, 4};
+    int offset [SLICES];
+    bit met [SLICES];
+    bit tried [SLICES];
+    int guess;
+    bit learnt;
+    int waiting;
+    int latency;
+    int rounds;
+    guess = 4;
+    learnt = 1'b0;
+    for (int k = 0; k < SLICES; k++) begin
+      met[k] = 1'b0;
+      tried[k] = 1'b0;
+      offset[k] = 0;
+    end
+
+    // empty caches, so that each slice's next miss takes its first entry
+    power_cycle(0, offset, tried);
+
+    for (rounds = 0; rounds < 12; rounds++) begin
+      waiting = 0;
+      for (int k = 0; k < slice_count; k++)
+        if (!met[k])
+          waiting++;
+      if (waiting == 0)
+        break;
+
+      for (int k = 0; k < slice_count; k++)
+        rz_queue[k].push_back(edge_quad(k, rounds, 1'b1));
+      wait_drained(2000);
+      wait_cycles(30);
+
+      waiting = 0;
+      for (int k = 0; k < slice_count; k++) begin
+        tried[k] = !met[k];
+        offset[k] = met[k] ? 0 : guess + (learnt ? 0 : spread[waiting]);
+        if (!met[k])
+          waiting++;
+      end
+      power_cycle(rounds, offset, tried);
+      wait_drained(2000);
+
+      // A quad taken while rz_ready was still high gives the push-to-take
+      // latency, from which the next push time follows. All slices then try
+      // that time, and they spread around it again after a miss.
+      latency = -1;
+      waiting = 0;
+      for (int k = 0; k < slice_count; k++) begin
+        if (tried[k] && edge_take[k] != 0 && edge_take[k] + 1 == edge_fall[k])
+          met[k] = 1'b1;
+        if (tried[k] && edge_take[k] != 0 && edge_take[k] < edge_fall[k])
+          latency = int'(edge_take[k] - edge_start) - offset[k];
+        if (tried[k] && !met[k])
+          waiting++;
+      end
+      $display("flush edge round %0d: rz_ready fell %0d cycles after the CMD write, %0d slices left",
+               rounds, int'(edge_fall[0] - edge_start), waiting);
+      if (latency >= 0)
+        guess = int'(edge_fall[0] - edge_start) - 1 - latency;
+      else if (!learnt)
+        guess -= 4;
+      learnt = latency >= 0 && !(learnt && waiting != 0);
+    end
+    for (int k = 0; k < slice_count; k++)
+      if (!met[k])
+        fail($sformatf("slice %0d never took a quad in the cycle its flush began", k));
   endtask
 
   // Bank storm. Every slice first misses on 32 tiles of one bank with quads
@@ -1588,6 +1752,24 @@ module hsu_tb;
       issue_command((round == 0) ? CMD_FILL : (CMD_WRITEBACK | CMD_FILL));
       finish_command(5000);
       wait_drained(2000);
+    end
+
+    // ROUND ROBIN ACROSS IDLE CYCLES
+    // With the caches emptied by a write-back, slice 3 alone misses at one
+    // bank. Once the bank has been idle, slices 0 and 7 miss there in the
+    // same cycle. The grant after slice 3's goes to slice 7, so its pass mask
+    // leaves first. Every bank is tried in turn.
+    run_command(CMD_WRITEBACK, 3000);
+    for (int b = 0; b < bank_count; b++) begin
+      rz_queue[3].push_back(reader_quad(tile_in_bank(3, 3'(b), 30), 4'(b)));
+      wait_drained(500);
+      wait_cycles(20);
+      rz_queue[0].push_back(reader_quad(tile_in_bank(0, 3'(b), 30), 4'(b)));
+      rz_queue[7].push_back(reader_quad(tile_in_bank(7, 3'(b), 30), 4'(b)));
+      wait_drained(500);
+      if (last_mask_cycle[7] >= last_mask_cycle[0])
+        fail($sformatf("bank %0d: after slice 3, slice 0 was served at cycle %0d and slice 7 at cycle %0d",
+                       b, last_mask_cycle[0], last_mask_cycle[7]));
     end
     final_writeback(32'h06c0_0000);
   endtask
