@@ -67,6 +67,7 @@ package hsu_ref_pkg;
   localparam int MIN_ENTRIES = 8;
   logic [15:0] exact_beats [2][TILES];
   bit touched [TILES];
+  bit flushed [TILES];        // written back by a flush and not touched since
   int touched_count [SLICES];
   logic [10:0] last_tile [SLICES];
   bit last_tile_valid [SLICES];
@@ -344,18 +345,22 @@ package hsu_ref_pkg;
     return sample_min(samples) == sample_max(samples);
   endfunction
 
-  // A flush writes every entry back. The next miss seeds exact bounds only
-  // from a compacted word.
+  // A flush writes every entry back, with exact bounds where the slice held
+  // them, and the store keeps that word. The tile's next miss seeds exact
+  // bounds only from a compacted word.
   function automatic void exact_after_flush(input int from_image, input int to_image);
     for (int t = 0; t < TILES; t++)
-      exact_beats[to_image][t] = (exact_beats[from_image][t] == 16'hffff && tile_uniform(from_image, t[10:0]))
-                                 ? 16'hffff : 16'h0000;
+      exact_beats[to_image][t] = exact_beats[from_image][t];
     forget_residency();
+    for (int t = 0; t < TILES; t++)
+      flushed[t] = 1'b1;
   endfunction
 
   function automatic void forget_residency();
-    for (int t = 0; t < TILES; t++)
+    for (int t = 0; t < TILES; t++) begin
       touched[t] = 1'b0;
+      flushed[t] = 1'b0;
+    end
     for (int k = 0; k < SLICES; k++) begin
       touched_count[k] = 0;
       last_tile_valid[k] = 1'b0;
@@ -366,9 +371,10 @@ package hsu_ref_pkg;
   function automatic void exact_touch(input int k, input logic [10:0] tile);
     if (last_tile_valid[k] && last_tile[k] == tile)
       return;
-    if (touched[tile] && touched_count[k] > MIN_ENTRIES)
+    if (flushed[tile] || (touched[tile] && touched_count[k] > MIN_ENTRIES))
       exact_beats[ref_cur][tile] = (exact_beats[ref_cur][tile] == 16'hffff && tile_uniform(ref_cur, tile))
                                    ? 16'hffff : 16'h0000;
+    flushed[tile] = 1'b0;
     if (!touched[tile]) begin
       touched[tile] = 1'b1;
       touched_count[k]++;

@@ -1489,27 +1489,52 @@ module hsu_tb;
     check_slice_rates("back-to-back misses");
 
     // EXACT BOUNDS
-    // After the clear to 84, one sample of one beat of each tile is replaced,
-    // below 84 in even tiles, well above it in tiles 1 mod 4, and within its
-    // two low bits in tiles 3 mod 4. The lane, the beat and the value vary,
-    // so the beat and tile reductions and the copy to the write-back register
-    // see the extreme at every position, and the write-back must carry it
-    // exactly. In tiles 3 mod 4 every bit from bit 2 up is common to all
-    // samples, which the write-back's AND and OR masks must keep.
-    for (int n = 0; n < shape_columns * shape_rows; n++)
+    // After the clear to 84, one sample of one beat of each tile is replaced.
+    // In the first eight rows it goes below 84 in even tiles and above it in
+    // odd ones, to 00 and ff in rows 0 and 1, so that every bit of every
+    // beat's bounds moves the tile's. In the last eight rows it stays within
+    // the two low bits of 84, so every bit from bit 2 up is common to all
+    // samples and the write-back's AND and OR masks must keep it. The lane,
+    // the beat and the value vary, so the beat and tile reductions and the
+    // copy to the write-back register see the extreme at every position, and
+    // the write-back must carry it exactly.
+    for (int n = 0; n < 2 * shape_columns * shape_rows; n++)
       for (int k = 0; k < slice_count; k++) begin
         q = writer_quad(slice_tile(k, n % shape_columns, n / shape_columns), 4'(n + n / 16));
         q.coverage = 16'(1 << ((n + 5 * k + n / 16) % 16));
         q.front = {3'd7, 6'd0, 3'd2};
-        case (n % 4)
-          1: q.ref_value = 8'h88 + 8'($urandom_range(119));
-          3: q.ref_value = 8'h84 + 8'($urandom_range(3, 1));
-          default: q.ref_value = 8'h40 + 8'($urandom_range(63));
-        endcase
+        if (n >= shape_columns * shape_rows)
+          q.ref_value = 8'h84 + 8'($urandom_range(3, 1));
+        else if (n % 2)
+          q.ref_value = (n < 2 * shape_columns) ? 8'hff : 8'h84 + 8'($urandom_range(123, 1));
+        else
+          q.ref_value = (n < 2 * shape_columns) ? 8'h00 : 8'h40 + 8'($urandom_range(63));
         rz_queue[k].push_back(q);
       end
     wait_drained(4000);
-    final_writeback(32'h0100_0000);
+    apb_write(REG_WB_BASE, 32'h0100_0000);
+    run_command(CMD_WRITEBACK | CMD_CLEAR, 4000);
+
+    // BOUNDS IN EVERY ENTRY
+    // A power-down flushes every entry, so a slice's next eight tiles take its
+    // eight entries. In round r each of them gets 00 and ff in beat r, which
+    // then alone holds the tile's bounds. Over sixteen rounds every bit of
+    // every beat's bounds in every entry reaches the final write-back.
+    for (int round = 0; round < lane_count; round++) begin
+      for (int i = 0; i < MIN_ENTRIES; i++)
+        for (int k = 0; k < slice_count; k++)
+          for (int high = 0; high < 2; high++) begin
+            q = writer_quad(slice_tile(k, (MIN_ENTRIES * round + i) % shape_columns,
+                                       (MIN_ENTRIES * round + i) / shape_columns), 4'(round));
+            q.coverage = 16'(1 << ((i + 8 * high + k) % 16));
+            q.front = {3'd7, 6'd0, 3'd2};
+            q.ref_value = high ? 8'hff : 8'h00;
+            rz_queue[k].push_back(q);
+          end
+      wait_drained(2000);
+      power_down_up();
+    end
+    final_writeback(32'h0140_0000);
   endtask
 
   // One slice at a time holds quads behind a stalled pass-mask port while
@@ -1605,6 +1630,16 @@ module hsu_tb;
     run_command(CMD_POWER_UP);
   endtask
 
+  task automatic power_down_up();
+    int offset [SLICES];
+    bit push [SLICES];
+    for (int k = 0; k < SLICES; k++) begin
+      offset[k] = 0;
+      push[k] = 1'b0;
+    end
+    power_cycle(0, offset, push);
+  endtask
+
   task automatic test_flush_edge();
     int spread [] = '{0, -1, 1, -2, 2, -3, 3, 4};
     int offset [SLICES];
@@ -1624,7 +1659,7 @@ module hsu_tb;
     end
 
     // empty caches, so that each slice's next miss takes its first entry
-    power_cycle(0, offset, tried);
+    power_down_up();
 
     for (rounds = 0; rounds < 12; rounds++) begin
       waiting = 0;
