@@ -67,6 +67,7 @@ package hsu_ref_pkg;
   localparam int MIN_ENTRIES = 8;
   logic [15:0] exact_beats [2][TILES];
   bit touched [TILES];
+  bit flushed [TILES];        // written back by a flush and not touched since
   int touched_count [SLICES];
   logic [10:0] last_tile [SLICES];
   bit last_tile_valid [SLICES];
@@ -266,6 +267,8 @@ package hsu_ref_pkg;
   function automatic void check_writeback(input logic [10:0] tile, input logic [63:0] word);
     logic [2047:0] samples;
     logic [2047:0] expected;
+    logic [7:0] and_mask;
+    logic [7:0] or_mask;
     string problem;
     samples = word_samples(tile, word, bin_of_old);
     problem = summary_error(word, samples);
@@ -284,7 +287,37 @@ package hsu_ref_pkg;
       if (word[15:8] != sample_min(expected) || word[23:16] != sample_max(expected))
         fail($sformatf("write-back tile %03h word %016h: bounds %02h..%02h, exact %02h..%02h",
                        tile, word, word[15:8], word[23:16], sample_min(expected), sample_max(expected)));
+      prefix_masks(expected, and_mask, or_mask);
+      if ((word[31:24] & and_mask) != and_mask || (word[39:32] & ~or_mask) != 8'd0)
+        fail($sformatf("write-back tile %03h word %016h: masks %02h and %02h, the beat bounds give %02h and %02h",
+                       tile, word, word[31:24], word[39:32], and_mask, or_mask));
       exact_checked++;
+    end
+  endfunction
+
+  // Every bit above the highest bit in which a beat's minimum and maximum
+  // differ is common to all of that beat's samples.
+  function automatic void prefix_masks(input logic [2047:0] samples, output logic [7:0] and_mask,
+                                       output logic [7:0] or_mask);
+    logic [7:0] low;
+    logic [7:0] high;
+    logic [7:0] free;
+    and_mask = 8'hff;
+    or_mask = 8'h00;
+    for (int q = 0; q < 16; q++) begin
+      low = 8'hff;
+      high = 8'h00;
+      for (int i = 16 * q; i < 16 * q + 16; i++) begin
+        if (samples[8*i +: 8] < low)
+          low = samples[8*i +: 8];
+        if (samples[8*i +: 8] > high)
+          high = samples[8*i +: 8];
+      end
+      free = '0;
+      for (int b = 7; b >= 0; b--)
+        free[b] = (b < 7 && free[b+1]) || (low[b] != high[b]);
+      and_mask &= low & ~free;
+      or_mask |= high | free;
     end
   endfunction
 
@@ -312,18 +345,22 @@ package hsu_ref_pkg;
     return sample_min(samples) == sample_max(samples);
   endfunction
 
-  // A flush writes every entry back. The next miss seeds exact bounds only
-  // from a compacted word.
+  // A flush writes every entry back, with exact bounds where the slice held
+  // them, and the store keeps that word. The tile's next miss seeds exact
+  // bounds only from a compacted word.
   function automatic void exact_after_flush(input int from_image, input int to_image);
     for (int t = 0; t < TILES; t++)
-      exact_beats[to_image][t] = (exact_beats[from_image][t] == 16'hffff && tile_uniform(from_image, t[10:0]))
-                                 ? 16'hffff : 16'h0000;
+      exact_beats[to_image][t] = exact_beats[from_image][t];
     forget_residency();
+    for (int t = 0; t < TILES; t++)
+      flushed[t] = 1'b1;
   endfunction
 
   function automatic void forget_residency();
-    for (int t = 0; t < TILES; t++)
+    for (int t = 0; t < TILES; t++) begin
       touched[t] = 1'b0;
+      flushed[t] = 1'b0;
+    end
     for (int k = 0; k < SLICES; k++) begin
       touched_count[k] = 0;
       last_tile_valid[k] = 1'b0;
@@ -334,9 +371,10 @@ package hsu_ref_pkg;
   function automatic void exact_touch(input int k, input logic [10:0] tile);
     if (last_tile_valid[k] && last_tile[k] == tile)
       return;
-    if (touched[tile] && touched_count[k] > MIN_ENTRIES)
+    if (flushed[tile] || (touched[tile] && touched_count[k] > MIN_ENTRIES))
       exact_beats[ref_cur][tile] = (exact_beats[ref_cur][tile] == 16'hffff && tile_uniform(ref_cur, tile))
                                    ? 16'hffff : 16'h0000;
+    flushed[tile] = 1'b0;
     if (!touched[tile]) begin
       touched[tile] = 1'b1;
       touched_count[k]++;
