@@ -390,8 +390,9 @@ check-xcheck:
 	tests/xcheck/run.sh slice-netlist $(XCHECK_SLICE_NETLIST)
 
 # Scan shift through every chain of the stitched netlists, from random flop
-# state. The slice run takes about 13 minutes in Icarus; the top run holds
-# eight slices and twice the chain length, so it is left to make signoff.
+# state. The slice runs in Icarus in about 16 minutes. The top, with the slice
+# netlist under all eight instances, runs in Verilator in about 5 minutes,
+# most of it compiling.
 .PHONY: check-scan-slice check-scan-top
 check-scan-slice: $(SLICE_BUILD)/stitch.v
 	CHECK_ODB=$(SLICE_BUILD)/stitch.odb CHECK_TARGETS=scripts/floorplan_targets/hsu_slice.tcl CHECK_CHAINS=1 \

@@ -15,34 +15,6 @@ package scan_seed_pkg;
 
 endpackage
 
-// The kit's flop primitive holds x until its first clock edge. This wrapper
-// shows a random value from the seed until then. Its output also takes 20 ps,
-// so that a flop behind the zero-delay clock gates never sees its neighbour's
-// new value on the same edge.
-module altos_dff_random (
-  output q,
-  input  v,
-  input  clk,
-  input  d,
-  input  xcr
-);
-
-  wire held;
-  reg start;
-  reg clocked = 1'b0;
-
-  altos_dff u_kit (held, v, clk, d, xcr);
-
-  initial start = $random(scan_seed_pkg::seed);
-
-  always @(posedge clk) begin
-    clocked <= 1'b1;
-  end
-
-  assign #0.02 q = clocked ? held : start;
-
-endmodule
-
 module scan_shift_tb;
 
   `include "chains.svh"
@@ -57,6 +29,8 @@ module scan_shift_tb;
   int checked [CHAINS];
   int mismatches [CHAINS];
   int first_mismatch [CHAINS];
+  int start_bits = 0;  // bits of the starting state seen at scan_out
+  int start_ones = 0;
 
   // DESIGN
   // Functional inputs are left open. With scan_en high they reach D pins only.
@@ -85,8 +59,13 @@ module scan_shift_tb;
   // SHIFT
   // Each cycle drives a random bit into every chain, then compares each
   // scan_out just ahead of the rising edge with the bit driven a chain length
-  // earlier.
+  // earlier. The data stream takes its own copy of the seed at run time,
+  // because Verilator drops the package seed's initial value when $random
+  // updates it in place.
   initial begin
+    int data_seed;
+    data_seed = scan_seed_pkg::seed;
+    $display("NOTE data seed %0d", data_seed);
     for (int chain = 0; chain < CHAINS; chain++) begin
       checked[chain] = 0;
       mismatches[chain] = 0;
@@ -94,11 +73,15 @@ module scan_shift_tb;
     end
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
-        sent[cycle][chain] = $random(scan_seed_pkg::seed);
+        sent[cycle][chain] = 1'($random(data_seed));
       end
       scan_in = sent[cycle];
       #4;
       for (int chain = 0; chain < CHAINS; chain++) begin
+        if (cycle < chain_length(chain)) begin
+          start_bits++;
+          start_ones += int'(scan_out[chain] === 1'b1);
+        end
         if (cycle >= chain_length(chain)) begin
           checked[chain]++;
           if (scan_out[chain] !== (sent[cycle - chain_length(chain)][chain] ^ chain_inverted(chain))) begin
@@ -124,7 +107,7 @@ module scan_shift_tb;
     shortest = LONGEST;
     // A chain with fewer compared bits than EXTRA was never filled, so it fails too.
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (mismatches[chain] || checked[chain] < EXTRA) begin
+      if (mismatches[chain] != 0 || checked[chain] < EXTRA) begin
         $display("CHAIN %0d length %0d inverted %0d checked %0d mismatches %0d FAIL, first at cycle %0d",
                  chain, chain_length(chain), chain_inverted(chain), checked[chain], mismatches[chain],
                  first_mismatch[chain]);
@@ -136,7 +119,8 @@ module scan_shift_tb;
       shortest = chain_length(chain) < shortest ? chain_length(chain) : shortest;
     end
     $display("FIGURE scan_shift chains %0d shortest %0d longest %0d failing %0d", CHAINS, shortest, LONGEST, failing);
-    if (failing) begin
+    $display("FIGURE scan_shift starting state %0d ones in %0d bits", start_ones, start_bits);
+    if (failing != 0) begin
       $display("CHECK FAIL scan_shift: %0d of %0d chains do not shift", failing, CHAINS);
     end else begin
       $display("CHECK PASS scan_shift");

@@ -108,7 +108,8 @@ that placement. `.ci/run` calls it.
 Outside CI, `make signoff` builds both levels to GDS, runs `signoff` on each
 with `--record` and runs the project's own checks (`make own-checks`):
 the slices-off, control-output and test-mode runs, the scan shift through
-every chain (`make check-scan-slice`, `check-scan-top`), flat timing across
+every chain (`make check-scan-slice` in Icarus, `check-scan-top` in
+Verilator), flat timing across
 both levels (`make check-flat-timing`), and the SLVT, clock, idle-power and
 combined-IR figures (`make check-metrics`). `make handoff` gathers each
 level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and the top's
