@@ -390,7 +390,7 @@ check-xcheck:
 	tests/xcheck/run.sh slice-netlist $(XCHECK_SLICE_NETLIST)
 
 # Scan shift through every chain of the stitched netlists, from random flop
-# state. The slice runs in Icarus in about 16 minutes. The top, with the slice
+# state. The slice runs in Icarus in about 17 minutes. The top, with the slice
 # netlist under all eight instances, runs in Verilator in about 5 minutes,
 # most of it compiling.
 .PHONY: check-scan-slice check-scan-top

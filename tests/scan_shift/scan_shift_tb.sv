@@ -59,12 +59,12 @@ module scan_shift_tb;
   // SHIFT
   // Each cycle drives a random bit into every chain, then compares each
   // scan_out just ahead of the rising edge with the bit driven a chain length
-  // earlier. The data stream takes its own copy of the seed at run time,
-  // because Verilator drops the package seed's initial value when $random
-  // updates it in place.
+  // earlier. The data stream reads its own seed from the plusarg, apart from
+  // the flops' starting state. Verilator drops the package seed's initial
+  // value when $random updates it in place.
   initial begin
     int data_seed;
-    data_seed = scan_seed_pkg::seed;
+    data_seed = scan_seed_pkg::plusarg_seed();
     $display("NOTE data seed %0d", data_seed);
     for (int chain = 0; chain < CHAINS; chain++) begin
       checked[chain] = 0;
