@@ -164,3 +164,4 @@ Records:
 - :doc:`own_checks`
 - :doc:`top_clock_tree_first`
 - :doc:`top_clock_tree_views`
+- :doc:`top_scan_shift`
