@@ -232,7 +232,7 @@ TOP_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_CO
   TOP_RTL="$(abspath $(TOP_RTL))" $(SLICE_VIEWS) "DONT_USE_CELLS=$(SLICE_DONT_USE)"
 TOP_STAGE = LEVEL=hsu_top BUILD_DIR=$(TOP_BUILD) $(SLICE_VIEWS) $(OPENROAD) -exit -no_init \
   -threads $(NUM_CORES) -log $(TOP_BUILD)/logs/$(1).log $(2)
-TOP_SETTINGS := flow/scripts/load.tcl flow/hsu_top/settings.tcl
+TOP_SETTINGS := flow/scripts/load.tcl flow/hsu_top/settings.tcl flow/hsu_top/legalize.tcl
 TOP_SDC := constraints/hsu_top_func.sdc constraints/hsu_top_budgets.sdc
 
 .PHONY: synth-top floorplan-top grid-top scan-top place-top check-top image-top early-top clean-top
@@ -273,7 +273,7 @@ $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/grid.odb $(TOP_BUILD)/scan.stamp
 	$(call TOP_STAGE,scan,flow/scripts/scan_replace.tcl)
 
 $(TOP_BUILD)/place.stamp: FORCE
-	$(call early_stamp,flow/hsu_top/settings.tcl,flow/hsu_top/place.tcl flow/hsu_top/regions.tcl $(TOP_SDC))
+	$(call early_stamp,flow/hsu_top/settings.tcl,flow/hsu_top/legalize.tcl flow/hsu_top/place.tcl flow/hsu_top/regions.tcl $(TOP_SDC))
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/scan.odb $(TOP_BUILD)/place.stamp
 	$(call TOP_STAGE,place,flow/hsu_top/place.tcl)
@@ -300,13 +300,13 @@ TOP_TREE_STAGE = LEVEL=hsu_top BUILD_DIR=$(TOP_BUILD) SLICE_VIEW_DIR=$(abspath $
   $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(TOP_BUILD)/logs/$(1).log $(2)
 
 $(TOP_BUILD)/clock_tree.stamp: FORCE $(SLICE_TREE_FILES)
-	$(call tree_stamp,flow/hsu_top/settings.tcl,flow/scripts/load.tcl flow/hsu_top/clock_tree.tcl flow/scripts/clock_balance.tcl $(SLICE_TREE_FILES))
+	$(call tree_stamp,flow/hsu_top/settings.tcl,flow/scripts/load.tcl flow/hsu_top/legalize.tcl flow/hsu_top/clock_tree.tcl flow/scripts/clock_balance.tcl $(SLICE_TREE_FILES))
 
 $(TOP_BUILD)/clock_tree.odb: $(TOP_BUILD)/stitch.odb $(TOP_BUILD)/clock_tree.stamp
 	$(call TOP_TREE_STAGE,clock_tree,flow/hsu_top/clock_tree.tcl)
 
 $(TOP_BUILD)/cts.stamp: FORCE $(SLICE_TREE_FILES)
-	$(call tree_stamp,flow/hsu_top/settings.tcl,flow/scripts/load.tcl flow/scripts/cts.tcl flow/scripts/clock_balance.tcl $(TOP_SDC) $(SLICE_TREE_FILES))
+	$(call tree_stamp,flow/hsu_top/settings.tcl,flow/scripts/load.tcl flow/hsu_top/legalize.tcl flow/scripts/cts.tcl flow/scripts/clock_balance.tcl $(TOP_SDC) $(SLICE_TREE_FILES))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/clock_tree.odb $(TOP_BUILD)/cts.stamp
 	$(call TOP_TREE_STAGE,cts,flow/scripts/cts.tcl)
@@ -392,7 +392,8 @@ handoff: $(SLICE_BUILD)/final.gds $(TOP_BUILD)/final.gds views-final-slice views
 signoff:
 	$(MAKE) -k signoff-slice signoff-top own-checks \
 	  SLICES_OFF_NETLIST=$(TOP_FINAL_VIEW_DIR)/hsu_top.v XCHECK_TOP_NETLIST=$(TOP_FINAL_VIEW_DIR)/hsu_top.v \
-	  XCHECK_SLICE_NETLIST=$(SLICE_FINAL_VIEW_DIR)/hsu_slice.v
+	  XCHECK_SLICE_NETLIST=$(SLICE_FINAL_VIEW_DIR)/hsu_slice.v \
+	  SCAN_TOP_NETLIST=$(TOP_FINAL_VIEW_DIR)/hsu_top.v SCAN_SLICE_NETLIST=$(SLICE_FINAL_VIEW_DIR)/hsu_slice.v
 
 signoff-slice: $(SLICE_BUILD)/final.gds views-final-slice
 	signoff run signoff/hsu_slice.toml --record
@@ -425,14 +426,18 @@ check-xcheck:
 # netlist under all eight instances, runs in Verilator in about 5 minutes,
 # most of it compiling.
 .PHONY: check-scan-slice check-scan-top
-check-scan-slice: $(SLICE_BUILD)/stitch.v
+# The netlists default to the stitched ones; make signoff names the final views.
+SCAN_SLICE_NETLIST ?= $(SLICE_BUILD)/stitch.v
+SCAN_TOP_NETLIST ?= $(TOP_BUILD)/stitch.v
+
+check-scan-slice: $(SCAN_SLICE_NETLIST)
 	CHECK_ODB=$(SLICE_BUILD)/stitch.odb CHECK_TARGETS=scripts/floorplan_targets/hsu_slice.tcl CHECK_CHAINS=1 \
 	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
-	tests/scan_shift/run.sh slice $(SLICE_BUILD)/stitch.v $(SLICE_BUILD)/reports/scan_chains.txt
+	tests/scan_shift/run.sh slice $(SCAN_SLICE_NETLIST) $(SLICE_BUILD)/reports/scan_chains.txt
 
-check-scan-top: $(TOP_BUILD)/stitch.v $(SLICE_BUILD)/stitch.v
-	tests/scan_shift/run.sh top $(TOP_BUILD)/stitch.v $(TOP_BUILD)/reports/scan_chains.txt \
-	  $(SLICE_BUILD)/stitch.v $(SLICE_BUILD)/reports/scan_chains.txt
+check-scan-top: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
+	tests/scan_shift/run.sh top $(SCAN_TOP_NETLIST) $(TOP_BUILD)/reports/scan_chains.txt \
+	  $(SCAN_SLICE_NETLIST) $(SLICE_BUILD)/reports/scan_chains.txt
 
 # Flat timing across the hierarchy in OpenSTA: the top's netlist with the
 # slice's netlist under every instance, each level's SPEF, one session a mode

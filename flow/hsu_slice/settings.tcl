@@ -73,6 +73,7 @@ set setup_margin 5
 set repair_tns_percent 0
 set repair_iterations 300             ;# unbounded, repair ran 35 min for 4.9 ns of TNS at an unchanged WNS
 set hold_margin 15
+set scan_hold_buffer BUFx2_ASAP7_75t_R     ;# one on a scan input that misses hold across skewed groups
 
 # ROUTING
 # The first detailed route left M6 nearly empty and most of its 20,131

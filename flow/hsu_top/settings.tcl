@@ -52,6 +52,7 @@ set bump_pitch 40.0
 set bump_pad 16.0
 
 # PLACEMENT
+source [file join [file dirname [file normalize [info script]]] legalize.tcl]
 set place_density 0.60
 set region_density 0.35               ;# slice strips in the spine beside their pin edge
 set min_routing_layer M2
@@ -83,6 +84,7 @@ set clock_lead_tolerance 8
 # TIMING REPAIR
 set setup_margin 5
 set hold_margin 15
+set scan_hold_buffer BUFx2_ASAP7_75t_R     ;# one on a scan input that misses hold across skewed groups
 
 # ROUTING
 set route_adjustment 0.3

@@ -177,3 +177,33 @@ proc balance_port_registers {pins window buffer_cells rounds} {
     estimate_parasitics -placement
   }
 }
+
+# SCAN HOLD
+# Where a chain joins flops from groups that the tree clocks far apart, the
+# scan input misses hold at the fast corner. Repair can only buffer the whole
+# net, which also holds up the flop's functional load, so each such scan
+# input gets its own buffer, in rounds, until it meets the margin.
+proc buffer_scan_inputs {margin buffer_cell rounds} {
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set short {}
+    foreach pin [get_pins -quiet */SI] {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack ne "INF" && $slack < $margin} {
+        lappend short $pin
+      }
+    }
+    if {![llength $short]} {
+      break
+    }
+    foreach pin $short {
+      incr total
+      set iterm [sta::sta_to_db_pin $pin]
+      insert_buffer -net [sta::find_net [[$iterm getNet] getName]] -buffer_cell $buffer_cell \
+        -load_pins [list $pin] -buffer_name scan_hold_$total -net_name scan_hold_net_$total
+    }
+    estimate_parasitics -placement
+    puts "scan hold round $round: [llength $short] scan inputs buffered"
+  }
+  puts "scan hold buffers: $total"
+}

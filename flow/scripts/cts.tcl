@@ -25,7 +25,9 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
   -max_iterations $repair_iterations -verbose
 write_stage cts_setup
-repair_timing -hold -hold_margin $hold_margin -verbose
+source [file join $flow_dir clock_balance.tcl]
+buffer_scan_inputs $hold_margin $scan_hold_buffer 6
+repair_timing -hold -hold_margin $hold_margin -max_iterations $repair_iterations -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -38,7 +38,9 @@ global_route -end_incremental -congestion_report_file [report_file route_congest
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
   -max_iterations $repair_iterations -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+source [file join $flow_dir clock_balance.tcl]
+buffer_scan_inputs $hold_margin $scan_hold_buffer 6
+repair_timing -hold -hold_margin $hold_margin -max_iterations $repair_iterations -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file route_congestion_timing.rpt]

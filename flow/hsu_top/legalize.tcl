@@ -1,0 +1,45 @@
+# LEGALIZATION
+# Repair buffers long routes where they run, over the slices and SRAMs,
+# where no row lies within the legalizer's reach, so each cell over a macro
+# first steps to the macro's nearest edge.
+proc step_off_macros {} {
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set halo 1500
+      lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $macros {
+      lassign $box x1 y1 x2 y2
+      if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+        set moves [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
+          [list [expr {$y - $y1}] $x [expr {$y1 - 300}]] [list [expr {$y2 - $y}] $x $y2]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance new_x new_y
+        $inst setLocation $new_x $new_y
+        incr moved
+        break
+      }
+    }
+  }
+  if {$moved} {
+    puts "cells stepped off the macros: $moved"
+  }
+}
+
+if {![llength [info commands detailed_placement_over_macros]]} {
+  rename detailed_placement detailed_placement_over_macros
+  proc detailed_placement {args} {
+    step_off_macros
+    detailed_placement_over_macros {*}$args
+  }
+}
