@@ -1,7 +1,7 @@
 # LEGALIZATION
 # Repair buffers long routes where they run, over the slices and SRAMs,
 # where no row lies within the legalizer's reach, so each cell over a macro
-# first steps to the macro's nearest edge.
+# first steps to the macro's nearest edge inside the core.
 proc step_off_macros {} {
   set block [ord::get_db_block]
   set macros {}
@@ -13,6 +13,7 @@ proc step_off_macros {} {
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     }
   }
+  set core [$block getCoreArea]
   set moved 0
   foreach inst [$block getInsts] {
     if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
@@ -22,8 +23,17 @@ proc step_off_macros {} {
     foreach box $macros {
       lassign $box x1 y1 x2 y2
       if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
-        set moves [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
-          [list [expr {$y - $y1}] $x [expr {$y1 - 300}]] [list [expr {$y2 - $y}] $x $y2]]
+        set moves {}
+        foreach move [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
+          [list [expr {$y - $y1}] $x [expr {$y1 - 300}]] [list [expr {$y2 - $y}] $x $y2]] {
+          lassign $move distance new_x new_y
+          if {$new_x >= [$core xMin] && $new_x < [$core xMax] && $new_y >= [$core yMin] && $new_y < [$core yMax]} {
+            lappend moves $move
+          }
+        }
+        if {![llength $moves]} {
+          break
+        }
         lassign [lindex [lsort -integer -index 0 $moves] 0] distance new_x new_y
         $inst setLocation $new_x $new_y
         incr moved
