@@ -107,7 +107,7 @@ $(SLICE_BUILD)/global_place.odb: $(SLICE_BUILD)/scan.odb $(SLICE_BUILD)/global_p
 stitch-slice: $(SLICE_BUILD)/stitch.odb
 
 $(SLICE_BUILD)/stitch.stamp: FORCE
-	$(call stamp,$(SLICE_SETTINGS) flow/scripts/stitch.tcl)
+	$(call tree_stamp,flow/hsu_slice/settings.tcl,flow/scripts/load.tcl flow/scripts/stitch.tcl)
 
 $(SLICE_BUILD)/stitch.odb: $(SLICE_BUILD)/place.odb $(SLICE_BUILD)/stitch.stamp
 	$(call SLICE_STAGE,stitch,stitch)
@@ -283,7 +283,7 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/scan.odb $(TOP_BUILD)/place.stamp
 stitch-top: $(TOP_BUILD)/stitch.odb
 
 $(TOP_BUILD)/stitch.stamp: FORCE
-	$(call stamp,$(TOP_SETTINGS) flow/scripts/stitch.tcl)
+	$(call tree_stamp,flow/hsu_top/settings.tcl,flow/scripts/load.tcl flow/hsu_top/legalize.tcl flow/scripts/stitch.tcl)
 
 $(TOP_BUILD)/stitch.odb: $(TOP_BUILD)/place.odb $(TOP_BUILD)/stitch.stamp
 	$(call TOP_STAGE,stitch,flow/scripts/stitch.tcl)

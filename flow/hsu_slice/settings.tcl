@@ -76,6 +76,7 @@ set hold_margin 15
 set scan_hold_buffer BUFx2_ASAP7_75t_R     ;# one on a scan input that misses hold across skewed groups
 
 # ROUTING
+set route_repair_iterations 100        ;# repair on routed wires moved WNS by nothing in 300 iterations on the slice
 # The first detailed route left M6 nearly empty and most of its 20,131
 # markers on M2, so global routing keeps more of M2 and M3 free and sends
 # longer routes up.

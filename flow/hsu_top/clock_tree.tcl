@@ -5,6 +5,7 @@ load_timing
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_routing_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_wire_layer
+set_wire_rc -signal -layer $signal_wire_layer
 set_cmd_units -time ps
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -5,6 +5,11 @@ load_timing
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_routing_layer-$max_routing_layer
 
+# The top's long routes run on M4 to M7, so the estimate takes a mid layer's
+# resistance, not the platform's figure for the lower layers, which had
+# repair string repeaters every 60 um over the slices.
+set_wire_rc -signal -layer $signal_wire_layer
+
 # The flow times scan_en as a plain input, so that its tree is buffered and
 # shift paths get hold repair with the functional ones. Sign-off holds it per mode.
 unset_case_analysis [get_ports scan_en]

@@ -54,6 +54,7 @@ set bump_pad 16.0
 # PLACEMENT
 source [file join [file dirname [file normalize [info script]]] legalize.tcl]
 set place_density 0.60
+set signal_wire_layer M5
 set region_density 0.35               ;# slice strips in the spine beside their pin edge
 set min_routing_layer M2
 set max_routing_layer M7
@@ -87,5 +88,6 @@ set hold_margin 15
 set scan_hold_buffer BUFx2_ASAP7_75t_R     ;# one on a scan input that misses hold across skewed groups
 
 # ROUTING
+set route_repair_iterations 100        ;# repair on routed wires moved WNS by nothing in 300 iterations on the slice
 set route_adjustment 0.3
 set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

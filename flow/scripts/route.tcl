@@ -37,11 +37,15 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [report_file route_congestion_design.rpt]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
-  -max_iterations $repair_iterations -verbose
+  -max_iterations $route_repair_iterations -verbose
+
+# The scan inputs' own buffers are inserted inside the incremental route,
+# since the router crashed legalizing around nets that it had not seen made
+# (a segmentation fault in GlobalRouter::addDirtyNet).
+global_route -start_incremental
 source [file join $flow_dir clock_balance.tcl]
 buffer_scan_inputs $hold_margin $scan_hold_buffer 6
-repair_timing -hold -hold_margin $hold_margin -max_iterations $repair_iterations -verbose
-global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -max_iterations $route_repair_iterations -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file route_congestion_timing.rpt]
 check_placement -verbose
