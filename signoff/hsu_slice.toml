@@ -94,3 +94,12 @@ build = "openroad -exit -no_init tests/faults/move_slice_pin.tcl"
 command = "CHECK_ODB=build/flow_slice/place.odb CHECK_TARGETS=scripts/floorplan_targets/hsu_slice.tcl CHECK_CHAINS=0 openroad -exit -no_init scripts/check_floorplan.tcl"
 needs = ["build/flow_slice/place.odb"]
 says = "FAIL pins"
+
+# The clock report fails when one port register is clocked far behind the others.
+[[fault]]
+name = "late_port_register"
+build = "LEVEL=hsu_slice BUILD_DIR=build/flow_slice openroad -exit -no_init tests/faults/late_port_register.tcl"
+command = "LEVEL=hsu_slice BUILD_DIR=build/flow_slice CLOCK_ODB=build/faults/late_port_register.odb openroad -exit -no_init scripts/clock_report.tcl"
+needs = ["build/flow_slice/final.odb"]
+says = "FAIL"
+
