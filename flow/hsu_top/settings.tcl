@@ -89,5 +89,9 @@ set scan_hold_buffer BUFx2_ASAP7_75t_R     ;# one on a scan input that misses ho
 
 # ROUTING
 set route_repair_iterations 100        ;# repair on routed wires moved WNS by nothing in 300 iterations on the slice
-set route_adjustment 0.3
+# M7 carries only straight routes over the slices, in a plan made track by
+# track, and a derated gcell beside a strap keeps no track at all, so M7 is
+# not derated. The spine's crossbar was sized at 65% of the raw M4 and M6
+# tracks, which a uniform 0.3 would fill.
+set route_adjustment {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.1 M7 0.0}
 set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

@@ -4,7 +4,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_routing_layer-$max_routing_layer
 
 # Congestion estimate on the placed database, outside CI
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.3
+if {[llength $route_adjustment] == 1} {
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+} else {
+  foreach {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 global_route -allow_congestion -congestion_iterations 3 \
   -congestion_report_file [report_file global_route_congestion.rpt] -verbose
 
