@@ -71,7 +71,7 @@ named by their plusargs and layout runs by their record in runs/.
      - In shift, a scan flop drives isolation, the rail or the slices' reset.
      - serious
      - ``test_mode`` forces them safe, and the shift mode holds it.
-     - ``make check-test-mode`` on the RTL: six sequencer states in shift, capture and functional mode. Passes. The scan shift simulation through every chain of the final netlist, from random sequencer state, is not built yet.
+     - ``make check-test-mode`` on the RTL: six sequencer states in shift, capture and functional mode. Passes. The scan shift through every chain from random flop state passes on the stitched netlists (``make check-scan-top``, 21 chains in 289 s, run top-scan-shift); on the final netlists it runs under ``make signoff``, not yet run.
    * - DR-9
      - Port budgets had no clock reference and left nothing for the clock's
        trip across the top.

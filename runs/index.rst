@@ -148,6 +148,24 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - not run
      - not run
      - not read
+   * - slice-slot-pins
+     - ``hsu_slice``, 8 entries, RTL of 0bcff61, flow of 52c74e2 to 04d6328
+     - clock tree and repair; global route with repair
+     - -55.09 (-43.75 after the tree)
+     - -2.63 (-0.49 after the tree)
+     - +21.4 ps at SS, -3.7 ps at FF
+     - 0
+     - not run
+     - 9,035 um2, 63%
+   * - top-spine
+     - ``hsu_top`` at dc1635d, on the placed views of slice-slot-pins
+     - place, scratch global route
+     - -522.0 (-423.4 on the next placement)
+     - -828.9 (-500.7)
+     - not run
+     - 198,013; 134,133 with M7 not derated; 344,456 on the next
+     - not run
+     - 136,796 um2 with macros, 61%
 
 Records:
 
@@ -165,3 +183,5 @@ Records:
 - :doc:`top_clock_tree_first`
 - :doc:`top_clock_tree_views`
 - :doc:`top_scan_shift`
+- :doc:`slice_slot_pins`
+- :doc:`top_spine`

@@ -56,6 +56,27 @@ if {[info exists ::clock_tree_built]} {
 
 write_timing_model -library_name ${level}_[string tolower $view_corner] -cell_name $level \
   [file join $view_dir ${level}_[string tolower $view_corner].lib]
+# The abstract's obstructions stop where the block's shapes stop, which left
+# strips of 1.1 um at the sides and 2.1 um at the far edge that the top's
+# router used to cross a slice on layers that the slice fills. Each layer's
+# obstruction is widened to the whole outline.
 if {$view_corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers [file join $view_dir $level.lef]
+  set lef [file join $view_dir $level.lef]
+  write_abstract_lef -bloat_occupied_layers $lef
+  set box [[ord::get_db_block] getDieArea]
+  set outline [format "RECT  0 0 %.3f %.3f ;" [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+  set handle [open $lef]
+  set text [read $handle]
+  close $handle
+  regexp -indices {\n  OBS\n.*?\n  END\n} $text span
+  if {![info exists span]} {
+    error "$lef has no obstructions"
+  }
+  lassign $span first last
+  set section [string range $text $first $last]
+  regsub -all {(LAYER M[1-6] ;\n)\s*RECT[^;]*;} $section "\\1     $outline" section
+  set text [string replace $text $first $last $section]
+  set handle [open $lef w]
+  puts -nonewline $handle $text
+  close $handle
 }

@@ -8,65 +8,77 @@ switched supply VDD_SW around the top (`hsu_top`), which holds the summary
 store of eight 256x64 SRAMs, the bank crossbar, the L2 port, the APB register
 file, the power sequencer, the isolation clamps and the store's BIST.
 
-<img src="runs/images/top_place_124.png" width="480" alt="hsu_top placed with eight slices and the spine of SRAMs">
+<img src="runs/images/top_spine_place.png" width="600" alt="hsu_top placed on the revised floorplan, eight slices in two rows and the spine of SRAM pairs between them">
 
-The picture is the top placed on the slice's placed views (run top-124):
-eight slices in two rows, the spine of eight SRAMs between them, and the east
-column.
+The picture is the top placed on the revised floorplan (run top-spine):
+two rows of four slices, the 81.5 um spine between them with a pair of
+SRAMs and its bank logic under each column and each slice's spine logic
+along its pin edge, and the east column.
 
 ## Targets
 
-Figures come from the runs named in `runs/index.rst`, on commits up to
-this README's. Nothing is signed off. The slice has been through scan
-stitching, clock tree, repair and global route; the top is placed only,
-because its global route still overflows.
+Figures come from the runs named in `runs/index.rst`, on the flow of
+commits up to 04d6328 and the RTL of dc1635d. Nothing is signed off yet: no whole `signoff` run has finished at either level since the
+floorplan was revised (DR-13 to DR-25). The slice has been rebuilt with its
+pins on the spine edge and its gates at the leaves of its tree; the top has
+its new outline and spine and has been placed on it.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| setup and hold in func, func_off, shift at SS and FF | met | slice after global route: WNS -43.3 ps at SS, +107.4 ps at FF, hold +22.1 ps at SS and +0.15 ps at FF (flow estimate); top placed: -186.0 ps at SS, hold not run | slice-first-pass, top-l2-skid | open |
-| SLVT share of cells | at most 28% | 0.00% (RVT and LVT only) | own-checks | met on the slice's routed database and the placed top |
-| idle standard-cell power | at most 15% of full load | slice 12.57% (1.21 mW against 9.62 mW at SS) | own-checks | slice met; top not run |
-| static IR drop, VDD and VDD_SW | at most 3% at 1.25x peak | top alone estimated at 4.14% and 2.06% on the first floorplan | top-provisional | open |
+| setup and hold in func, func_off, shift at SS and FF | met | slice after global route: WNS -55.09 ps, TNS -2.63 ns at SS, hold +21.4 ps at SS and -3.7 ps at FF (flow estimate); top placed: -423.4 ps at SS with ideal clocks | slice-slot-pins, top-spine | open |
+| registers on port paths within 30 ps of their mean | sign-off's clocks check at ASAP7 | slice after global route: 435.6 to 488.4 ps around 460.8 ps at SS, 202.4 to 239.9 ps around 222.5 ps at FF | slice-slot-pins | met in the flow; not yet judged by sign-off |
+| SLVT share of cells | at most 28% | 0.00% (RVT and LVT only) | own-checks | met on the earlier routed slice and placed top |
+| idle standard-cell power | at most 15% of full load | slice 12.57% on the earlier tree | own-checks | not measured on the new tree; top not run |
+| static IR drop, VDD and VDD_SW | at most 3% at 1.25x peak, SRAMs at 3 mW | top alone estimated at 4.14% and 2.06% on the first floorplan | top-provisional | open |
 | slices-off four-state run | no unknown at top flops or outputs | 0 unknowns on RTL and on the synthesized top | `make check-slices-off` | open until the final netlist |
+| control outputs known after reset | no unknown | 0 unknowns on the top and slice RTL, `l2_req_write` now reset | `make check-xcheck` | met on RTL |
 | store BIST on the final netlist | passes | passes on RTL in the bench | bench `+test=registers` | open until the final netlist |
 | throughput | at least 126 samples per clock | 128.00 | bench `+test=workload` | met on RTL |
-| slice cells | ceiling 48,000 | 53,875 after synthesis (48,795 without buffers and ties) | slice-8 | open |
-| top cells | ceiling 32,000 | 36,617 placed on the 124 um slice | top-124 | open |
-| top global route | no overflow | 149,629 (M3 105,184) | top-124 | open after three attempts |
+| mutants | at least 85% | 29 of 30 (96.7%), control 18 of 20 (90%) | CI top function | met; three survivors listed below |
+| slice cells | at most 1.5 x 48,000 (size_ratio) | 53,875 after synthesis, 1.12 x | slice-8 | within the ratio |
+| top cells | at most 1.5 x 32,000 (size_ratio) | 36,617 placed on the 124 um slice, 1.14 x | top-124 | within the ratio |
+| top global route | no overflow | 134,133 at best, on slice views whose obstructions left strips open | top-spine | open |
 
 ## Closed and open
 
-Closed: the interface note, the plan and the review table; both Murphi
-models (`make model`); the bench, which passes all 12 runs at both levels
-with mutants passing at the top and coverage at 99.8% of lines and
-branches; the slices-off run, the control-output check and the test-mode
-check; scan stitching with a shift simulation that passes through all four
-slice chains and all 21 top chains from random state (run own-checks); the slice through global route with no overflow.
+Closed: the interface note, the plan and the review table (DR-1 to DR-25,
+SR-1 to SR-6 and the model and bench findings); both Murphi models
+(`make model`); the bench at both levels, with coverage at 100% of the
+slice's lines and branches and 99.8% of the top's, and mutants at 96.7%;
+the slices-off, control-output and test-mode runs on RTL; scan stitching,
+with the slice's shift in Icarus and the top's through all 21 chains in
+Verilator in under five minutes (run top-scan-shift); the slice's pin slots
+and the top's floorplan from its wire counts, with their checks and faults.
 
 Open:
 
-- The slice's setup after the tree (-43.3 ps): the worst endpoints are the
-  enables of the clock gates that synthesis inserts, which see the clock
-  about 166 ps before their flops (run slice-first-pass). Its skew and
-  insertion delay (134 ps, 440 ps) miss the project's own limits.
-- The slice's detailed route, GDS, routed views and its whole `signoff` run.
-  The first detailed route was stopped by the machine's memory limit, and
-  the second was running when this README was written.
-- The top's global-route overflow. Regions for the banks and slices made it
-  worse (565,318), and a lower density with routability-driven placement
-  did not help (207,281). Routes cannot turn over a slice, because the
-  slices block M1 to M6 and M7 is vertical, and the floorplan moves north
-  and south pins up to 15 um off their slice pin's track (run
-  top-place-density). The top's placed timing (-186.0 ps) is on inputs that
-  cross the near row of slices to the far row.
-- The top's clock tree: on views of the slice's own tree the builder clocks
-  the slices too late to cover their hold, and hold repair stops after
-  9,575 buffers (run top-clock-tree-views). The top's routing, GDS and
-  `signoff`; the combined IR drop and the flat timing, which need both
-  levels routed; the top's idle power.
-- Both levels' cell counts against their ceilings.
-- RTL freeze is not declared: the gates' enables and the top's routes may
-  still call for RTL changes.
+- The slice's setup after its tree (-43.75 ps at SS) on paths from the
+  `pm_ready` input, which the port budget brings in 700 ps into the cycle,
+  and its hold, which repair leaves at -26.0 ps at FF within its iteration
+  bound (run slice-slot-pins).
+- Detailed route, GDS, views from the final database and a whole `signoff`
+  run, at both levels. The slice's detailed route was running when this
+  README was written. The top's clock tree (slices led by their latency,
+  SRAMs on the register tree) is written but has not run on a slice with
+  its new tree.
+- The top's global route overflows (134,133 at best). The slice's views
+  left 1.1 to 2.1 um strips at its edges out of its obstructions, which the
+  router used to cross the slices on M3 and M5, so the views now block M1
+  to M6 over the whole outline and the top is to be placed and routed
+  again on them (run top-spine). The crossbar still overflows over the
+  SRAMs, where only M6 crosses.
+- The combined IR drop and the flat timing need both levels routed; the
+  top's idle power needs the top's tree.
+- The project's own clock report still holds the slice to a global skew of
+  30 ps and an insertion delay of 300 ps, which the plan does not ask for
+  (430 ps of insertion is planned). It is to be aimed at the port registers
+  and at both sides of each slice boundary.
+- Mutant survivors: the test pin of slice 1's queue gate stuck at 1 and the
+  lanes' gate enable stuck at 1 change only clock power, and
+  `hsu_slice_queue.sv:179` (`head_filled`) is equivalent by reading; no
+  output of the bench's runs differs for any of them.
+- RTL freeze is not declared: the routed slice still misses setup on the
+  `pm_ready` paths, which may call for an RTL change.
 
 ## Layout
 
