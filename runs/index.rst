@@ -166,6 +166,15 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 198,013; 134,133 with M7 not derated; 344,456 on the next
      - not run
      - 136,796 um2 with macros, 61%
+   * - top-clock-lead
+     - ``hsu_top`` placement of top-spine in a scratch folder, slice views of slice-slot-pins after global route
+     - stitch, clock tree
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - slice boundaries within -5.2 to +15.0 ps at SS, -12.1 to +6.5 ps at FF
 
 Records:
 
@@ -185,3 +194,4 @@ Records:
 - :doc:`top_scan_shift`
 - :doc:`slice_slot_pins`
 - :doc:`top_spine`
+- :doc:`top_clock_lead`

@@ -161,19 +161,56 @@ proc lead_error {} {
   set slices [expr {[mean_arrival $slice_pins arrival_max_rise] + [dict get $slice_latency ss]}]
   return [expr {$slices - $registers}]
 }
+# The slices first meet the latest of them, each through single-load stages
+# ahead of its gate's clock pin.
+proc pin_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+set latest [tcl::mathfunc::max {*}[lmap pin $slice_pins {pin_arrival $pin}]]
+set added 0
+foreach gate $slice_gates pin $slice_pins {
+  set stage_delay 20.0
+  while {$latest - [pin_arrival $pin] > max($clock_lead_tolerance, $stage_delay / 2)} {
+    incr added
+    set before [pin_arrival $pin]
+    set input [[$gate findITerm CLK] getNet]
+    insert_buffer -net [sta::find_net [$input getName]] -buffer_cell $clock_lead_buffer \
+      -load_pins [list [sta::find_pin [$gate getName]/CLK]] -buffer_name clk_slice_lead_$added \
+      -net_name clk_slice_lead_net_$added
+    [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst] setLocation {*}[$gate getLocation]
+    estimate_parasitics -placement
+    set stage_delay [expr {[pin_arrival $pin] - $before}]
+    if {$stage_delay < 1.0 || $added > 200} {
+      error "slice clock pins do not converge"
+    }
+  }
+}
+puts [format "slice clock pins within %.1f ps of the latest after %d stages" \
+  [expr {$latest - [tcl::mathfunc::min {*}[lmap pin $slice_pins {pin_arrival $pin}]]}] $added]
+
+# Each stage goes ahead of a root buffer's input, so that it drives one pin
+# and adds the same delay at every step. Stages stop once the error is
+# within half a stage.
 set stage 0
 set error [lead_error]
 puts [format "slice registers %.1f ps after the top's before the lead" $error]
-set previous_error [expr {abs($error) + 1}]
-while {abs($error) > $clock_lead_tolerance && abs($error) < $previous_error} {
-  set previous_error [expr {abs($error)}]
+set stage_delay 0.0
+while {abs($error) > max($clock_lead_tolerance, $stage_delay / 2)} {
   incr stage
-  set net [expr {$error > 0 ? $register_root : $slice_feed}]
-  insert_buffer -net [sta::find_net [$net getName]] -buffer_cell $clock_lead_buffer \
-    -buffer_name clk_lead_$stage -net_name clk_lead_net_$stage -location [list [expr {$port_x / 1000.0}] [expr {$port_y / 1000.0}]]
+  set root [expr {$error > 0 ? "clk_register_root" : "clk_slice_root"}]
+  set input [[[$block findInst $root] findITerm A] getNet]
+  insert_buffer -net [sta::find_net [$input getName]] -buffer_cell $clock_lead_buffer \
+    -load_pins [list [sta::find_pin $root/A]] -buffer_name clk_lead_$stage -net_name clk_lead_net_$stage
+  set root_inst [$block findInst $root]
+  [[[[$root_inst findITerm A] getNet] getFirstOutput] getInst] setLocation {*}[$root_inst getLocation]
   estimate_parasitics -placement
+  set previous $error
   set error [lead_error]
-  puts [format "lead stage %d on %s: slice registers %.1f ps after the top's" $stage [$net getName] $error]
+  set stage_delay [expr {abs($previous - $error)}]
+  puts [format "lead stage %d ahead of %s: slice registers %.1f ps after the top's" $stage $root $error]
+  if {$stage > 60 || $stage_delay < 1.0} {
+    error "the lead does not converge"
+  }
 }
 
 # WINDOW AT BOTH CORNERS

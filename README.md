@@ -59,8 +59,9 @@ Open:
 - Detailed route, GDS, views from the final database and a whole `signoff`
   run, at both levels. The slice's detailed route was running when this
   README was written. The top's clock tree (slices led by their latency,
-  SRAMs on the register tree) is written but has not run on a slice with
-  its new tree.
+  SRAMs on the register tree) brings every slice boundary within 15.0 ps
+  at SS and 12.1 ps at FF on a scratch placement (run top-clock-lead), but
+  has not run in the flow, and repair after it has not run.
 - The top's global route overflows (134,133 at best). The slice's views
   left 1.1 to 2.1 um strips at its edges out of its obstructions, which the
   router used to cross the slices on M3 and M5, so the views now block M1
