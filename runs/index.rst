@@ -163,7 +163,7 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - -522.0 (-423.4 on the next placement)
      - -828.9 (-500.7)
      - not run
-     - 198,013; 134,133 with M7 not derated; 344,456 on the next
+     - 198,013; 134,133 with M7 not derated; 344,456 on the next; 367,111 on widened slice views
      - not run
      - 136,796 um2 with macros, 61%
    * - top-clock-lead

@@ -106,7 +106,7 @@ The next placement (signal wires at M5's resistance, cells stepped to a
 slice's spine edge) reads WNS -423.4 ps and TNS -500.7 ns at SS, and its
 global route overflows by 344,456, 186,140 of it on M5.
 
-The markers over the slices explain both runs. The slice's abstract stops
+The markers over the slices pointed first at the slice's abstract. The slice's abstract stops
 its obstructions where its shapes stop, at 1.152 um from its sides and
 2.137 um from its far edge::
 
@@ -117,8 +117,24 @@ so the router crossed the slices through those strips on M3 and M5, the
 layers that the slice fills, and through gcells of no capacity (for
 example ``dc_wr_data[54]`` at 114.3, 82.4 um, ``capacity:0 usage:1``). The
 views now widen every obstruction from M1 to M6 to the slice's whole
-outline. The horizontal markers over the SRAMs and in the spine are the
-crossbar, which only M6 carries over an SRAM.
+outline. The top placed again on the widened views (same placement figures,
+-423.4 ps) still overflows, by 367,111::
+
+    M3             3438174        957053           27.84%             2 /  8 / 114910
+    M5             3170639        806061           25.42%             2 /  5 / 178535
+    M7             2838586        169884            5.98%             1 /  3 / 18713
+
+    Vertical, south slices                    15888
+    Horizontal, over SRAMs                    12816
+    Horizontal, spine                         10101
+
+so the gaps were not the cause: the router still assigns the vertical
+crossings over the south slices to M3 and M5, which the slice fills, while
+M7 carries 6% of its tracks. Why M7 is not taken there (the layer
+assignment of long routes, or gcells beside the straps with no track left)
+is open; routing each crossing on its M7 track before global routing is
+the next thing to try. The horizontal markers over the SRAMs and in the
+spine are the crossbar, which only M6 carries over an SRAM.
 
 The first completed placement (east to the right, the spine
 with its SRAM pairs and bank logic across the middle, the slice strips at

@@ -37,7 +37,7 @@ its new outline and spine and has been placed on it.
 | mutants | at least 85% | 29 of 30 (96.7%), control 18 of 20 (90%) | CI top function | met; three survivors listed below |
 | slice cells | at most 1.5 x 48,000 (size_ratio) | 53,875 after synthesis, 1.12 x | slice-8 | within the ratio |
 | top cells | at most 1.5 x 32,000 (size_ratio) | 36,617 placed on the 124 um slice, 1.14 x | top-124 | within the ratio |
-| top global route | no overflow | 134,133 at best, on slice views whose obstructions left strips open | top-spine | open |
+| top global route | no overflow | 134,133 at best; 367,111 on the widened slice views | top-spine | open |
 
 ## Closed and open
 
@@ -62,12 +62,12 @@ Open:
   SRAMs on the register tree) brings every slice boundary within 15.0 ps
   at SS and 12.1 ps at FF on a scratch placement (run top-clock-lead), but
   has not run in the flow, and repair after it has not run.
-- The top's global route overflows (134,133 at best). The slice's views
-  left 1.1 to 2.1 um strips at its edges out of its obstructions, which the
-  router used to cross the slices on M3 and M5, so the views now block M1
-  to M6 over the whole outline and the top is to be placed and routed
-  again on them (run top-spine). The crossbar still overflows over the
-  SRAMs, where only M6 crosses.
+- The top's global route overflows (134,133 at best, 367,111 on slice
+  views that block M1 to M6 over their whole outline). The router assigns
+  the vertical crossings over the south slices to M3 and M5 while M7 carries
+  6% of its tracks, and the crossbar overflows over the SRAMs, where only M6
+  crosses (run top-spine). Routing each crossing on its M7 track before
+  global routing is the next thing to try.
 - The combined IR drop and the flat timing need both levels routed; the
   top's idle power needs the top's tree.
 - The project's own clock report still holds the slice to a global skew of
