@@ -150,12 +150,12 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - not read
    * - slice-slot-pins
      - ``hsu_slice``, 8 entries, RTL of 0bcff61, flow of 52c74e2 to 04d6328
-     - clock tree and repair; global route with repair
+     - clock tree and repair; global route with repair; first pass of detailed route
      - -55.09 (-43.75 after the tree)
      - -2.63 (-0.49 after the tree)
      - +21.4 ps at SS, -3.7 ps at FF
      - 0
-     - not run
+     - 28,904 router markers after the first pass
      - 9,035 um2, 63%
    * - top-spine
      - ``hsu_top`` at dc1635d, on the placed views of slice-slot-pins

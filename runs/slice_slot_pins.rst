@@ -118,6 +118,23 @@ The placed picture, after the tree (the pin edge at the bottom):
 .. image:: images/slice_slot_pins_tree.png
    :width: 400
 
-Not run or not met in this record: detailed route, fill, GDS, final views and
-the whole sign-off run. The detailed route was started on this route
-database at twelve threads when this record was written.
+Detailed route
+--------------
+
+The detailed route ran on this database at twelve threads beside the top's
+runs. Its first pass took 1 h 10 min (peak 19.5 GB) and left more markers
+than the first slice's (20,131), most of them on M2 and M3 again::
+
+    [INFO DRT-0199]   Number of violations = 28904.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    Metal Spacing      301      0   2933      0   3725      0    849      0    137      0      6
+    Short                0      1   1406     47   1352     36    367     33     97      2      8
+    eolKeepOut           0      0   6795      0    827      0    912      0     84      0      0
+
+The global-route adjustments of 0.6 on M2 and 0.45 on M3 did not move the
+routes off those layers (M6 still carries 5.8% of its tracks), and the
+scan inputs' own hold buffers (4,904 after the tree, 1,447 more after
+global route) add cells where the chains cross skewed groups. The pins'
+layer, M5, has few markers. The route was in its second pass when the
+session ended, so no final database, GDS, final views or sign-off run came
+of it.

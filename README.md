@@ -57,8 +57,9 @@ Open:
   and its hold, which repair leaves at -26.0 ps at FF within its iteration
   bound (run slice-slot-pins).
 - Detailed route, GDS, views from the final database and a whole `signoff`
-  run, at both levels. The slice's detailed route was running when this
-  README was written. The top's clock tree (slices led by their latency,
+  run, at both levels. The slice's detailed route left 28,904 markers
+  after its first pass, mostly on M2 and M3, and did not finish (run
+  slice-slot-pins). The top's clock tree (slices led by their latency,
   SRAMs on the register tree) brings every slice boundary within 15.0 ps
   at SS and 12.1 ps at FF on a scratch placement (run top-clock-lead), but
   has not run in the flow, and repair after it has not run.
