@@ -18,8 +18,9 @@ along its pin edge, and the east column.
 ## Targets
 
 Figures come from the runs named in `runs/index.rst`, on the flow of
-commits up to 04d6328 and the RTL of dc1635d. Nothing is signed off yet: no whole `signoff` run has finished at either level since the
-floorplan was revised (DR-13 to DR-25). The slice has been rebuilt with its
+commits up to 8134ef9 and the RTL of dc1635d. Nothing is signed off yet:
+no whole `signoff` run has finished at either level since the floorplan
+was revised (DR-13 to DR-25). The slice has been rebuilt with its
 pins on the spine edge and its gates at the leaves of its tree; the top has
 its new outline and spine and has been placed on it.
 
@@ -52,9 +53,9 @@ and the top's floorplan from its wire counts, with their checks and faults.
 
 Open:
 
-- The slice's setup after its tree (-43.75 ps at SS) on paths from the
+- The slice's setup after global route (-55.09 ps at SS) on paths from the
   `pm_ready` input, which the port budget brings in 700 ps into the cycle,
-  and its hold, which repair leaves at -26.0 ps at FF within its iteration
+  and its hold at FF (-3.7 ps), which repair leaves within its iteration
   bound (run slice-slot-pins).
 - Detailed route, GDS, views from the final database and a whole `signoff`
   run, at both levels. The slice's detailed route left 28,904 markers
@@ -71,10 +72,9 @@ Open:
   global routing is the next thing to try.
 - The combined IR drop and the flat timing need both levels routed; the
   top's idle power needs the top's tree.
-- The project's own clock report still holds the slice to a global skew of
-  30 ps and an insertion delay of 300 ps, which the plan does not ask for
-  (430 ps of insertion is planned). It is to be aimed at the port registers
-  and at both sides of each slice boundary.
+- The project's own clock report now judges the port registers at SS and
+  FF and, at the top, both sides of every slice boundary; it has not run
+  on a final database.
 - Mutant survivors: the test pin of slice 1's queue gate stuck at 1 and the
   lanes' gate enable stuck at 1 change only clock power, and
   `hsu_slice_queue.sv:179` (`head_filled`) is equivalent by reading; no
