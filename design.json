@@ -71,7 +71,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=11",
+      "+test=backpressure +seed=11",
       "+test=hazard +seed=12",
       "+test=sweep +seed=13",
       "+test=bins +seed=14",

@@ -60,7 +60,7 @@
     "instance": "dut.g_slice[0].u_slice",
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=11",
+      "+test=backpressure +seed=11",
       "+test=hazard +seed=12",
       "+test=sweep +seed=13",
       "+test=bins +seed=14",

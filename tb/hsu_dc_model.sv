@@ -61,6 +61,8 @@ module hsu_dc_model #(
       wr_ready <= 1'b0;
       rd_held = 1'b0;
       wr_held = 1'b0;
+      arm_start_stall(PORT_RD, SLICE);
+      arm_start_stall(PORT_WR, SLICE);
       last_due = now;
       if (checks_on && reset_edges >= 2 && (rd_valid !== 1'b0 || wr_valid !== 1'b0 || rsp_ready !== 1'b0))
         fail($sformatf("slice %0d depth-cache port active in reset", SLICE));
@@ -118,8 +120,8 @@ module hsu_dc_model #(
         rsp_data <= {4{$urandom()}};
       end
 
-      rd_ready <= !dc_rd_hold[SLICE] && coin(dc_rd_ready_pct);
-      wr_ready <= !dc_wr_hold[SLICE] && coin(dc_wr_ready_pct);
+      rd_ready <= ready_draw(PORT_RD, SLICE, dc_rd_ready_pct, rd_valid) && !dc_rd_hold[SLICE];
+      wr_ready <= ready_draw(PORT_WR, SLICE, dc_wr_ready_pct, wr_valid) && !dc_wr_hold[SLICE];
     end
   end
 

@@ -50,6 +50,7 @@ module hsu_l2_model (
       req_ready <= 1'b0;
       rsp_valid <= 1'b0;
       req_held = 1'b0;
+      arm_start_stall(PORT_L2, 0);
       last_due = now;
       if (checks_on && reset_edges >= 2 && (req_valid !== 1'b0 || rsp_ready !== 1'b0))
         fail("L2 port active in reset");
@@ -83,7 +84,7 @@ module hsu_l2_model (
         rsp_data <= {$urandom(), $urandom()};
       end
 
-      req_ready <= coin(l2_req_ready_pct);
+      req_ready <= ready_draw(PORT_L2, 0, l2_req_ready_pct, req_valid);
     end
   end
 

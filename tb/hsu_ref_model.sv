@@ -50,6 +50,46 @@ package hsu_ref_pkg;
   int l2_latency_min = 1;
   int l2_latency_max = 4;
 
+  // READY PATTERNS
+  // Every ready that the bench drives, and the rasterizer's offer, follows
+  // a pattern of its own for each slice. PATTERN_KNOB draws from the port's
+  // percentage above. The L2 port uses slice 0.
+  localparam int PORT_PM = 0;
+  localparam int PORT_RD = 1;
+  localparam int PORT_WR = 2;
+  localparam int PORT_L2 = 3;
+  localparam int PORT_RZ = 4;
+  localparam int PORTS = 5;
+
+  localparam int PATTERN_KNOB = 0;
+  localparam int PATTERN_HIGH = 1;
+  localparam int PATTERN_LONG_LOW = 2;   // low for 120 to 240 cycles, then high for 1 to 16
+  localparam int PATTERN_ALTERNATE = 3;
+  localparam int PATTERN_SPARSE = 4;     // high in 10% of cycles
+  localparam int PATTERN_HALF = 5;
+  localparam int PATTERN_DENSE = 6;      // high in 90% of cycles
+  localparam int PATTERN_BURST = 7;      // runs of 1 to 32 cycles, high or low
+  localparam int PATTERNS = 8;
+
+  string port_names [PORTS] = '{"pm", "dc_rd", "dc_wr", "l2_req", "rz"};
+  string pattern_names [PATTERNS] = '{"knob", "high", "long-low", "alternate", "10%", "50%", "90%", "burst"};
+
+  int pattern [PORTS][SLICES];
+  int pattern_run [PORTS][SLICES];
+  bit pattern_level [PORTS][SLICES];
+  int long_low_max [PORTS] = '{240, 240, 240, 64, 240};
+
+  // A port whose partner has just left reset keeps ready low until its first
+  // valid has waited one cycle, so that every first transfer meets a stall.
+  bit start_stall_on = 1'b1;
+  bit start_stall [PORTS][SLICES];
+  int start_arms [PORTS];
+  int start_stalls [PORTS];
+
+  // Transfers and stalled cycles by port and pattern
+  longint unsigned pattern_moves [PORTS][PATTERNS];
+  longint unsigned pattern_waits [PORTS][PATTERNS];
+
   // STENCIL STATE
   // Two images so that a write-back can be checked against the old bin
   // while the new bin's quads already update the other one.
@@ -385,6 +425,70 @@ package hsu_ref_pkg;
 
   function automatic int slice_of(input logic [10:0] tile);
     return {tile[6], tile[1:0]};
+  endfunction
+
+  // PATTERN DRAWS
+  // Called once a cycle for each port, for the level of the next cycle.
+  function automatic bit pattern_draw(input int port, input int k);
+    int kind;
+    kind = pattern[port][k];
+    case (kind)
+      PATTERN_HIGH:
+        return 1'b1;
+      PATTERN_ALTERNATE: begin
+        pattern_level[port][k] = !pattern_level[port][k];
+        return pattern_level[port][k];
+      end
+      PATTERN_SPARSE:
+        return $urandom_range(99) < 10;
+      PATTERN_HALF:
+        return $urandom_range(99) < 50;
+      PATTERN_DENSE:
+        return $urandom_range(99) < 90;
+      PATTERN_LONG_LOW, PATTERN_BURST: begin
+        if (pattern_run[port][k] <= 0) begin
+          if (kind == PATTERN_BURST) begin
+            pattern_level[port][k] = 1'($urandom_range(1));
+            pattern_run[port][k] = $urandom_range(32, 1);
+          end else begin
+            pattern_level[port][k] = !pattern_level[port][k];
+            pattern_run[port][k] = pattern_level[port][k] ? $urandom_range(16, 1)
+                                   : $urandom_range(long_low_max[port], long_low_max[port] / 2);
+          end
+        end
+        pattern_run[port][k]--;
+        return pattern_level[port][k];
+      end
+      default:
+        return 1'b1;
+    endcase
+  endfunction
+
+  // valid is the port's valid in the cycle that ends at this edge.
+  function automatic bit ready_draw(input int port, input int k, input int knob_pct, input logic valid);
+    if (start_stall[port][k]) begin
+      if (valid === 1'b1) begin
+        start_stall[port][k] = 1'b0;
+        start_stalls[port]++;
+      end
+      return 1'b0;
+    end
+    if (pattern[port][k] == PATTERN_KNOB)
+      return $urandom_range(99) < knob_pct;
+    return pattern_draw(port, k);
+  endfunction
+
+  function automatic void arm_start_stall(input int port, input int k);
+    if (start_stall_on && !start_stall[port][k])
+      start_arms[port]++;
+    start_stall[port][k] = start_stall_on;
+  endfunction
+
+  function automatic void note_port(input int port, input int k, input logic valid, input logic ready);
+    if (valid === 1'b1 && ready === 1'b1)
+      pattern_moves[port][pattern[port][k]]++;
+    else if (valid === 1'b1)
+      pattern_waits[port][pattern[port][k]]++;
   endfunction
 
 endpackage

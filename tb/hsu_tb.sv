@@ -129,6 +129,46 @@ module hsu_tb;
     .sw_good (pwr_sw_good)
   );
 
+  // HANDSHAKE RULES
+  // A valid that meets a low ready is still there in the next cycle with the
+  // same payload. The bench's own senders are held to the rule too.
+  for (genvar k = 0; k < SLICES; k++) begin : g_hold
+    pm_held : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+      pm_valid[k] && !pm_ready[k] |=>
+        pm_valid[k] && $stable({pm_mask[16*k +: 16], pm_tile[11*k +: 11], pm_quad[4*k +: 4]}))
+      else fail($sformatf("slice %0d pass mask dropped or changed while pm_ready was low", k));
+
+    dc_rd_held : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+      dc_rd_valid[k] && !dc_rd_ready[k] |=> dc_rd_valid[k] && $stable(dc_rd_addr[15*k +: 15]))
+      else fail($sformatf("slice %0d read dropped or changed while dc_rd_ready was low", k));
+
+    dc_wr_held : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+      dc_wr_valid[k] && !dc_wr_ready[k] |=>
+        dc_wr_valid[k] && $stable({dc_wr_addr[15*k +: 15], dc_wr_data[128*k +: 128], dc_wr_strb[16*k +: 16]}))
+      else fail($sformatf("slice %0d write dropped or changed while dc_wr_ready was low", k));
+
+    dc_rsp_held : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+      dc_rsp_valid[k] && !dc_rsp_ready[k] |=> dc_rsp_valid[k] && $stable(dc_rsp_data[128*k +: 128]))
+      else fail($sformatf("slice %0d depth-cache model dropped or changed a response", k));
+
+    rz_held : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+      rz_valid[k] && !rz_ready[k] |=>
+        rz_valid[k] && $stable({rz_tile[11*k +: 11], rz_quad[4*k +: 4], rz_cover[16*k +: 16],
+                                rz_zpass[16*k +: 16], rz_facing[k], rz_ref[8*k +: 8], rz_rmask[8*k +: 8],
+                                rz_wmask[8*k +: 8], rz_front[12*k +: 12], rz_back[12*k +: 12]}))
+      else fail($sformatf("slice %0d rasterizer dropped or changed a quad", k));
+  end
+
+  // Read requests carry no data, so only a write's data must hold.
+  l2_req_held : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    l2_req_valid && !l2_req_ready |=>
+      l2_req_valid && $stable({l2_req_write, l2_req_addr}) && (!l2_req_write || $stable(l2_req_data)))
+    else fail("L2 request dropped or changed while l2_req_ready was low");
+
+  l2_rsp_held : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    l2_rsp_valid && !l2_rsp_ready |=> l2_rsp_valid && $stable(l2_rsp_data))
+    else fail("L2 model dropped or changed a response");
+
   // CLOCKS
   real clk_half_ns;
   real pclk_half_ns;
@@ -301,6 +341,20 @@ module hsu_tb;
       dc_rd_hold[k] = 1'b0;
       dc_wr_hold[k] = 1'b0;
     end
+    for (int port = 0; port < PORTS; port++) begin
+      start_arms[port] = 0;
+      start_stalls[port] = 0;
+      for (int k = 0; k < SLICES; k++) begin
+        pattern[port][k] = PATTERN_KNOB;
+        pattern_run[port][k] = 0;
+        pattern_level[port][k] = 1'b0;
+        start_stall[port][k] = 1'b0;
+      end
+      for (int kind = 0; kind < PATTERNS; kind++) begin
+        pattern_moves[port][kind] = 0;
+        pattern_waits[port][kind] = 0;
+      end
+    end
     forget_residency();
   end
 
@@ -311,8 +365,10 @@ module hsu_tb;
       core_reset_edges++;
       rz_valid <= '0;
       pm_ready <= '0;
-      for (int k = 0; k < SLICES; k++)
+      for (int k = 0; k < SLICES; k++) begin
         pm_held[k] = 1'b0;
+        arm_start_stall(PORT_PM, k);
+      end
       if (checks_on && core_reset_edges >= 2 && (rz_ready !== 8'd0 || pm_valid !== 8'd0))
         fail($sformatf("rz_ready %02h pm_valid %02h in reset", rz_ready, pm_valid));
     end else begin
@@ -325,12 +381,29 @@ module hsu_tb;
         check_pass_masks();
         check_bin();
         check_power();
+        count_ports();
       end
       drive_rasterizer();
       for (int k = 0; k < SLICES; k++)
-        pm_ready[k] <= !pm_stall[k] && $urandom_range(99) < pm_ready_pct;
+        pm_ready[k] <= ready_draw(PORT_PM, k, pm_ready_pct, pm_valid[k]) && !pm_stall[k];
     end
   end
+
+  task automatic count_ports();
+    for (int k = 0; k < SLICES; k++) begin
+      note_port(PORT_PM, k, pm_valid[k], pm_ready[k]);
+      note_port(PORT_RD, k, dc_rd_valid[k], dc_rd_ready[k]);
+      note_port(PORT_WR, k, dc_wr_valid[k], dc_wr_ready[k]);
+      note_port(PORT_RZ, k, rz_valid[k], rz_ready[k]);
+    end
+    note_port(PORT_L2, 0, l2_req_valid, l2_req_ready);
+  endtask
+
+  function automatic bit rz_offer(input int k);
+    if (pattern[PORT_RZ][k] == PATTERN_KNOB)
+      return $urandom_range(99) >= rz_gap_pct;
+    return pattern_draw(PORT_RZ, k);
+  endfunction
 
   task automatic drive_rasterizer();
     quad_t q;
@@ -341,7 +414,7 @@ module hsu_tb;
       end
       if (rz_valid[k] && !rz_ready[k]) begin
         rz_valid[k] <= 1'b1;
-      end else if (rz_enable[k] && rz_queue[k].size() > 0 && $urandom_range(99) >= rz_gap_pct) begin
+      end else if (rz_enable[k] && rz_queue[k].size() > 0 && rz_offer(k)) begin
         q = rz_queue[k][0];
         rz_valid[k] <= 1'b1;
         rz_tile[11*k +: 11] <= q.tile;
@@ -473,6 +546,11 @@ module hsu_tb;
     if (pwr_en_seen && pwr_sw_en === 1'b0) begin
       clamp_window = 1'b1;
       good_cycles = 0;
+      for (int k = 0; k < SLICES; k++) begin
+        arm_start_stall(PORT_PM, k);
+        arm_start_stall(PORT_RD, k);
+        arm_start_stall(PORT_WR, k);
+      end
       for (int k = 0; k < SLICES; k++)
         if (pm_expect[k].size() != 0 || owed_addr[k].size() != 0 || reads_outstanding[k] != 0)
           fail($sformatf("slice %0d powered down with %0d pass masks, %0d writes and %0d reads owed",
@@ -1086,15 +1164,18 @@ module hsu_tb;
     return q;
   endfunction
 
-  // Random stream with same-beat repeats at gaps of 1 to 20
-  task automatic queue_random(input int k, input int count, input int tiles, input int repeat_pct);
+  // Random stream with same-beat repeats at gaps of 1 to 20, on tiles of
+  // one bank when bank is not negative
+  task automatic queue_random(input int k, input int count, input int tiles, input int repeat_pct,
+                              input int bank = -1);
     logic [10:0] working [];
     logic [14:0] history [$];
     logic [14:0] pick;
     int gap;
     working = new[tiles];
     for (int i = 0; i < tiles; i++)
-      working[i] = slice_tile(k, $urandom_range(15), $urandom_range(15));
+      working[i] = (bank < 0) ? slice_tile(k, $urandom_range(15), $urandom_range(15))
+                              : tile_in_bank(k, 3'(bank), $urandom_range(31));
     for (int n = 0; n < count; n++) begin
       if (history.size() > 0 && $urandom_range(99) < repeat_pct) begin
         gap = $urandom_range((history.size() < 20) ? history.size() : 20, 1);
@@ -1232,9 +1313,29 @@ module hsu_tb;
     final_writeback(32'h0020_0000);
   endtask
 
-  // Random ready and valid gaps
-  task automatic test_random();
+  // BACK-PRESSURE
+  // In phase p slice k takes pattern k + p on pm_ready, k + p + 3 on
+  // dc_rd_ready, k + p + 5 on dc_wr_ready and k + 2p + 1 on its rasterizer
+  // offer, so the three ports of a slice differ in every phase and each port
+  // meets every pattern. Even phases keep every slice on the tiles of one
+  // bank, so that store requests also wait at the spine. The store command
+  // after each phase runs with the L2 request port on pattern p. Phase 3 is
+  // cut by rst_n alone, with a clear whose access starts as rst_n is
+  // released, and phase 5 by a power cycle of the slices.
+  task automatic set_patterns(input int phase);
+    for (int k = 0; k < SLICES; k++) begin
+      pattern[PORT_PM][k] = (k + phase) % PATTERNS;
+      pattern[PORT_RD][k] = (k + phase + 3) % PATTERNS;
+      pattern[PORT_WR][k] = (k + phase + 5) % PATTERNS;
+      pattern[PORT_RZ][k] = (k + 2 * phase + 1) % PATTERNS;
+    end
+    pattern[PORT_L2][0] = phase % PATTERNS;
+  endtask
+
+  task automatic test_backpressure();
     logic [31:0] status;
+    logic [31:0] base;
+    logic [15:0] bin;
     set_partners(1, 16, 60, 30);
     rz_gap_pct = 20;
     l2_latency_max = 12;
@@ -1242,17 +1343,75 @@ module hsu_tb;
     build_image(32'h0040_0000, 16'h0002);
     setup_registers(8'h00, 16'h0002, 32'h0040_0000, 32'h0);
     run_command(CMD_FILL, 4000);
-    for (int k = 0; k < slice_count; k++)
-      queue_random(k, 900, 24, 30);
     enable_all(1'b1);
-    wait_cycles(300);
-    read_status(status);
-    expect_status_bit(status, ST_IDLE, 1'b0, "idle in mid-traffic");
-    wait_drained(40000);
-    wait_cycles(100);
-    read_status(status);
-    expect_status_bit(status, ST_IDLE, 1'b1, "idle after traffic");
-    final_writeback(32'h0080_0000);
+    for (int phase = 0; phase < PATTERNS; phase++) begin
+      set_patterns(phase);
+      for (int k = 0; k < slice_count; k++)
+        queue_random(k, 150, 24, 30, (phase % 2 == 0) ? phase / 2 : -1);
+
+      if (phase == 0) begin
+        wait_cycles(300);
+        read_status(status);
+        expect_status_bit(status, ST_IDLE, 1'b0, "idle in mid-traffic");
+      end
+      if (phase == 3) begin
+        wait_cycles(400);
+        core_reset(7);
+        apb_start_now = 1'b1;
+        issue_command(CMD_CLEAR);
+        finish_command(4000);
+      end
+      if (phase == 5) begin
+        wait_cycles(400);
+        power_down_up();
+      end
+      wait_drained(40000);
+      if (phase == 0) begin
+        wait_cycles(100);
+        read_status(status);
+        expect_status_bit(status, ST_IDLE, 1'b1, "idle after traffic");
+      end
+
+      base = 32'h0800_0000 + 32'(phase) * 32'h0008_0000;
+      if (phase % 2) begin
+        bin = 16'h0030 + 16'(phase);
+        build_image(base + 32'h0004_0000, bin);
+        setup_registers(8'h00, bin, base + 32'h0004_0000, base);
+        run_command(CMD_WRITEBACK | CMD_FILL, 8000);
+      end else begin
+        apb_write(REG_WB_BASE, base);
+        run_command(CMD_WRITEBACK, 8000);
+      end
+    end
+    check_patterns();
+    final_writeback(32'h0880_0000);
+  endtask
+
+  // Every port moved under every pattern and stalled under every pattern
+  // that can hold ready low, and every port whose partner left reset met a
+  // stall on its first transfer.
+  task automatic check_patterns();
+    string line;
+    for (int port = 0; port < PORTS; port++) begin
+      line = "";
+      for (int kind = 0; kind < PATTERNS; kind++)
+        line = {line, $sformatf(" %s %0d/%0d", pattern_names[kind], pattern_moves[port][kind],
+                                pattern_waits[port][kind])};
+      $display("%s transfers/stalls by pattern:%s", port_names[port], line);
+      for (int kind = 0; kind < PATTERNS; kind++) begin
+        if (pattern_moves[port][kind] == 0)
+          fail($sformatf("%s never moved under the %s pattern", port_names[port], pattern_names[kind]));
+        if (port != PORT_RZ && kind != PATTERN_HIGH && pattern_waits[port][kind] == 0)
+          fail($sformatf("%s never stalled under the %s pattern", port_names[port], pattern_names[kind]));
+      end
+    end
+    for (int port = 0; port < PORT_RZ; port++) begin
+      $display("%s: %0d first transfers after a reset met a stall, of %0d partner resets",
+               port_names[port], start_stalls[port], start_arms[port]);
+      if (start_stalls[port] != start_arms[port] || start_arms[port] == 0)
+        fail($sformatf("%s: %0d of %0d first transfers after a reset met a stall",
+                       port_names[port], start_stalls[port], start_arms[port]));
+    end
   endtask
 
   // Same-beat hazards. The pipeline cases come first, slice k running case
@@ -2139,7 +2298,7 @@ module hsu_tb;
     final_writeback(32'h04c0_0000);
   endtask
 
-  string test_names [] = '{"workload", "random", "hazard", "sweep", "bins", "miss", "core_reset", "apb_reset", "power", "registers", "flush", "storm"};
+  string test_names [] = '{"workload", "backpressure", "hazard", "sweep", "bins", "miss", "core_reset", "apb_reset", "power", "registers", "flush", "storm"};
 
   // RUN
   // Each test has its own process, which keeps the compiled bench small.
@@ -2169,7 +2328,7 @@ module hsu_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     garbage_salt = seed * 32'h2545_f491;
-    limit_us = 200;
+    limit_us = (test_name == "backpressure") ? 400 : 200;
     void'($value$plusargs("limit_us=%d", limit_us));
     known = 1'b0;
     foreach (test_names[i])
@@ -2196,8 +2355,8 @@ module hsu_tb;
 
   initial begin
     wait (run_started);
-    if (test_name == "random") begin
-      test_random();
+    if (test_name == "backpressure") begin
+      test_backpressure();
       end_run();
     end
   end
