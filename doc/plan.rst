@@ -74,7 +74,8 @@ latency plus one.
    * - S5 reduce
      - beat minimum, maximum, AND and OR over the 16 new values, pass mask
    * - S6 merge
-     - one-cycle summary merge, depth-cache write, pass-mask output register
+     - one-cycle summary merge, depth-cache write buffer, pass-mask buffer,
+       each ending in a port register with one skid register behind it
 
 Classification at S2 has three outcomes. A beat that is not expanded holds
 ``base`` in all 16 samples, so nothing is read. A quad whose compare outcome
@@ -320,7 +321,13 @@ figure to ``rz_ready``, since each rides its interface. Drivers are taken as
 ``BUFx2_ASAP7_75t_R`` and loads as 5 fF.
 
 Every slice port is registered at the slice edge, with only buffers and one
-enable mux between pin and flop. Every budget counts from the mean clock
+enable mux between pin and flop. A ready input (``pm_ready``, ``dc_rd_ready``,
+``dc_wr_ready``, ``st_req_ready``) only enables its port register and fills or
+drains the one skid register behind it. The buffer or queue behind the port
+takes its next entry whenever the skid register is empty, so its pointers and
+counters start from registers. The skid register takes the place of one ring
+entry, so the pass-mask and write buffers keep six places each, and the
+uncontended latencies are unchanged. Every budget counts from the mean clock
 arrival at the registers, so the top's tree must bring the slices' registers to
 within 30 ps of the top's own port registers, and the route column carries
 wire, repeaters and the clamp only.

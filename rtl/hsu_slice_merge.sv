@@ -72,9 +72,9 @@ module hsu_slice_merge
 
   localparam int PB = $clog2(PM_DEPTH);
   localparam int WB = $clog2(WR_DEPTH);
-  localparam int RING = WR_DEPTH - 1;
+  localparam int RING = WR_DEPTH - 2;
   localparam int RB = $clog2(RING);
-  localparam int PRING = PM_DEPTH - 1;
+  localparam int PRING = PM_DEPTH - 2;
   localparam int PRB = $clog2(PRING);
   localparam int PM_BITS = LANES + BEAT_ADDR_BITS;
 
@@ -102,16 +102,20 @@ module hsu_slice_merge
   logic [LANES-1:0]          ring_strb [RING];
   logic [RING-1:0]           ring_superseded;
   logic [RING-1:0]           ring_occupied;
-  logic [RING-1:0]           ring_occupied_load;
-  logic [RING-1:0]           ring_occupied_stay;
   logic [RB-1:0]             ring_head;
-  logic [RB-1:0]             ring_head_load;
-  logic [RB-1:0]             ring_head_stay;
   logic [RB-1:0]             ring_tail;
-  logic [RB-1:0]             ring_tail_load;
-  logic [RB-1:0]             ring_tail_stay;
   logic                      ring_nonempty;
-  logic                      write_valid_stay;
+  logic                      write_pop;
+  logic                      write_push;
+  logic [BEAT_ADDR_BITS-1:0] write_next_addr;
+  logic [BEAT_BITS-1:0]      write_next_data;
+  logic [LANES-1:0]          write_next_strb;
+  logic                      write_next_superseded;
+  logic                      write_skid_valid;
+  logic [BEAT_ADDR_BITS-1:0] write_skid_addr;
+  logic [BEAT_BITS-1:0]      write_skid_data;
+  logic [LANES-1:0]          write_skid_strb;
+  logic                      write_skid_superseded;
   logic                      load_write;
   logic                      out_superseded;
   logic                      wr_sent;
@@ -120,16 +124,14 @@ module hsu_slice_merge
   // PASS-MASK BUFFER
   logic [PM_BITS-1:0]        pm_ring [PRING];
   logic [PRING-1:0]          pm_occupied;
-  logic [PRING-1:0]          pm_occupied_load;
-  logic [PRING-1:0]          pm_occupied_stay;
   logic [PRB-1:0]            pm_head;
-  logic [PRB-1:0]            pm_head_load;
-  logic [PRB-1:0]            pm_head_stay;
   logic [PRB-1:0]            pm_tail;
-  logic [PRB-1:0]            pm_tail_load;
-  logic [PRB-1:0]            pm_tail_stay;
   logic                      pm_nonempty;
-  logic                      mask_valid_stay;
+  logic                      mask_pop;
+  logic                      mask_push;
+  logic [PM_BITS-1:0]        mask_next;
+  logic                      mask_skid_valid;
+  logic [PM_BITS-1:0]        mask_skid;
   logic                      load_mask;
   logic                      pm_sent;
   logic [PB:0]               pm_used;
@@ -187,44 +189,46 @@ module hsu_slice_merge
   assign strobes = expanded ? changed : {LANES{1'b1}};
 
   // WRITE BUFFER
-  // Every next state is prepared from flops for both values of dc_wr_ready,
-  // which selects between them last. S6 writes its beat at the ring tail, and
-  // the tail moves on only when the beat did not go straight to the port.
+  // The ring and its pointers move only on registered state. dc_wr_ready only
+  // enables the port register and fills or drains the skid register, so the
+  // logic behind the port starts from a register. S6 writes its beat at the
+  // ring tail, and the tail moves on only when the beat did not go straight
+  // to the skid or port register.
   assign ring_nonempty = (ring_occupied != '0);
+  assign write_pop = !write_skid_valid && (ring_nonempty || do_write);
+  assign write_push = do_write && (ring_nonempty || write_skid_valid);
   assign load_write = !dc_wr_valid || dc_wr_ready;
-
-  always_comb begin
-    for (int r = 0; r < RING; r++) begin
-      ring_occupied_load[r] = (ring_occupied[r] && (ring_head != RB'(r)))
-                              || (do_write && ring_nonempty && (ring_tail == RB'(r)));
-      ring_occupied_stay[r] = ring_occupied[r] || (do_write && (ring_tail == RB'(r)));
-    end
-  end
-
-  assign ring_head_load = ring_nonempty ? next_ring(ring_head) : ring_head;
-  assign ring_tail_load = (do_write && ring_nonempty) ? next_ring(ring_tail) : ring_tail;
-  assign ring_tail_stay = do_write ? next_ring(ring_tail) : ring_tail;
-  assign ring_head_stay = ring_head;
-  assign write_valid_stay = 1'b1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       dc_wr_valid <= 1'b0;
+      write_skid_valid <= 1'b0;
       ring_head <= '0;
       ring_tail <= '0;
       ring_occupied <= '0;
-    end else if (dc_wr_ready || !dc_wr_valid) begin
-      dc_wr_valid <= ring_nonempty || do_write;
-      ring_head <= ring_head_load;
-      ring_tail <= ring_tail_load;
-      ring_occupied <= ring_occupied_load;
     end else begin
-      dc_wr_valid <= write_valid_stay;
-      ring_head <= ring_head_stay;
-      ring_tail <= ring_tail_stay;
-      ring_occupied <= ring_occupied_stay;
+      if (!write_skid_valid && ring_nonempty) begin
+        ring_head <= next_ring(ring_head);
+      end
+      if (write_push) begin
+        ring_tail <= next_ring(ring_tail);
+      end
+      for (int r = 0; r < RING; r++) begin
+        ring_occupied[r] <= (ring_occupied[r] && (write_skid_valid || (ring_head != RB'(r))))
+                            || (write_push && (ring_tail == RB'(r)));
+      end
+      if (load_write) begin
+        dc_wr_valid <= write_skid_valid || write_pop;
+      end
+      write_skid_valid <= !dc_wr_ready && (write_skid_valid || (write_pop && dc_wr_valid));
     end
   end
+
+  assign write_next_addr = ring_nonempty ? ring_addr[ring_head] : addr;
+  assign write_next_data = ring_nonempty ? ring_data[ring_head] : beat;
+  assign write_next_strb = ring_nonempty ? ring_strb[ring_head] : strobes;
+  assign write_next_superseded = ring_nonempty
+                                 && (ring_superseded[ring_head] || (do_write && (ring_addr[ring_head] == addr)));
 
   // Only a younger write in the buffer retires an older one of the same
   // beat. A writer still in the pipeline may yet leave without writing, so
@@ -241,17 +245,26 @@ module hsu_slice_merge
       end
     end
 
+    if (!write_skid_valid) begin
+      write_skid_addr <= write_next_addr;
+      write_skid_data <= write_next_data;
+      write_skid_strb <= write_next_strb;
+      write_skid_superseded <= write_next_superseded;
+    end else begin
+      write_skid_superseded <= write_skid_superseded || (do_write && (write_skid_addr == addr));
+    end
+
     if (load_write) begin
-      if (ring_nonempty) begin
-        dc_wr_addr <= ring_addr[ring_head];
-        dc_wr_data <= ring_data[ring_head];
-        dc_wr_strb <= ring_strb[ring_head];
-        out_superseded <= ring_superseded[ring_head] || (do_write && (ring_addr[ring_head] == addr));
+      if (write_skid_valid) begin
+        dc_wr_addr <= write_skid_addr;
+        dc_wr_data <= write_skid_data;
+        dc_wr_strb <= write_skid_strb;
+        out_superseded <= write_skid_superseded || (do_write && (write_skid_addr == addr));
       end else begin
-        dc_wr_addr <= addr;
-        dc_wr_data <= beat;
-        dc_wr_strb <= strobes;
-        out_superseded <= 1'b0;
+        dc_wr_addr <= write_next_addr;
+        dc_wr_data <= write_next_data;
+        dc_wr_strb <= write_next_strb;
+        out_superseded <= write_next_superseded;
       end
     end else begin
       out_superseded <= out_superseded || (do_write && (dc_wr_addr == addr));
@@ -262,47 +275,47 @@ module hsu_slice_merge
     wr_live[0] = dc_wr_valid && !out_superseded;
     wr_addr[0] = dc_wr_addr;
     wr_beat[0] = dc_wr_data;
+    wr_live[1] = write_skid_valid && !write_skid_superseded;
+    wr_addr[1] = write_skid_addr;
+    wr_beat[1] = write_skid_data;
     for (int r = 0; r < RING; r++) begin
-      wr_live[r+1] = ring_occupied[r] && !ring_superseded[r];
-      wr_addr[r+1] = ring_addr[r];
-      wr_beat[r+1] = ring_data[r];
+      wr_live[r+2] = ring_occupied[r] && !ring_superseded[r];
+      wr_addr[r+2] = ring_addr[r];
+      wr_beat[r+2] = ring_data[r];
     end
   end
 
   // PASS-MASK BUFFER
+  // Built as the write buffer is, so pm_ready only enables the port register
+  // and fills or drains the skid register.
   assign pm_nonempty = (pm_occupied != '0);
+  assign mask_pop = !mask_skid_valid && (pm_nonempty || valid);
+  assign mask_push = valid && (pm_nonempty || mask_skid_valid);
+  assign mask_next = pm_nonempty ? pm_ring[pm_head] : {pass, addr};
   assign load_mask = !pm_valid || pm_ready;
-
-  always_comb begin
-    for (int r = 0; r < PRING; r++) begin
-      pm_occupied_load[r] = (pm_occupied[r] && (pm_head != PRB'(r)))
-                            || (valid && pm_nonempty && (pm_tail == PRB'(r)));
-      pm_occupied_stay[r] = pm_occupied[r] || (valid && (pm_tail == PRB'(r)));
-    end
-  end
-
-  assign pm_head_load = pm_nonempty ? next_pm(pm_head) : pm_head;
-  assign pm_tail_load = (valid && pm_nonempty) ? next_pm(pm_tail) : pm_tail;
-  assign pm_tail_stay = valid ? next_pm(pm_tail) : pm_tail;
-  assign pm_head_stay = pm_head;
-  assign mask_valid_stay = 1'b1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pm_valid <= 1'b0;
+      mask_skid_valid <= 1'b0;
       pm_head <= '0;
       pm_tail <= '0;
       pm_occupied <= '0;
-    end else if (pm_ready || !pm_valid) begin
-      pm_valid <= pm_nonempty || valid;
-      pm_head <= pm_head_load;
-      pm_tail <= pm_tail_load;
-      pm_occupied <= pm_occupied_load;
     end else begin
-      pm_valid <= mask_valid_stay;
-      pm_head <= pm_head_stay;
-      pm_tail <= pm_tail_stay;
-      pm_occupied <= pm_occupied_stay;
+      if (!mask_skid_valid && pm_nonempty) begin
+        pm_head <= next_pm(pm_head);
+      end
+      if (mask_push) begin
+        pm_tail <= next_pm(pm_tail);
+      end
+      for (int r = 0; r < PRING; r++) begin
+        pm_occupied[r] <= (pm_occupied[r] && (mask_skid_valid || (pm_head != PRB'(r))))
+                          || (mask_push && (pm_tail == PRB'(r)));
+      end
+      if (load_mask) begin
+        pm_valid <= mask_skid_valid || mask_pop;
+      end
+      mask_skid_valid <= !pm_ready && (mask_skid_valid || (mask_pop && pm_valid));
     end
   end
 
@@ -310,12 +323,11 @@ module hsu_slice_merge
     if (valid) begin
       pm_ring[pm_tail] <= {pass, addr};
     end
+    if (!mask_skid_valid) begin
+      mask_skid <= mask_next;
+    end
     if (load_mask) begin
-      if (pm_nonempty) begin
-        {pm_mask, pm_tile, pm_quad} <= pm_ring[pm_head];
-      end else begin
-        {pm_mask, pm_tile, pm_quad} <= {pass, addr};
-      end
+      {pm_mask, pm_tile, pm_quad} <= mask_skid_valid ? mask_skid : mask_next;
     end
   end
 

@@ -80,13 +80,14 @@ module hsu_slice_queue
   logic [SB-1:0]        ring_send;
   logic [SB-1:0]        ring_return;
   logic [SB:0]          unsent;
-  logic [SB:0]          unsent_load;
-  logic [SB:0]          unsent_stay;
-  logic [SB-1:0]        ring_send_load;
   logic [SB:0]          outstanding;
   logic                 push_read;
   logic                 load_read;
   logic                 read_next;
+  logic                 read_pop;
+  logic [BEAT_ADDR_BITS-1:0] read_next_addr;
+  logic                 read_skid_valid;
+  logic [BEAT_ADDR_BITS-1:0] read_skid_addr;
   logic                 rsp_valid;
   logic [BEAT_BITS-1:0] rsp_data;
   logic                 rsp_ready;
@@ -279,11 +280,11 @@ module hsu_slice_queue
   assign read_next = (unsent != '0) || push_read;
   assign load_read = !dc_rd_valid || dc_rd_ready;
 
-  // Next states are prepared for both values of dc_rd_ready, which selects
-  // between them last.
-  assign ring_send_load = read_next ? next_slot(ring_send) : ring_send;
-  assign unsent_load = unsent + {{SB{1'b0}}, push_read} - {{SB{1'b0}}, read_next};
-  assign unsent_stay = unsent + {{SB{1'b0}}, push_read};
+  // The ring moves only on registered state. dc_rd_ready only enables the
+  // port register and fills or drains the skid register, so the logic behind
+  // the port starts from a register.
+  assign read_pop = !read_skid_valid && read_next;
+  assign read_next_addr = (unsent != '0) ? slot_addr[ring_slot[ring_send]] : {push_quad.tile, push_quad.quad};
 
   // The ring entry is written on every push and kept only by a read.
   always_ff @(posedge clk_queue) begin
@@ -300,6 +301,7 @@ module hsu_slice_queue
       unsent <= '0;
       outstanding <= '0;
       dc_rd_valid <= 1'b0;
+      read_skid_valid <= 1'b0;
     end else begin
       if (push_read) begin
         ring_tail <= next_slot(ring_tail);
@@ -308,23 +310,23 @@ module hsu_slice_queue
         ring_return <= next_slot(ring_return);
       end
       outstanding <= outstanding + {{SB{1'b0}}, push_read} - {{SB{1'b0}}, rsp_valid};
-      if (dc_rd_ready || !dc_rd_valid) begin
-        dc_rd_valid <= read_next;
-        ring_send <= ring_send_load;
-        unsent <= unsent_load;
-      end else begin
-        unsent <= unsent_stay;
+      if (read_pop) begin
+        ring_send <= next_slot(ring_send);
       end
+      unsent <= unsent + {{SB{1'b0}}, push_read} - {{SB{1'b0}}, read_pop};
+      if (load_read) begin
+        dc_rd_valid <= read_skid_valid || read_pop;
+      end
+      read_skid_valid <= !dc_rd_ready && (read_skid_valid || (read_pop && dc_rd_valid));
     end
   end
 
   always_ff @(posedge clk_queue) begin
+    if (!read_skid_valid) begin
+      read_skid_addr <= read_next_addr;
+    end
     if (load_read) begin
-      if (unsent != '0) begin
-        dc_rd_addr <= slot_addr[ring_slot[ring_send]];
-      end else begin
-        dc_rd_addr <= {push_quad.tile, push_quad.quad};
-      end
+      dc_rd_addr <= read_skid_valid ? read_skid_addr : read_next_addr;
     end
   end
 

@@ -96,6 +96,14 @@ module hsu_slice_store
   // REQUEST REGISTER
   logic                 req_valid;
   logic                 load_req;
+  logic                 req_take;
+  logic                 req_pop;
+  logic [TILE_BITS-1:0] cand_tile;
+  logic [WORD_BITS-1:0] cand_data;
+  logic                 req_skid_valid;
+  logic                 req_skid_write;
+  logic [TILE_BITS-1:0] req_skid_tile;
+  logic [WORD_BITS-1:0] req_skid_data;
   logic                 cand_valid;
   logic                 cand_write;
   logic                 rsp_valid;
@@ -129,22 +137,32 @@ module hsu_slice_store
   end
 
   // REQUEST CHOICE
-  // Reads go first, so a miss never waits behind a write-back.
+  // Reads go first, so a miss never waits behind a write-back. A candidate is
+  // taken whenever the skid register is empty, and st_req_ready only enables
+  // the port register and fills or drains the skid register.
   assign cand_valid = send_pending || ((wb_phase == 2'd3) && !takeback);
   assign cand_write = !send_pending;
-  assign load_req = req_valid ? st_req_ready : 1'b1;
+  assign cand_tile = cand_write ? wb_tile : miss_tiles[send_ptr[MB-1:0]];
+  assign cand_data = cand_write ? wb_word : '0;
+  assign req_take = !req_skid_valid;
+  assign req_pop = req_take && cand_valid;
+  assign load_req = !req_valid || st_req_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       req_valid <= 1'b0;
+      req_skid_valid <= 1'b0;
       push_ptr <= '0;
       send_ptr <= '0;
       fill_ptr <= '0;
     end else begin
-      if (load_req) begin
-        req_valid <= cand_valid;
-        send_ptr <= send_pending ? send_ptr + 1'b1 : send_ptr;
+      if (req_take && send_pending) begin
+        send_ptr <= send_ptr + 1'b1;
       end
+      if (load_req) begin
+        req_valid <= req_skid_valid || req_pop;
+      end
+      req_skid_valid <= !st_req_ready && (req_skid_valid || (req_pop && req_valid));
       if (miss_push) begin
         push_ptr <= push_ptr + 1'b1;
       end
@@ -155,15 +173,15 @@ module hsu_slice_store
   end
 
   always_ff @(posedge clk_cache) begin
+    if (req_take) begin
+      req_skid_write <= cand_write;
+      req_skid_tile <= cand_tile;
+      req_skid_data <= cand_data;
+    end
     if (load_req) begin
-      st_req_write <= cand_write;
-      if (cand_write) begin
-        st_req_tile <= wb_tile;
-        st_req_data <= wb_word;
-      end else begin
-        st_req_tile <= miss_tiles[send_ptr[MB-1:0]];
-        st_req_data <= '0;
-      end
+      st_req_write <= req_skid_valid ? req_skid_write : cand_write;
+      st_req_tile <= req_skid_valid ? req_skid_tile : cand_tile;
+      st_req_data <= req_skid_valid ? req_skid_data : cand_data;
     end
   end
 
@@ -208,7 +226,7 @@ module hsu_slice_store
   always_ff @(posedge clk) begin
     if (reset) begin
       wb_phase <= 2'd0;
-    end else if (load_req) begin
+    end else if (req_take) begin
       wb_phase <= phase_load;
     end else begin
       wb_phase <= phase_hold;
