@@ -129,13 +129,13 @@ $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/clock_tree.odb $(SLICE_BUILD)/cts.stamp
 	$(call SLICE_STAGE,cts,cts)
 
 $(SLICE_BUILD)/route.stamp: FORCE
-	$(call stamp,$(SLICE_SETTINGS) flow/scripts/route.tcl flow/scripts/clock_balance.tcl constraints/hsu_slice_func.sdc constraints/hsu_slice_budgets.sdc)
+	$(call stamp,$(SLICE_SETTINGS) flow/scripts/route.tcl flow/scripts/route_layers.tcl flow/scripts/clock_balance.tcl constraints/hsu_slice_func.sdc constraints/hsu_slice_budgets.sdc)
 
 $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/cts.odb $(SLICE_BUILD)/route.stamp
 	$(call SLICE_STAGE,route,route)
 
 $(SLICE_BUILD)/final.stamp: FORCE
-	$(call stamp,$(SLICE_SETTINGS) flow/scripts/detail_route.tcl)
+	$(call stamp,$(SLICE_SETTINGS) flow/scripts/detail_route.tcl flow/scripts/route_layers.tcl)
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/final.stamp
 	$(call SLICE_STAGE,detail_route,detail_route)
@@ -312,13 +312,13 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/clock_tree.odb $(TOP_BUILD)/cts.stamp
 	$(call TOP_TREE_STAGE,cts,flow/scripts/cts.tcl)
 
 $(TOP_BUILD)/route.stamp: FORCE $(SLICE_TREE_FILES)
-	$(call stamp,$(TOP_SETTINGS) flow/scripts/route.tcl flow/scripts/clock_balance.tcl $(TOP_SDC) $(SLICE_TREE_FILES))
+	$(call stamp,$(TOP_SETTINGS) flow/scripts/route.tcl flow/scripts/route_layers.tcl flow/scripts/clock_balance.tcl $(TOP_SDC) $(SLICE_TREE_FILES))
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.stamp
 	$(call TOP_TREE_STAGE,route,flow/scripts/route.tcl)
 
 $(TOP_BUILD)/final.stamp: FORCE
-	$(call stamp,$(TOP_SETTINGS) flow/scripts/detail_route.tcl)
+	$(call stamp,$(TOP_SETTINGS) flow/scripts/detail_route.tcl flow/scripts/route_layers.tcl)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/final.stamp
 	$(call TOP_TREE_STAGE,detail_route,flow/scripts/detail_route.tcl)

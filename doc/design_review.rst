@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reading and arithmetic against
 the requirements, and a second review added the cases SR-1 to SR-6. After the
 first placements the floorplan was revised from the recorded runs, which
-added DR-13 to DR-25. Each row gives the failing case, the fix now in the plan
+added DR-13 to DR-25, and the first global routes added DR-26 to DR-28. Each row gives the failing case, the fix now in the plan
 or the interface note, and the test or run that covers it. Bench runs are
 named by their plusargs and layout runs by their record in runs/.
 
@@ -280,3 +280,35 @@ named by their plusargs and layout runs by their record in runs/.
        reached through an M6 landing.
      - Top floorplan (slices on the 1.728 um grid) and the top's detailed
        route and DRC.
+   * - DR-26
+     - With the global route's range M2 to M7 and slice views that block M1
+       to M6, the router also took M7 away over every slice, so the crossings
+       met no capacity on M3, M5 or M7 there (367,111 overflow, M7 at 5.98%).
+     - major
+     - The top's global route runs up to M8 with no capacity on M8. Every
+       guide and every signal wire must end at M7.
+     - Run top-m7-range (M7 resources 2,838,586 before and 4,122,802 after,
+       overflow 54,259 on the same placement, no guide above M7). The guide
+       check in the global route stages and the wire check in the detailed
+       route.
+   * - DR-27
+     - The spine was sized for the crossbar at 65% of the raw M4 and M6
+       tracks through an SRAM, and the router's adjustments, the straps and
+       the SRAMs' pin access leave fewer. Global route overflowed over the
+       SRAMs and in the spine.
+     - major
+     - The spine is sized so that the crossbar takes at most 55% of the
+       tracks that the router is given at an SRAM's cut, and the die grows
+       at about 2:1.
+     - The top floorplan's printed track count, which fails above 55%, and a
+       top global route with no overflow over the SRAMs or in the spine.
+   * - DR-28
+     - After global route the slice's worst paths ran from ``pm_ready``,
+       which arrives 700 ps into the cycle, through the pass-mask buffer's
+       pointers (-55.09 ps at SS, run slice-slot-pins).
+     - moderate
+     - Each ready input only enables its port register and fills or drains
+       one skid register behind it, so every buffer and counter behind the
+       port starts from a register.
+     - The slice's sign-off timing in ``func`` at SS, and the bench's
+       back-pressure tests on every port.

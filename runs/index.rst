@@ -175,6 +175,15 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - not run
      - not run
      - slice boundaries within -5.2 to +15.0 ps at SS, -12.1 to +6.5 ps at FF
+   * - top-m7-range
+     - ``hsu_top`` placement of top-spine, global route up to M8 with M8 closed
+     - global route
+     - not run
+     - not run
+     - not run
+     - 54,259
+     - not run
+     - as top-spine
 
 Records:
 
@@ -195,3 +204,4 @@ Records:
 - :doc:`slice_slot_pins`
 - :doc:`top_spine`
 - :doc:`top_clock_lead`
+- :doc:`top_m7_range`

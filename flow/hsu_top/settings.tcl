@@ -95,3 +95,8 @@ set route_repair_iterations 100        ;# repair on routed wires moved WNS by no
 # tracks, which a uniform 0.3 would fill.
 set route_adjustment {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.1 M7 0.0}
 set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# The global router blocks the top layer of its range over a macro whose
+# obstructions reach the layer below it, which left M7 no tracks over the
+# slices. Global route runs up to M8 with no capacity there, so M7 keeps its
+# tracks, and its guides and the detailed route stop at M7.
+set global_route_top_layer M8

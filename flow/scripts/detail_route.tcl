@@ -14,6 +14,8 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-write_stage final
 write_def [file join $build_dir final.def]
+source [file join $flow_dir route_layers.tcl]
+check_wires_below [file join $build_dir final.def]
 write_verilog [file join $build_dir final.v]
+write_stage final

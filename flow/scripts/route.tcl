@@ -2,8 +2,8 @@ source [file join [file dirname [info script]] load.tcl]
 read_stage cts
 set ::clock_tree_built 1
 load_timing
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $min_clock_routing_layer-$max_routing_layer
+source [file join $flow_dir route_layers.tcl]
+set_global_route_layers
 unset_case_analysis [get_ports scan_en]
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
@@ -14,13 +14,6 @@ set_multicycle_path -hold 9 -to [get_pins -quiet */SI]
 
 # GLOBAL ROUTE
 pin_access
-if {[llength $route_adjustment] == 1} {
-  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
-} else {
-  foreach {layer adjustment} $route_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-}
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file [report_file route_congestion.rpt]
 
@@ -49,6 +42,7 @@ repair_timing -hold -hold_margin $hold_margin -max_iterations $route_repair_iter
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file route_congestion_timing.rpt]
 check_placement -verbose
+check_guides_below
 estimate_parasitics -global_routing
 
 # REPORTS
