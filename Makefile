@@ -134,20 +134,29 @@ $(SLICE_BUILD)/route.stamp: FORCE
 $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/cts.odb $(SLICE_BUILD)/route.stamp
 	$(call SLICE_STAGE,route,route)
 
-$(SLICE_BUILD)/final.stamp: FORCE
-	$(call stamp,$(SLICE_SETTINGS) flow/scripts/detail_route.tcl flow/scripts/route_layers.tcl)
+$(SLICE_BUILD)/detail_route.stamp: FORCE
+	$(call stamp,$(SLICE_SETTINGS) flow/scripts/detail_route.tcl)
 
-$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/final.stamp
+$(SLICE_BUILD)/detail_route.odb: $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/detail_route.stamp
 	$(call SLICE_STAGE,detail_route,detail_route)
+
+# The ECO stage repairs what extracted parasitics show on the routed
+# database, routes the changed nets again and fills.
+$(SLICE_BUILD)/final.stamp: FORCE
+	$(call stamp,$(SLICE_SETTINGS) flow/scripts/eco.tcl flow/scripts/route_layers.tcl constraints/hsu_slice_func.sdc constraints/hsu_slice_budgets.sdc)
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/detail_route.odb $(SLICE_BUILD)/final.stamp
+	$(call SLICE_STAGE,eco,eco)
 
 # The cells go into the GDS as instances of the kit's layouts, by the
 # platform's layer map in its KLayout technology.
 $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb flow/scripts/stream.sh
 	flow/scripts/stream.sh hsu_slice $(SLICE_BUILD) $(SLICE_BUILD)/final.def $@
 
-.PHONY: cts-slice route-slice final-slice gds-slice
+.PHONY: cts-slice route-slice detail-route-slice final-slice gds-slice
 cts-slice: $(SLICE_BUILD)/cts.odb
 route-slice: $(SLICE_BUILD)/route.odb
+detail-route-slice: $(SLICE_BUILD)/detail_route.odb
 final-slice: $(SLICE_BUILD)/final.odb
 gds-slice: $(SLICE_BUILD)/final.gds
 
@@ -197,6 +206,17 @@ check-slice: $(SLICE_BUILD)/place.odb
 image-slice: $(SLICE_BUILD)/place.odb
 	IMAGE_ODB=$< IMAGE_DEF=$(SLICE_BUILD)/place.def $(OPENROAD) -exit -no_init flow/scripts/image.tcl
 	IMAGE_DEF=$(SLICE_BUILD)/place.def IMAGE_PNG=$(SLICE_BUILD)/place.png klayout -zz -r flow/scripts/image.py
+
+# Placement by unit: the registers carry their unit's name, and other cells
+# take the unit most common on their nets.
+SLICE_UNITS := input ^u_(input|tag)[./] cache ^u_cache[./] decide ^u_decide[./] queue ^u_queue[./] \
+  lanes ^u_lanes?[./] merge ^u_merge[./] store ^u_store[./]
+.PHONY: units-image-slice
+units-image-slice: $(SLICE_BUILD)/place.odb
+	IMAGE_ODB=$< IMAGE_BOXES=$(SLICE_BUILD)/place_units.txt IMAGE_UNITS='$(SLICE_UNITS)' \
+	  $(OPENROAD) -exit -no_init flow/scripts/unit_image.tcl
+	IMAGE_BOXES=$(SLICE_BUILD)/place_units.txt IMAGE_PNG=$(SLICE_BUILD)/place_units.png \
+	  klayout -zz -r flow/scripts/unit_image.py
 
 early-slice: $(SLICE_BUILD)/place.odb
 	signoff run signoff/hsu_slice.toml --early $< --out $(SLICE_BUILD)/early
@@ -317,11 +337,17 @@ $(TOP_BUILD)/route.stamp: FORCE $(SLICE_TREE_FILES)
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.stamp
 	$(call TOP_TREE_STAGE,route,flow/scripts/route.tcl)
 
-$(TOP_BUILD)/final.stamp: FORCE
-	$(call stamp,$(TOP_SETTINGS) flow/scripts/detail_route.tcl flow/scripts/route_layers.tcl)
+$(TOP_BUILD)/detail_route.stamp: FORCE
+	$(call stamp,$(TOP_SETTINGS) flow/scripts/detail_route.tcl)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/final.stamp
+$(TOP_BUILD)/detail_route.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/detail_route.stamp
 	$(call TOP_TREE_STAGE,detail_route,flow/scripts/detail_route.tcl)
+
+$(TOP_BUILD)/final.stamp: FORCE $(SLICE_TREE_FILES)
+	$(call stamp,$(TOP_SETTINGS) flow/scripts/eco.tcl flow/scripts/route_layers.tcl $(TOP_SDC) $(SLICE_TREE_FILES))
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/detail_route.odb $(TOP_BUILD)/final.stamp
+	$(call TOP_TREE_STAGE,eco,flow/scripts/eco.tcl)
 
 # The slices go in as instances of the routed slice's GDS.
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(SLICE_BUILD)/final.gds flow/scripts/stream.sh
@@ -329,9 +355,10 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(SLICE_BUILD)/final.gds flow/scr
 	STREAM_GDS="$(abspath $(SLICE_BUILD)/final.gds)" \
 	  flow/scripts/stream.sh hsu_top $(TOP_BUILD) $(TOP_BUILD)/final.def $@
 
-.PHONY: cts-top route-top final-top gds-top
+.PHONY: cts-top route-top detail-route-top final-top gds-top
 cts-top: $(TOP_BUILD)/cts.odb
 route-top: $(TOP_BUILD)/route.odb
+detail-route-top: $(TOP_BUILD)/detail_route.odb
 final-top: $(TOP_BUILD)/final.odb
 gds-top: $(TOP_BUILD)/final.gds
 

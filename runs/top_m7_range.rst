@@ -34,7 +34,9 @@ spine. The top's settings name ``global_route_top_layer M8``.
 ``flow/scripts/route_layers.tcl`` sets the range and gives every layer above
 ``max_routing_layer`` an adjustment of 1.0, the global route stages fail on any
 guide above M7, and the detailed route stays on M2 to M7 and fails on any
-signal wire above M7 in its DEF.
+signal wire above M7 in its DEF. The guide check fails on the database of an
+earlier global route whose range ended at M8 with M8 open (1,871 guides
+above M7 on 1,535 nets). The wire check has not yet met a routed top.
 
 .. code-block:: text
 

@@ -9,13 +9,4 @@ detailed_route -or_seed 42 -verbose 1 -drc_report_iter_step 5 \
   -output_drc [report_file detail_route_drc.rpt] \
   -output_maze [file join $build_dir detail_route_maze.log]
 
-# FILL
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-
-write_def [file join $build_dir final.def]
-source [file join $flow_dir route_layers.tcl]
-check_wires_below [file join $build_dir final.def]
-write_verilog [file join $build_dir final.v]
-write_stage final
+write_stage detail_route
