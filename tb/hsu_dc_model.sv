@@ -90,6 +90,7 @@ module hsu_dc_model #(
         due_queue.push_back(last_due);
         reads_outstanding[SLICE]++;
         dc_reads++;
+        slice_reads[SLICE]++;
       end
       rd_held = rd_valid && !rd_ready;
       rd_held_addr = rd_addr;

@@ -123,6 +123,7 @@ package hsu_ref_pkg;
   logic [127:0] owed_beat [SLICES][$];
   int reads_outstanding [SLICES];
   longint unsigned dc_reads;
+  longint unsigned slice_reads [SLICES];
   longint unsigned dc_writes;
 
   // BIN TRACKING

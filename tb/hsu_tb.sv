@@ -340,6 +340,7 @@ module hsu_tb;
       last_mask_cycle[k] = 0;
       dc_rd_hold[k] = 1'b0;
       dc_wr_hold[k] = 1'b0;
+      slice_reads[k] = 0;
     end
     for (int port = 0; port < PORTS; port++) begin
       start_arms[port] = 0;
@@ -1589,6 +1590,7 @@ module hsu_tb;
   task automatic test_sweep();
     quad_t q;
     real rate;
+    longint unsigned mask_reads [SLICES];
     set_partners(1, 16, 100, 0);
     shape_rows = 8;
     shape_columns = 16;
@@ -1693,7 +1695,70 @@ module hsu_tb;
       wait_drained(2000);
       power_down_up();
     end
+
+    // MASKS AFTER A MERGE
+    // Slice k fills a tile whose samples all have bit k set and one whose
+    // samples all have it clear, both with min 00 and max ff, so that only
+    // the AND and OR masks decide a compare under read mask 1 << k. A write
+    // to beat 0 merges into each entry, and a quad on beat 5 that keeps every
+    // value must then still be decided from the masks, with no read.
+    build_image(32'h0180_0000, 16'h0012);
+    for (int k = 0; k < slice_count; k++) begin
+      mask_tile(32'h0180_0000, 16'h0012, mask_set_tile(k), 8'(1 << k), 1'b1);
+      mask_tile(32'h0180_0000, 16'h0012, mask_clear_tile(k), 8'(1 << k), 1'b0);
+    end
+    setup_registers(8'h00, 16'h0012, 32'h0180_0000, 32'h01c0_0000);
+    run_command(CMD_WRITEBACK | CMD_FILL, 4000);
+    for (int k = 0; k < slice_count; k++) begin
+      q = writer_quad(mask_set_tile(k), 4'd0);
+      q.front[2:0] = 3'd2;
+      q.ref_value = 8'($urandom()) | 8'(1 << k);
+      rz_queue[k].push_back(q);
+      q = writer_quad(mask_clear_tile(k), 4'd0);
+      q.front[2:0] = 3'd2;
+      q.ref_value = 8'($urandom()) & ~8'(1 << k);
+      rz_queue[k].push_back(q);
+    end
+    wait_drained(2000);
+    for (int k = 0; k < slice_count; k++) begin
+      mask_reads[k] = slice_reads[k];
+      q = test_quad(mask_set_tile(k), 4'd5);
+      q.ref_value = 8'(1 << k);
+      q.rmask = 8'(1 << k);
+      q.zpass = 16'($urandom());
+      rz_queue[k].push_back(q);
+      q = test_quad(mask_clear_tile(k), 4'd5);
+      q.rmask = 8'(1 << k);
+      q.zpass = 16'($urandom());
+      rz_queue[k].push_back(q);
+    end
+    wait_drained(2000);
+    for (int k = 0; k < slice_count; k++)
+      if (slice_reads[k] != mask_reads[k])
+        fail($sformatf("slice %0d read %0d beats for quads that its AND and OR masks decide",
+                       k, slice_reads[k] - mask_reads[k]));
     final_writeback(32'h0140_0000);
+  endtask
+
+  function automatic logic [10:0] mask_set_tile(input int k);
+    return slice_tile(k, 13, 14);
+  endfunction
+
+  function automatic logic [10:0] mask_clear_tile(input int k);
+    return slice_tile(k, 14, 14);
+  endfunction
+
+  // Every beat expanded, with the bit set or clear in every sample
+  task automatic mask_tile(input logic [31:0] base, input logic [15:0] bin, input logic [10:0] tile,
+                           input logic [7:0] bit_mask, input bit set);
+    logic [127:0] beat;
+    for (int q = 0; q < lane_count; q++) begin
+      for (int i = 0; i < lane_count; i++)
+        beat[8*i +: 8] = set ? (8'($urandom()) | bit_mask) : (8'($urandom()) & ~bit_mask);
+      dc_mem[{bin, 1'b0, tile, q[3:0]}] = beat;
+    end
+    l2_mem[base[31:3] + 29'(tile)] = set ? summary_word(bit_mask, 8'h00, 8'hff, bit_mask, 8'hff, 16'hffff)
+                                         : summary_word(8'h00, 8'h00, 8'hff, 8'h00, ~bit_mask, 16'hffff);
   endtask
 
   // One slice at a time holds quads behind a stalled pass-mask port while
