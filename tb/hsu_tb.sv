@@ -1430,6 +1430,7 @@ module hsu_tb;
         run_command(CMD_WRITEBACK, 3000);
       run_cases(round, shifts[round]);
     end
+    run_noop_writer();
 
     set_partners(1, 16, 100, 0);
     dc_rd_ready_pct = 90;
@@ -1438,6 +1439,34 @@ module hsu_tb;
       queue_random(k, 1400, 2, 70);
     wait_drained(40000);
     final_writeback(32'h00c0_0000);
+  endtask
+
+  // NO-OP WRITER BEHIND A BUFFERED WRITE
+  // Quad W's write waits at the port while Y, which may write but fails
+  // every sample with sfail KEEP, takes W's beat, and Z then needs W's beat
+  // again. W must stay in the writer table until the depth cache takes it,
+  // or Z reads the old beat.
+  function automatic quad_t noop_writer_quad(input logic [10:0] tile, input logic [3:0] quad);
+    quad_t q;
+    q = writer_quad(tile, quad);
+    q.front = {3'd0, 3'd0, 3'd6, 3'd6};
+    return q;
+  endfunction
+
+  task automatic run_noop_writer();
+    logic [10:0] tile;
+    for (int c = 0; c < 80; c++) begin
+      for (int k = 0; k < slice_count; k++) begin
+        tile = tile_in_bank(k, 3'd5, 20);
+        if (c == 0 || c == 40)
+          rz_queue[k].push_back(writer_quad(tile, 4'd3));
+        if (c == 20)
+          rz_queue[k].push_back(noop_writer_quad(tile, 4'd3));
+        dc_wr_hold[k] = c < 60;
+      end
+      @(posedge clk);
+    end
+    wait_drained(2000);
   endtask
 
   // PIPELINE CASES
