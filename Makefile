@@ -536,7 +536,7 @@ ci: ci-function ci-flow ci-early
 ci-function: ci-slice-function ci-top-function
 
 ci-slice-function:
-	signoff run signoff/hsu_slice.toml --only lock,design,bench,coverage --out $(CI_OUT)/slice_function
+	signoff run signoff/hsu_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function
 
 # The top's early check reads the slice as a macro, by its views. CI writes
 # them from the slice's global placement, so that it does not wait for timing

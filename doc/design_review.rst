@@ -25,7 +25,11 @@ named by their plusargs and layout runs by their record in runs/.
      - Where the slice sends, the ``ready`` pin drives the output flops' load
        enable through one mux level. Where it receives, ``ready`` comes from
        a flop and a two-entry buffer keeps the late transfer.
-     - Bench ``+test=random +seed=11`` (random ``ready`` and response gaps on every interface) and ``+test=workload`` (128.00 samples per clock). Passes.
+     - Bench ``+test=backpressure +seed=11`` (eight ``ready`` patterns on
+       ``pm_``, ``dc_rd``, ``dc_wr`` and ``l2_req``: always high, low for 120
+       to 240 cycles, alternating, 10%, 50% and 90% at random, and bursts,
+       with hold assertions on every top port) and ``+test=workload`` (128.00
+       samples per clock). Passes.
    * - DR-2
      - A younger quad on a beat skips its read and finds its forwarding
        source gone, or is forwarded from a quad that computed no values.
@@ -59,7 +63,7 @@ named by their plusargs and layout runs by their record in runs/.
      - serious
      - The partners reset with ``rst_n``; a command cut off by it is reported
        as aborted and not rerun.
-     - Bench ``+test=core_reset +seed=16`` (``rst_n`` alone in mid-traffic and mid-fill, access in the first cycle after). Passes.
+     - Bench ``+test=core_reset +seed=16`` (``rst_n`` alone in mid-traffic and mid-fill, access in the first cycle after) and ``+test=backpressure +seed=11`` (``rst_n`` alone while stalled ports hold transfers, a ``CLEAR`` whose access starts as ``rst_n`` is released, and a stall on every port's first transfer after each reset). Passes.
    * - DR-7
      - ``presetn`` alone during BIST corrupted its configuration and lost the
        next command.
@@ -165,8 +169,9 @@ named by their plusargs and layout runs by their record in runs/.
      - serious
      - A buffered write is retired only by a younger buffered write of its
        beat.
-     - Bench ``+test=random +seed=11`` with 24 tiles in play, and the slice's
-       own assertion. Passes.
+     - Bench ``+test=hazard +seed=12`` (a write held at the port while a
+       writer that changes nothing takes its beat, then a quad that needs the
+       beat), and the slice's own assertion. Passes.
    * - DR-13
      - The slices block M1 to M6, so a top route cannot turn over a slice,
        and the first floorplan packed the 616 ``dc_`` crossings of a column
@@ -310,5 +315,8 @@ named by their plusargs and layout runs by their record in runs/.
      - Each ready input only enables its port register and fills or drains
        one skid register behind it, so every buffer and counter behind the
        port starts from a register.
-     - The slice's sign-off timing in ``func`` at SS, and the bench's
-       back-pressure tests on every port.
+     - The slice's sign-off timing in ``func`` at SS, and bench
+       ``+test=backpressure +seed=11``, which stalls ``pm_ready``,
+       ``dc_rd_ready`` and ``dc_wr_ready`` in every pattern and
+       ``st_req_ready`` by bank contention at the spine. The bench passes on
+       the skid registers.

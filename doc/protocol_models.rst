@@ -201,7 +201,8 @@ Slice pipeline:
   writer that ends up writing nothing. Retiring it on such a writer left the
   buffered write without a table entry, so the next quad on the beat read it
   while the write was still waiting, which is the read and write of one beat
-  in one cycle that the bench found (``+test=random +seed=11``). The model
+  in one cycle that the bench found in its former random run. The hazard
+  run (``+test=hazard +seed=12``) now builds the case on purpose. The model
   has a one-entry buffer and cannot show this case.
 - When the youngest matching writer is in S4 in the cycle in which the
   dependent is in S2, the dependent's new slot is written from S4's result in

@@ -35,7 +35,7 @@ its new outline and spine and has been placed on it.
 | control outputs known after reset | no unknown | 0 unknowns on the top and slice RTL, `l2_req_write` now reset | `make check-xcheck` | met on RTL |
 | store BIST on the final netlist | passes | passes on RTL in the bench | bench `+test=registers` | open until the final netlist |
 | throughput | at least 126 samples per clock | 128.00 | bench `+test=workload` | met on RTL |
-| mutants | at least 85% | 29 of 30 (96.7%), control 18 of 20 (90%) | CI top function | met; three survivors listed below |
+| mutants | at least 85%, control at least 70% | slice 30 of 30 (100%), control 19 of 20 (95%); top 29 of 30 (96.7%), control 18 of 20 (90%) | function runs of both levels on 79374b0 | met; survivors listed below |
 | slice cells | at most 1.5 x 48,000 (size_ratio) | 53,875 after synthesis, 1.12 x | slice-8 | within the ratio |
 | top cells | at most 1.5 x 32,000 (size_ratio) | 36,617 placed on the 124 um slice, 1.14 x | top-124 | within the ratio |
 | top global route | no overflow | 134,133 at best; 367,111 on the widened slice views | top-spine | open |
@@ -44,8 +44,12 @@ its new outline and spine and has been placed on it.
 
 Closed: the interface note, the plan and the review table (DR-1 to DR-25,
 SR-1 to SR-6 and the model and bench findings); both Murphi models
-(`make model`); the bench at both levels, with coverage at 100% of the
-slice's lines and branches and 99.8% of the top's, and mutants at 96.7%;
+(`make model`); the bench at both levels, with back-pressure in eight
+`ready` patterns on every port that it drives, a stall on each port's first
+transfer after every reset and hold assertions on every valid/ready port of
+the top (`+test=backpressure`), coverage at 100% of the slice's lines and
+branches and 99.8% of the top's, and mutants at both levels (function runs
+on 79374b0);
 the slices-off, control-output and test-mode runs on RTL; scan stitching,
 with the slice's shift in Icarus and the top's through all 21 chains in
 Verilator in under five minutes (run top-scan-shift); the slice's pin slots
@@ -75,10 +79,30 @@ Open:
 - The project's own clock report now judges the port registers at SS and
   FF and, at the top, both sides of every slice boundary; it has not run
   on a final database.
-- Mutant survivors: the test pin of slice 1's queue gate stuck at 1 and the
-  lanes' gate enable stuck at 1 change only clock power, and
-  `hsu_slice_queue.sv:179` (`head_filled`) is equivalent by reading; no
-  output of the bench's runs differs for any of them.
+- Mutant survivors, from the function runs on 79374b0, judged on the RTL
+  with the skid registers:
+  - Slice, `hsu_slice_queue.sv:269`, slot 11's load of `beats` from the
+    forward held off. It differs only when a read response and a forward
+    reach one slot in the same cycle. A forwarded quad sends no read, and a
+    slot that reads is reused only once its response has arrived, so this
+    cannot happen, and it never does in the bench's runs. Equivalent by
+    reading.
+  - Top, `hsu_slice_queue.sv:180`, `head_filled` stuck at 0 in
+    `head_forward`. `fwd_ready` already requires the slot not to be filled.
+    Equivalent by reading.
+  - Top, the test pin of slice 1's queue gate stuck at 1, and slice 7's
+    lanes gate enable stuck at 1. Each keeps a clock group running in idle
+    cycles. With both gates held open in every slice all 12 runs pass, and
+    in the back-pressure, storm and flush runs every slice output (each
+    `valid`, `ready` and `ctl_` output, and each payload under `valid`)
+    stays the same cycle by cycle. Only the `pm_` and `dc_wr` payload moves
+    while its `valid` is low, because the registers behind the gate reload
+    in idle cycles. The interface leaves payload free while `valid` is low,
+    and the RTL moves it hundreds of times in a run anyway. What remains is
+    clock power, which no RTL test sees.
+
+  The slice's earlier survivor in the merge's AND mask (`beat_and` bit 7
+  stuck at 0) is caught by the sweep run's mask check.
 - RTL freeze is not declared: the routed slice still misses setup on the
   `pm_ready` paths, which may call for an RTL change.
 
@@ -113,11 +137,13 @@ clean checkout.
 
     make -j 4 ci
 
-runs the function checks of both levels (lock, design, bench and coverage,
-and mutants at the top), the slice flow through global placement with its
+runs the function checks of both levels (lock, design, bench, coverage and
+mutants), the slice flow through global placement with its
 landing and floorplan checks, and the early constraint checks of both
 levels, the top's on a netlist synthesized against slice views written from
-that placement. `.ci/run` calls it.
+that placement. `.ci/run` calls it. On two cores each of a shared machine
+the slice's function checks took 14 min and the top's 27 min (25 and 54 min
+of CPU time), so CI meets its 20-minute aim only with more cores than that.
 
 Outside CI, `make signoff` builds both levels to GDS, runs `signoff` on each
 with `--record` and runs the project's own checks (`make own-checks`):
