@@ -102,30 +102,32 @@ $(SLICE_BUILD)/global_place.stamp: FORCE
 $(SLICE_BUILD)/global_place.odb: $(SLICE_BUILD)/scan.odb $(SLICE_BUILD)/global_place.stamp
 	$(call SLICE_STAGE,global_place,global_place)
 
-# Scan chains by location
+# Clock tree on the placed slice
+$(SLICE_BUILD)/clock_tree.stamp: FORCE
+	$(call tree_stamp,flow/hsu_slice/settings.tcl,flow/scripts/load.tcl flow/scripts/clock_tree.tcl flow/scripts/gate_clones.tcl flow/scripts/clock_balance.tcl)
+
+$(SLICE_BUILD)/clock_tree.odb: $(SLICE_BUILD)/place.odb $(SLICE_BUILD)/clock_tree.stamp
+	$(call SLICE_STAGE,clock_tree,clock_tree)
+
+# Scan chains by clock leaf on the built tree, so that a chain changes leaf
+# only through a lock-up latch
 .PHONY: stitch-slice
 stitch-slice: $(SLICE_BUILD)/stitch.odb
 
 $(SLICE_BUILD)/stitch.stamp: FORCE
 	$(call tree_stamp,flow/hsu_slice/settings.tcl,flow/scripts/load.tcl flow/scripts/stitch.tcl)
 
-$(SLICE_BUILD)/stitch.odb: $(SLICE_BUILD)/place.odb $(SLICE_BUILD)/stitch.stamp
+$(SLICE_BUILD)/stitch.odb: $(SLICE_BUILD)/clock_tree.odb $(SLICE_BUILD)/stitch.stamp
 	$(call SLICE_STAGE,stitch,stitch)
 
 $(SLICE_BUILD)/stitch.v: $(SLICE_BUILD)/stitch.odb
 
-# Clock tree, repair against the built tree, global route with repair, and
-# detailed route with fill
-$(SLICE_BUILD)/clock_tree.stamp: FORCE
-	$(call tree_stamp,flow/hsu_slice/settings.tcl,flow/scripts/load.tcl flow/scripts/clock_tree.tcl flow/scripts/gate_clones.tcl flow/scripts/clock_balance.tcl)
-
-$(SLICE_BUILD)/clock_tree.odb: $(SLICE_BUILD)/stitch.odb $(SLICE_BUILD)/clock_tree.stamp
-	$(call SLICE_STAGE,clock_tree,clock_tree)
-
+# Repair against the built tree, global route with repair, and detailed route
+# with fill
 $(SLICE_BUILD)/cts.stamp: FORCE
 	$(call tree_stamp,flow/hsu_slice/settings.tcl,flow/scripts/load.tcl flow/scripts/cts.tcl flow/scripts/clock_balance.tcl constraints/hsu_slice_func.sdc constraints/hsu_slice_budgets.sdc)
 
-$(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/clock_tree.odb $(SLICE_BUILD)/cts.stamp
+$(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/stitch.odb $(SLICE_BUILD)/cts.stamp
 	$(call SLICE_STAGE,cts,cts)
 
 $(SLICE_BUILD)/route.stamp: FORCE
@@ -188,7 +190,7 @@ $(SLICE_TREE_VIEW_DIR)/hsu_slice_%.lib: $(SLICE_BUILD)/route.odb flow/scripts/vi
 
 $(SLICE_TREE_VIEW_DIR)/hsu_slice_%.latency: $(SLICE_TREE_VIEW_DIR)/hsu_slice_%.lib ;
 
-# Chains are stitched after placement, so the placed database is checked without them.
+# Chains are stitched after the clock tree, so the placed database is checked without them.
 check-slice: $(SLICE_BUILD)/place.odb
 	CHECK_ODB=$< CHECK_TARGETS=scripts/floorplan_targets/hsu_slice.tcl CHECK_CHAINS=0 \
 	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl

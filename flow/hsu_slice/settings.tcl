@@ -51,6 +51,10 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chains {clk {0 1 2 3}}
 set scan_sync_first_stage *_sync.stage1*
+# Chains are stitched on the built tree, flops sharing a clock leaf kept
+# together and a lock-up latch wherever a chain passes to another leaf.
+set stitch_after_tree 1
+set scan_lockup_latch DLLx1_ASAP7_75t_R   ;# flavour follows the launching flop
 
 # CLOCK TREE
 set clock_wire_layer M5

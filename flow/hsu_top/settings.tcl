@@ -69,6 +69,7 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chains {clk {16 17 18 19} pclk {20}}
 set scan_sync_first_stage *_sync.stage1*
+set stitch_after_tree 0                  ;# chains by location on the placed database
 set scan_enable_port scan_en
 set scan_out_gate AND2x2_ASAP7_75t_R        ;# holds each top chain's scan_out low outside shift
 

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
-read_stage stitch
+read_stage place
 load_timing
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_routing_layer-$max_routing_layer

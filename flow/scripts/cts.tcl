@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
-read_stage clock_tree
+read_stage [expr {$stitch_after_tree ? "stitch" : "clock_tree"}]
 
 # The port budgets count from the mean arrival at the registers, which the
 # SDC measures on the built tree.

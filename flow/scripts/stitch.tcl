@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
-read_stage place
+read_stage [expr {$stitch_after_tree ? "clock_tree" : "place"}]
 set block [ord::get_db_block]
 
 proc is_buffer {inst} {
@@ -100,12 +100,13 @@ foreach flops [dict values $domains] {
 # ORDER BY LOCATION
 # Each domain is swept in a serpentine over horizontal stripes. The stripe
 # height balances the run along a stripe against the zigzag across it.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc serpentine {flops} {
-  set boxes {}
-  foreach inst $flops {
-    set box [$inst getBBox]
-    lappend boxes [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
+  set boxes [lmap inst $flops {list $inst {*}[centre $inst]}]
   set xs [lmap entry $boxes {lindex $entry 1}]
   set ys [lmap entry $boxes {lindex $entry 2}]
   set x0 [tcl::mathfunc::min {*}$xs]
@@ -127,14 +128,98 @@ proc distance {a b} {
   return [expr {abs([$p xMin] - [$q xMin]) + abs([$p yMin] - [$q yMin])}]
 }
 
+# ORDER BY CLOCK LEAF
+# On the built tree the flops are grouped by the net on their clock pin, the
+# output of a gate or of a leaf buffer. The groups are visited along a short
+# path over their centres, and each group's flops along a short path from
+# where the chain enters it, so that a chain changes leaf once per group.
+# A path is grown by nearest neighbour from a fixed start and shortened by
+# reversing segments.
+proc short_path {points x y} {
+  set path [list [list {} $x $y]]
+  while {[llength $points]} {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach point $points {
+      set span [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+      if {$span < $best_distance} {
+        set best $index
+        set best_distance $span
+      }
+      incr index
+    }
+    set point [lindex $points $best]
+    set points [lreplace $points $best $best]
+    lappend path $point
+    lassign $point -> x y
+  }
+
+  set count [llength $path]
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set improved 0
+    for {set i 0} {$i < $count - 2} {incr i} {
+      lassign [lindex $path $i] -> ax ay
+      lassign [lindex $path $i+1] -> bx by
+      for {set j [expr {$i + 2}]} {$j < $count} {incr j} {
+        lassign [lindex $path $j] -> cx cy
+        set gain [expr {abs($ax - $bx) + abs($ay - $by) - abs($ax - $cx) - abs($ay - $cy)}]
+        if {$j + 1 < $count} {
+          lassign [lindex $path $j+1] -> dx dy
+          set gain [expr {$gain + abs($cx - $dx) + abs($cy - $dy) - abs($bx - $dx) - abs($by - $dy)}]
+        }
+        if {$gain > 0} {
+          set path [concat [lrange $path 0 $i] [lreverse [lrange $path $i+1 $j]] [lrange $path $j+1 end]]
+          lassign [lindex $path $i+1] -> bx by
+          set improved 1
+        }
+      }
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  return [lmap point [lrange $path 1 end] {lindex $point 0}]
+}
+
+proc leaf_order {flops x y} {
+  set leaves [dict create]
+  foreach inst $flops {
+    dict lappend leaves [[$inst findITerm CLK] getNet] [list $inst {*}[centre $inst]]
+  }
+  set centres {}
+  dict for {net points} $leaves {
+    set count [llength $points]
+    lappend centres [list $net \
+      [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $count}] \
+      [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]] / $count}]]
+  }
+  set order {}
+  foreach net [short_path $centres $x $y] {
+    foreach inst [short_path [dict get $leaves $net] $x $y] {
+      lappend order $inst
+      lassign [centre $inst] x y
+    }
+  }
+  puts "[dict size $leaves] clock leaves"
+  return $order
+}
+
 # CHAINS
 # Each domain is cut into its chains, the first ones taking the extra flop.
 # A cut that would leave a first stage last moves it and the flop behind it
 # ahead of the flop before it.
 set chain_flops [dict create]
 dict for {clock flops} $domains {
+  if {$stitch_after_tree} {
+    set first [lindex [dict get $scan_chains $clock] 0]
+    set box [[lindex [[$block findBTerm "$scan_in_port\[$first\]"] getBPins] 0] getBBox]
+    set located [leaf_order $flops [$box xMin] [$box yMin]]
+  } else {
+    set located [serpentine $flops]
+  }
   set order {}
-  foreach inst [serpentine $flops] {
+  foreach inst $located {
     if {[dict exists $first_stages $inst]} {
       continue
     }
@@ -161,7 +246,11 @@ dict for {clock flops} $domains {
 # STITCHING
 # SI of the first flop takes the scan_in port after its input buffer, and the
 # buffer or port that the tie cell drove on scan_out moves to the last QN.
+# Where the chain passes to another leaf, a latch on the launching leaf,
+# open while its clock is low, holds the bit for half a cycle, so that the
+# skew between the leaves cannot break hold. It adds no shift cycle.
 set dbu [$block getDbUnitsPerMicron]
+set lockups 0
 set old_nets {}
 set chain_file [open [report_file scan_chains.txt] w]
 puts $chain_file "# chain order instance parity"
@@ -181,8 +270,24 @@ foreach chain [lsort -integer [concat {*}[dict values $scan_chains]]] {
     set net [[[lindex $loads 0] getInst] findITerm Y] getNet]
   }
   set wire 0
+  set latches 0
   set previous ""
   foreach inst $flops {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$stitch_after_tree && $previous ne "" && [[$previous findITerm CLK] getNet] ne $leaf} {
+      incr lockups
+      incr latches
+      regexp {_(R|L|SL)$} [[$previous getMaster] getName] -> flavour
+      set master [[ord::get_db] findMaster [regsub {_(R|L|SL)$} $scan_lockup_latch _$flavour]]
+      set latch [odb::dbInst_create $block $master scan_lockup_$lockups]
+      set latched [odb::dbNet_create $block scan_lockup_net_$lockups]
+      [$latch findITerm D] connect $net
+      [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+      [$latch findITerm Q] connect $latched
+      $latch setLocation {*}[$previous getLocation]
+      $latch setPlacementStatus PLACED
+      set net $latched
+    }
     set scan_input [$inst findITerm SI]
     lappend old_nets [[$scan_input getNet] getName]
     $scan_input disconnect
@@ -231,8 +336,8 @@ foreach chain [lsort -integer [concat {*}[dict values $scan_chains]]] {
     puts $chain_file "$chain $order [$inst getName] [expr {($order + 1) % 2}]"
     incr order
   }
-  puts [format "chain %2d clock %-4s flops %5d inverted %d wire %.0f um from %s to %s" $chain \
-    [clock_port [[$last findITerm CLK] getNet]] [llength $flops] [expr {[llength $flops] % 2}] \
+  puts [format "chain %2d clock %-4s flops %5d lock-up latches %3d inverted %d wire %.0f um from %s to %s" \
+    $chain [clock_port [[$last findITerm CLK] getNet]] [llength $flops] $latches [expr {[llength $flops] % 2}] \
     [expr {double($wire) / $dbu}] [[lindex $flops 0] getName] [$last getName]]
 }
 close $chain_file
@@ -255,7 +360,9 @@ foreach name [lsort -unique $old_nets] {
 }
 puts "buffers left without a load and removed $removed"
 
-if {[info exists scan_out_gate]} {
+puts "lock-up latches: $lockups"
+
+if {[info exists scan_out_gate] || $lockups} {
   detailed_placement
 }
 write_stage stitch
