@@ -432,8 +432,11 @@ check-xcheck:
 SCAN_SLICE_NETLIST ?= $(SLICE_BUILD)/stitch.v
 SCAN_TOP_NETLIST ?= $(TOP_BUILD)/stitch.v
 
+# The stitched slice carries its tree and lock-up latches, so its
+# utilization is judged on the placed database (check-slice) and not here.
 check-scan-slice: $(SCAN_SLICE_NETLIST)
 	CHECK_ODB=$(SLICE_BUILD)/stitch.odb CHECK_TARGETS=scripts/floorplan_targets/hsu_slice.tcl CHECK_CHAINS=1 \
+	  CHECK_SKIP=utilization \
 	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 	tests/scan_shift/run.sh slice $(SCAN_SLICE_NETLIST) $(SLICE_BUILD)/reports/scan_chains.txt
 

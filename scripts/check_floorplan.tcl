@@ -7,8 +7,17 @@ set tech [[ord::get_db] getTech]
 set failures 0
 set skipped {}
 
+# Checks named in CHECK_SKIP belong to another stage's database. They are
+# printed and listed as not checked, never as passed.
+set skip_checks [expr {[info exists ::env(CHECK_SKIP)] ? $::env(CHECK_SKIP) : ""}]
+
 proc result {name ok text} {
-  global failures
+  global failures skip_checks skipped
+  if {$name in $skip_checks} {
+    puts [format "%-4s %-18s %s" skip $name "not judged on this database ($text)"]
+    lappend skipped $name
+    return
+  }
   if {!$ok} {
     incr failures
   }
@@ -334,6 +343,7 @@ proc load_pins {net} {
 set plain {}
 set off_enable {}
 set scan_flops {}
+set latches [dict create]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[string match SDF* $master_name]} {
@@ -342,6 +352,8 @@ foreach inst [$block getInsts] {
     if {$enable eq "NULL" || [$block findBTerm $scan_enable] ni [$enable getBTerms]} {
       lappend off_enable [$inst getName]
     }
+  } elseif {$check_chains && [regexp {^(DHL|DLL)} $master_name]} {
+    dict set latches [$inst getName] $inst
   } elseif {[regexp {^(DFF|DHL|DLL)} $master_name]} {
     set exempt 0
     foreach pattern $scan_exempt {
@@ -361,13 +373,17 @@ result scan_enable [expr {![llength $off_enable]}] \
 
 # CHAINS
 # A chain runs from a scan_in bit through SI and QN of each flop to the
-# scan_out bit of the same index.
+# scan_out bit of the same index. Between two leaves it passes a lock-up
+# latch, which must be clocked by the leaf of the flop ahead of it. A latch
+# that no chain passes is counted with the flops on no chain.
 if {!$check_chains} {
   puts [format "%-4s %-18s %s" skip scan_chains "not checked, chains are not stitched at this stage"]
   lappend skipped scan_chains
 } else {
   set lengths {}
   set broken {}
+  set misclocked {}
+  set lockups 0
   set seen [dict create]
   for {set index 0} {$index < $scan_chain_count} {incr index} {
     set port [$block findBTerm "scan_in\[$index\]"]
@@ -378,6 +394,7 @@ if {!$check_chains} {
     }
     set net [$port getNet]
     set length 0
+    set previous ""
     while 1 {
       set next ""
       foreach pin [load_pins $net] {
@@ -387,11 +404,26 @@ if {!$check_chains} {
         }
         if {[string match *dbITerm* $pin] && [[$pin getMTerm] getName] eq "SI"} {
           set next [$pin getInst]
+        } elseif {[string match *dbITerm* $pin] && [[$pin getMTerm] getName] eq "D" && [dict exists $latches [[$pin getInst] getName]]} {
+          set next [$pin getInst]
         }
       }
       if {$next eq "end"} {
         lappend lengths $length
         break
+      }
+      if {$next ne "" && [dict exists $latches [$next getName]]} {
+        if {[dict exists $seen [$next getName]]} {
+          lappend broken "chain $index passes [$next getName] twice"
+          break
+        }
+        dict set seen [$next getName] 1
+        incr lockups
+        if {$previous eq "" || [[$next findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} {
+          lappend misclocked [$next getName]
+        }
+        set net [[$next findITerm Q] getNet]
+        continue
       }
       if {$next eq "" || [dict exists $seen [$next getName]]} {
         lappend broken "chain $index breaks after $length flops"
@@ -399,14 +431,16 @@ if {!$check_chains} {
       }
       dict set seen [$next getName] 1
       incr length
+      set previous $next
       set net [[$next findITerm QN] getNet]
     }
   }
-  set missing [expr {[llength $scan_flops] - [dict size $seen]}]
+  set missing [expr {[llength $scan_flops] + [dict size $latches] - [dict size $seen]}]
   set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
   set balanced [expr {$scan_chain_spread eq "" || $spread <= $scan_chain_spread}]
-  result scan_chains [expr {![llength $broken] && $missing == 0 && $balanced}] \
-    "lengths [join $lengths { }], $missing scan flops on no chain [join $broken {, }]"
+  result scan_chains [expr {![llength $broken] && $missing == 0 && $balanced && ![llength $misclocked]}] \
+    "lengths [join $lengths { }], $lockups lock-up latches, $missing scan flops or latches on no chain,\
+ [llength $misclocked] latches off their leaf [join [concat [lrange $misclocked 0 4] $broken] {, }]"
 }
 
 if {$failures} {

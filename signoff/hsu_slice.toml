@@ -20,7 +20,12 @@ sdc = ["constraints/hsu_slice_shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chained by location after placement"
+reason = "scan flops are swapped in after the floorplan and chained by clock leaf after the clock tree"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes from one clock leaf to another, on the scan path only"
 
 # CROSSINGS
 [[crossing]]
@@ -103,3 +108,11 @@ command = "LEVEL=hsu_slice BUILD_DIR=build/flow_slice CLOCK_ODB=build/faults/lat
 needs = ["build/flow_slice/final.odb"]
 says = "FAIL"
 
+
+# The chain check fails on a lock-up latch clocked from another leaf.
+[[fault]]
+name = "lockup_off_leaf"
+build = "openroad -exit -no_init tests/faults/lockup_off_leaf.tcl"
+command = "CHECK_ODB=build/flow_slice/stitch.odb CHECK_TARGETS=scripts/floorplan_targets/hsu_slice.tcl CHECK_CHAINS=1 CHECK_SKIP=utilization openroad -exit -no_init scripts/check_floorplan.tcl"
+needs = ["build/flow_slice/stitch.odb"]
+says = "FAIL scan_chains"
