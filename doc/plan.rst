@@ -469,6 +469,18 @@ column and adds four chains of its own ``clk`` flops and one of its ``pclk``
 flops, on ``scan_in`` and ``scan_out`` at the east edge. Clock gates take
 ``scan_en`` on their test pin.
 
+RTL freeze
+----------
+
+The slice's RTL is frozen at commit a3b79aa, in which each ready input got
+its skid register. At the first placement after it (run slice-ready-skid)
+the paths from the four ready inputs had at least 61 ps of slack at SS, and
+the worst paths, 14 endpoints at up to -9.9 ps with ideal clocks, ran from
+the lanes' writer table to the queue's beat buffer, inside the slice and
+within reach of timing repair. From here a change to the slice's RTL needs a
+reason from a report, a review finding or a failing test, named in its commit
+message. The top's RTL is frozen once the top's routed timing has been read.
+
 Protocol models
 ---------------
 

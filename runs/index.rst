@@ -184,6 +184,15 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 54,259
      - not run
      - as top-spine
+   * - slice-ready-skid
+     - ``hsu_slice``, 8 entries, a3b79aa (skid registers behind the ready inputs)
+     - place
+     - -9.89
+     - -0.057
+     - not run
+     - not run
+     - not run
+     - 8,339 um2, 58%
 
 Records:
 
@@ -205,3 +214,4 @@ Records:
 - :doc:`top_spine`
 - :doc:`top_clock_lead`
 - :doc:`top_m7_range`
+- :doc:`slice_ready_skid`

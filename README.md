@@ -79,8 +79,10 @@ Open:
   lanes' gate enable stuck at 1 change only clock power, and
   `hsu_slice_queue.sv:179` (`head_filled`) is equivalent by reading; no
   output of the bench's runs differs for any of them.
-- RTL freeze is not declared: the routed slice still misses setup on the
-  `pm_ready` paths, which may call for an RTL change.
+- The slice's RTL is frozen at a3b79aa (skid registers behind the ready
+  inputs, DR-28); after it a slice RTL change needs a reason from a report,
+  a review finding or a failing test. The top's RTL is not frozen yet: that
+  follows the top's routed timing.
 
 ## Layout
 
