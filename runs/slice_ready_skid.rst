@@ -15,8 +15,8 @@ Each ready input (``pm_ready``, ``dc_rd_ready``, ``dc_wr_ready``,
 skid register behind it (commit a3b79aa). The ring or queue behind the port
 takes its next entry whenever the skid register is empty, so its pointers
 and counters move on registered state. The skid register replaces one ring
-entry in the pass-mask and write buffers, which keep six places each, and is
-one more entry in the writer table that S2 checks. The bench passed 16 of 16
+entry in the pass-mask and write buffers, which keep six places each, and
+takes that entry's place in the writer table that S2 checks. The bench passed 16 of 16
 items at both levels on it, with 128 samples per clock.
 
 Placement
