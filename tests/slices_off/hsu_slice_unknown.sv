@@ -59,16 +59,46 @@ module hsu_slice
   output logic                      ctl_idle
 );
 
-  // The bench raises isolation_on while any clamp's pass input is not 1.
+  // The bench gives isolation_on, pwr_sw_good and reset_edge_seen, and keeps each slice's
+  // reset state for its handshake checks.
+`ifndef SLICE_BENCH
+`define SLICE_BENCH slices_off_tb
+`endif
+
+  // UNKNOWN WINDOWS
+  // A slice is unknown while isolation is on, while the rail is down, and after the rail comes
+  // back until the slice has seen a clock edge in reset. Before the first clk edge of rst_n the
+  // clamps are not yet closed, so the outputs there are power-on values like the top's own flops.
+  int   index;
+  logic reset_after_rail = 1'b0;
+  int   reset_edges = 0;
   logic unknown;
 
-  assign unknown = slices_off_tb.isolation_on;
+  initial index = `SLICE_BENCH.register_slice();
+
+  always @(posedge clk or negedge `SLICE_BENCH.pwr_sw_good) begin
+    if (`SLICE_BENCH.pwr_sw_good !== 1'b1) begin
+      reset_after_rail <= 1'b0;
+      reset_edges <= 0;
+    end else if (rst_n === 1'b0) begin
+      reset_after_rail <= 1'b1;
+      reset_edges <= reset_edges + 1;
+    end
+  end
+
+  always @(rst_n or reset_edges) begin
+    `SLICE_BENCH.slice_in_reset[index] = (rst_n === 1'b0);
+    `SLICE_BENCH.slice_reset_edges[index] = reset_edges;
+  end
+
+  assign unknown = `SLICE_BENCH.reset_edge_seen
+                   && (`SLICE_BENCH.isolation_on || `SLICE_BENCH.pwr_sw_good !== 1'b1 || !reset_after_rail);
 
   // PORT STATE WHILE ON
   // An empty slice that takes no quad: ready and flushed follow the port rules, data is 0.
-  logic [1:0] flush_age;
-  logic       ready_q;
-  logic       rsp_ready_q;
+  logic [1:0] flush_age = '0;
+  logic       ready_q = 1'b0;
+  logic       rsp_ready_q = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

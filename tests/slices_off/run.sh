@@ -69,7 +69,7 @@ iverilog -g2012 -gsupported-assertions -o $build/sim.vvp -s slices_off_tb -I $bu
 
 timeout $limit vvp -n $build/sim.vvp > $build/sim.log 2>&1
 status=$?
-grep -E '^(UNKNOWN|COMMAND|SLICES|FIGURE|NOTE|CHECK)' $build/sim.log
+grep -E '^(UNKNOWN|COMMAND|SLICES|HANDSHAKE|FIGURE|NOTE|CHECK)' $build/sim.log
 [ $status -eq 124 ] && fail "time-out after $limit s"
 last=$(grep '^CHECK ' $build/sim.log | tail -1)
 [ "$last" = "CHECK PASS slices_off" ] || fail "${last#CHECK FAIL slices_off: }"

@@ -72,9 +72,9 @@ module slices_off_tb;
   logic          pwr_sw_en;
   logic          pwr_sw_good = 1'b0;
   logic          clk = 1'b0;
-  logic          rst_n = 1'b0;
+  logic          rst_n = 1'b1;
   logic          pclk = 1'b0;
-  logic          presetn = 1'b0;
+  logic          presetn = 1'b1;
   logic          test_mode = 1'b0;
   logic          scan_en = 1'b0;
   logic [20:0]   scan_in = '0;
@@ -116,19 +116,91 @@ module slices_off_tb;
   end
 
   // VDD_SW REGULATOR
-  // The rail follows its enable about 37 ns later.
+  // The rail follows its enable about 200 ns later, longer than a STATUS poll, so that a
+  // power command that ends before the rail has moved is seen.
   int rail_steps = 0;
 
   always begin
     #1.7;
     if ((pwr_sw_en === 1'b1) != pwr_sw_good) begin
       rail_steps++;
-      if (rail_steps >= 22) begin
+      if (rail_steps >= 120) begin
         pwr_sw_good = (pwr_sw_en === 1'b1);
         rail_steps = 0;
       end
     end else begin
       rail_steps = 0;
+    end
+  end
+
+  // SLICE STAND-INS
+  int         slices_registered = 0;
+  logic [7:0] slice_in_reset = '0;
+  int         slice_reset_edges [8];
+  bit         reset_edge_seen = 1'b0;
+
+  function automatic int register_slice();
+    slices_registered++;
+    return slices_registered - 1;
+  endfunction
+
+  always @(negedge clk) begin
+    if (clocks_on && rst_n === 1'b0) reset_edge_seen = 1'b1;
+  end
+
+  // REGULATOR HANDSHAKE
+  // Power-down must drop pwr_sw_en only with every clamp closed and every slice in reset, and
+  // complete only once pwr_sw_good has fallen. Power-up must keep the clamps closed until the
+  // rail is good and every slice has had 16 clock edges in reset and left it.
+  localparam int RESET_EDGES = 16;
+
+  int      enable_falls = 0;
+  int      enable_rises = 0;
+  int      good_falls = 0;
+  int      good_rises = 0;
+  int      releases = 0;
+  realtime enable_fell = 0;
+  realtime enable_rose = 0;
+  realtime good_fell = 0;
+  realtime good_rose = 0;
+  realtime released = 0;
+  int      fewest_reset_edges = 0;
+
+  always @(pwr_sw_en) begin
+    if (checking && pwr_sw_en === 1'b0) begin
+      enable_falls++;
+      enable_fell = $realtime;
+      if (clamp_pass !== '0) fail("pwr_sw_en fell with a clamp open");
+      if (slice_in_reset !== 8'hFF) fail($sformatf("pwr_sw_en fell with slices %02h in reset", slice_in_reset));
+    end else if (checking && pwr_sw_en === 1'b1) begin
+      enable_rises++;
+      enable_rose = $realtime;
+    end
+  end
+
+  always @(pwr_sw_good) begin
+    if (checking && pwr_sw_good == 1'b0) begin
+      good_falls++;
+      good_fell = $realtime;
+    end else if (checking) begin
+      good_rises++;
+      good_rose = $realtime;
+    end
+  end
+
+  always @(isolation_on) begin
+    if (checking && !isolation_on) begin
+      releases++;
+      released = $realtime;
+      if (pwr_sw_good !== 1'b1) fail("isolation released with the rail down");
+      if (slice_in_reset !== 8'h00) fail($sformatf("isolation released with slices %02h in reset", slice_in_reset));
+      fewest_reset_edges = slice_reset_edges[0];
+      for (int slice = 0; slice < 8; slice++) begin
+        if (slice_reset_edges[slice] < fewest_reset_edges) fewest_reset_edges = slice_reset_edges[slice];
+        if (slice_reset_edges[slice] < RESET_EDGES) begin
+          fail($sformatf("isolation released after %0d reset edges of slice %0d", slice_reset_edges[slice], slice));
+        end
+      end
     end
   end
 
@@ -262,6 +334,8 @@ module slices_off_tb;
   endtask
 
   // Every command runs to its end before the next one, within a time limit.
+  realtime command_done_at;
+
   task automatic run_command(input logic [5:0] command, input string name, input int limit_us);
     logic [31:0] status;
     realtime start;
@@ -271,6 +345,7 @@ module slices_off_tb;
       read_status(status);
       if ($realtime - start > limit_us * 1000.0) fail($sformatf("%s still busy after %0d us", name, limit_us));
     end while (status[STATUS_BUSY] !== 1'b0);
+    command_done_at = $realtime;
     $display("COMMAND %s done at %t, STATUS %08h", name, $realtime, status);
   endtask
 
@@ -294,9 +369,13 @@ module slices_off_tb;
     #0.2 clk = 1'b0; pclk = 1'b0;
     #0.1;
     start_state();
-    clocks_on = 1'b1;
 
-    // Both resets
+    // Both resets, asserted after the random start so that the synchronizers' asynchronous
+    // reset acts before the first clock edge.
+    #0.1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    clocks_on = 1'b1;
     repeat (4) @(posedge pclk);
     checking = 1'b1;
     @(negedge pclk);
@@ -312,11 +391,19 @@ module slices_off_tb;
       end while (status[STATUS_SLICES_ON] !== 1'b1);
     end
     $display("SLICES on at %t", $realtime);
+    if (slices_registered != 8) fail($sformatf("%0d slice stand-ins", slices_registered));
+    if (pwr_sw_good !== 1'b1 || releases != 1) fail("no rail and release in the power-up after reset");
+    enable_rises = 0;
+    good_rises = 0;
+    releases = 0;
 
     run_command(CMD_CLEAR, "CLEAR", 20);
     run_command(CMD_POWER_DOWN, "POWER_DOWN", 20);
     read_status(status);
     if (status[STATUS_SLICES_ON] !== 1'b0 || pwr_sw_en !== 1'b0) fail("slices still on after POWER_DOWN");
+    if (enable_falls != 1 || good_falls != 1) fail($sformatf("POWER_DOWN: pwr_sw_en fell %0d times, pwr_sw_good %0d times", enable_falls, good_falls));
+    if (!(enable_fell < good_fell && good_fell < command_done_at)) fail("POWER_DOWN ended before pwr_sw_good fell");
+    $display("HANDSHAKE POWER_DOWN pwr_sw_en fell at %t, pwr_sw_good fell at %t, done by %t", enable_fell, good_fell, command_done_at);
 
     // Store commands and BIST while off
     apb_write(ADDR_BIN, 32'h0000_0005);
@@ -337,9 +424,13 @@ module slices_off_tb;
     presetn = 1'b1;
     repeat (2) @(negedge pclk);
 
+    if (enable_rises != 0 || good_rises != 0) fail("pwr_sw_en or pwr_sw_good rose while the slices were off");
     run_command(CMD_POWER_UP, "POWER_UP", 20);
     read_status(status);
     if (status[STATUS_SLICES_ON] !== 1'b1) fail("slices not on after POWER_UP");
+    if (enable_rises != 1 || good_rises != 1 || releases != 1) fail($sformatf("POWER_UP: pwr_sw_en rose %0d times, pwr_sw_good %0d times, isolation released %0d times", enable_rises, good_rises, releases));
+    if (!(enable_rose < good_rose && good_rose < released && released < command_done_at)) fail("POWER_UP out of order");
+    $display("HANDSHAKE POWER_UP pwr_sw_en rose at %t, pwr_sw_good rose at %t, isolation released at %t, done by %t", enable_rose, good_rose, released, command_done_at);
     run_command(CMD_CLEAR, "CLEAR", 20);
 
     repeat (20) @(posedge clk);
@@ -348,6 +439,10 @@ module slices_off_tb;
     $display("FIGURE slices_off_state_elements %0d", STATE_ELEMENTS);
     $display("FIGURE slices_off_clamp_pins %0d", CLAMP_PINS);
     $display("FIGURE slices_off_unknowns %0d", unknowns);
+    $display("FIGURE slices_off_rail_down_ns %0.1f", good_fell - enable_fell);
+    $display("FIGURE slices_off_rail_up_ns %0.1f", good_rose - enable_rose);
+    $display("FIGURE slices_off_release_after_rail_ns %0.1f", released - good_rose);
+    $display("FIGURE slices_off_reset_edges %0d", fewest_reset_edges);
     if (UNSTARTED_ELEMENTS != 0) begin
       $display("NOTE %0d flops without a random start", UNSTARTED_ELEMENTS);
     end
