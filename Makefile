@@ -393,7 +393,8 @@ signoff:
 	$(MAKE) -k signoff-slice signoff-top own-checks \
 	  SLICES_OFF_NETLIST=$(TOP_FINAL_VIEW_DIR)/hsu_top.v XCHECK_TOP_NETLIST=$(TOP_FINAL_VIEW_DIR)/hsu_top.v \
 	  XCHECK_SLICE_NETLIST=$(SLICE_FINAL_VIEW_DIR)/hsu_slice.v \
-	  SCAN_TOP_NETLIST=$(TOP_FINAL_VIEW_DIR)/hsu_top.v SCAN_SLICE_NETLIST=$(SLICE_FINAL_VIEW_DIR)/hsu_slice.v
+	  SCAN_TOP_NETLIST=$(TOP_FINAL_VIEW_DIR)/hsu_top.v SCAN_SLICE_NETLIST=$(SLICE_FINAL_VIEW_DIR)/hsu_slice.v \
+	  BIST_NETLIST=$(TOP_FINAL_VIEW_DIR)/hsu_top.v
 
 signoff-slice: $(SLICE_BUILD)/final.gds views-final-slice
 	signoff run signoff/hsu_slice.toml --record
@@ -401,19 +402,28 @@ signoff-slice: $(SLICE_BUILD)/final.gds views-final-slice
 signoff-top: $(TOP_BUILD)/final.gds views-final-top signoff-slice
 	signoff run signoff/hsu_top.toml --record
 
-own-checks: check-slices-off check-xcheck check-test-mode check-scan-slice check-scan-top \
+own-checks: check-slices-off check-bist check-xcheck check-test-mode check-scan-slice check-scan-top \
   check-flat-timing check-metrics
 
 # OWN CHECKS
-# Four-state runs in Icarus. The netlists default to synthesis and can name any later view.
-SLICES_OFF_NETLIST ?= $(TOP_BUILD)/synth.v
+# Four-state runs in Icarus. The control-output netlists default to synthesis. The slices-off
+# and BIST runs default to the routed top's netlist from its final views, and fail while it
+# is missing. Each variable can name any other view.
+SLICES_OFF_NETLIST ?= $(TOP_FINAL_VIEW_DIR)/hsu_top.v
+BIST_NETLIST ?= $(TOP_FINAL_VIEW_DIR)/hsu_top.v
 XCHECK_TOP_NETLIST ?= $(TOP_BUILD)/synth.v
 XCHECK_SLICE_NETLIST ?= $(SLICE_BUILD)/synth.v
 
-.PHONY: check-slices-off check-xcheck
+.PHONY: check-slices-off check-bist check-xcheck
 check-slices-off:
 	tests/slices_off/run.sh rtl
 	tests/slices_off/run.sh netlist $(SLICES_OFF_NETLIST)
+
+# Store BIST with the slices as empty stand-ins: a clean store passes on all eight banks, and
+# a stuck bit fails exactly the banks that hold it.
+check-bist:
+	tests/bist/run.sh rtl
+	tests/bist/run.sh netlist $(BIST_NETLIST)
 
 check-xcheck:
 	tests/xcheck/run.sh top-rtl
