@@ -195,3 +195,4 @@ Records:
 - :doc:`slice_slot_pins`
 - :doc:`top_spine`
 - :doc:`top_clock_lead`
+- :doc:`top_isolation_bist`

@@ -31,9 +31,9 @@ its new outline and spine and has been placed on it.
 | SLVT share of cells | at most 28% | 0.00% (RVT and LVT only) | own-checks | met on the earlier routed slice and placed top |
 | idle standard-cell power | at most 15% of full load | slice 12.57% on the earlier tree | own-checks | not measured on the new tree; top not run |
 | static IR drop, VDD and VDD_SW | at most 3% at 1.25x peak, SRAMs at 3 mW | top alone estimated at 4.14% and 2.06% on the first floorplan | top-provisional | open |
-| slices-off four-state run | no unknown at top flops or outputs | 0 unknowns on RTL and on the synthesized top | `make check-slices-off` | open until the final netlist |
+| slices-off four-state run | no unknown at top flops or outputs | 0 unknowns and the regulator handshake in order on RTL and on the synthesized, placed and stitched top | top-isolation-bist | open until the routed netlist |
 | control outputs known after reset | no unknown | 0 unknowns on the top and slice RTL, `l2_req_write` now reset | `make check-xcheck` | met on RTL |
-| store BIST on the final netlist | passes | passes on RTL in the bench | bench `+test=registers` | open until the final netlist |
+| store BIST on the final netlist | passes | passes on all eight banks and flags exactly the banks with a stuck bit, on RTL and on the synthesized, placed and stitched top | top-isolation-bist | open until the routed netlist |
 | throughput | at least 126 samples per clock | 128.00 | bench `+test=workload` | met on RTL |
 | mutants | at least 85% | 29 of 30 (96.7%), control 18 of 20 (90%) | CI top function | met; three survivors listed below |
 | slice cells | at most 1.5 x 48,000 (size_ratio) | 53,875 after synthesis, 1.12 x | slice-8 | within the ratio |
@@ -46,7 +46,9 @@ Closed: the interface note, the plan and the review table (DR-1 to DR-25,
 SR-1 to SR-6 and the model and bench findings); both Murphi models
 (`make model`); the bench at both levels, with coverage at 100% of the
 slice's lines and branches and 99.8% of the top's, and mutants at 96.7%;
-the slices-off, control-output and test-mode runs on RTL; scan stitching,
+the slices-off, control-output and test-mode runs on RTL, and the
+slices-off and store BIST runs on the placed top (run top-isolation-bist);
+the integration note; scan stitching,
 with the slice's shift in Icarus and the top's through all 21 chains in
 Verilator in under five minutes (run top-scan-shift); the slice's pin slots
 and the top's floorplan from its wire counts, with their checks and faults.
@@ -94,7 +96,7 @@ Open:
 | `scripts/` | floorplan check and the project's own metric and flat-timing checks |
 | `tests/` | the project's own four-state and scan-shift checks and their faults |
 | `signoff/` | sign-off configurations and the locked limits |
-| `doc/` | plan, interface, design review, protocol models |
+| `doc/` | plan, interface, integration, design review, protocol models |
 | `runs/` | run table and records |
 
 ## Tools
@@ -121,7 +123,7 @@ that placement. `.ci/run` calls it.
 
 Outside CI, `make signoff` builds both levels to GDS, runs `signoff` on each
 with `--record` and runs the project's own checks (`make own-checks`):
-the slices-off, control-output and test-mode runs, the scan shift through
+the slices-off, store BIST, control-output and test-mode runs, the scan shift through
 every chain (`make check-scan-slice` in Icarus, `check-scan-top` in
 Verilator), flat timing across
 both levels (`make check-flat-timing`), and the SLVT, clock, idle-power and
