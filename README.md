@@ -96,7 +96,7 @@ Open:
 | `scripts/` | floorplan check and the project's own metric and flat-timing checks |
 | `tests/` | the project's own four-state and scan-shift checks and their faults |
 | `signoff/` | sign-off configurations and the locked limits |
-| `doc/` | plan, interface, integration, design review, protocol models |
+| `doc/` | plan, interface, [integration](doc/integration.rst), design review, protocol models |
 | `runs/` | run table and records |
 
 ## Tools
