@@ -358,7 +358,8 @@ Store BIST
 BIST is a command: write 0x20 to ``CMD`` (0x008). It is refused with
 ``apb_pslverr`` while ``busy`` reads 1. The block flushes the slices, runs
 March C- (w0, r0 w1, r1 w0, r0 w1, r1 w0, r0) on all eight banks at once,
-1,280 reads and 1,280 writes a bank, and records the result.
+1,280 reads and 1,280 writes a bank (run top-isolation-bist), and records
+the result.
 
 .. list-table:: ``STATUS`` (0x004) after ``BIST``
    :header-rows: 1
