@@ -215,3 +215,4 @@ Records:
 - :doc:`top_clock_lead`
 - :doc:`top_m7_range`
 - :doc:`slice_ready_skid`
+- :doc:`top_isolation_bist`
