@@ -93,6 +93,14 @@ command = "mkdir -p build/fault_floorplan && cp build/flow_top/synth.odb build/f
 needs = ["build/flow_top/synth.odb"]
 says = "crossing pins misplaced"
 
+# The floorplan stops when the crossbar takes more than its share of the
+# router's tracks at an SRAM.
+[[fault]]
+patch = "tests/faults/top_spine_raw_tracks.patch"
+command = "mkdir -p build/fault_floorplan && cp build/flow_top/synth.odb build/fault_floorplan/ && LEVEL=hsu_top BUILD_DIR=build/fault_floorplan openroad -exit -no_init flow/hsu_top/floorplan.tcl"
+needs = ["build/flow_top/synth.odb"]
+says = "spine short of tracks"
+
 # The floorplan check fails on a cell in the north or south margin.
 [[fault]]
 name = "cell_in_margin"

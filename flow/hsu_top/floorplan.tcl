@@ -64,11 +64,9 @@ foreach inst $slices {
   dict set slice_by_index [slice_index $inst] $inst
 }
 
-# SPINE HEIGHT
+# CROSSBAR
 # Every slice's request bus and the L2 engine's, and every bank's read data,
-# grant and owner bits, cross the middle of the spine and pass an SRAM. The
-# SRAM blocks M1 to M4 over its height and M2 belongs to the rows, so the
-# crossbar is counted on M4 beside the SRAM and on M6 over the whole spine.
+# grant and owner bits, cross the middle of the spine and pass an SRAM.
 set request_bits 0
 foreach mterm [$slice_cell getMTerms] {
   if {[string match st_req_* [$mterm getName]]} {
@@ -83,9 +81,11 @@ foreach mterm [$sram_cell getMTerms] {
 }
 set requesters [expr {[llength $slices] + 1}]
 set crossbar_nets [expr {$requesters * $request_bits + [llength $srams] * ($read_bits + 2 * $requesters)}]
-set tracks_needed [expr {$crossbar_nets / $spine_track_use}]
-set beside [expr {1.0 / [pitch_of M4]}]
-set over [expr {1.0 / [pitch_of M6]}]
+
+# OUTLINE
+# x positions sit on a common multiple of the site and the M5 and M7
+# pitches (1.728 um), so each slice's M5 pins land on the top's M5 tracks and
+# within 4 nm of an M7 track.
 foreach lib [$db getLibs] {
   set site [$lib findSite asap7sc7p5t]
   if {$site ne "NULL"} {
@@ -94,15 +94,6 @@ foreach lib [$db getLibs] {
 }
 set row_height [um [$site getHeight]]
 set site_width [um [$site getWidth]]
-set spine [expr {($tracks_needed + $sram_height * $beside) / ($beside + $over)}]
-set spine [expr {ceil($spine / $row_height) * $row_height}]
-puts [format "crossbar %d nets, %.0f tracks at %.0f%% use, spine %.2f um" \
-  $crossbar_nets $tracks_needed [expr {100 * $spine_track_use}] $spine]
-
-# OUTLINE
-# x positions sit on a common multiple of the site and the M5 and M7
-# pitches (1.728 um), so each slice's M5 pins land on the top's M5 tracks and
-# within 4 nm of an M7 track.
 set x_grid [expr {8 * $site_width}]
 while {abs(round($x_grid / [pitch_of M7]) * [pitch_of M7] - $x_grid) > 1e-6} {
   set x_grid [expr {$x_grid + 8 * $site_width}]
@@ -111,25 +102,162 @@ set column_pitch [expr {floor(($side + $channel_max) / $x_grid) * $x_grid}]
 set channel [expr {$column_pitch - $side}]
 set margin [expr {ceil($edge_margin / $x_grid) * $x_grid}]
 set slice_margin_y [expr {ceil($edge_margin / $row_height) * $row_height}]
-set die_height [expr {2 * $side + $spine + 2 * $slice_margin_y}]
-set die_height [expr {ceil($die_height / $row_height) * $row_height}]
-set die_width [snap [expr {$aspect_ratio * $die_height}] $x_grid]
-set east_column [expr {$die_width - 2 * $margin - 4 * $side - 3 * $channel}]
-puts [format "slice %.3f um, channel %.3f um, die %.3f x %.3f um, east column %.3f um, x grid %.3f um" \
-  $side $channel $die_width $die_height $east_column $x_grid]
+set spine_bottom [expr {$slice_margin_y + $side}]
 
 # The north and south margins have no rows: they carry the port routes over
 # the switched supply, where a cell would have no VDD.
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $slice_margin_y [expr {$die_width - $margin}] [expr {$die_height - $slice_margin_y}]]
-source [file join $platform_dir openRoad make_tracks.tcl]
+proc make_outline {spine} {
+  global side slice_margin_y row_height aspect_ratio x_grid margin platform_dir
+  set die_height [expr {ceil((2 * $side + $spine + 2 * $slice_margin_y) / $row_height - 1e-6) * $row_height}]
+  set die_width [snap [expr {$aspect_ratio * $die_height}] $x_grid]
+  initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $slice_margin_y [expr {$die_width - $margin}] [expr {$die_height - $slice_margin_y}]]
+  source [file join $platform_dir openRoad make_tracks.tcl]
+  return [list $die_width $die_height]
+}
+
+proc sram_bottom {spine} {
+  global spine_bottom sram_height row_height
+  return [expr {$spine_bottom + floor(($spine - $sram_height) / 2 / $row_height + 1e-6) * $row_height}]
+}
+
+# ROUTER TRACKS
+# The crossbar is counted on the tracks that the global router is given
+# where the spine passes an SRAM: the horizontal layers above the rails,
+# less the SRAM's obstructions and the straps, with each gcell's tracks
+# derated by the layer's adjustment and rounded down as the router does.
+# The rails' layer belongs to the cells in the spine rows.
+set cut_layers {}
+for {set level [[$tech findLayer $min_routing_layer] getRoutingLevel]} \
+  {$level <= [[$tech findLayer $max_routing_layer] getRoutingLevel]} {incr level} {
+  set layer [$tech findRoutingLayer $level]
+  if {[$layer getDirection] eq "HORIZONTAL" && [$layer getName] ni $grid_rails} {
+    lappend cut_layers [$layer getName]
+  }
+}
+set sram_layers {}
+foreach obstruction [$sram_cell getObstructions] {
+  lappend sram_layers [[$obstruction getTechLayer] getName]
+}
+
+proc adjustment_of {layer} {
+  global route_adjustment
+  if {[llength $route_adjustment] == 1} {
+    return $route_adjustment
+  }
+  return [expr {[dict exists $route_adjustment $layer] ? [dict get $route_adjustment $layer] : 0.0}]
+}
+
+# Each strap pair repeats at its pitch from the core's edge, VDD centred at
+# the offset and VSS beside it. A track within spacing of a strap is lost.
+set straps [dict create]
+foreach strap $core_straps {
+  lassign $strap layer width spacing pitch offset
+  if {$layer in $cut_layers} {
+    set tech_layer [$tech findLayer $layer]
+    set keepout [expr {$width / 2 + [um [$tech_layer getWidth]] / 2 + [um [$tech_layer getSpacing]]}]
+    dict lappend straps $layer [list $offset [expr {$offset + $width + $spacing}] $pitch $keepout]
+  }
+}
+
+proc on_strap {layer y} {
+  global straps slice_margin_y
+  if {![dict exists $straps $layer]} {
+    return 0
+  }
+  foreach strap [dict get $straps $layer] {
+    lassign $strap vdd vss pitch keepout
+    foreach centre [list $vdd $vss] {
+      set offset [expr {fmod($y - $slice_margin_y - $centre, $pitch)}]
+      if {$offset < 0} {
+        set offset [expr {$offset + $pitch}]
+      }
+      if {$offset < $keepout || $pitch - $offset < $keepout} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc read_tracks {} {
+  global block tech cut_layers router_gcell patterns gcell dbu
+  set patterns [dict create]
+  foreach layer $cut_layers {
+    set grid [$block findTrackGrid [$tech findLayer $layer]]
+    for {set index 0} {$index < [$grid getNumGridPatternsY]} {incr index} {
+      lassign [$grid getGridPatternY $index] origin count step
+      dict lappend patterns $layer [list [um $origin] [um $step]]
+    }
+  }
+
+  # The router's gcell is a fixed number of the average track spacing of
+  # one layer, in whole database units.
+  lassign $router_gcell layer spacings
+  set grid [$block findTrackGrid [$tech findLayer $layer]]
+  lassign [$grid getGridPatternY 0] origin count step
+  set gcell [expr {$spacings * int($step / [$grid getNumGridPatternsY]) / double($dbu)}]
+}
+
+proc cut_tracks {low high sram_low sram_high} {
+  global cut_layers patterns sram_layers gcell
+  set tracks {}
+  foreach layer $cut_layers {
+    set per_gcell [dict create]
+    foreach pattern [dict get $patterns $layer] {
+      lassign $pattern origin step
+      for {set y [expr {$origin + max(0, ceil(($low - $origin) / $step)) * $step}]} {$y < $high} \
+        {set y [expr {$y + $step}]} {
+        if {($layer in $sram_layers && $y > $sram_low && $y < $sram_high) || [on_strap $layer $y]} {
+          continue
+        }
+        dict incr per_gcell [expr {int($y / $gcell)}]
+      }
+    }
+    set adjustment [adjustment_of $layer]
+    set usable 0
+    dict for {row count} $per_gcell {
+      incr usable [expr {max(1, int(floor($count * (1 - $adjustment))))}]
+    }
+    lappend tracks $layer $usable
+  }
+  return $tracks
+}
+
+proc total {tracks} {
+  return [tcl::mathop::+ {*}[dict values $tracks]]
+}
+
+# SPINE HEIGHT
+# The track pattern does not depend on the outline, so it is read from a
+# first outline as high as an SRAM, and the spine grows by rows until the
+# crossbar fits its share of the tracks.
+make_outline $sram_height
+read_tracks
+set spine_rows [expr {int(ceil($sram_height / $row_height - 1e-6))}]
+while 1 {
+  set spine [expr {$spine_rows * $row_height}]
+  set sram_low [sram_bottom $spine]
+  set tracks [cut_tracks $spine_bottom [expr {$spine_bottom + $spine}] $sram_low [expr {$sram_low + $sram_height}]]
+  if {$crossbar_nets <= $spine_track_share * [total $tracks]} {
+    break
+  }
+  incr spine_rows
+}
+puts [format "crossbar %d nets, spine %.2f um for %.0f%% of the router's tracks at an SRAM's cut" \
+  $crossbar_nets $spine [expr {100 * $spine_track_share}]]
+
+lassign [make_outline $spine] die_width die_height
+read_tracks
+set east_column [expr {$die_width - 2 * $margin - 4 * $side - 3 * $channel}]
+puts [format "slice %.3f um, channel %.3f um, die %.3f x %.3f um, ratio %.3f, east column %.3f um, x grid %.3f um" \
+  $side $channel $die_width $die_height [expr {$die_width / $die_height}] $east_column $x_grid]
 
 # SLICES
 # Column k holds slice k (north, R0, pins facing south) and slice k + 4
 # (south, MX, pins facing north).
 set south_y $slice_margin_y
-set spine_bottom [expr {$south_y + $side}]
 set north_y [expr {$die_height - $slice_margin_y - $side}]
 set spine_top $north_y
 set spine [expr {$spine_top - $spine_bottom}]
@@ -150,7 +278,7 @@ dict for {index inst} $slice_by_index {
 # One pair under each column, centred in the spine: MY on the west with its
 # pins facing east, R0 on the east with its pins facing west, and the pair's
 # bank logic between them. Bank b goes to column b / 2.
-set sram_y [expr {$spine_bottom + floor(($spine - $sram_height) / 2 / $row_height) * $row_height}]
+set sram_y [sram_bottom $spine]
 set bank 0
 foreach inst $srams {
   set column [expr {$bank / 2}]
@@ -166,6 +294,26 @@ foreach inst $srams {
 }
 foreach inst [concat $slices $srams] {
   $inst setPlacementStatus FIRM
+}
+
+# SPINE TRACKS
+# The crossbar's share of the router's tracks, counted again at each SRAM
+# as placed and on the tracks as made
+set fewest ""
+foreach inst $srams {
+  set box [$inst getBBox]
+  set tracks [cut_tracks $spine_bottom $spine_top [um [$box yMin]] [um [$box yMax]]]
+  if {$fewest eq "" || [total $tracks] < [total $fewest]} {
+    set fewest $tracks
+  }
+}
+set share [expr {double($crossbar_nets) / [total $fewest]}]
+puts [format "router tracks at an SRAM's cut: %s, %d in all, gcell %.3f um; crossbar %d nets, %.1f%% of them" \
+  [join [lmap {layer count} $fewest {format "%s %d" $layer $count}] {, }] [total $fewest] $gcell \
+  $crossbar_nets [expr {100 * $share}]]
+if {$share > $spine_track_share} {
+  error [format "spine short of tracks: the crossbar takes %.1f%% of the router's tracks at an SRAM's cut, above %.0f%%" \
+    [expr {100 * $share}] [expr {100 * $spine_track_share}]]
 }
 
 # ROWS AND TAPS

@@ -22,11 +22,19 @@ proc read_macro_views {} {
 set aspect_ratio 2.0
 set edge_margin 6.0                   ;# die edge to the slices, routed over on M7
 set channel_max 12.0                  ;# plain channel between slice columns
-set spine_track_use 0.65              ;# leaves a third of the crossbar's tracks to jogs, repeaters and the grid
+set spine_track_share 0.55            ;# crossbar's share of the router's tracks at an SRAM, at most
 set sram_logic_column 20.0            ;# bank logic between the two SRAMs of a pair
 set macro_halo 1.08                   ;# rows stop this short of a slice or an SRAM
 set tap_distance 25
 set tap_cell TAPCELL_ASAP7_75t_R
+
+# ROUTER RESOURCES
+# The spine is sized on the tracks that the global router is given, so the
+# floorplan reads its adjustments. M7 carries only straight routes over the
+# slices, in a plan made track by track, and a derated gcell beside a strap
+# keeps no track at all, so M7 is not derated.
+set route_adjustment {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.1 M7 0.0}
+set router_gcell {M2 15}              ;# the router's default gcell, 15 average M2 spacings
 
 # PINS
 # North and south pins are on M7, the layer that crosses the slices. East
@@ -89,9 +97,4 @@ set scan_hold_buffer BUFx2_ASAP7_75t_R     ;# one on a scan input that misses ho
 
 # ROUTING
 set route_repair_iterations 100        ;# repair on routed wires moved WNS by nothing in 300 iterations on the slice
-# M7 carries only straight routes over the slices, in a plan made track by
-# track, and a derated gcell beside a strap keeps no track at all, so M7 is
-# not derated. The spine's crossbar was sized at 65% of the raw M4 and M6
-# tracks, which a uniform 0.3 would fill.
-set route_adjustment {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.1 M7 0.0}
 set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
