@@ -347,7 +347,7 @@ check-top: $(TOP_BUILD)/place.odb
 image-top: $(TOP_BUILD)/place.odb
 	IMAGE_ODB=$< IMAGE_DEF=$(TOP_BUILD)/place.def $(OPENROAD) -exit -no_init flow/scripts/image.tcl
 	IMAGE_DEF=$(TOP_BUILD)/place.def IMAGE_PNG=$(TOP_BUILD)/place.png $(SLICE_VIEWS) \
-	  klayout -zz -r flow/hsu_top/image.py
+	  IMAGE_GROUPS=$(TOP_BUILD)/reports/place_groups.txt klayout -zz -r flow/hsu_top/image.py
 
 early-top: $(TOP_BUILD)/place.odb
 	signoff run signoff/hsu_top.toml --early $< --out $(TOP_BUILD)/early

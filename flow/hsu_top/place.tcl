@@ -34,6 +34,7 @@ hold_members FIRM
 global_placement -timing_driven -density $place_density -skip_initial_place
 hold_members PLACED
 report_regions
+set member_names [dict map {owner cells} $members {lmap inst $cells {$inst getName}}]
 estimate_parasitics -placement
 
 # REPAIR
@@ -97,5 +98,21 @@ foreach {leg arguments} $legs {
   report_checks -scenes ss -path_delay max -group_path_count 3 -fields {fanout capacitance slew} \
     {*}$arguments >> $crossbar
 }
+
+# Bank and slice groups and their regions for the placed picture. Repair may
+# have removed members since, so they are looked up by name.
+set groups [open [report_file place_groups.txt] w]
+dict for {owner names} $member_names {
+  puts $groups [format "region %s %.3f %.3f %.3f %.3f" $owner {*}[dict get $boxes $owner]]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      set box [$inst getBBox]
+      puts $groups [format "cell %s %.3f %.3f %.3f %.3f" $owner [expr {[$box xMin] / double($dbu)}] \
+        [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+}
+close $groups
 
 write_stage place
