@@ -97,7 +97,7 @@ foreach keepout $keepouts {
   set dbu [$block getDbUnitsPerMicron]
   set inside [cells_in [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
-  result keepout $inside==0 "$name: $inside cells inside"
+  result keepout [expr {$inside == 0}] "$name: $inside cells inside"
 }
 set blocked 0
 set blockages [$block getBlockages]
@@ -221,7 +221,9 @@ proc wire_layers {wire} {
   return [dict keys $layers]
 }
 
+# The top's settings wrap the legalizer, which a plain interpreter lacks.
 set settings [interp create]
+$settings eval {proc detailed_placement {args} {}}
 $settings eval [list source [file join $project_dir $flow_settings]]
 set flow_min [$settings eval {set min_routing_layer}]
 set flow_max [$settings eval {set max_routing_layer}]
