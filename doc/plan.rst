@@ -393,18 +393,32 @@ with 12 um plain channels between them, then an east column. The north row of
 slices is placed R0 with its pins facing south, and the south row MX with its
 pins facing north. With a slice side ``s``, a spine height ``h`` and 6 um edge
 margins, the height is ``2s + h + 12`` and the east column's width ``e`` sets
-the ratio. At ``s = 92`` um and ``h = 70`` um this gives 266 um high and 532 um
-wide, with ``e`` near 116 um. With the slice at 124.5 um the top is
-2 x 124.5 + 69.7 + 12 = 330.8 um high and 661.4 um wide, and the east column
-stays at 116.6 um (run top-124).
+the ratio. The slices' x origins sit on a 1.728 um grid, a common multiple of
+the site and the M5 and M7 pitches. At ``s = 124.74`` um and ``h = 104.49`` um
+the die is 732.672 x 366.390 um, a ratio of 2.000, with 11.772 um channels
+and ``e = 184.572`` um (run top-spine-tracks).
 
-The spine height comes from the crossbar. About 1,270 request and read nets
-run along it and past every SRAM, which blocks M1 to M4 over 42 um. At 70 um
-the cut through an SRAM keeps about 780 tracks on M2 and 580 on M4 beside the
-macro, and 1,090 on M6 over it, about 2,450 in all. The spine holds the eight
-SRAMs upright in a row, R0 and MY in pairs with their pin edges facing a shared
-logic column, with the bank arbiters, the per-slice request and response
-registers, and the clamps beside each slice's pin edge. The east column holds
+The spine height comes from the crossbar. Every slice's request bus and the
+L2 engine's, and every bank's read data, grants and owner bits, 1,358 nets in
+the synthesized netlist, run along the spine and past every SRAM, which
+blocks M1 to M4 over its 42 um. M2 belongs to the cells in the spine rows, so
+the crossbar is counted on M4 beside the SRAM and on M6 across the spine, on
+the tracks that the global router is given there. These are the tracks of
+each 0.57 um gcell less those beside the M6 straps, derated by the router's
+layer adjustment (0.15 on M4, 0.1 on M6) and rounded down per gcell. The
+SRAMs' pin access and the bank logic between each pair also take M4 beside
+the SRAMs, so the crossbar may take at most 55% of these tracks. At
+104.49 um an SRAM's cut keeps 1,082 tracks on M4 and 1,391 on M6, and the
+crossbar takes 54.9% of them (run top-spine-tracks). The 81.54 um spine of
+run top-spine, sized at 65% of the raw tracks, left the crossbar 76.9% of
+the router's tracks, and global routing overflowed over the SRAMs and in the
+spine. The floorplan prints these figures and stops when the share is above
+55%.
+
+The spine holds the eight SRAMs upright in a row, R0 and MY in pairs with
+their pin edges facing a shared logic column, with the bank arbiters, the
+per-slice request and response registers, and the clamps beside each slice's
+pin edge. The east column holds
 the L2 engine, the register file, the sequencer and the BIST controller, next
 to the east-edge ports.
 
@@ -416,10 +430,10 @@ spine feeds each slice's clock pin, the SRAMs and the spine logic, allowing for
 the slice's insertion delay from its timing views.
 
 The slices block M1 to M6 and M7 runs vertically, so a route over a slice
-cannot turn. Each north and south pin must therefore stand on its slice
-pin's M7 track, with any jog in the edge margin or the spine. The present
-floorplan moves some pins by up to 15 um and global routing overflows over
-the slices (runs top-place-regions and top-place-density).
+cannot turn. Each north and south pin therefore stands on its slice pin's M7
+track, with any jog in the edge margin or the spine. All 3,512 of them do,
+none under a strap (runs top-spine and top-spine-tracks), and the floorplan
+stops on a pin off its track or under a strap.
 
 Power
 -----
