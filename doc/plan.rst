@@ -74,7 +74,8 @@ latency plus one.
    * - S5 reduce
      - beat minimum, maximum, AND and OR over the 16 new values, pass mask
    * - S6 merge
-     - one-cycle summary merge, depth-cache write, pass-mask output register
+     - one-cycle summary merge, depth-cache write buffer, pass-mask buffer,
+       each ending in a port register with one skid register behind it
 
 Classification at S2 has three outcomes. A beat that is not expanded holds
 ``base`` in all 16 samples, so nothing is read. A quad whose compare outcome
@@ -320,7 +321,13 @@ figure to ``rz_ready``, since each rides its interface. Drivers are taken as
 ``BUFx2_ASAP7_75t_R`` and loads as 5 fF.
 
 Every slice port is registered at the slice edge, with only buffers and one
-enable mux between pin and flop. Every budget counts from the mean clock
+enable mux between pin and flop. A ready input (``pm_ready``, ``dc_rd_ready``,
+``dc_wr_ready``, ``st_req_ready``) only enables its port register and fills or
+drains the one skid register behind it. The buffer or queue behind the port
+takes its next entry whenever the skid register is empty, so its pointers and
+counters start from registers. The skid register takes the place of one ring
+entry, so the pass-mask and write buffers keep six places each, and the
+uncontended latencies are unchanged. Every budget counts from the mean clock
 arrival at the registers, so the top's tree must bring the slices' registers to
 within 30 ps of the top's own port registers, and the route column carries
 wire, repeaters and the clamp only.
@@ -475,6 +482,18 @@ has four balanced chains. The top joins the chains of the two slices in each
 column and adds four chains of its own ``clk`` flops and one of its ``pclk``
 flops, on ``scan_in`` and ``scan_out`` at the east edge. Clock gates take
 ``scan_en`` on their test pin.
+
+RTL freeze
+----------
+
+The slice's RTL is frozen at commit a3b79aa, in which each ready input got
+its skid register. At the first placement after it (run slice-ready-skid)
+the paths from the four ready inputs had at least 61 ps of slack at SS, and
+the worst paths, 14 endpoints at up to -9.9 ps with ideal clocks, ran from
+the lanes' writer table to the queue's beat buffer, inside the slice and
+within reach of timing repair. From here a change to the slice's RTL needs a
+reason from a report, a review finding or a failing test, named in its commit
+message. The top's RTL is frozen once the top's routed timing has been read.
 
 Protocol models
 ---------------

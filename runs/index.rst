@@ -175,6 +175,24 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - not run
      - not run
      - slice boundaries within -5.2 to +15.0 ps at SS, -12.1 to +6.5 ps at FF
+   * - top-m7-range
+     - ``hsu_top`` placement of top-spine, global route up to M8 with M8 closed
+     - global route
+     - not run
+     - not run
+     - not run
+     - 54,259
+     - not run
+     - as top-spine
+   * - slice-ready-skid
+     - ``hsu_slice``, 8 entries, a3b79aa (skid registers behind the ready inputs)
+     - place
+     - -9.89
+     - -0.057
+     - not run
+     - not run
+     - not run
+     - 8,339 um2, 58%
 
 Records:
 
@@ -195,3 +213,5 @@ Records:
 - :doc:`slice_slot_pins`
 - :doc:`top_spine`
 - :doc:`top_clock_lead`
+- :doc:`top_m7_range`
+- :doc:`slice_ready_skid`

@@ -77,6 +77,7 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chains {clk {16 17 18 19} pclk {20}}
 set scan_sync_first_stage *_sync.stage1*
+set stitch_after_tree 0                  ;# chains by location on the placed database
 set scan_enable_port scan_en
 set scan_out_gate AND2x2_ASAP7_75t_R        ;# holds each top chain's scan_out low outside shift
 
@@ -98,3 +99,8 @@ set scan_hold_buffer BUFx2_ASAP7_75t_R     ;# one on a scan input that misses ho
 # ROUTING
 set route_repair_iterations 100        ;# repair on routed wires moved WNS by nothing in 300 iterations on the slice
 set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# The global router blocks the top layer of its range over a macro whose
+# obstructions reach the layer below it, which left M7 no tracks over the
+# slices. Global route runs up to M8 with no capacity there, so M7 keeps its
+# tracks, and its guides and the detailed route stop at M7.
+set global_route_top_layer M8
