@@ -193,6 +193,15 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - not run
      - not run
      - 8,339 um2, 58%
+   * - top-spine-tracks
+     - ``hsu_top``, synthesis of top-spine, spine on the router's tracks (8bdf311, 0b8e415), global route after da8e853
+     - place, scratch global route
+     - -339.0
+     - -580.9
+     - not run
+     - 4,123
+     - not run
+     - 136,610 um2 with macros, 54%
 
 Records:
 
@@ -215,3 +224,4 @@ Records:
 - :doc:`top_clock_lead`
 - :doc:`top_m7_range`
 - :doc:`slice_ready_skid`
+- :doc:`top_spine_tracks`
