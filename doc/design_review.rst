@@ -211,9 +211,10 @@ named by their plusargs and layout runs by their record in runs/.
      - A 70 um spine leaves 1,640 tracks on M4 and M6 through an SRAM for
        1,385 crossbar nets.
      - serious
-     - The spine is sized from the crossbar at 65% track use.
-     - Top floorplan (1,358 nets, 81.54 um spine, die 687.744 x 343.440 um)
-       and the top's global route through the SRAMs (run top-spine).
+     - The spine is sized from the crossbar, now at most 55% of the router's
+       tracks at an SRAM's cut (DR-27).
+     - Top floorplan (1,358 nets, 104.49 um spine, die 732.672 x 366.390 um)
+       and the top's global route through the SRAMs (run top-spine-tracks).
    * - DR-18
      - On a macro tree the slices were clocked too late to cover their
        insertion, and hold repair stopped at 9,575 buffers (run
@@ -300,8 +301,11 @@ named by their plusargs and layout runs by their record in runs/.
      - The spine is sized so that the crossbar takes at most 55% of the
        tracks that the router is given at an SRAM's cut, and the die grows
        at about 2:1.
-     - The top floorplan's printed track count, which fails above 55%, and a
-       top global route with no overflow over the SRAMs or in the spine.
+     - The top floorplan's printed track count, which fails above 55% (fault
+       top_spine_raw_tracks), and a top global route with no overflow over
+       the SRAMs or in the spine. Run top-spine-tracks: 2,473 tracks, 54.9%,
+       104.49 um; global route 4,123, of it 1,466 over the SRAMs (1,316 over
+       one bank's SRAM) and 544 in the spine, so not yet met.
    * - DR-28
      - After global route the slice's worst paths ran from ``pm_ready``,
        which arrives 700 ps into the cycle, through the pass-mask buffer's
