@@ -255,8 +255,11 @@ named by their plusargs and layout runs by their record in runs/.
        behind gates were untimed in the flow.
      - serious
      - The flow leaves ``scan_en`` free in its repairs, so shift paths are
-       timed through the gates and get hold repair at FF.
-     - Sign-off hold in ``shift`` at FF at both levels.
+       timed through the gates and get hold repair at FF. The slice's chains
+       are stitched after its tree, leaf by leaf, with a lock-up latch on the
+       launching leaf wherever a chain changes leaf.
+     - Sign-off hold in ``shift`` at FF at both levels. Scan hold buffers
+       in the slice's repair, 10 against 4,904 (run slice-scan-leaf).
    * - DR-23
      - In ``func`` the far columns' chain ends reach ``scan_out`` at the
        catch-all 400 ps budget and missed by 484 ps.

@@ -462,6 +462,20 @@ column and adds four chains of its own ``clk`` flops and one of its ``pclk``
 flops, on ``scan_in`` and ``scan_out`` at the east edge. Clock gates take
 ``scan_en`` on their test pin.
 
+Flops are swapped for scan flops before placement. In the slice the chains
+are stitched after the clock tree and before timing repair, so the stages run
+placement, clock tree, stitch, repair and route. Flops that share a clock leaf
+(the output of a gate or of a leaf buffer) are kept together on a chain. The
+leaves are visited along a short path over their centres, and the flops of a
+leaf along a short path from where the chain enters it. Where a chain passes
+from one leaf to another it goes through a lock-up latch (``DLLx1`` in the
+flavour of the launching flop) clocked by the launching leaf and placed beside
+that flop. The latch is open while its clock is low, so the bit reaches the
+next leaf half a cycle after it was launched and the skew between leaves
+cannot break hold in shift. The latches add no shift cycle, and the four
+chains differ in length by at most one flop. The top's own chains are still
+stitched by location on its placed database, ahead of its tree.
+
 Protocol models
 ---------------
 

@@ -175,6 +175,15 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - not run
      - not run
      - slice boundaries within -5.2 to +15.0 ps at SS, -12.1 to +6.5 ps at FF
+   * - slice-scan-leaf
+     - ``hsu_slice``, placement of slice-slot-pins, chains stitched by clock leaf after the tree
+     - clock tree, stitch, repair
+     - -51.96 (reference pin 8.8 ps later)
+     - -0.70
+     - -6.42 ps at SS, -23.49 ps at FF; 10 scan hold buffers against 4,904
+     - not run
+     - not run
+     - 8,639 um2, 61%
 
 Records:
 
@@ -195,3 +204,4 @@ Records:
 - :doc:`slice_slot_pins`
 - :doc:`top_spine`
 - :doc:`top_clock_lead`
+- :doc:`slice_scan_leaf`

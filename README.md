@@ -60,7 +60,10 @@ Open:
 - Detailed route, GDS, views from the final database and a whole `signoff`
   run, at both levels. The slice's detailed route left 28,904 markers
   after its first pass, mostly on M2 and M3, and did not finish (run
-  slice-slot-pins). The top's clock tree (slices led by their latency,
+  slice-slot-pins). The slice's chains are now stitched after its tree by
+  clock leaf, with 575 lock-up latches, which cut the scan hold buffers
+  after the tree from 4,904 to 10 (run slice-scan-leaf). Route has not run
+  on these chains yet. The top's clock tree (slices led by their latency,
   SRAMs on the register tree) brings every slice boundary within 15.0 ps
   at SS and 12.1 ps at FF on a scratch placement (run top-clock-lead), but
   has not run in the flow, and repair after it has not run.
