@@ -202,6 +202,15 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 4,123
      - not run
      - 136,610 um2 with macros, 54%
+   * - slice-scan-leaf
+     - ``hsu_slice``, placement of slice-slot-pins, chains stitched by clock leaf after the tree
+     - clock tree, stitch, repair
+     - -51.96 (reference pin 8.8 ps later)
+     - -0.70
+     - -6.42 ps at SS, -23.49 ps at FF; 10 scan hold buffers against 4,904
+     - not run
+     - not run
+     - 8,639 um2, 61%
 
 Records:
 
@@ -226,3 +235,4 @@ Records:
 - :doc:`slice_ready_skid`
 - :doc:`top_isolation_bist`
 - :doc:`top_spine_tracks`
+- :doc:`slice_scan_leaf`
