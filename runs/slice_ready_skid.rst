@@ -51,3 +51,69 @@ pin edge is the black line at the bottom.
 
 Legend: cache red, queue blue, lanes green, merge purple, store channel
 brown, decide orange, input and tag cyan, grey unassigned.
+
+Tree, chains and global route
+-----------------------------
+
+The same run went on through the tree, the chains stitched by clock leaf
+(run slice-scan-leaf) and global route with repair, at 6 threads.
+
+.. code-block:: text
+
+   gates at the leaves: 488 gates, 1464 subtree buffers removed, 844 lead buffers
+   chain  0 clock clk  flops  2782 lock-up latches 128
+   chain  1 clock clk  flops  2781 lock-up latches 136
+   chain  2 clock clk  flops  2781 lock-up latches 167
+   chain  3 clock clk  flops  2781 lock-up latches 147
+   scan hold buffers: 14            (repair after the tree)
+   [INFO RSZ-0032] Inserted 127 hold buffers.
+   scan hold buffers: 8             (repair after global route)
+   [INFO RSZ-0032] Inserted 900 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-slot-pins
+     - slice-ready-skid
+   * - after the tree: WNS / TNS at SS
+     - -43.75 ps / -0.49 ns
+     - -1.22 ps / -0.006 ns
+   * - after the tree: hold at SS / FF
+     - -14.1 / -26.0 ps
+     - -20.78 / -30.55 ps
+   * - scan input hold buffers, tree / global route
+     - 4,904 / 1,447
+     - 14 / 8
+   * - other hold buffers, tree / global route
+     - 789 / not recorded
+     - 127 / 900
+   * - after global route: WNS / TNS at SS
+     - -55.09 ps / -2.63 ns
+     - -49.15 ps / -1.08 ns
+   * - after global route: hold at SS / FF
+     - +21.4 / -3.7 ps
+     - +35.46 / -9.17 ps
+   * - overflow, M2 / M3 / M6 usage
+     - 0, M6 5.8%
+     - 0, 61.2% / 61.9% / 8.9%
+   * - area after global route
+     - 9,035 um2, 63%
+     - 8,820 um2, 62%
+   * - port registers at SS / FF
+     - 435.6-488.4 / 202.4-239.9 ps
+     - 442.9-485.3 / 205.6-238.4 ps
+
+After global route the worst setup paths are the rasterizer inputs into
+their port registers (``rz_ref[7]`` to ``u_input.in_ref[7]`` at -49.15 ps,
+74 endpoints). Hold repair put five ``BUFx2`` on that path, for 180 ps at
+SS, and left it 35.2 ps over its hold at FF. The port budget counts from a
+reference register at the mean arrival, here a lock-up latch on the cache's
+gate, while the input registers hang on the input gate's branch. With 5%
+OCV the capture clock sits 44 ps before the reference at SS (setup) and
+57 ps after it at FF (hold), so the path must take at least 66 ps at FF and
+at most 188 ps at SS. A chain of ``BUFx2`` takes 2.4 times as long at SS as
+at FF, which leaves about 28 ps for the repair's granularity, and the hold
+margin of 15 ps took most of it. The detailed route and the ECO stage, on
+extracted parasitics, come next; hold at FF still misses by 9.17 ps on the
+global-route estimate.
