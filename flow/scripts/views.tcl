@@ -75,6 +75,115 @@ if {$view_corner eq "SS"} {
   lassign $span first last
   set section [string range $text $first $last]
   regsub -all {(LAYER M[1-6] ;\n)\s*RECT[^;]*;} $section "\\1     $outline" section
+
+  # The signal pins stand on one edge. On their layer the obstruction stops
+  # short of that edge by the pins' depth and one track, so that the top
+  # reaches every pin from outside the outline.
+  set tech [ord::get_db_tech]
+  set edges {}
+  set depth 0
+  set pin_layers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pin [$bterm getBPins] {
+      foreach shape [$pin getBoxes] {
+        set layer [[$shape getTechLayer] getName]
+        if {$layer ni $pin_layers} {
+          lappend pin_layers $layer
+        }
+        if {[$shape yMin] == [$box yMin]} {
+          set edge bottom
+          set depth [expr {max($depth, [$shape yMax] - [$shape yMin])}]
+        } elseif {[$shape yMax] == [$box yMax]} {
+          set edge top
+          set depth [expr {max($depth, [$shape yMax] - [$shape yMin])}]
+        } elseif {[$shape xMin] == [$box xMin]} {
+          set edge left
+          set depth [expr {max($depth, [$shape xMax] - [$shape xMin])}]
+        } elseif {[$shape xMax] == [$box xMax]} {
+          set edge right
+          set depth [expr {max($depth, [$shape xMax] - [$shape xMin])}]
+        } else {
+          error "pin [$bterm getName] is not on the outline"
+        }
+        if {$edge ni $edges} {
+          lappend edges $edge
+        }
+      }
+    }
+  }
+  if {[llength $edges] != 1 || [llength $pin_layers] != 1} {
+    error "signal pins on edges {$edges} and layers {$pin_layers}, where one edge and one layer are expected"
+  }
+  set pin_layer [lindex $pin_layers 0]
+  set strip [expr {($depth + [[$tech findLayer $pin_layer] getPitch]) / 1000.0}]
+  set width [expr {[$box xMax] / 1000.0}]
+  set height [expr {[$box yMax] / 1000.0}]
+  switch $edges {
+    bottom { set cut [list 0 $strip $width $height] }
+    top { set cut [list 0 0 $width [expr {$height - $strip}]] }
+    left { set cut [list $strip 0 $width $height] }
+    right { set cut [list 0 0 [expr {$width - $strip}] $height] }
+  }
+  set cut [format "RECT  %.3f %.3f %.3f %.3f ;" {*}$cut]
+  regsub "(LAYER $pin_layer ;\n)\\s*RECT\[^;\]*;" $section "\\1     $cut" section
+  puts "pin edge $edges, $pin_layer obstruction held [format %.3f $strip] um off it"
+
+  # On the routed slice, the strip must hold no wire of the slice's own on that
+  # layer except on the pins' tracks.
+  if {$view_stage eq "final" && $edges eq "bottom"} {
+    set spans {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      foreach pin [$bterm getBPins] {
+        foreach shape [$pin getBoxes] {
+          lappend spans [list [$shape xMin] [$shape xMax]]
+        }
+      }
+    }
+    set limit [expr {round($strip * 1000)}]
+    set strays 0
+    set in_nets 0
+    set handle [open [file join $build_dir final.def]]
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^NETS } $line]} {
+        set in_nets 1
+      } elseif {[regexp {^END NETS} $line]} {
+        set in_nets 0
+      }
+      if {!$in_nets || ![regexp "(ROUTED|NEW) $pin_layer (.*)" $line -> kind rest]} {
+        continue
+      }
+      set x ""
+      foreach {all px py} [regexp -all -inline {\(\s*(\S+)\s+(\S+)[^)]*\)} $rest] {
+        if {$px ne "*"} {
+          set x $px
+        }
+        if {$py ne "*"} {
+          set y $py
+        }
+        if {$y >= $limit} {
+          continue
+        }
+        set on_pin 0
+        foreach span $spans {
+          if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+            set on_pin 1
+            break
+          }
+        }
+        if {!$on_pin} {
+          incr strays
+        }
+      }
+    }
+    close $handle
+    puts "$pin_layer wire points in the pin strip off the pins: $strays"
+    if {$strays > 0} {
+      error "$strays $pin_layer wire points lie in the pin strip off the pins"
+    }
+  }
   set text [string replace $text $first $last $section]
   set handle [open $lef w]
   puts -nonewline $handle $text
