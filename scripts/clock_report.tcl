@@ -54,7 +54,9 @@ estimate_parasitics -placement
 set_cmd_units -time ps
 
 # PORT REGISTERS
-set pins [port_register_clock_pins]
+# Only the core clock's registers share the window. The top's pclk
+# registers are asynchronous to them.
+set pins [pins_of_clock [port_register_clock_pins] clk]
 if {![llength $pins]} {
   give_up port_register_spread_ps "no register on a port path"
 }
@@ -73,7 +75,7 @@ foreach {corner figures} [arrival_window $pins $window_ps] {
 # clock pin. The latency is the mean over the slice's own port registers,
 # which the slice's views carry beside their Liberty.
 if {$level eq "hsu_top"} {
-  set registers [boundary_register_clock_pins $slice_master]
+  set registers [pins_of_clock [boundary_register_clock_pins $slice_master] clk]
   foreach {corner property} {ss arrival_max_rise ff arrival_min_rise} {
     set path [file join $::env(SLICE_VIEW_DIR) hsu_slice_$corner.latency]
     if {![file exists $path]} {

@@ -76,11 +76,18 @@ set scan_out_gate AND2x2_ASAP7_75t_R        ;# holds each top chain's scan_out l
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_tap_buffer BUFx12f_ASAP7_75t_L
+set clock_trunk_segment 150           ;# um of trunk wire between two buffers
+set slice_gate_master ICGx4_ASAP7_75t_L ;# each slice's clock gate, which drives the slice's clock pin
 set clock_cluster_size 30
 set clock_cluster_diameter 60
 set port_register_window 30           ;# registers on port paths, either side of their mean
-set clock_lead_buffer BUFx4_ASAP7_75t_L ;# one stage of the lead between the slice and register roots
-set clock_lead_tolerance 8
+# A lead stage drives one pin. The slice's tree scales by 0.51 from SS to
+# FF, an LVT stage by 0.52 and an RVT one by 0.46 (run top-clock-trunk), so
+# a mix of the two matches the slice at both corners.
+set clock_lead_buffers {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
+set clock_balance_tolerance 8         ;# ps between the slice clock pins
 
 # TIMING REPAIR
 set setup_margin 5

@@ -93,6 +93,16 @@ proc boundary_register_clock_pins {master_name} {
   return [lsort -unique [concat [clock_pins_of $names] [port_register_clock_pins]]]
 }
 
+# Those of the pins that belong to registers on one clock, since an
+# asynchronous clock's registers share no window with them.
+proc pins_of_clock {pins clock} {
+  set clocked [dict create]
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    dict set clocked [get_full_name $pin] 1
+  }
+  return [lmap pin $pins {expr {[dict exists $clocked [get_full_name $pin]] ? $pin : [continue]}}]
+}
+
 # ARRIVAL WINDOW
 # Clock arrival at each pin, slow corner as the late arrival and fast as the
 # early one, in the command units (ps).
@@ -124,14 +134,21 @@ proc arrival_window {pins window} {
 }
 
 proc report_port_registers {pins window} {
-  foreach {corner figures} [arrival_window $pins $window] {
-    if {![llength $figures]} {
-      puts "port registers $corner: no arrival"
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set clocked [pins_of_clock $pins $name]
+    if {![llength $clocked]} {
       continue
     }
-    lassign $figures count mean low high outside
-    puts [format "port registers %s: %d, mean %.1f, from %.1f to %.1f ps, %d more than %.0f ps from the mean" \
-      $corner $count $mean $low $high $outside $window]
+    foreach {corner figures} [arrival_window $clocked $window] {
+      if {![llength $figures]} {
+        puts "port registers $name $corner: no arrival"
+        continue
+      }
+      lassign $figures count mean low high outside
+      puts [format "port registers %s %s: %d, mean %.1f, from %.1f to %.1f ps, %d more than %.0f ps from the mean" \
+        $name $corner $count $mean $low $high $outside $window]
+    }
   }
 }
 
