@@ -219,18 +219,23 @@ named by their plusargs and layout runs by their record in runs/.
        insertion, and hold repair stopped at 9,575 buffers (run
        top-clock-tree-views).
      - serious
-     - The slices' gates hang on their own root, led ahead of the register
-       root by the slice's port-register latency, and the SRAMs hang on the
-       register tree's leaves.
+     - A trunk along the spine feeds each column's two slice gates from a
+       tap at equal wire length from the port, and the register root from
+       its centre. The register root is delayed behind the slices by the
+       slice's port-register latency, and the SRAMs hang on the register
+       tree's leaves.
      - The top's clock tree stage, which prints both sides of every slice
-       boundary at SS and FF, and the hold buffers after the tree (run
-       top-clock-lead).
+       boundary at SS and FF on ``clk`` registers, and the hold buffers
+       after the tree (run top-clock-trunk: within +5.4 ps at SS and
+       +11.0 ps at FF, 307 hold buffers).
    * - DR-19
      - A heavily loaded delay chain scales from SS to FF unlike the slice's
        tree.
      - moderate
-     - The lead is built of single-load stages.
-     - The top's clock tree stage at FF (run top-clock-lead) and sign-off
+     - The lead is built of single-load stages, each LVT or RVT, whichever
+       leaves the worse corner nearer, since the slice scales by 0.51, an
+       LVT stage by 0.52 and an RVT stage by 0.46.
+     - The top's clock tree stage at FF (run top-clock-trunk) and sign-off
        hold at FF.
    * - DR-20
      - A register on the bank's read data would make a miss usable only at

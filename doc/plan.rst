@@ -418,9 +418,13 @@ to the east-edge ports.
 Top pins for slice ``k`` and slice ``k + 4`` sit on the north and south edges
 above and below column ``k``, so their routes run straight up and down.
 Signals cross a slice only on M7 and are repeated in the channels and the
-spine. The clock enters on the east edge at the spine, and a trunk along the
-spine feeds each slice's clock pin, the SRAMs and the spine logic, allowing for
-the slice's insertion delay from its timing views.
+spine. The clock enters on the east edge at the spine, and a trunk of strong
+buffers along the spine's centre line splits twice, so that each column's tap
+lies at the same wire length from the port. A tap feeds the clock gates of its
+column's two slices, placed at their clock pins. The trunk's centre feeds the
+register tree, on whose leaves the SRAMs hang, through enough light stages to
+put the top's registers the slice's insertion delay, from its timing views,
+behind the slice clock pins at SS and at FF.
 
 The slices block M1 to M6 and M7 runs vertically, so a route over a slice
 cannot turn. Each north and south pin must therefore stand on its slice

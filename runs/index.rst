@@ -174,7 +174,16 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - not run
      - not run
      - not run
-     - slice boundaries within -5.2 to +15.0 ps at SS, -12.1 to +6.5 ps at FF
+     - slice boundaries within -5.2 to +15.0 ps at SS, -12.1 to +6.5 ps at FF against a mean with the ``pclk`` registers in; -73.0 ps at SS and -44.3 ps at FF on ``clk`` alone (read in top-clock-trunk)
+   * - top-clock-trunk
+     - as top-clock-lead, flow of 6d55c8a
+     - stitch, clock tree with a trunk, repair
+     - -569.45
+     - -903.3
+     - +12.74 ps at FF after 307 hold and 388 scan-input buffers
+     - not run
+     - not run
+     - 136,121 um2 with macros, 61%; registers 879.7 ps after the port at SS, slice boundaries within +5.3 ps at SS and +10.8 ps at FF
    * - top-m7-range
      - ``hsu_top`` placement of top-spine, global route up to M8 with M8 closed
      - global route
@@ -205,3 +214,4 @@ Records:
 - :doc:`top_spine`
 - :doc:`top_clock_lead`
 - :doc:`top_m7_range`
+- :doc:`top_clock_trunk`

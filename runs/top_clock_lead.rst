@@ -78,3 +78,8 @@ under this trial had overflowing global routes and views whose obstructions
 had gaps (run top-spine), so these figures judge the clock structure only.
 The stage's own port-register report mixes ``clk`` and ``pclk`` registers
 (152.5 to 1,291.4 ps), which is no window.
+
+The boundary figures above were taken against a mean that included the
+145 ``pclk`` port registers, about 160 ps after the port. On ``clk``
+registers alone the same database gives -73.0 ps at SS and -44.3 ps at FF
+for the worst slice (run top-clock-trunk).

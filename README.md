@@ -60,10 +60,13 @@ Open:
 - Detailed route, GDS, views from the final database and a whole `signoff`
   run, at both levels. The slice's detailed route left 28,904 markers
   after its first pass, mostly on M2 and M3, and did not finish (run
-  slice-slot-pins). The top's clock tree (slices led by their latency,
-  SRAMs on the register tree) brings every slice boundary within 15.0 ps
-  at SS and 12.1 ps at FF on a scratch placement (run top-clock-lead), but
-  has not run in the flow, and repair after it has not run.
+  slice-slot-pins). The top's clock tree (a trunk along the spine to the
+  slice gates, the register tree behind it by the slices' latency, SRAMs on
+  its leaves) puts the top's registers 879.7 ps after the port at SS and
+  every slice boundary within +5.3 ps at SS and +10.8 ps at FF on a scratch
+  placement. Hold repair after it took 307 buffers, but setup misses by
+  569.45 ps on the far slices' input routes, and the top's `clk` port
+  registers spread 107.1 ps above their mean (run top-clock-trunk).
 - The top's global route overflows (134,133 at best, 367,111 on slice
   views that block M1 to M6 over their whole outline). The router assigns
   the vertical crossings over the south slices to M3 and M5 while M7 carries
