@@ -170,7 +170,11 @@ Open and not run
   at SS and 78.3 ps at FF after repair (clock report, FAIL), as they did
   under run top-clock-lead. The builder's register tree reaches the east
   column about 60 ps after the spine, and leaves that carry an SRAM or a
-  single far register come later still.
+  single far register come later still. Two trials in a scratch copy of
+  the stage did not help. The register root placed at the registers'
+  centroid (371.3 um) gave the same arrivals. Eight rounds of the flow's
+  port-register balance, which delays only the early leaves, left 265
+  registers outside the window (from 404), since the late tail stays.
 - The resized floorplan (spine branch) had no placement newer than 02:30
   UTC while this ran, so the trunk has not been run on it.
 - Not run: global and detailed route, sign-off, and the slice fault case
