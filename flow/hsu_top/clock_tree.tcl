@@ -364,6 +364,9 @@ proc lead {} {
     puts [format "lead stage %d, %s ahead of %s: slice registers %.1f ps at SS and %.1f ps at FF after the top's" \
       $lead_stages $best $root [lead_error ss] [lead_error ff]]
   }
+  if {$lead_stages >= 60} {
+    error "the lead does not converge"
+  }
 }
 puts [format "slice registers %.1f ps at SS and %.1f ps at FF after the top's before the lead" \
   [lead_error ss] [lead_error ff]]
