@@ -163,6 +163,27 @@ about 640 ps against the 200 ps budget on this overflowing placement. The
 ``pwr_sw_good`` synchronizer misses its max delay by 172.05 ps, and five
 wires break the slew limit (-83.9 ps at worst).
 
+Rerun on rewritten slice views
+------------------------------
+
+The slice views were written again from a newer global-routed slice while
+the flow of c86058e ran (459.7 ps at SS and 236.1 ps at FF), and the
+stages of ``make cts-top`` reran on them with the same stitched
+placement. The lead took eight RVT stages and one LVT stage::
+
+   lead stage 9, BUFx4_ASAP7_75t_L ahead of clk_register_root: slice registers -9.8 ps at SS and 2.9 ps at FF after the top's
+   ss insertion: top boundary registers 902.9 ps, slice clock pins 426.1 to 431.0 ps
+   ff insertion: top boundary registers 492.8 ps, slice clock pins 254.5 to 258.7 ps
+
+After legalization the boundaries lie at -17.1 to -12.2 ps at SS and -2.1
+to +2.0 ps at FF. With the corners on opposite sides of zero no further
+stage helps, so the lead stops there. Repair again took 307 hold buffers
+and 387 scan-input buffers, and left hold at +24.53 ps at SS and +12.79 ps
+at FF, WNS at -592.22 ps at SS (TNS -1,074.8 ns) on the same slice inputs.
+The clock report on the repaired database gives every boundary within
+16.3 ps at SS and 3.3 ps at FF (PASS), and the port registers 107.1 ps and
+78.3 ps above their mean (FAIL).
+
 Open and not run
 ----------------
 
