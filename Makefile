@@ -102,30 +102,32 @@ $(SLICE_BUILD)/global_place.stamp: FORCE
 $(SLICE_BUILD)/global_place.odb: $(SLICE_BUILD)/scan.odb $(SLICE_BUILD)/global_place.stamp
 	$(call SLICE_STAGE,global_place,global_place)
 
-# Scan chains by location
+# Clock tree on the placed slice
+$(SLICE_BUILD)/clock_tree.stamp: FORCE
+	$(call tree_stamp,flow/hsu_slice/settings.tcl,flow/scripts/load.tcl flow/scripts/clock_tree.tcl flow/scripts/gate_clones.tcl flow/scripts/clock_balance.tcl)
+
+$(SLICE_BUILD)/clock_tree.odb: $(SLICE_BUILD)/place.odb $(SLICE_BUILD)/clock_tree.stamp
+	$(call SLICE_STAGE,clock_tree,clock_tree)
+
+# Scan chains by clock leaf on the built tree, so that a chain changes leaf
+# only through a lock-up latch
 .PHONY: stitch-slice
 stitch-slice: $(SLICE_BUILD)/stitch.odb
 
 $(SLICE_BUILD)/stitch.stamp: FORCE
 	$(call tree_stamp,flow/hsu_slice/settings.tcl,flow/scripts/load.tcl flow/scripts/stitch.tcl)
 
-$(SLICE_BUILD)/stitch.odb: $(SLICE_BUILD)/place.odb $(SLICE_BUILD)/stitch.stamp
+$(SLICE_BUILD)/stitch.odb: $(SLICE_BUILD)/clock_tree.odb $(SLICE_BUILD)/stitch.stamp
 	$(call SLICE_STAGE,stitch,stitch)
 
 $(SLICE_BUILD)/stitch.v: $(SLICE_BUILD)/stitch.odb
 
-# Clock tree, repair against the built tree, global route with repair, and
-# detailed route with fill
-$(SLICE_BUILD)/clock_tree.stamp: FORCE
-	$(call tree_stamp,flow/hsu_slice/settings.tcl,flow/scripts/load.tcl flow/scripts/clock_tree.tcl flow/scripts/gate_clones.tcl flow/scripts/clock_balance.tcl)
-
-$(SLICE_BUILD)/clock_tree.odb: $(SLICE_BUILD)/stitch.odb $(SLICE_BUILD)/clock_tree.stamp
-	$(call SLICE_STAGE,clock_tree,clock_tree)
-
+# Repair against the built tree, global route with repair, and detailed route
+# with fill
 $(SLICE_BUILD)/cts.stamp: FORCE
 	$(call tree_stamp,flow/hsu_slice/settings.tcl,flow/scripts/load.tcl flow/scripts/cts.tcl flow/scripts/clock_balance.tcl constraints/hsu_slice_func.sdc constraints/hsu_slice_budgets.sdc)
 
-$(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/clock_tree.odb $(SLICE_BUILD)/cts.stamp
+$(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/stitch.odb $(SLICE_BUILD)/cts.stamp
 	$(call SLICE_STAGE,cts,cts)
 
 $(SLICE_BUILD)/route.stamp: FORCE
@@ -197,7 +199,7 @@ $(SLICE_TREE_VIEW_DIR)/hsu_slice_%.lib: $(SLICE_BUILD)/route.odb flow/scripts/vi
 
 $(SLICE_TREE_VIEW_DIR)/hsu_slice_%.latency: $(SLICE_TREE_VIEW_DIR)/hsu_slice_%.lib ;
 
-# Chains are stitched after placement, so the placed database is checked without them.
+# Chains are stitched after the clock tree, so the placed database is checked without them.
 check-slice: $(SLICE_BUILD)/place.odb
 	CHECK_ODB=$< CHECK_TARGETS=scripts/floorplan_targets/hsu_slice.tcl CHECK_CHAINS=0 \
 	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
@@ -374,7 +376,7 @@ check-top: $(TOP_BUILD)/place.odb
 image-top: $(TOP_BUILD)/place.odb
 	IMAGE_ODB=$< IMAGE_DEF=$(TOP_BUILD)/place.def $(OPENROAD) -exit -no_init flow/scripts/image.tcl
 	IMAGE_DEF=$(TOP_BUILD)/place.def IMAGE_PNG=$(TOP_BUILD)/place.png $(SLICE_VIEWS) \
-	  klayout -zz -r flow/hsu_top/image.py
+	  IMAGE_GROUPS=$(TOP_BUILD)/reports/place_groups.txt klayout -zz -r flow/hsu_top/image.py
 
 early-top: $(TOP_BUILD)/place.odb
 	signoff run signoff/hsu_top.toml --early $< --out $(TOP_BUILD)/early
@@ -420,7 +422,8 @@ signoff:
 	$(MAKE) -k signoff-slice signoff-top own-checks \
 	  SLICES_OFF_NETLIST=$(TOP_FINAL_VIEW_DIR)/hsu_top.v XCHECK_TOP_NETLIST=$(TOP_FINAL_VIEW_DIR)/hsu_top.v \
 	  XCHECK_SLICE_NETLIST=$(SLICE_FINAL_VIEW_DIR)/hsu_slice.v \
-	  SCAN_TOP_NETLIST=$(TOP_FINAL_VIEW_DIR)/hsu_top.v SCAN_SLICE_NETLIST=$(SLICE_FINAL_VIEW_DIR)/hsu_slice.v
+	  SCAN_TOP_NETLIST=$(TOP_FINAL_VIEW_DIR)/hsu_top.v SCAN_SLICE_NETLIST=$(SLICE_FINAL_VIEW_DIR)/hsu_slice.v \
+	  BIST_NETLIST=$(TOP_FINAL_VIEW_DIR)/hsu_top.v
 
 signoff-slice: $(SLICE_BUILD)/final.gds views-final-slice
 	signoff run signoff/hsu_slice.toml --record
@@ -428,19 +431,28 @@ signoff-slice: $(SLICE_BUILD)/final.gds views-final-slice
 signoff-top: $(TOP_BUILD)/final.gds views-final-top signoff-slice
 	signoff run signoff/hsu_top.toml --record
 
-own-checks: check-slices-off check-xcheck check-test-mode check-scan-slice check-scan-top \
+own-checks: check-slices-off check-bist check-xcheck check-test-mode check-scan-slice check-scan-top \
   check-flat-timing check-metrics
 
 # OWN CHECKS
-# Four-state runs in Icarus. The netlists default to synthesis and can name any later view.
-SLICES_OFF_NETLIST ?= $(TOP_BUILD)/synth.v
+# Four-state runs in Icarus. The control-output netlists default to synthesis. The slices-off
+# and BIST runs default to the routed top's netlist from its final views, and fail while it
+# is missing. Each variable can name any other view.
+SLICES_OFF_NETLIST ?= $(TOP_FINAL_VIEW_DIR)/hsu_top.v
+BIST_NETLIST ?= $(TOP_FINAL_VIEW_DIR)/hsu_top.v
 XCHECK_TOP_NETLIST ?= $(TOP_BUILD)/synth.v
 XCHECK_SLICE_NETLIST ?= $(SLICE_BUILD)/synth.v
 
-.PHONY: check-slices-off check-xcheck
+.PHONY: check-slices-off check-bist check-xcheck
 check-slices-off:
 	tests/slices_off/run.sh rtl
 	tests/slices_off/run.sh netlist $(SLICES_OFF_NETLIST)
+
+# Store BIST with the slices as empty stand-ins: a clean store passes on all eight banks, and
+# a stuck bit fails exactly the banks that hold it.
+check-bist:
+	tests/bist/run.sh rtl
+	tests/bist/run.sh netlist $(BIST_NETLIST)
 
 check-xcheck:
 	tests/xcheck/run.sh top-rtl
@@ -457,8 +469,11 @@ check-xcheck:
 SCAN_SLICE_NETLIST ?= $(SLICE_BUILD)/stitch.v
 SCAN_TOP_NETLIST ?= $(TOP_BUILD)/stitch.v
 
+# The stitched slice carries its tree and lock-up latches, so its
+# utilization is judged on the placed database (check-slice) and not here.
 check-scan-slice: $(SCAN_SLICE_NETLIST)
 	CHECK_ODB=$(SLICE_BUILD)/stitch.odb CHECK_TARGETS=scripts/floorplan_targets/hsu_slice.tcl CHECK_CHAINS=1 \
+	  CHECK_SKIP=utilization \
 	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 	tests/scan_shift/run.sh slice $(SCAN_SLICE_NETLIST) $(SLICE_BUILD)/reports/scan_chains.txt
 

@@ -216,26 +216,32 @@ named by their plusargs and layout runs by their record in runs/.
      - A 70 um spine leaves 1,640 tracks on M4 and M6 through an SRAM for
        1,385 crossbar nets.
      - serious
-     - The spine is sized from the crossbar at 65% track use.
-     - Top floorplan (1,358 nets, 81.54 um spine, die 687.744 x 343.440 um)
-       and the top's global route through the SRAMs (run top-spine).
+     - The spine is sized from the crossbar, now at most 55% of the router's
+       tracks at an SRAM's cut (DR-27).
+     - Top floorplan (1,358 nets, 104.49 um spine, die 732.672 x 366.390 um)
+       and the top's global route through the SRAMs (run top-spine-tracks).
    * - DR-18
      - On a macro tree the slices were clocked too late to cover their
        insertion, and hold repair stopped at 9,575 buffers (run
        top-clock-tree-views).
      - serious
-     - The slices' gates hang on their own root, led ahead of the register
-       root by the slice's port-register latency, and the SRAMs hang on the
-       register tree's leaves.
+     - A trunk along the spine feeds each column's two slice gates from a
+       tap at equal wire length from the port, and the register root from
+       its centre. The register root is delayed behind the slices by the
+       slice's port-register latency, and the SRAMs hang on the register
+       tree's leaves.
      - The top's clock tree stage, which prints both sides of every slice
-       boundary at SS and FF, and the hold buffers after the tree (run
-       top-clock-lead).
+       boundary at SS and FF on ``clk`` registers, and the hold buffers
+       after the tree (run top-clock-trunk: within +5.4 ps at SS and
+       +11.0 ps at FF, 307 hold buffers).
    * - DR-19
      - A heavily loaded delay chain scales from SS to FF unlike the slice's
        tree.
      - moderate
-     - The lead is built of single-load stages.
-     - The top's clock tree stage at FF (run top-clock-lead) and sign-off
+     - The lead is built of single-load stages, each LVT or RVT, whichever
+       leaves the worse corner nearer, since the slice scales by 0.51, an
+       LVT stage by 0.52 and an RVT stage by 0.46.
+     - The top's clock tree stage at FF (run top-clock-trunk) and sign-off
        hold at FF.
    * - DR-20
      - A register on the bank's read data would make a miss usable only at
@@ -260,8 +266,11 @@ named by their plusargs and layout runs by their record in runs/.
        behind gates were untimed in the flow.
      - serious
      - The flow leaves ``scan_en`` free in its repairs, so shift paths are
-       timed through the gates and get hold repair at FF.
-     - Sign-off hold in ``shift`` at FF at both levels.
+       timed through the gates and get hold repair at FF. The slice's chains
+       are stitched after its tree, leaf by leaf, with a lock-up latch on the
+       launching leaf wherever a chain changes leaf.
+     - Sign-off hold in ``shift`` at FF at both levels. Scan hold buffers
+       in the slice's repair, 10 against 4,904 (run slice-scan-leaf).
    * - DR-23
      - In ``func`` the far columns' chain ends reach ``scan_out`` at the
        catch-all 400 ps budget and missed by 484 ps.
@@ -305,8 +314,11 @@ named by their plusargs and layout runs by their record in runs/.
      - The spine is sized so that the crossbar takes at most 55% of the
        tracks that the router is given at an SRAM's cut, and the die grows
        at about 2:1.
-     - The top floorplan's printed track count, which fails above 55%, and a
-       top global route with no overflow over the SRAMs or in the spine.
+     - The top floorplan's printed track count, which fails above 55% (fault
+       top_spine_raw_tracks), and a top global route with no overflow over
+       the SRAMs or in the spine. Run top-spine-tracks: 2,473 tracks, 54.9%,
+       104.49 um; global route 4,123, of it 1,466 over the SRAMs (1,316 over
+       one bank's SRAM) and 544 in the spine, so not yet met.
    * - DR-28
      - After global route the slice's worst paths ran from ``pm_ready``,
        which arrives 700 ps into the cycle, through the pass-mask buffer's

@@ -174,7 +174,16 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - not run
      - not run
      - not run
-     - slice boundaries within -5.2 to +15.0 ps at SS, -12.1 to +6.5 ps at FF
+     - slice boundaries within -5.2 to +15.0 ps at SS, -12.1 to +6.5 ps at FF against a mean with the ``pclk`` registers in; -73.0 ps at SS and -44.3 ps at FF on ``clk`` alone (read in top-clock-trunk)
+   * - top-clock-trunk
+     - as top-clock-lead, flow of 6d55c8a
+     - stitch, clock tree with a trunk, repair
+     - -569.45
+     - -903.3
+     - +12.74 ps at FF after 307 hold and 388 scan-input buffers
+     - not run
+     - not run
+     - 136,121 um2 with macros, 61%; registers 879.7 ps after the port at SS, slice boundaries within +5.3 ps at SS and +10.8 ps at FF; on views rewritten during the run, 902.9 ps, 16.3 ps and 3.3 ps, WNS -592.22 ps
    * - top-m7-range
      - ``hsu_top`` placement of top-spine, global route up to M8 with M8 closed
      - global route
@@ -184,6 +193,33 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 54,259
      - not run
      - as top-spine
+   * - slice-ready-skid
+     - ``hsu_slice``, 8 entries, a3b79aa (skid registers behind the ready inputs)
+     - place
+     - -9.89
+     - -0.057
+     - not run
+     - not run
+     - not run
+     - 8,339 um2, 58%
+   * - top-spine-tracks
+     - ``hsu_top``, synthesis of top-spine, spine on the router's tracks (8bdf311, 0b8e415), global route after da8e853
+     - place, scratch global route
+     - -339.0
+     - -580.9
+     - not run
+     - 4,123
+     - not run
+     - 136,610 um2 with macros, 54%
+   * - slice-scan-leaf
+     - ``hsu_slice``, placement of slice-slot-pins, chains stitched by clock leaf after the tree
+     - clock tree, stitch, repair
+     - -51.96 (reference pin 8.8 ps later)
+     - -0.70
+     - -6.42 ps at SS, -23.49 ps at FF; 10 scan hold buffers against 4,904
+     - not run
+     - not run
+     - 8,639 um2, 61%
 
 Records:
 
@@ -205,3 +241,8 @@ Records:
 - :doc:`top_spine`
 - :doc:`top_clock_lead`
 - :doc:`top_m7_range`
+- :doc:`slice_ready_skid`
+- :doc:`top_isolation_bist`
+- :doc:`top_spine_tracks`
+- :doc:`slice_scan_leaf`
+- :doc:`top_clock_trunk`

@@ -22,11 +22,19 @@ proc read_macro_views {} {
 set aspect_ratio 2.0
 set edge_margin 6.0                   ;# die edge to the slices, routed over on M7
 set channel_max 12.0                  ;# plain channel between slice columns
-set spine_track_use 0.65              ;# leaves a third of the crossbar's tracks to jogs, repeaters and the grid
+set spine_track_share 0.55            ;# crossbar's share of the router's tracks at an SRAM, at most
 set sram_logic_column 20.0            ;# bank logic between the two SRAMs of a pair
 set macro_halo 1.08                   ;# rows stop this short of a slice or an SRAM
 set tap_distance 25
 set tap_cell TAPCELL_ASAP7_75t_R
+
+# ROUTER RESOURCES
+# The spine is sized on the tracks that the global router is given, so the
+# floorplan reads its adjustments. M7 carries only straight routes over the
+# slices, in a plan made track by track, and a derated gcell beside a strap
+# keeps no track at all, so M7 is not derated.
+set route_adjustment {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.1 M7 0.0}
+set router_gcell {M2 15}              ;# the router's default gcell, 15 average M2 spacings
 
 # PINS
 # North and south pins are on M7, the layer that crosses the slices. East
@@ -69,6 +77,7 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chains {clk {16 17 18 19} pclk {20}}
 set scan_sync_first_stage *_sync.stage1*
+set stitch_after_tree 0                  ;# chains by location on the placed database
 set scan_enable_port scan_en
 set scan_out_gate AND2x2_ASAP7_75t_R        ;# holds each top chain's scan_out low outside shift
 
@@ -76,11 +85,18 @@ set scan_out_gate AND2x2_ASAP7_75t_R        ;# holds each top chain's scan_out l
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_tap_buffer BUFx12f_ASAP7_75t_L
+set clock_trunk_segment 150           ;# um of trunk wire between two buffers
+set slice_gate_master ICGx4_ASAP7_75t_L ;# each slice's clock gate, which drives the slice's clock pin
 set clock_cluster_size 30
 set clock_cluster_diameter 60
 set port_register_window 30           ;# registers on port paths, either side of their mean
-set clock_lead_buffer BUFx4_ASAP7_75t_L ;# one stage of the lead between the slice and register roots
-set clock_lead_tolerance 8
+# A lead stage drives one pin. The slice's tree scales by 0.51 from SS to
+# FF, an LVT stage by 0.52 and an RVT one by 0.46 (run top-clock-trunk), so
+# a mix of the two matches the slice at both corners.
+set clock_lead_buffers {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
+set clock_balance_tolerance 8         ;# ps between the slice clock pins
 
 # TIMING REPAIR
 set setup_margin 5
@@ -89,11 +105,6 @@ set scan_hold_buffer BUFx2_ASAP7_75t_R     ;# one on a scan input that misses ho
 
 # ROUTING
 set route_repair_iterations 100        ;# repair on routed wires moved WNS by nothing in 300 iterations on the slice
-# M7 carries only straight routes over the slices, in a plan made track by
-# track, and a derated gcell beside a strap keeps no track at all, so M7 is
-# not derated. The spine's crossbar was sized at 65% of the raw M4 and M6
-# tracks, which a uniform 0.3 would fill.
-set route_adjustment {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.1 M7 0.0}
 set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 # The global router blocks the top layer of its range over a macro whose
 # obstructions reach the layer below it, which left M7 no tracks over the

@@ -31,9 +31,9 @@ its new outline and spine and has been placed on it.
 | SLVT share of cells | at most 28% | 0.00% (RVT and LVT only) | own-checks | met on the earlier routed slice and placed top |
 | idle standard-cell power | at most 15% of full load | slice 12.57% on the earlier tree | own-checks | not measured on the new tree; top not run |
 | static IR drop, VDD and VDD_SW | at most 3% at 1.25x peak, SRAMs at 3 mW | top alone estimated at 4.14% and 2.06% on the first floorplan | top-provisional | open |
-| slices-off four-state run | no unknown at top flops or outputs | 0 unknowns on RTL and on the synthesized top | `make check-slices-off` | open until the final netlist |
+| slices-off four-state run | no unknown at top flops or outputs | 0 unknowns and the regulator handshake in order on RTL and on the synthesized, placed and stitched top | top-isolation-bist | open until the routed netlist |
 | control outputs known after reset | no unknown | 0 unknowns on the top and slice RTL, `l2_req_write` now reset | `make check-xcheck` | met on RTL |
-| store BIST on the final netlist | passes | passes on RTL in the bench | bench `+test=registers` | open until the final netlist |
+| store BIST on the final netlist | passes | passes on all eight banks and flags exactly the banks with a stuck bit, on RTL and on the synthesized, placed and stitched top | top-isolation-bist | open until the routed netlist |
 | throughput | at least 126 samples per clock | 128.00 | bench `+test=workload` | met on RTL |
 | mutants | at least 85%, control at least 70% | slice 30 of 30 (100%), control 19 of 20 (95%); top 29 of 30 (96.7%), control 18 of 20 (90%) | function runs of both levels on 79374b0 | met; survivors listed below |
 | slice cells | at most 1.5 x 48,000 (size_ratio) | 53,875 after synthesis, 1.12 x | slice-8 | within the ratio |
@@ -49,8 +49,9 @@ SR-1 to SR-6 and the model and bench findings); both Murphi models
 transfer after every reset and hold assertions on every valid/ready port of
 the top (`+test=backpressure`), coverage at 100% of the slice's lines and
 branches and 99.8% of the top's, and mutants at both levels (function runs
-on 79374b0);
-the slices-off, control-output and test-mode runs on RTL; scan stitching,
+on 79374b0); the slices-off, control-output and test-mode runs on RTL, and
+the slices-off and store BIST runs on the placed top (run
+top-isolation-bist); the integration note; scan stitching,
 with the slice's shift in Icarus and the top's through all 21 chains in
 Verilator in under five minutes (run top-scan-shift); the slice's pin slots
 and the top's floorplan from its wire counts, with their checks and faults.
@@ -64,10 +65,17 @@ Open:
 - Detailed route, GDS, views from the final database and a whole `signoff`
   run, at both levels. The slice's detailed route left 28,904 markers
   after its first pass, mostly on M2 and M3, and did not finish (run
-  slice-slot-pins). The top's clock tree (slices led by their latency,
-  SRAMs on the register tree) brings every slice boundary within 15.0 ps
-  at SS and 12.1 ps at FF on a scratch placement (run top-clock-lead), but
-  has not run in the flow, and repair after it has not run.
+  slice-slot-pins). The slice's chains are now stitched after its tree by
+  clock leaf, with 575 lock-up latches, which cut the scan hold buffers
+  after the tree from 4,904 to 10 (run slice-scan-leaf). Route has not run
+  on these chains yet.
+  The top's clock tree (a trunk along the spine to the
+  slice gates, the register tree behind it by the slices' latency, SRAMs on
+  its leaves) puts the top's registers 879.7 ps after the port at SS and
+  every slice boundary within +5.3 ps at SS and +10.8 ps at FF on a scratch
+  placement. Hold repair after it took 307 buffers, but setup misses by
+  569.45 ps on the far slices' input routes, and the top's `clk` port
+  registers spread 107.1 ps above their mean (run top-clock-trunk).
 - The top's global route overflows (134,133 at best, 367,111 on slice
   views that block M1 to M6 over their whole outline). The router assigns
   the vertical crossings over the south slices to M3 and M5 while M7 carries
@@ -103,8 +111,10 @@ Open:
 
   The slice's earlier survivor in the merge's AND mask (`beat_and` bit 7
   stuck at 0) is caught by the sweep run's mask check.
-- RTL freeze is not declared: the routed slice still misses setup on the
-  `pm_ready` paths, which may call for an RTL change.
+- The slice's RTL is frozen at a3b79aa (skid registers behind the ready
+  inputs, DR-28); after it a slice RTL change needs a reason from a report,
+  a review finding or a failing test. The top's RTL is not frozen yet: that
+  follows the top's routed timing.
 
 ## Layout
 
@@ -118,7 +128,7 @@ Open:
 | `scripts/` | floorplan check and the project's own metric and flat-timing checks |
 | `tests/` | the project's own four-state and scan-shift checks and their faults |
 | `signoff/` | sign-off configurations and the locked limits |
-| `doc/` | plan, interface, design review, protocol models |
+| `doc/` | plan, interface, [integration](doc/integration.rst), design review, protocol models |
 | `runs/` | run table and records |
 
 ## Tools
@@ -147,7 +157,7 @@ of CPU time), so CI meets its 20-minute aim only with more cores than that.
 
 Outside CI, `make signoff` builds both levels to GDS, runs `signoff` on each
 with `--record` and runs the project's own checks (`make own-checks`):
-the slices-off, control-output and test-mode runs, the scan shift through
+the slices-off, store BIST, control-output and test-mode runs, the scan shift through
 every chain (`make check-scan-slice` in Icarus, `check-scan-top` in
 Verilator), flat timing across
 both levels (`make check-flat-timing`), and the SLVT, clock, idle-power and
