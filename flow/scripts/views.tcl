@@ -22,7 +22,13 @@ if {$view_stage in {cts route final}} {
 }
 load_timing
 
-# Routed views take extracted parasitics, earlier ones the placement estimate
+# The model adds the top's load to each output's delay from no load, while
+# the parasitics keep the port load that they were made with, so the SDC's
+# output load is taken off first.
+set_load 0 [all_outputs]
+
+# Routed views take extracted parasitics, globally routed ones the router's
+# estimate, earlier ones the placement estimate
 if {$view_stage eq "final"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
@@ -30,32 +36,132 @@ if {$view_stage eq "final"} {
     write_spef [file join $view_dir $level.spef]
     write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} [file join $view_dir $level.v]
   }
+} elseif {$view_stage eq "route"} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
+set_cmd_units -time ps
 
-# The view must not carry the clock port's driving cell, which write_timing_model
-# would count into every arc.
+# PORT DRIVERS
+# The view counts from the block's pins, and the top times its own drivers
+# into them. set_drive and set_input_transition leave a driving cell in
+# force, so the cell is cleared with the command behind set_driving_cell.
+# Clock ports get a sharp edge, and data inputs keep the slew that the SDC's
+# cell gives them.
 set clock_ports [get_ports -quiet {clk pclk}]
-set_drive 0 $clock_ports
-set_input_transition 0 $clock_ports
+foreach port [all_inputs] {
+  if {$port in $clock_ports} {
+    set rise 0
+    set fall 0
+  } else {
+    set pin [sta::find_pin [get_full_name $port]]
+    set rise [get_property $pin slew_max_rise]
+    set fall [get_property $pin slew_max_fall]
+  }
+  sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+  set_input_transition -rise $rise $port
+  set_input_transition -fall $fall $port
+}
 
+# CLOCK LATENCY
 # The top balances its tree against the mean arrival at the registers on
-# port paths, which the timing model does not carry.
+# port paths, which the timing model does not carry. Before the tree it is 0.
+set latency {rise 0.0 fall 0.0}
 if {[info exists ::clock_tree_built]} {
   source [file join $flow_dir clock_balance.tcl]
   set_propagated_clock [all_clocks]
-  set_cmd_units -time ps
   set pins [port_register_clock_pins]
-  set property [expr {$view_corner eq "FF" ? "arrival_min_rise" : "arrival_max_rise"}]
-  set values [lmap pin $pins {get_property $pin $property}]
+  set side [expr {$view_corner eq "FF" ? "min" : "max"}]
+  foreach edge {rise fall} {
+    set values [lmap pin $pins {get_property $pin arrival_${side}_$edge}]
+    set edge_time [sta::time_sta_ui [[get_clocks clk] time $edge]]
+    dict set latency $edge [expr {[tcl::mathop::+ {*}$values] / double([llength $values]) - $edge_time}]
+  }
   set handle [open [file join $view_dir ${level}_[string tolower $view_corner].latency] w]
-  puts $handle [format "%.1f" [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]]
+  puts $handle [format "%.1f" [dict get $latency rise]]
   close $handle
 }
 
-write_timing_model -library_name ${level}_[string tolower $view_corner] -cell_name $level \
-  [file join $view_dir ${level}_[string tolower $view_corner].lib]
+set lib_file [file join $view_dir ${level}_[string tolower $view_corner].lib]
+write_timing_model -library_name ${level}_[string tolower $view_corner] -cell_name $level $lib_file
+
+# INPUT CHECKS WITH OCV
+# write_timing_model sets the derates aside, so its setup and hold values
+# leave out the block's 5% OCV, and the top derates no check. Each input's
+# values are taken again from the derated required times at its pin,
+# relative to the clock pin, without uncertainty, which the top adds. An
+# input whose paths carry an exception (the reset's bound) keeps the
+# writer's values.
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+set handle [open $lib_file]
+set text [read $handle]
+close $handle
+set patched 0
+set kept {}
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  set pin [sta::find_pin $name]
+  set path [sta::vertex_worst_slack_path [lindex [$pin vertices] 0] max]
+  if {$path eq "NULL"} {
+    continue
+  }
+  if {![regexp {\mclk_src (\S+) crpr_pin \S+ input \S+$} [$path tag] -> clock]} {
+    lappend kept $name
+    continue
+  }
+  set period [get_property [get_clocks $clock] period]
+  set first [string first "pin(\"$name\")" $text]
+  if {$first < 0} {
+    error "$lib_file has no pin group for $name"
+  }
+  set last [string first "pin(" $text [expr {$first + 4}]]
+  if {$last < 0} {
+    set last [string length $text]
+  }
+  set group [string range $text $first [expr {$last - 1}]]
+  foreach edge {rise fall} {
+    if {[catch {expr {$period - [get_property $pin arrival_max_$edge] - [get_property $pin slack_max_$edge]}} setup]} {
+      set setup ""
+    }
+    if {[catch {expr {[get_property $pin arrival_min_$edge] - [get_property $pin slack_min_$edge]}} hold]} {
+      set hold ""
+    }
+    foreach role {setup hold} {
+      set value [set $role]
+      set pattern "(timing_type : ${role}_rising;\\s*(?:rise_constraint\\(scalar\\) \\x7b\\s*values\\(\"\[^\"\]*\"\\);\\s*\\x7d\\s*)?${edge}_constraint\\(scalar\\) \\x7b\\s*values\\(\")\[^\"\]*"
+      if {![regexp $pattern $group]} {
+        continue
+      }
+      if {![string is double -strict $value] || abs($value) > $period} {
+        error "$name has no $role $edge time at its pin ($value)"
+      }
+      regsub $pattern $group "\\1[format %.5f $value]" group
+      incr patched
+    }
+  }
+  set text [string replace $text $first [expr {$last - 1}] $group]
+}
+puts "input checks taken with OCV: $patched, kept as written on [join $kept {, }]"
+
+# Ideal clocks at the top move the slice's clock pin ahead by its clock-tree
+# path, which must then be the latency that the top's tree leads by, not the
+# spread of every register, and 0 on a view without a tree.
+foreach type {min_clock_tree_path max_clock_tree_path} {
+  foreach edge {rise fall} {
+    set pattern "(timing_type : $type;\\s*(?:cell_rise\\(scalar\\) \\x7b\\s*values\\(\"\[^\"\]*\"\\);\\s*\\x7d\\s*)?cell_${edge}\\(scalar\\) \\x7b\\s*values\\(\")\[^\"\]*"
+    if {![regsub -all $pattern $text "\\1[format %.5f [dict get $latency $edge]]" text]} {
+      error "$lib_file has no $type $edge"
+    }
+  }
+}
+set handle [open $lib_file w]
+puts -nonewline $handle $text
+close $handle
+
 # The abstract's obstructions stop where the block's shapes stop, which left
 # strips of 1.1 um at the sides and 2.1 um at the far edge that the top's
 # router used to cross a slice on layers that the slice fills. Each layer's
