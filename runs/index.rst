@@ -236,3 +236,4 @@ Records:
 - :doc:`top_isolation_bist`
 - :doc:`top_spine_tracks`
 - :doc:`slice_scan_leaf`
+- :doc:`slice_view_timing`
