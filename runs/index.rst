@@ -246,3 +246,4 @@ Records:
 - :doc:`top_spine_tracks`
 - :doc:`slice_scan_leaf`
 - :doc:`top_clock_trunk`
+- :doc:`slice_view_timing`
