@@ -117,3 +117,70 @@ at FF, which leaves about 28 ps for the repair's granularity, and the hold
 margin of 15 ps took most of it. The detailed route and the ECO stage, on
 extracted parasitics, come next; hold at FF still misses by 9.17 ps on the
 global-route estimate.
+
+Detailed route
+--------------
+
+The detailed route ran on that database at 8 threads beside the top's flow.
+Its first pass took 1 h 39 min and 18 GB:
+
+.. code-block:: text
+
+       Completing 30% with 5934 violations.
+       Completing 60% with 12459 violations.
+       Completing 80% with 17336 violations.
+       Completing 100% with 22393 violations.
+   [INFO DRT-0199]   Number of violations = 29574.
+   [INFO DRT-0267] cpu time = 12:50:21, elapsed time = 01:39:21, memory = 16026.18 (MB), peak = 17954.08 (MB)
+       Completing 10% with 29574 violations.
+       elapsed time = 00:12:44, memory = 17681.72 (MB).
+       Completing 20% with 29574 violations.
+       elapsed time = 00:31:53, memory = 17971.57 (MB).
+
+The first pass left about as many markers as in run slice-slot-pins
+(28,904), although the scan hold buffers were gone, so they do not come from
+those buffers. The second pass ran at 10% in 13 to 19 minutes, which would
+have taken it past the time left, so it was stopped there. No marker report
+was written, since the router writes one only every fifth pass, so where the
+markers lie was not read.
+
+We judged a change at global route instead. Global route put most wires on
+M2 and M3 and left M6 at 8.9%. With the adjustments raised on M2 and M3 and
+lowered on M5 and M6, global route on the same tree (``cts.odb``, 50
+congestion iterations, 3 threads, no repair) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - demand with M2 0.6, M3 0.45, M4 0.3, M5 0.2, M6 0.2
+     - demand with M2 0.75, M3 0.6, M4 0.35, M5 0.15, M6 0.1
+   * - M2
+     - 107,724 (61.2%)
+     - 71,270 (63.2%)
+   * - M3
+     - 232,322 (61.9%)
+     - 168,585 (61.9%)
+   * - M4
+     - 177,169 (47.4%)
+     - 182,528 (55.0%)
+   * - M5
+     - 149,907 (36.3%)
+     - 211,133 (45.9%)
+   * - M6
+     - 27,595 (8.9%)
+     - 62,497 (17.6%)
+   * - overflow
+     - 0
+     - 0
+
+The settings take the second set, and the route stage was started again on
+it. Whether the detailed route's markers fall with it is not known yet.
+
+The tree and stitch stages were run a second time by a later make, at 3
+threads in place of 6, when a change to the port-register report reached
+their stamps. Both printed the same figures as the first time (70 gates
+split into 252 clones, 488 gates at the leaves with 1,464 buffers out and 844
+lead buffers in, 578 lock-up latches in chains of 128, 136, 167 and 147), so
+the repair and route databases built on the first run were kept and their
+dates set after the new ones.

@@ -81,8 +81,10 @@ set scan_hold_buffer BUFx2_ASAP7_75t_R     ;# one on a scan input that misses ho
 
 # ROUTING
 set route_repair_iterations 100        ;# repair on routed wires moved WNS by nothing in 300 iterations on the slice
-# The first detailed route left M6 nearly empty and most of its 20,131
-# markers on M2, so global routing keeps more of M2 and M3 free and sends
-# longer routes up.
-set route_adjustment {M2 0.6 M3 0.45 M4 0.3 M5 0.2 M6 0.2}
+# The detailed route's first pass left about 29,000 markers twice, the most
+# of them M2 end-of-line and M3 spacing, with M6 at 8.9% after global route
+# and its second pass running at 10% in 13 minutes. With M2 and M3 derated
+# further and M5 and M6 less, the same tree routes globally with a third less
+# on M2 and a quarter less on M3, M6 at 17.6%, and no overflow.
+set route_adjustment {M2 0.75 M3 0.6 M4 0.35 M5 0.15 M6 0.1}
 set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

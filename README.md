@@ -58,35 +58,43 @@ and the top's floorplan from its wire counts, with their checks and faults.
 
 Open:
 
-- The slice's setup after global route (-55.09 ps at SS) on paths from the
-  `pm_ready` input, which the port budget brings in 700 ps into the cycle,
-  and its hold at FF (-3.7 ps), which repair leaves within its iteration
-  bound (run slice-slot-pins).
-- Detailed route, GDS, views from the final database and a whole `signoff`
-  run, at both levels. The slice's detailed route left 28,904 markers
-  after its first pass, mostly on M2 and M3, and did not finish (run
-  slice-slot-pins). The slice's chains are now stitched after its tree by
-  clock leaf, with 575 lock-up latches, which cut the scan hold buffers
-  after the tree from 4,904 to 10 (run slice-scan-leaf). Route has not run
-  on these chains yet.
-  The top's clock tree (a trunk along the spine to the
-  slice gates, the register tree behind it by the slices' latency, SRAMs on
-  its leaves) puts the top's registers 879.7 ps after the port at SS and
-  every slice boundary within +5.3 ps at SS and +10.8 ps at FF on a scratch
-  placement. Hold repair after it took 307 buffers, but setup misses by
-  569.45 ps on the far slices' input routes, and the top's `clk` port
-  registers spread 107.1 ps above their mean (run top-clock-trunk).
-- The top's global route overflows (134,133 at best, 367,111 on slice
-  views that block M1 to M6 over their whole outline). The router assigns
-  the vertical crossings over the south slices to M3 and M5 while M7 carries
-  6% of its tracks, and the crossbar overflows over the SRAMs, where only M6
-  crosses (run top-spine). Routing each crossing on its M7 track before
-  global routing is the next thing to try.
-- The combined IR drop and the flat timing need both levels routed; the
-  top's idle power needs the top's tree.
-- The project's own clock report now judges the port registers at SS and
-  FF and, at the top, both sides of every slice boundary; it has not run
-  on a final database.
+- The slice's first full pass (run slice-ready-skid). Its RTL gained a skid
+  register behind each ready input (DR-28), and its chains are stitched
+  after the tree by clock leaf with 578 lock-up latches (run
+  slice-scan-leaf), which cut the hold buffers from 7,140 to 1,049. After
+  global route it has no overflow, hold at FF misses by 9.17 ps and setup
+  at SS by 49.15 ps on the rasterizer inputs, whose port registers sit on a
+  branch that 5% OCV moves 44 ps early at SS and 57 ps late at FF against
+  the budget's reference. Its detailed route was still running when these
+  figures were taken; the ECO stage, GDS, final views and the whole
+  `signoff` run follow it in `make signoff-slice`.
+- The top's global route, now run up to M8 with M8 closed so that M7 keeps
+  its tracks over the slices (DR-26, run top-m7-range: 367,111 to 54,259 on
+  one placement), and with the spine sized on the router's tracks (DR-27,
+  104.49 um, run top-spine-tracks), still overflows by 4,123, 1,316 of it
+  over one bank's SRAM where only M6 crosses.
+- The top's clock tree has a trunk along the spine (run top-clock-trunk):
+  the top's registers 879.7 ps after the port at SS on a scratch placement,
+  every slice boundary within +5.3 ps at SS and +10.8 ps at FF, 307 hold
+  buffers after it. Its `clk` port registers spread 107.1 ps above their
+  mean, and it has not run on the resized floorplan.
+- The top's setup: the inputs that cross a slice and the spine reach the
+  far slices late (about 640 ps of route against 200 ps on the scratch
+  placement). The slice views were also wrong in six ways, so every top
+  figure before run slice-view-timing misjudged the slice boundary (the
+  clock port's driving cell in every arc, no OCV in the check arcs, the
+  clock-tree path over every register rather than the port registers).
+  Inputs and latest outputs now agree with the slice's own timing within
+  6 ps. The earliest output arrival is still 12 to 34 ps late in the view,
+  so hold at top registers behind slice outputs is optimistic by that much
+  until flat timing judges it.
+- Detailed route, GDS and a whole `signoff` run at the top; the combined IR
+  drop and flat timing need both levels routed.
+- The slices-off check takes the slice outputs as known until the first
+  clock edge of `rst_n`: the isolation registers reset synchronously, so
+  before that edge the clamps can pass the unpowered slices' unknowns into
+  the spine's unreset data registers (run top-isolation-bist). The power
+  sequencer has no time-out on the regulator's handshake.
 - Mutant survivors, from the function runs on 79374b0, judged on the RTL
   with the skid registers:
   - Slice, `hsu_slice_queue.sv:269`, slot 11's load of `beats` from the
