@@ -8,37 +8,39 @@ switched supply VDD_SW around the top (`hsu_top`), which holds the summary
 store of eight 256x64 SRAMs, the bank crossbar, the L2 port, the APB register
 file, the power sequencer, the isolation clamps and the store's BIST.
 
-<img src="runs/images/top_spine_place.png" width="600" alt="hsu_top placed on the revised floorplan, eight slices in two rows and the spine of SRAM pairs between them">
+<img src="runs/images/top_spine_tracks_place.png" width="600" alt="hsu_top placed on the spine sized on the router's tracks, eight slices in two rows and the SRAM pairs between them, bank and slice groups coloured">
 
-The picture is the top placed on the revised floorplan (run top-spine):
-two rows of four slices, the 81.5 um spine between them with a pair of
-SRAMs and its bank logic under each column and each slice's spine logic
-along its pin edge, and the east column.
+The picture is the top placed on the spine sized on the router's tracks
+(run top-spine-tracks): two rows of four slices, the 104.49 um spine between
+them with a pair of SRAMs and its bank logic under each column, each slice's
+spine logic in its coloured strip along its pin edge, and the east column.
 
 ## Targets
 
 Figures come from the runs named in `runs/index.rst`, on the flow of
-commits up to 8134ef9 and the RTL of dc1635d. Nothing is signed off yet:
-no whole `signoff` run has finished at either level since the floorplan
-was revised (DR-13 to DR-25). The slice has been rebuilt with its
-pins on the spine edge and its gates at the leaves of its tree; the top has
-its new outline and spine and has been placed on it.
+commits up to 8241a1e, the slice RTL of a3b79aa (frozen) and the top RTL of
+dc1635d. Nothing is signed off yet: neither level has a GDS or a whole
+`signoff` run. The slice has run to global route and through one pass of its
+detailed route; the top has been placed on its resized floorplan and routed
+globally there, and its trunk tree has run on a scratch placement.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| setup and hold in func, func_off, shift at SS and FF | met | slice after global route: WNS -55.09 ps, TNS -2.63 ns at SS, hold +21.4 ps at SS and -3.7 ps at FF (flow estimate); top placed: -423.4 ps at SS with ideal clocks | slice-slot-pins, top-spine | open |
-| registers on port paths within 30 ps of their mean | sign-off's clocks check at ASAP7 | slice after global route: 435.6 to 488.4 ps around 460.8 ps at SS, 202.4 to 239.9 ps around 222.5 ps at FF | slice-slot-pins | met in the flow; not yet judged by sign-off |
+| setup and hold in func, func_off, shift at SS and FF | met | slice after global route: WNS -49.15 ps, TNS -1.08 ns at SS, hold +35.46 ps at SS and -9.17 ps at FF (flow estimate); top on the resized floorplan: -339.0 ps placed at SS on slice views that run slice-view-timing later showed to be wrong | slice-ready-skid, top-spine-tracks | open |
+| registers on port paths within 30 ps of their mean | sign-off's clocks check at ASAP7 | slice after global route: 442.9 to 485.3 ps around 460.6 ps at SS, 205.6 to 238.4 ps around 221.8 ps at FF; top's `clk` port registers 107.1 ps above their mean at SS on a scratch placement | slice-ready-skid, top-clock-trunk | slice met in the flow; top open |
+| slice and top registers across a slice boundary within 30 ps | the plan's window, SS and FF | within 16.3 ps at SS and 3.3 ps at FF after repair, scratch placement | top-clock-trunk | met on a scratch placement |
 | SLVT share of cells | at most 28% | 0.00% (RVT and LVT only) | own-checks | met on the earlier routed slice and placed top |
-| idle standard-cell power | at most 15% of full load | slice 12.57% on the earlier tree | own-checks | not measured on the new tree; top not run |
+| idle standard-cell power | at most 15% of full load | slice 12.57% on an earlier tree | own-checks | not measured on the new tree; top not run |
 | static IR drop, VDD and VDD_SW | at most 3% at 1.25x peak, SRAMs at 3 mW | top alone estimated at 4.14% and 2.06% on the first floorplan | top-provisional | open |
 | slices-off four-state run | no unknown at top flops or outputs | 0 unknowns and the regulator handshake in order on RTL and on the synthesized, placed and stitched top | top-isolation-bist | open until the routed netlist |
 | control outputs known after reset | no unknown | 0 unknowns on the top and slice RTL, `l2_req_write` now reset | `make check-xcheck` | met on RTL |
 | store BIST on the final netlist | passes | passes on all eight banks and flags exactly the banks with a stuck bit, on RTL and on the synthesized, placed and stitched top | top-isolation-bist | open until the routed netlist |
 | throughput | at least 126 samples per clock | 128.00 | bench `+test=workload` | met on RTL |
 | mutants | at least 85%, control at least 70% | slice 30 of 30 (100%), control 19 of 20 (95%); top 29 of 30 (96.7%), control 18 of 20 (90%) | function runs of both levels on 79374b0 | met; survivors listed below |
-| slice cells | at most 1.5 x 48,000 (size_ratio) | 53,875 after synthesis, 1.12 x | slice-8 | within the ratio |
+| slice cells | at most 1.5 x 48,000 (size_ratio) | 54,158 after synthesis, 1.13 x | slice-ready-skid | within the ratio |
 | top cells | at most 1.5 x 32,000 (size_ratio) | 36,617 placed on the 124 um slice, 1.14 x | top-124 | within the ratio |
-| top global route | no overflow | 134,133 at best; 367,111 on the widened slice views | top-spine | open |
+| slice detailed route | no marker | 29,574 after the first pass, not finished | slice-ready-skid | open |
+| top global route | no overflow | 4,123 on the resized spine with M7 open over the slices | top-spine-tracks | open |
 
 ## Closed and open
 
