@@ -220,6 +220,15 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - not run
      - not run
      - 8,639 um2, 61%
+   * - top-place-views
+     - ``hsu_top`` on the resized floorplan, slice views of 35acecd from slice-ready-skid's placement
+     - place, global route estimate
+     - -414.52
+     - -270.2
+     - not run
+     - 4,171
+     - not run
+     - 137,088 um2 with macros, 54%
 
 Records:
 
@@ -247,3 +256,4 @@ Records:
 - :doc:`slice_scan_leaf`
 - :doc:`top_clock_trunk`
 - :doc:`slice_view_timing`
+- :doc:`top_place_views`
