@@ -44,7 +44,8 @@ placement report lists (ideal clocks, placement estimate on M5):
 
 Three paths were read.
 
-- ``rz_zpass[124]`` to slice 7 (-484.1 ps in the session's own report): the
+- ``rz_zpass[124]`` to slice 7 (-484.1 ps when the saved placement was
+  timed again, -335.2 ps in the stage's own report): the
   port drives 31.5 fF with a 247 ps edge. The route goes from the port at
   (438.4, 366.8) down into slice 3's strip at (480, 233), east to (537, 232),
   up to the east column at (595, 360) and back, then across the spine into
@@ -54,7 +55,7 @@ Three paths were read.
   rows beside the north margin. The plan puts that buffer in the spine rows
   beside the slice pin edge, and the regions do not hold it there yet.
 - ``u_engine_request.req_banks[1]`` to bank 1's SRAM write data (-507.5 ps
-  at the session's own report): 1,428 ps of arrival, with two nets at 310 ps
+  when timed again): 1,428 ps of arrival, with two nets at 310 ps
   and 337 ps edges that repair at placement left.
 - slice 4's ``req_banks[7]`` to slice 0's request skid register (-342.4 ps):
   a grant from a bank's arbiter decides, in the same cycle, what a requester
