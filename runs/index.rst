@@ -202,6 +202,24 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - not run
      - not run
      - 8,339 um2, 58%
+   * - slice-ready-skid
+     - the same, chains by leaf, first routing adjustments
+     - global route, first detailed-route pass
+     - -49.15
+     - -1.08
+     - +35.46 SS, -9.17 FF
+     - 0
+     - 29,574 after pass 0
+     - 8,820 um2, 62%
+   * - slice-ready-skid
+     - the same, second routing adjustments (8241a1e)
+     - global route
+     - -42.12
+     - -1.20
+     - +36.27 SS, -7.96 FF
+     - 0
+     - not run to the end
+     - 8,820 um2, 62%
    * - top-spine-tracks
      - ``hsu_top``, synthesis of top-spine, spine on the router's tracks (8bdf311, 0b8e415), global route after da8e853
      - place, scratch global route

@@ -174,8 +174,47 @@ congestion iterations, 3 threads, no repair) gives:
      - 0
      - 0
 
-The settings take the second set, and the route stage was started again on
-it. Whether the detailed route's markers fall with it is not known yet.
+The settings take the second set, and the route stage ran again on it, with
+its repair, at 8 threads:
+
+.. code-block:: text
+
+   M2              112750         73033           64.77%             0 /  0 /  0
+   M3              272580        181034           66.42%             0 /  0 /  0
+   M4              331968        185171           55.78%             0 /  0 /  0
+   M5              459872        199866           43.46%             0 /  0 /  0
+   M6              354474         60314           17.02%             0 /  0 /  0
+   scan hold buffers: 4
+   [INFO RSZ-0032] Inserted 900 hold buffers.
+   tns max -1198.70
+   wns max -42.12
+   ss hold  clk  36.27
+   ff hold  clk  -7.96
+   port registers clk slow: 583, mean 460.3, from 442.2 to 485.8 ps
+   port registers clk fast: 583, mean 221.5, from 206.6 to 236.3 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - after global route and repair
+     - first adjustments
+     - second adjustments
+   * - WNS / TNS at SS
+     - -49.15 ps / -1.08 ns
+     - -42.12 ps / -1.20 ns
+   * - hold at SS / FF
+     - +35.46 / -9.17 ps
+     - +36.27 / -7.96 ps
+   * - demand on M2 / M3 / M6
+     - 107,724 / 232,322 / 27,595
+     - 73,033 / 181,034 / 60,314
+   * - hold buffers (scan inputs / others)
+     - 8 / 900
+     - 4 / 900
+
+The detailed route was started on this database beside the top's tree
+stages, and the session ended before its first pass did, so whether its
+markers fall is still open.
 
 The tree and stitch stages were run a second time by a later make, at 3
 threads in place of 6, when a change to the port-register report reached
