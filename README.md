@@ -26,8 +26,8 @@ globally there, and its trunk tree has run on a scratch placement.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| setup and hold in func, func_off, shift at SS and FF | met | slice after global route: WNS -49.15 ps, TNS -1.08 ns at SS, hold +35.46 ps at SS and -9.17 ps at FF (flow estimate); top on the resized floorplan: -339.0 ps placed at SS on slice views that run slice-view-timing later showed to be wrong | slice-ready-skid, top-spine-tracks | open |
-| registers on port paths within 30 ps of their mean | sign-off's clocks check at ASAP7 | slice after global route: 442.9 to 485.3 ps around 460.6 ps at SS, 205.6 to 238.4 ps around 221.8 ps at FF; top's `clk` port registers 107.1 ps above their mean at SS on a scratch placement | slice-ready-skid, top-clock-trunk | slice met in the flow; top open |
+| setup and hold in func, func_off, shift at SS and FF | met | slice after global route: WNS -42.12 ps, TNS -1.20 ns at SS, hold +36.27 ps at SS and -7.96 ps at FF (flow estimate); top placed on the corrected slice views: -414.52 ps, TNS -270.2 ns at SS with ideal clocks | slice-ready-skid, top-place-views | open |
+| registers on port paths within 30 ps of their mean | sign-off's clocks check at ASAP7 | slice after global route: 442.2 to 485.8 ps around 460.3 ps at SS, 206.6 to 236.3 ps around 221.5 ps at FF; top's `clk` port registers 107.1 ps above their mean at SS on a scratch placement | slice-ready-skid, top-clock-trunk | slice met in the flow; top open |
 | slice and top registers across a slice boundary within 30 ps | the plan's window, SS and FF | within 16.3 ps at SS and 3.3 ps at FF after repair, scratch placement | top-clock-trunk | met on a scratch placement |
 | SLVT share of cells | at most 28% | 0.00% (RVT and LVT only) | own-checks | met on the earlier routed slice and placed top |
 | idle standard-cell power | at most 15% of full load | slice 12.57% on an earlier tree | own-checks | not measured on the new tree; top not run |
@@ -40,7 +40,7 @@ globally there, and its trunk tree has run on a scratch placement.
 | slice cells | at most 1.5 x 48,000 (size_ratio) | 54,158 after synthesis, 1.13 x | slice-ready-skid | within the ratio |
 | top cells | at most 1.5 x 32,000 (size_ratio) | 36,617 placed on the 124 um slice, 1.14 x | top-124 | within the ratio |
 | slice detailed route | no marker | 29,574 after the first pass, not finished | slice-ready-skid | open |
-| top global route | no overflow | 4,123 on the resized spine with M7 open over the slices | top-spine-tracks | open |
+| top global route | no overflow | 4,171 on the resized spine with M7 open over the slices | top-place-views | open |
 
 ## Closed and open
 
@@ -64,12 +64,14 @@ Open:
   register behind each ready input (DR-28), and its chains are stitched
   after the tree by clock leaf with 578 lock-up latches (run
   slice-scan-leaf), which cut the hold buffers from 7,140 to 1,049. After
-  global route it has no overflow, hold at FF misses by 9.17 ps and setup
-  at SS by 49.15 ps on the rasterizer inputs, whose port registers sit on a
+  global route it has no overflow, hold at FF misses by 7.96 ps and setup
+  at SS by 42.12 ps on the rasterizer inputs, whose port registers sit on a
   branch that 5% OCV moves 44 ps early at SS and 57 ps late at FF against
-  the budget's reference. Its detailed route was still running when these
-  figures were taken; the ECO stage, GDS, final views and the whole
-  `signoff` run follow it in `make signoff-slice`.
+  the budget's reference. The first pass of its detailed route left 29,574
+  markers in 1 h 39 min and the second ran too slowly to finish, so global
+  route now sends more wire up to M5 and M6 (M6 8.9% to 17.0%), and the
+  detailed route on that database has not finished. The ECO stage, GDS,
+  final views and the whole `signoff` run follow it in `make signoff-slice`.
 - The top's global route, now run up to M8 with M8 closed so that M7 keeps
   its tracks over the slices (DR-26, run top-m7-range: 367,111 to 54,259 on
   one placement), and with the spine sized on the router's tracks (DR-27,
@@ -80,9 +82,12 @@ Open:
   every slice boundary within +5.3 ps at SS and +10.8 ps at FF, 307 hold
   buffers after it. Its `clk` port registers spread 107.1 ps above their
   mean, and it has not run on the resized floorplan.
-- The top's setup: the inputs that cross a slice and the spine reach the
-  far slices late (about 640 ps of route against 200 ps on the scratch
-  placement). The slice views were also wrong in six ways, so every top
+- The top's setup (run top-place-views, ideal clocks): the south slices'
+  inputs detour through the east column because the port buffers are not
+  held in the spine strips (-414.52 ps), the crossbar's SRAM inputs miss by
+  200 ps, an arbiter's grant reaches the far requester's skid register in
+  the same cycle (-202.95 ps), and the L2 engine's spine request and the
+  `dc_wr_` outputs miss by about 200 ps. The slice views were also wrong in six ways, so every top
   figure before run slice-view-timing misjudged the slice boundary (the
   clock port's driving cell in every arc, no OCV in the check arcs, the
   clock-tree path over every register rather than the port registers).
