@@ -96,3 +96,25 @@ buffers' place in the spine strips, the repeaters of the crossing nets, and
 for the crossbar the register that the plan keeps a spare cycle for. The
 tree, repair and detailed route were not run on this placement in this
 record.
+
+Clock tree in the flow
+----------------------
+
+The trunk tree of run top-clock-trunk then ran in the flow on this
+placement (``make cts-top``, 7 threads), with slice views from the route
+stage of run slice-ready-skid on its second adjustments (latency 370.8 ps at
+SS and 192.3 ps at FF):
+
+.. code-block:: text
+
+   trunk 11, balance 0 and lead 5 buffers
+   ss insertion: top boundary registers 830.5 ps, slice clock pins 462.1 to 469.3 ps
+   ff insertion: top boundary registers 472.5 ps, slice clock pins 279.3 to 285.1 ps
+   port registers clk slow: 1716, mean 830.6, from 795.2 to 917.0 ps, 85 more than 30 ps from the mean
+   port registers clk fast: 1716, mean 472.5, from 444.3 to 534.7 ps, 39 more than 30 ps from the mean
+
+Each slice's registers lie 2.5 to 9.7 ps after the top's boundary registers
+at SS and -0.9 to +4.9 ps at FF. The top's own port registers still spread
+up to 86.4 ps above their mean at SS, as on the scratch placement. Repair
+after the tree had not finished when this record was written, so its hold
+buffers and slack are not given here.
