@@ -28,7 +28,7 @@ globally there, and its trunk tree has run on a scratch placement.
 |---|---|---|---|---|
 | setup and hold in func, func_off, shift at SS and FF | met | slice after global route: WNS -42.12 ps, TNS -1.20 ns at SS, hold +36.27 ps at SS and -7.96 ps at FF (flow estimate); top placed on the corrected slice views: -414.52 ps, TNS -270.2 ns at SS with ideal clocks | slice-ready-skid, top-place-views | open |
 | registers on port paths within 30 ps of their mean | sign-off's clocks check at ASAP7 | slice after global route: 442.2 to 485.8 ps around 460.3 ps at SS, 206.6 to 236.3 ps around 221.5 ps at FF; top's `clk` port registers 107.1 ps above their mean at SS on a scratch placement | slice-ready-skid, top-clock-trunk | slice met in the flow; top open |
-| slice and top registers across a slice boundary within 30 ps | the plan's window, SS and FF | within 16.3 ps at SS and 3.3 ps at FF after repair, scratch placement | top-clock-trunk | met on a scratch placement |
+| slice and top registers across a slice boundary within 30 ps | the plan's window, SS and FF | 2.5 to 9.7 ps at SS and -0.9 to +4.9 ps at FF after the tree on the resized floorplan, before repair | top-place-views | met in the flow before repair |
 | SLVT share of cells | at most 28% | 0.00% (RVT and LVT only) | own-checks | met on the earlier routed slice and placed top |
 | idle standard-cell power | at most 15% of full load | slice 12.57% on an earlier tree | own-checks | not measured on the new tree; top not run |
 | static IR drop, VDD and VDD_SW | at most 3% at 1.25x peak, SRAMs at 3 mW | top alone estimated at 4.14% and 2.06% on the first floorplan | top-provisional | open |
@@ -77,11 +77,12 @@ Open:
   one placement), and with the spine sized on the router's tracks (DR-27,
   104.49 um, run top-spine-tracks), still overflows by 4,123, 1,316 of it
   over one bank's SRAM where only M6 crosses.
-- The top's clock tree has a trunk along the spine (run top-clock-trunk):
-  the top's registers 879.7 ps after the port at SS on a scratch placement,
-  every slice boundary within +5.3 ps at SS and +10.8 ps at FF, 307 hold
-  buffers after it. Its `clk` port registers spread 107.1 ps above their
-  mean, and it has not run on the resized floorplan.
+- The top's clock tree has a trunk along the spine (run top-clock-trunk,
+  307 hold buffers after it on a scratch placement). In the flow on the
+  resized floorplan it puts the top's registers 830.5 ps after the port at
+  SS and every slice boundary within 9.7 ps at SS and 4.9 ps at FF (run
+  top-place-views), but the top's `clk` port registers still spread up to
+  86.4 ps above their mean, and repair after the tree has not finished.
 - The top's setup (run top-place-views, ideal clocks): the south slices'
   inputs detour through the east column because the port buffers are not
   held in the spine strips (-414.52 ps), the crossbar's SRAM inputs miss by
