@@ -212,9 +212,19 @@ its repair, at 8 threads:
      - 8 / 900
      - 4 / 900
 
-The detailed route was started on this database beside the top's tree
-stages, and the session ended before its first pass did, so whether its
-markers fall is still open.
+The detailed route was started on this database at 7 threads beside the
+top's tree stages. At 30% of its first pass it had 4,651 markers, where the
+first database had 5,934 at the same point:
+
+.. code-block:: text
+
+       Completing 20% with 0 violations.
+       elapsed time = 00:06:41, memory = 10933.48 (MB).
+       Completing 30% with 4651 violations.
+       elapsed time = 00:11:33, memory = 12765.40 (MB).
+
+It was stopped there with the session, so the end of its first pass and
+whether later passes bring the markers down are still open.
 
 The tree and stitch stages were run a second time by a later make, at 3
 threads in place of 6, when a change to the port-register report reached
