@@ -23,3 +23,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 15561.0                  # the square outline that 58% utilization gives: 124.74 um a side

@@ -73,3 +73,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_samples_per_clock"
 min = 126.0                    # 16 samples per slice per clock, less start-up misses
+
+[[goal]]
+figure = "die_area_um2"
+max = 276700.0                 # two rows of four 124.74 um slices, 11.772 um channels and a spine of at most 110 um, at 2:1

@@ -5,7 +5,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 
 # DETAILED ROUTE
 # The seed is fixed so that a rerun at the same thread count repeats exactly.
-detailed_route -or_seed 42 -verbose 1 -drc_report_iter_step 5 \
+# A marker report is written after every pass. DROUTE_END_ITER bounds a trial
+# run to its first passes.
+set bound {}
+if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
+  set bound [list -droute_end_iter $::env(DROUTE_END_ITER)]
+}
+detailed_route -or_seed 42 -verbose 1 -drc_report_iter_step 1 {*}$bound \
   -output_drc [report_file detail_route_drc.rpt] \
   -output_maze [file join $build_dir detail_route_maze.log]
 
