@@ -1,12 +1,14 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading and arithmetic against
-the requirements, and a second review added the cases SR-1 to SR-6. After the
-first placements the floorplan was revised from the recorded runs, which
-added DR-13 to DR-25, and the first global routes added DR-26 to DR-28. Each row gives the failing case, the fix now in the plan
-or the interface note, and the test or run that covers it. Bench runs are
-named by their plusargs and layout runs by their record in runs/.
+The plan was reviewed before design work by reading and arithmetic against the
+requirements, and a second review added the cases SR-1 to SR-6. After the
+first placements the floorplan was revised from the recorded runs, which added
+DR-13 to DR-25, the first global routes added DR-26 to DR-28, and the first
+placed top and the slice's detailed route added DR-29 to DR-34. Each row gives
+the failing case, the fix now in the plan or the interface note, and the test
+or run that covers it. Bench runs are named by their plusargs and layout runs
+by their record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -332,3 +334,18 @@ named by their plusargs and layout runs by their record in runs/.
        ``dc_rd_ready`` and ``dc_wr_ready`` in every pattern and
        ``st_req_ready`` by bank contention at the spine. The bench passes on
        the skid registers.
+   * - DR-33
+     - The slice's first detailed-route pass left 29,574 markers in 1 h 39 min
+       at 8 threads and the second would not finish within a session. No
+       marker report was written, so where the markers lay was not read
+       (run slice-ready-skid).
+     - serious
+     - A marker report after every pass, the markers classed by layer, type
+       and region, the dominant class fixed at its cause before the full
+       route, and the full route run alone at a pinned high thread count
+       with its database saved between bounded runs.
+     - Run slice-route-markers: 23,227 markers after pass 0 on the second
+       adjustments, 44% on M2 at pin access, in cell bins of up to 99% at
+       the pin edge; the placement now pads every cell by a site on each
+       side. Not yet covered: a detailed route to 0 markers within a session
+       and sign-off's routing and DRC checks.

@@ -40,7 +40,15 @@ set grid_straps {
 }
 
 # PLACEMENT
-set place_density 0.66
+# The first detailed-route pass left 23,227 markers (run slice-route-markers),
+# 44% of them on M2 at pin access, where 5 um bins of the legalized cells
+# reached 90 to 99% beside the pin edge and 83 to 91% in the queue. A site of
+# padding on each side of every cell keeps two free sites between neighbours
+# for pin access. The padded cells fill 73% of the core, so the target density
+# rises with them and spreads the unpadded cells as 0.66 did.
+set cell_padding 1
+set place_density 0.78
+set_placement_padding -global -left $cell_padding -right $cell_padding
 set min_routing_layer M2
 set max_routing_layer M6
 set min_clock_routing_layer M4

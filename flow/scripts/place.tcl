@@ -15,7 +15,8 @@ set_multicycle_path -hold 9 -from [get_ports scan_en]
 # GLOBAL PLACEMENT
 remove_buffers
 buffer_ports -inputs -outputs
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density \
+  -pad_left $cell_padding -pad_right $cell_padding
 estimate_parasitics -placement
 
 # REPAIR

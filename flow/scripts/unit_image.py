@@ -4,7 +4,7 @@ import pya
 colours = {
     "input": 0x8dd3c7, "cache": 0xe41a1c, "decide": 0xff7f00, "queue": 0x377eb8,
     "lanes": 0x4daf4a, "merge": 0x984ea3, "store": 0xa65628, "control": 0xf781bf,
-    "other": 0xbbbbbb, "pin": 0x000000,
+    "other": 0xbbbbbb, "pin": 0x000000, "markers": 0x000000,
 }
 
 layout = pya.Layout()
@@ -30,6 +30,17 @@ with open(os.environ["IMAGE_BOXES"]) as boxes:
 outline = layout.layer(pya.LayerInfo(100, 0, "outline"))
 top.shapes(outline).insert(die)
 
+# ROUTER MARKERS
+# Markers are drawn larger than they are, over cells in a lighter fill.
+marker_file = os.environ.get("IMAGE_MARKERS")
+if marker_file:
+    markers = layout.layer(pya.LayerInfo(101, 0, "markers"))
+    with open(marker_file) as lines:
+        for line in lines:
+            x0, y0, x1, y1 = (float(value) for value in line.split()[1:5])
+            top.shapes(markers).insert(pya.DBox(x0, y0, x1, y1).enlarged(0.25, 0.25))
+    layers["markers"] = markers
+
 # The view draws from a file, with one layer of solid fill for each unit.
 scratch = os.environ["IMAGE_PNG"] + ".oas"
 layout.write(scratch)
@@ -49,6 +60,8 @@ for unit, layer in list(layers.items()) + [("outline", outline)]:
     properties.fill_color = colour
     properties.frame_color = colour
     properties.dither_pattern = 0 if unit != "outline" else 1
+    if marker_file and unit not in ("outline", "markers", "pin"):
+        properties.dither_pattern = 5
     properties.width = 1
     properties.name = unit
     view.insert_layer(view.end_layers(), properties)

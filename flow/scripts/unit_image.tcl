@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
     set unit [dict get $unit_of [$inst getName]]
   }
   set box [$inst getBBox]
-  puts $file "$unit [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"
+  puts $file "$unit [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] [[$inst getMaster] getName]"
 }
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
