@@ -39,6 +39,7 @@
       "rtl/hsu_power_sequencer.sv",
       "rtl/hsu_flush_control.sv",
       "rtl/hsu_bank_arbiter.sv",
+      "rtl/hsu_grant_replica.sv",
       "rtl/hsu_crossbar.sv",
       "rtl/hsu_spine_request.sv",
       "rtl/hsu_spine_response.sv",

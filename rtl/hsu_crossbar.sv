@@ -12,7 +12,7 @@ module hsu_crossbar
   input  logic [REQUESTERS-1:0]                     req_write,
   input  logic [REQUESTERS-1:0][BANK_ADDR_BITS-1:0] req_word,
   input  logic [REQUESTERS-1:0][WORD_BITS-1:0]      req_data,
-  output logic [REQUESTERS-1:0]                     granted,
+  output logic [REQUESTERS-1:0][BANKS-1:0]          grant,       // checked against the replicas
   output logic [REQUESTERS-1:0]                     rsp_valid,
   output logic [REQUESTERS-1:0][WORD_BITS-1:0]      rsp_data,
 
@@ -80,20 +80,18 @@ module hsu_crossbar
   end
 
   // GRANTS AND READ DATA PER REQUESTER
-  // A requester leaves the register only when every bank it asked for granted it.
+  // A requester's request register is freed by its own replica of the arbiters, beside it, so
+  // these grants only drive the bank inputs and the replicas' check.
   for (genvar r = 0; r < REQUESTERS; r++) begin : g_requester
-    logic [BANKS-1:0]     missing;
     logic [BANKS-1:0]     owner;
     logic [WORD_BITS-1:0] data_terms [BANKS];
     logic [WORD_BITS-1:0] data;
 
     for (genvar b = 0; b < BANKS; b++) begin : g_bank_bit
-      assign missing[b] = req_banks[r][b] & ~bank_grant[b][r];
+      assign grant[r][b] = bank_grant[b][r];
       assign owner[b] = read_owner[b][r];
       assign data_terms[b] = bank_rdata[b] & {WORD_BITS{owner[b]}};
     end
-
-    assign granted[r] = ~|missing;
 
     always_comb begin
       data = '0;

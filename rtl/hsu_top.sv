@@ -205,7 +205,8 @@ module hsu_top
   logic [REQUESTERS-1:0]                     req_write;
   logic [REQUESTERS-1:0][BANK_ADDR_BITS-1:0] req_word;
   logic [REQUESTERS-1:0][WORD_BITS-1:0]      req_data;
-  logic [REQUESTERS-1:0]                     granted;
+  logic [REQUESTERS-1:0]                     granted;     // from each requester's replica
+  logic [REQUESTERS-1:0][BANKS-1:0]          bank_grant;  // from the banks' own arbiters
   logic [REQUESTERS-1:0]                     rsp_valid;
   logic [REQUESTERS-1:0][WORD_BITS-1:0]      rsp_data;
 
@@ -215,6 +216,7 @@ module hsu_top
   logic [WORD_BITS-1:0]      engine_data;
   logic                      engine_ready;
   logic                      engine_empty;
+  logic [BANKS-1:0]          engine_grant;
 
   hsu_l2_engine u_l2_engine (
     .clk              (clk),
@@ -269,6 +271,22 @@ module hsu_top
     .empty     (engine_empty)
   );
 
+  hsu_grant_replica #(
+    .REQUESTERS (REQUESTERS),
+    .INDEX      (ENGINE)
+  ) u_engine_grant (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .req_banks (req_banks),
+    .grant     (engine_grant),
+    .granted   (granted[ENGINE])
+  );
+
+  engine_grant_follows_banks : assert property (
+    @(posedge clk) disable iff (!core_rst_n)
+    engine_grant == bank_grant[ENGINE]
+  );
+
   hsu_power_sequencer u_power_sequencer (
     .clk                (clk),
     .rst_n              (core_rst_n),
@@ -309,7 +327,7 @@ module hsu_top
     .req_write  (req_write),
     .req_word   (req_word),
     .req_data   (req_data),
-    .granted    (granted),
+    .grant      (bank_grant),
     .rsp_valid  (rsp_valid),
     .rsp_data   (rsp_data),
     .bank_ce    (bank_ce),
@@ -375,6 +393,7 @@ module hsu_top
     logic [3:0]            scan_raw;
     logic                  isolate_q;
     (* keep *) logic       isolate;                // the UPF's isolation signal, by name
+    logic [BANKS-1:0]      slice_grant;
 
     logic                  st_req_valid;
     logic                  st_req_ready;
@@ -520,6 +539,22 @@ module hsu_top
       .req_data  (req_data[s]),
       .granted   (granted[s]),
       .empty     (spine_empty[s])
+    );
+
+    hsu_grant_replica #(
+      .REQUESTERS (REQUESTERS),
+      .INDEX      (s)
+    ) u_grant (
+      .clk       (clk),
+      .rst_n     (core_rst_n),
+      .req_banks (req_banks),
+      .grant     (slice_grant),
+      .granted   (granted[s])
+    );
+
+    grant_follows_banks : assert property (
+      @(posedge clk) disable iff (!core_rst_n)
+      slice_grant == bank_grant[s]
     );
 
     hsu_spine_response u_response (
