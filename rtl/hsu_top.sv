@@ -216,6 +216,8 @@ module hsu_top
   logic [WORD_BITS-1:0]      engine_data;
   logic                      engine_ready;
   logic                      engine_empty;
+  logic                      engine_rsp_valid;
+  logic [WORD_BITS-1:0]      engine_rsp_data;
   logic [BANKS-1:0]          engine_grant;
 
   hsu_l2_engine u_l2_engine (
@@ -240,8 +242,8 @@ module hsu_top
     .store_data       (engine_data),
     .store_ready      (engine_ready),
     .store_empty      (engine_empty),
-    .store_rsp_valid  (rsp_valid[ENGINE]),
-    .store_rsp_data   (rsp_data[ENGINE]),
+    .store_rsp_valid  (engine_rsp_valid),
+    .store_rsp_data   (engine_rsp_data),
     .l2_req_valid     (l2_req_valid),
     .l2_req_ready     (l2_req_ready),
     .l2_req_write     (l2_req_write),
@@ -252,8 +254,10 @@ module hsu_top
     .l2_rsp_data      (l2_rsp_data)
   );
 
-  // The engine sits in the east column, so its bank requests take one more register in the
-  // spine before they reach the arbiters.
+  // SPINE EAST END
+  // The engine sits in the east column, so its bank requests, grants and read data pass one more
+  // register at the spine's east end as well as the engine's own. No leg then runs from the east
+  // column to a far bank in one cycle.
   hsu_spine_request u_engine_request (
     .clk       (clk),
     .rst_n     (core_rst_n),
@@ -280,6 +284,15 @@ module hsu_top
     .req_banks (req_banks),
     .grant     (engine_grant),
     .granted   (granted[ENGINE])
+  );
+
+  hsu_spine_response u_engine_response (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .in_valid  (rsp_valid[ENGINE]),
+    .in_data   (rsp_data[ENGINE]),
+    .rsp_valid (engine_rsp_valid),
+    .rsp_data  (engine_rsp_data)
   );
 
   engine_grant_follows_banks : assert property (
