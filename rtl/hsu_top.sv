@@ -471,10 +471,14 @@ module hsu_top
 
     // ISOLATION
     // Isolation is registered again beside each slice, so that no clamp hangs off the sequencer
-    // or the reset synchronizer. keep stops synthesis from merging the eight copies.
+    // or the reset synchronizer. keep stops synthesis from merging the eight copies. rst_n sets
+    // the flop at once, so the clamps close before the first clock edge. Its release needs no
+    // synchronizer, because core_rst_n is still low then and holds D at 1.
     (* keep *)
-    always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        isolate_q <= 1'b1;
+      end else if (!core_rst_n) begin
         isolate_q <= 1'b1;
       end else begin
         isolate_q <= isolated;
