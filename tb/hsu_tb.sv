@@ -1808,6 +1808,10 @@ module hsu_tb;
       expect_status_bit(status, ST_IDLE, 1'b0, "idle with one slice stalled");
       issue_command(CMD_WRITEBACK);
       wait_cycles(300);
+      if (pm_valid[k] !== 1'b1)
+        fail($sformatf("slice %0d holds no pass mask behind its stalled port", k));
+      if (wb_count != 0)
+        fail($sformatf("write-back wrote %0d words while slice %0d still held quads", wb_count, k));
       pm_stall[k] = 1'b0;
       finish_command(3000);
       wait_drained(4000);
