@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reading and arithmetic against
 the requirements, and a second review added the cases SR-1 to SR-6. After the
 first placements the floorplan was revised from the recorded runs, which
-added DR-13 to DR-25, and the first global routes added DR-26 to DR-28. Each row gives the failing case, the fix now in the plan
+added DR-13 to DR-25, the first global routes added DR-26 to DR-28, and
+the top placed on the corrected slice views added the rows from DR-29 on.
+Each row gives the failing case, the fix now in the plan
 or the interface note, and the test or run that covers it. Bench runs are
 named by their plusargs and layout runs by their record in runs/.
 
@@ -332,3 +334,57 @@ named by their plusargs and layout runs by their record in runs/.
        ``dc_rd_ready`` and ``dc_wr_ready`` in every pattern and
        ``st_req_ready`` by bank contention at the spine. The bench passes on
        the skid registers.
+   * - DR-29
+     - On the placed top a bank's arbiter decided in the same cycle whether a
+       requester on the far side of the spine freed its request register, so
+       the path crossed the spine twice (-202.95 ps at SS, ideal clocks, run
+       top-place-views).
+     - serious
+     - Each requester's request register is freed by its own replica of the
+       eight arbiters beside it (``hsu_grant_replica``), fed by every
+       requester's registered bank lines. Grant cycle and order are
+       unchanged, so responses stay in request order and the miss latency
+       is unchanged. The far request leg to an SRAM's inputs
+       is left to repeaters, with the spare cycle kept for a bank input
+       register.
+     - RTL assertions ``grant_follows_banks`` and
+       ``engine_grant_follows_banks`` in every bench run (a replica that
+       ignored one requester failed 10 of the 12 runs). The bench's
+       miss-latency check (miss 16 against hit 11 cycles, within 7) and
+       ``+test=workload`` (128.00 samples per clock). Every bench run ends
+       in the same cycle as without the replicas. ``make model`` passes
+       again on the unchanged models, whose grants fire in any order. Top
+       setup at SS on these paths, at the top's next placement, is still
+       to come.
+   * - DR-31
+     - The L2 engine in the east column reached its spine request register
+       and the far banks in one cycle (-208.35 ps at SS, run
+       top-place-views).
+     - serious
+     - The engine's bank requests pass a register beside the engine and one
+       at the spine's east end, whose grant comes from its own replica, and
+       its read data passes a register at the east end and one beside the
+       engine. Write-back runs four reads over a six-cycle round trip, and
+       fill and clear still end only when both request registers are empty.
+     - Bench ``+test=bins +seed=14``, ``+test=flush +seed=20`` and every run
+       that ends in a write-back, fill or clear, which check every L2 word,
+       the store after each command, and that no quad is taken before the
+       last store word is written. Top setup at SS on the engine's paths, at
+       the top's next placement with the east-end registers held at the
+       spine's east end, is still to come.
+   * - DR-32
+     - The isolation flops reset synchronously, so from power-on until the
+       first ``clk`` edge with ``rst_n`` low the clamps passed an unpowered
+       slice's unknowns into the spine's unreset data registers (run
+       top-isolation-bist).
+     - serious
+     - ``rst_n`` sets each slice's isolation flop asynchronously, so the
+       clamps close as soon as it is asserted. The flop is released while
+       the synchronous core reset still holds its input at 1, so it needs
+       no synchronizer, and only the sequencer opens the clamps.
+       ``test_mode`` still forces isolation off.
+     - The slices-off run with every slice output unknown from time 0 on
+       the routed netlist, still to come (on the RTL and the synthesized
+       top it finds no unknown), and the control-output and test-mode
+       checks (``make check-xcheck``, ``make check-test-mode``), which
+       pass.

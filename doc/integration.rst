@@ -247,6 +247,24 @@ Inside the top each slice port is budgeted again from the top's figures, with
 40 ps margin (``constraints/hsu_slice_budgets.sdc``, Timing budgets section
 of the plan).
 
+Crossbar and L2 engine
+----------------------
+
+Nothing at the ports depends on where a grant is computed. Each requester of
+the store frees its request register by its own copy of the eight bank
+arbiters beside that register, and an RTL assertion checks in every
+cycle of every bench run that each copy grants exactly as the banks do. The
+grant order at a bank stays the round robin of the interface note, and a
+slice's store read still returns four cycles after its request.
+
+The L2 engine's bank requests and read data pass one register beside the
+engine and one at the spine's east end. Its write-back keeps at most four
+store reads in flight over a six-cycle round trip, so the 2,048-word
+write-back of a bin change takes at least about 3,100 cycles, and longer
+while ``l2_req_ready`` is low. The east-end read register costs about 512
+of them (bench ``+test=workload`` ends at 5,809 cycles with it and at 5,297
+without it).
+
 Power-up and power-down
 -----------------------
 
@@ -262,8 +280,8 @@ that never answers leaves the command busy until ``rst_n``.
      - block
      - regulator
    * - after ``rst_n``
-     - slices in reset at once, clamps closed and ``pwr_sw_en`` high from
-       the first ``clk`` edge of ``rst_n``
+     - slices in reset and clamps closed at once, before any ``clk`` edge;
+       ``pwr_sw_en`` high from the first ``clk`` edge of ``rst_n``
      - switches VDD_SW on and raises ``pwr_sw_good`` when it is in range
    * - power-up
      - on ``pwr_sw_good``: slices' clock on with their reset held for 16
@@ -306,16 +324,19 @@ no supply nets or power states, because OpenROAD reads none.
 The clamps are in the RTL: one ``AND2x2`` on VDD per slice output, 293 a
 slice and 2,344 in all (run top-isolation-bist), placed in the spine beside
 each slice's pin edge. Each slice's clamps take their enable from an
-isolation flop of their own beside that slice, reset to 1, so they close at
-the first ``clk`` edge of ``rst_n``, not before it, and open one cycle after
-the sequencer releases isolation. ``test_mode`` opens them. No tool may add
+isolation flop of their own beside that slice, which ``rst_n`` sets
+asynchronously. The clamps therefore close as soon as ``rst_n`` is asserted,
+before any clock edge, so an unpowered slice's unknown outputs never reach
+the spine at power-on, and they open one cycle after the sequencer releases
+isolation. ``test_mode`` opens them. No tool may add
 isolation cells, and no level shifters or retention are needed, since VDD
 and VDD_SW are at the same voltage and the slices keep no state.
 
 Scan
 ----
 
-Every functional flop but the reset synchronizers' is a scan flop. The top
+Every functional flop but the reset synchronizers' and the eight isolation
+flops is a scan flop, since these have an asynchronous reset or set. The top
 has 21 chains on ``scan_in`` and ``scan_out`` at the east edge.
 
 .. list-table:: Chains (stitched netlists of run top-scan-shift, provisional)
@@ -395,7 +416,7 @@ Resets
        depth-cache and L2 transfers are dropped, and the partners on those
        ports must be reset with it. A running command stops and is not run
        again; ``aborted`` reads 1. ``store_valid`` falls. The clamps close
-       at the first ``clk`` edge. On release the sequencer runs power-up,
+       at once, before any ``clk`` edge. On release the sequencer runs power-up,
        and the slices take no quad until a ``FILL`` or ``CLEAR``.
    * - ``presetn``
      - Resets the APB registers. A running command runs to its end, and

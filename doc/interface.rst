@@ -557,7 +557,11 @@ records ``bist_fail``. It leaves ``store_valid = 0``.
 
 While the slices are off, every slice output is clamped to 0 at the top:
 ``rz_ready``, ``pm_valid``, ``dc_rd_valid``, ``dc_wr_valid`` and
-``dc_rsp_ready`` read 0 and no transfer happens on those ports.
+``dc_rsp_ready`` read 0 and no transfer happens on those ports. The same
+holds from the moment ``rst_n`` is asserted, before any ``clk`` edge, until
+power-up releases isolation. Every other ``rz_``, ``pm_`` and ``dc_`` output
+of a slice (data, addresses, masks and strobes) also reads 0 while it is
+clamped.
 
 Resets
 ------
@@ -568,11 +572,12 @@ Resets
    * - event
      - effect
    * - ``rst_n`` asserted
-     - The ``clk`` domain and the slices are reset. Quads in flight, dirty
-       summaries and outstanding depth-cache and L2 transfers are dropped;
-       the partners on those ports are reset with it and drop theirs. A
-       running command stops and is not run again. ``store_valid`` becomes
-       0. ``aborted`` becomes 1.
+     - The ``clk`` domain and the slices are reset. Every slice output at
+       the top is clamped to 0 at once, before any ``clk`` edge. Quads in
+       flight, dirty summaries and outstanding depth-cache and L2 transfers
+       are dropped; the partners on those ports are reset with it and drop
+       theirs. A running command stops and is not run again.
+       ``store_valid`` becomes 0. ``aborted`` becomes 1.
    * - ``rst_n`` released
      - The sequencer runs the power-up sequence. The slices then stay
        flushed and take no quad until a fill or clear has completed.

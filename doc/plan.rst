@@ -180,6 +180,48 @@ one slice arrive in the same cycle and a slice's responses return in request
 order. A request waits in its slice's spine request register until it is
 granted.
 
+No path may cross the spine and come back in one cycle. A far requester is up
+to about 400 um from a bank, and a grant sent back from the bank's arbiter
+doubled that: on the placed top the grant that freed a far requester's request
+register missed by 202.95 ps (run top-place-views). Each requester therefore
+has a replica of all eight arbiters beside its request register
+(``hsu_grant_replica``). The replica is fed by the same registered bank lines
+(``req_banks``) of every requester as the banks, and it is built from the
+banks' own arbiter module, so its round-robin pointers step exactly as the
+banks' do. Its grant frees the request register, and the banks' arbiters
+drive only the SRAM inputs. An assertion in the top checks in every cycle out
+of reset that each replica's grants equal the banks'.
+
+We chose the replica over a registered grant. A registered grant frees the
+request register one cycle after the bank took the request, so the bank must
+skip the requester that it has just granted, a slice can be served at most
+every other cycle at one bank, and the grant order is no longer the round
+robin that the interface note gives. The replica keeps the grant cycle and
+order, so responses stay in request order and the miss latency is unchanged.
+Every bench run ends in exactly the same cycle with the replicas as without
+them. The cost is nine replicas of eight arbiters with 576 flops, about 5,300
+cells in all (``make synth-top``: 25,338 cells without the replicas and
+30,626 with them), and the 72 bank lines run the length of the spine to every
+replica.
+
+.. list-table:: Replica instances
+   :header-rows: 1
+
+   * - requester
+     - request register
+     - replica
+     - placed
+   * - slice ``k``
+     - ``g_slice[k].u_request``
+     - ``g_slice[k].u_grant``
+     - in slice ``k``'s strip beside its pin edge, with the rest of
+       ``g_slice[k]``
+   * - L2 engine
+     - ``u_engine_request``
+     - ``u_engine_grant``
+     - at the spine's east end, with ``u_engine_response``; the placement
+       regions do not hold these yet
+
 Miss latency
 ~~~~~~~~~~~~
 
@@ -188,17 +230,35 @@ contention: the spine request register, the SRAM's input, the per-slice
 response register and the slice's input register. The slice adds one cycle
 from tag miss to request pin and one from response pin to the entry, so a
 miss is usable six cycles after S1, against the seven allowed, with or without
-a dirty victim, because the read leaves before the write-back. The spare cycle
-is kept for a repeater register in the spine if the longest bank-to-slice
-route needs it.
+a dirty victim, because the read leaves before the write-back. The grant
+replicas add no cycle. The spare cycle is kept for a bank input register
+beside each SRAM, to be taken if the request leg from the far end of the
+spine to an SRAM's inputs does not fit in a cycle with its repeaters. A miss
+would then be usable seven cycles after S1, at the limit.
 
 L2 engine and commands
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The L2 engine fills the store from L2, clears it to a value, and writes it
-back to L2. It is a requester at every bank, through a spine register of its
-own like a slice's, because the east column is about 300 um from the farthest
-bank. A fill or clear ends only when that register is empty. Toward L2 the
+back to L2. It is a requester at every bank. The engine sits in the east
+column, about 300 um from the farthest bank, so its bank requests pass two
+registers, one beside the engine and one at the spine's east end
+(``u_engine_request``), and the read data passes two as well (the engine's own
+response register and ``u_engine_response``). The east-end request register
+is freed by its own arbiter replica (``u_engine_grant``), and the engine's
+register by the east-end register's registered ``ready``. No leg then runs
+from the east column to a far bank in one cycle. A fill or clear ends only
+when both request registers are empty.
+
+The engine's latency is free. Fill and clear only write, so the extra
+registers change nothing for them. A write-back read takes one cycle more to
+return, and at most four reads are in flight (the credits of its four-word
+buffer toward L2), so a write-back of the 2,048 words takes about 512 cycles
+more than with one response register (bench ``+test=workload`` ends at 5,809
+cycles against 5,297). The
+credits count a read from its issue until its word leaves the buffer, so the
+buffer cannot overflow, and the single response path keeps the words in
+order. Toward L2 the
 engine loads its requests into a port register with one skid entry behind
 it, so that ``l2_req_ready`` only selects the port register's next value and
 never reaches the engine's counters. A bin change is one command:
@@ -252,10 +312,26 @@ Isolation
 Every slice output passes an AND gate on VDD inside the clamp wrapper, which
 clamps it to 0. With isolation on, no slice ``ready`` or ``valid`` reaches a
 port, so no port takes a transfer. Each slice's clamps are driven by an
-isolation flop of their own in the spine beside that slice, reset to 1 and
-loaded from the sequencer, so that the enable is not one net across the die.
-The clamps therefore close at the first ``clk`` edge of ``rst_n`` and open one
-cycle after the sequencer releases isolation.
+isolation flop of their own in the spine beside that slice, loaded from the
+sequencer, so that the enable is not one net across the die.
+
+The clamps must be closed from the moment ``rst_n`` is asserted, because at
+power-on the slices are unpowered and the spine's data registers have no
+reset. Each isolation flop is therefore set asynchronously by ``rst_n`` and
+held at 1 by the synchronous core reset. Its set needs no synchronizer:
+``core_rst_n`` is still low for two edges after ``rst_n`` is released, so the
+flop's input is 1 when the set is removed and the flop cannot change. The
+clamps close as soon as ``rst_n`` falls, before any clock edge, and open only
+one cycle after the sequencer releases isolation.
+
+We did not take the core reset synchronizer's output into the clamp enable,
+although it asserts just as early. It is launched by ``clk`` in the east
+column, so every clamp and the ports behind it would hang off a timed path
+across the die, which is what the flop beside each slice avoids. A copy of the
+synchronizer beside each slice does not help either, because synthesis merges
+identical synchronizers into one. The isolation flops are the only functional
+flops besides the reset synchronizers without a scan twin. ``test_mode``
+opens the clamps whatever they hold.
 
 BIST
 ~~~~
@@ -289,9 +365,10 @@ Clocks, resets and modes
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
 is asserted asynchronously and released through a two-flop synchronizer, and
 reaches the other flops as a synchronous reset, because no ASAP7 scan flop has
-an asynchronous reset. The slices' ``rst_n`` pin is driven by the sequencer and
-passes the slice's own synchronizer. What each reset alone does is given in
-the interface note.
+an asynchronous reset. The one exception is the slices' isolation flops,
+which ``rst_n`` sets asynchronously (see Isolation). The slices' ``rst_n`` pin
+is driven by the sequencer and passes the slice's own synchronizer. What each
+reset alone does is given in the interface note.
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +558,9 @@ with SLVT at most 28% of cells.
 Test
 ----
 
-Every functional flop but the reset synchronizers' is a scan flop. Each slice
+Every functional flop but the reset synchronizers' and the eight isolation
+flops is a scan flop, because no ASAP7 scan flop has an asynchronous set or
+reset. Each slice
 has four balanced chains. The top joins the chains of the two slices in each
 column and adds four chains of its own ``clk`` flops and one of its ``pclk``
 flops, on ``scan_in`` and ``scan_out`` at the east edge. Clock gates take
