@@ -205,7 +205,8 @@ module hsu_top
   logic [REQUESTERS-1:0]                     req_write;
   logic [REQUESTERS-1:0][BANK_ADDR_BITS-1:0] req_word;
   logic [REQUESTERS-1:0][WORD_BITS-1:0]      req_data;
-  logic [REQUESTERS-1:0]                     granted;
+  logic [REQUESTERS-1:0]                     granted;     // from each requester's replica
+  logic [REQUESTERS-1:0][BANKS-1:0]          bank_grant;  // from the banks' own arbiters
   logic [REQUESTERS-1:0]                     rsp_valid;
   logic [REQUESTERS-1:0][WORD_BITS-1:0]      rsp_data;
 
@@ -215,6 +216,9 @@ module hsu_top
   logic [WORD_BITS-1:0]      engine_data;
   logic                      engine_ready;
   logic                      engine_empty;
+  logic                      engine_rsp_valid;
+  logic [WORD_BITS-1:0]      engine_rsp_data;
+  logic [BANKS-1:0]          engine_grant;
 
   hsu_l2_engine u_l2_engine (
     .clk              (clk),
@@ -238,8 +242,8 @@ module hsu_top
     .store_data       (engine_data),
     .store_ready      (engine_ready),
     .store_empty      (engine_empty),
-    .store_rsp_valid  (rsp_valid[ENGINE]),
-    .store_rsp_data   (rsp_data[ENGINE]),
+    .store_rsp_valid  (engine_rsp_valid),
+    .store_rsp_data   (engine_rsp_data),
     .l2_req_valid     (l2_req_valid),
     .l2_req_ready     (l2_req_ready),
     .l2_req_write     (l2_req_write),
@@ -250,8 +254,10 @@ module hsu_top
     .l2_rsp_data      (l2_rsp_data)
   );
 
-  // The engine sits in the east column, so its bank requests take one more register in the
-  // spine before they reach the arbiters.
+  // SPINE EAST END
+  // The engine sits in the east column, so its bank requests, grants and read data pass one more
+  // register at the spine's east end as well as the engine's own. No leg then runs from the east
+  // column to a far bank in one cycle.
   hsu_spine_request u_engine_request (
     .clk       (clk),
     .rst_n     (core_rst_n),
@@ -267,6 +273,31 @@ module hsu_top
     .req_data  (req_data[ENGINE]),
     .granted   (granted[ENGINE]),
     .empty     (engine_empty)
+  );
+
+  hsu_grant_replica #(
+    .REQUESTERS (REQUESTERS),
+    .INDEX      (ENGINE)
+  ) u_engine_grant (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .req_banks (req_banks),
+    .grant     (engine_grant),
+    .granted   (granted[ENGINE])
+  );
+
+  hsu_spine_response u_engine_response (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .in_valid  (rsp_valid[ENGINE]),
+    .in_data   (rsp_data[ENGINE]),
+    .rsp_valid (engine_rsp_valid),
+    .rsp_data  (engine_rsp_data)
+  );
+
+  engine_grant_follows_banks : assert property (
+    @(posedge clk) disable iff (!core_rst_n)
+    engine_grant == bank_grant[ENGINE]
   );
 
   hsu_power_sequencer u_power_sequencer (
@@ -309,7 +340,7 @@ module hsu_top
     .req_write  (req_write),
     .req_word   (req_word),
     .req_data   (req_data),
-    .granted    (granted),
+    .grant      (bank_grant),
     .rsp_valid  (rsp_valid),
     .rsp_data   (rsp_data),
     .bank_ce    (bank_ce),
@@ -375,6 +406,7 @@ module hsu_top
     logic [3:0]            scan_raw;
     logic                  isolate_q;
     (* keep *) logic       isolate;                // the UPF's isolation signal, by name
+    logic [BANKS-1:0]      slice_grant;
 
     logic                  st_req_valid;
     logic                  st_req_ready;
@@ -439,10 +471,14 @@ module hsu_top
 
     // ISOLATION
     // Isolation is registered again beside each slice, so that no clamp hangs off the sequencer
-    // or the reset synchronizer. keep stops synthesis from merging the eight copies.
+    // or the reset synchronizer. keep stops synthesis from merging the eight copies. rst_n sets
+    // the flop at once, so the clamps close before the first clock edge. Its release needs no
+    // synchronizer, because core_rst_n is still low then and holds D at 1.
     (* keep *)
-    always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        isolate_q <= 1'b1;
+      end else if (!core_rst_n) begin
         isolate_q <= 1'b1;
       end else begin
         isolate_q <= isolated;
@@ -520,6 +556,22 @@ module hsu_top
       .req_data  (req_data[s]),
       .granted   (granted[s]),
       .empty     (spine_empty[s])
+    );
+
+    hsu_grant_replica #(
+      .REQUESTERS (REQUESTERS),
+      .INDEX      (s)
+    ) u_grant (
+      .clk       (clk),
+      .rst_n     (core_rst_n),
+      .req_banks (req_banks),
+      .grant     (slice_grant),
+      .granted   (granted[s])
+    );
+
+    grant_follows_banks : assert property (
+      @(posedge clk) disable iff (!core_rst_n)
+      slice_grant == bank_grant[s]
     );
 
     hsu_spine_response u_response (
