@@ -88,7 +88,7 @@ module bist_tb;
   // The slices take no part in BIST beyond the flush, so they are the empty slice of the
   // slices-off run with its unknown windows left closed.
   logic       isolation_on = 1'b0;
-  bit         reset_edge_seen = 1'b0;
+  bit         unknown_windows = 1'b0;
   int         slices_registered = 0;
   logic [7:0] slice_in_reset = '0;
   int         slice_reset_edges [8];

@@ -1,4 +1,4 @@
-// Stand-in for hsu_slice whose every output is unknown while isolation is on.
+// Stand-in for hsu_slice whose every output is unknown while it is unpowered or isolated.
 module hsu_slice
   import hsu_pkg::*;
 #(
@@ -59,16 +59,16 @@ module hsu_slice
   output logic                      ctl_idle
 );
 
-  // The bench gives isolation_on, pwr_sw_good and reset_edge_seen, and keeps each slice's
+  // The bench gives isolation_on, pwr_sw_good and unknown_windows, and keeps each slice's
   // reset state for its handshake checks.
 `ifndef SLICE_BENCH
 `define SLICE_BENCH slices_off_tb
 `endif
 
   // UNKNOWN WINDOWS
-  // A slice is unknown while isolation is on, while the rail is down, and after the rail comes
-  // back until the slice has seen a clock edge in reset. Before the first clk edge of rst_n the
-  // clamps are not yet closed, so the outputs there are power-on values like the top's own flops.
+  // A slice is unknown from time 0, with its rail off, until the rail is good, it has seen a clock
+  // edge in reset and isolation is released. It is unknown again whenever isolation is on or the
+  // rail is down.
   int   index;
   logic reset_after_rail = 1'b0;
   int   reset_edges = 0;
@@ -91,8 +91,8 @@ module hsu_slice
     `SLICE_BENCH.slice_reset_edges[index] = reset_edges;
   end
 
-  assign unknown = `SLICE_BENCH.reset_edge_seen
-                   && (`SLICE_BENCH.isolation_on || `SLICE_BENCH.pwr_sw_good !== 1'b1 || !reset_after_rail);
+  assign unknown = `SLICE_BENCH.unknown_windows
+                   && (`SLICE_BENCH.isolation_on !== 1'b0 || `SLICE_BENCH.pwr_sw_good !== 1'b1 || !reset_after_rail);
 
   // PORT STATE WHILE ON
   // An empty slice that takes no quad: ready and flushed follow the port rules, data is 0.

@@ -91,7 +91,7 @@ if {$mode eq "rtl"} {
     if {[lsearch -exact $enum_names $leaf] >= 0} {
       incr unnamed
     } else {
-      lappend starts "    dut.$name = {\$urandom, \$urandom, \$urandom, \$urandom};"
+      lappend starts "    dut.$name = {\$urandom, \$urandom, \$urandom, \$urandom} ^ {128{start_complement}};"
     }
   }
   set handle [open [lindex $argv 3]]
@@ -135,7 +135,7 @@ if {$mode eq "rtl"} {
     # flavours holds the RVT cell as u_cell.
     if {[regexp {^(DFFHQN|DFFLQN|SDFH|SDFL)} $cell]} {
       set inner [expr {$flavour eq "R" ? "${path}.int_fwire_d" : "${path}.u_cell.int_fwire_d"}]
-      lappend forces "    force $inner = [random_bits 1];"
+      lappend forces "    force $inner = [random_bits 1] ^ start_complement;"
       lappend starts "    release $inner;"
     } else {
       incr unnamed
@@ -179,9 +179,9 @@ foreach line $starts {
 }
 foreach ram $rams {
   puts $handle "    for (int word = 0; word < 256; word++) begin"
-  puts $handle "      ${ram}.mem\[word\] = {\$urandom, \$urandom};"
+  puts $handle "      ${ram}.mem\[word\] = {\$urandom, \$urandom} ^ {64{start_complement}};"
   puts $handle "    end"
-  puts $handle "    ${ram}.rd_out = {\$urandom, \$urandom};"
+  puts $handle "    ${ram}.rd_out = {\$urandom, \$urandom} ^ {64{start_complement}};"
 }
 puts $handle "endtask"
 puts $handle ""

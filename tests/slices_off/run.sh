@@ -67,10 +67,16 @@ iverilog -g2012 -gsupported-assertions -o $build/sim.vvp -s slices_off_tb -I $bu
   $here/slices_off_tb.sv $sources > $build/compile.log 2>&1 \
   || { grep -v 'sorry: ifnone' $build/compile.log | head -20; fail "Icarus could not compile (see $build/compile.log)"; }
 
-timeout $limit vvp -n $build/sim.vvp > $build/sim.log 2>&1
-status=$?
-grep -E '^(UNKNOWN|COMMAND|SLICES|HANDSHAKE|FIGURE|NOTE|CHECK)' $build/sim.log
-[ $status -eq 124 ] && fail "time-out after $limit s"
-last=$(grep '^CHECK ' $build/sim.log | tail -1)
-[ "$last" = "CHECK PASS slices_off" ] || fail "${last#CHECK FAIL slices_off: }"
+# The second run starts every flop from the complement of the first one's value.
+for start in drawn complement; do
+  plusarg=""
+  [ $start = complement ] && plusarg=+start_complement
+  echo "START $start"
+  timeout $limit vvp -n $build/sim.vvp $plusarg > $build/sim_$start.log 2>&1
+  status=$?
+  grep -E '^(UNKNOWN|COMMAND|SLICES|HANDSHAKE|FIGURE|NOTE|CHECK)' $build/sim_$start.log
+  [ $status -eq 124 ] && fail "$start start: time-out after $limit s"
+  last=$(grep '^CHECK ' $build/sim_$start.log | tail -1)
+  [ "$last" = "CHECK PASS slices_off" ] || fail "$start start: ${last#CHECK FAIL slices_off: }"
+done
 echo "CHECK PASS $name"

@@ -83,13 +83,19 @@ module slices_off_tb;
   hsu_top dut (.*);
 
   // STATE PROBES
+  // With +start_complement every flop and SRAM word starts from the complement of its drawn
+  // value, so that the two runs together start each isolation enable both open and closed.
+  bit  start_complement = $test$plusargs("start_complement");
   int  unknowns = 0;
   bit  checking = 1'b0;
   logic isolation_on;
 
-  task automatic note_unknown(input string name);
-    unknowns++;
-    if (unknowns <= REPORT_LIMIT) begin
+  int  reports = 0;
+
+  task automatic note_unknown(input string name, input int count = 1);
+    unknowns += count;
+    reports++;
+    if (reports <= REPORT_LIMIT) begin
       $display("UNKNOWN %t %s (isolation %0b)", $realtime, name, isolation_on);
     end
   endtask
@@ -100,9 +106,20 @@ module slices_off_tb;
 
   // CLOCKS
   bit clocks_on = 1'b0;
+  int reset_edges_seen = 0;
 
+  // The slice ports are sampled here, just ahead of each rising clk edge in reset, because the
+  // clamps must already be closed before the first edge of rst_n.
   always begin
     #0.5;
+    if (clocks_on && clk == 1'b0 && rst_n === 1'b0) begin
+      reset_edges_seen++;
+      check_slice_ports();
+      if (unknowns != 0) begin
+        fail($sformatf("%0d unknown values at slice ports before clk edge %0d of rst_n",
+                       unknowns, reset_edges_seen));
+      end
+    end
     if (clocks_on) clk = ~clk;
   end
 
@@ -137,16 +154,12 @@ module slices_off_tb;
   int         slices_registered = 0;
   logic [7:0] slice_in_reset = '0;
   int         slice_reset_edges [8];
-  bit         reset_edge_seen = 1'b0;
+  bit         unknown_windows = 1'b1;
 
   function automatic int register_slice();
     slices_registered++;
     return slices_registered - 1;
   endfunction
-
-  always @(negedge clk) begin
-    if (clocks_on && rst_n === 1'b0) reset_edge_seen = 1'b1;
-  end
 
   // REGULATOR HANDSHAKE
   // Power-down must drop pwr_sw_en only with every clamp closed and every slice in reset, and
@@ -271,19 +284,31 @@ module slices_off_tb;
     end
   end
 
+  // One line for each slice, naming its unknown ports
+  task automatic check_slice_ports();
+    string names;
+    int    count;
+    for (int slice = 0; slice < 8; slice++) begin
+      names = "";
+      count = 0;
+      if ($isunknown(rz_ready[slice])) begin names = {names, " rz_ready"}; count++; end
+      if ($isunknown(pm_valid[slice])) begin names = {names, " pm_valid"}; count++; end
+      if ($isunknown(pm_mask[16*slice +: 16])) begin names = {names, " pm_mask"}; count++; end
+      if ($isunknown(pm_tile[11*slice +: 11])) begin names = {names, " pm_tile"}; count++; end
+      if ($isunknown(pm_quad[4*slice +: 4])) begin names = {names, " pm_quad"}; count++; end
+      if ($isunknown(dc_rd_valid[slice])) begin names = {names, " dc_rd_valid"}; count++; end
+      if ($isunknown(dc_rd_addr[15*slice +: 15])) begin names = {names, " dc_rd_addr"}; count++; end
+      if ($isunknown(dc_rsp_ready[slice])) begin names = {names, " dc_rsp_ready"}; count++; end
+      if ($isunknown(dc_wr_valid[slice])) begin names = {names, " dc_wr_valid"}; count++; end
+      if ($isunknown(dc_wr_addr[15*slice +: 15])) begin names = {names, " dc_wr_addr"}; count++; end
+      if ($isunknown(dc_wr_data[128*slice +: 128])) begin names = {names, " dc_wr_data"}; count++; end
+      if ($isunknown(dc_wr_strb[16*slice +: 16])) begin names = {names, " dc_wr_strb"}; count++; end
+      if (count != 0) note_unknown($sformatf("slice %0d ports%s", slice, names), count);
+    end
+  endtask
+
   task automatic check_outputs();
-    if ($isunknown(rz_ready)) note_unknown("rz_ready");
-    if ($isunknown(pm_valid)) note_unknown("pm_valid");
-    if ($isunknown(pm_mask)) note_unknown("pm_mask");
-    if ($isunknown(pm_tile)) note_unknown("pm_tile");
-    if ($isunknown(pm_quad)) note_unknown("pm_quad");
-    if ($isunknown(dc_rd_valid)) note_unknown("dc_rd_valid");
-    if ($isunknown(dc_rd_addr)) note_unknown("dc_rd_addr");
-    if ($isunknown(dc_rsp_ready)) note_unknown("dc_rsp_ready");
-    if ($isunknown(dc_wr_valid)) note_unknown("dc_wr_valid");
-    if ($isunknown(dc_wr_addr)) note_unknown("dc_wr_addr");
-    if ($isunknown(dc_wr_data)) note_unknown("dc_wr_data");
-    if ($isunknown(dc_wr_strb)) note_unknown("dc_wr_strb");
+    check_slice_ports();
     if ($isunknown(dc_bin)) note_unknown("dc_bin");
     if ($isunknown(l2_req_valid)) note_unknown("l2_req_valid");
     if ($isunknown(l2_req_write)) note_unknown("l2_req_write");

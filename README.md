@@ -98,11 +98,12 @@ Open:
   until flat timing judges it.
 - Detailed route, GDS and a whole `signoff` run at the top; the combined IR
   drop and flat timing need both levels routed.
-- The slices-off check takes the slice outputs as known until the first
-  clock edge of `rst_n`: the isolation registers reset synchronously, so
-  before that edge the clamps can pass the unpowered slices' unknowns into
-  the spine's unreset data registers (run top-isolation-bist). The power
-  sequencer has no time-out on the regulator's handshake.
+- The slices-off check now drives the slice outputs unknown from time 0 and
+  fails on this RTL and on its synthesized and stitched netlists. The
+  isolation registers reset synchronously, so until the first clock edge of
+  `rst_n` the clamps pass the unpowered slices' unknowns to the slice ports
+  and into the spine's unreset skid entries (slices-off run notes, Case
+  caught). The power sequencer has no time-out on the regulator's handshake.
 - Mutant survivors, from the function runs on 79374b0, judged on the RTL
   with the skid registers:
   - Slice, `hsu_slice_queue.sv:269`, slot 11's load of `beats` from the
