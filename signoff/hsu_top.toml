@@ -74,6 +74,13 @@ command = "tests/slices_off/run.sh netlist build/flow_top/synth.v"
 needs = ["build/flow_top/synth.v"]
 says = "CHECK FAIL slices_off_netlist"
 
+# The slices-off run fails when the isolation flops wait for a clk edge to
+# close the clamps.
+[[fault]]
+patch = "tests/faults/slices_off_clamp_on_clock.patch"
+command = "tests/slices_off/run.sh rtl"
+says = "CHECK FAIL slices_off_rtl"
+
 # The control-output check fails when a sequencer flop loses its reset.
 [[fault]]
 patch = "tests/faults/xcheck_switch_without_reset.patch"
