@@ -5,8 +5,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 
 # DETAILED ROUTE
 # The seed is fixed so that a rerun at the same thread count repeats exactly.
-# A marker report is written after every pass. DROUTE_END_ITER bounds a trial
-# run to its first passes.
+# A marker report is written after every pass. The router writes one after
+# the first pass only at this debug level. DROUTE_END_ITER bounds a trial run
+# to its first passes.
+set_debug_level DRT report 1
 set bound {}
 if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
   set bound [list -droute_end_iter $::env(DROUTE_END_ITER)]
