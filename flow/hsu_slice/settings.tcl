@@ -7,7 +7,10 @@ set flow_sdc constraints/hsu_slice_func.sdc
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQN* DFFL* SDFL*}
 
 # FLOORPLAN
-set utilization 0.58
+# At 58% of the core, taps counted, the skid registers' cell area gave a die
+# of 125.01 um, over the specification's die-area goal of 15,561 um2 (124.74
+# um square). The core is sized at 58.2%, which gives 124.74 um.
+set utilization 0.582
 set aspect_ratio 1.0
 set core_margin 2.16                  ;# eight rows, keeps the grid clear of the pins
 set core_margin_pin_edge 4.32         ;# sixteen rows between the pin edge and the rows, for the pins' fan-out

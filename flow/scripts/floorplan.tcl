@@ -52,8 +52,10 @@ set core_height [core_side [expr {$placed_area / $utilization}]]
 set rows [expr {int($core_height / $row_height)}]
 set taps [expr {$rows * (ceil($core_height * $aspect_ratio / $tap_distance) + 2)}]
 set core_height [core_side [expr {($placed_area + $taps * $tap_area) / $utilization}]]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round(($core_height + $extra_margin) * $aspect_ratio / $site_width) * $site_width}]
+# Rows and sites are rounded down, so that the die never grows past the area
+# that the utilization gives.
+set core_height [expr {floor($core_height / $row_height) * $row_height}]
+set core_width [expr {floor(($core_height + $extra_margin) * $aspect_ratio / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + $core_margin + $core_margin_pin_edge}]
 puts [format "cells %.1f um2, scan growth %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
