@@ -81,6 +81,7 @@ foreach slice $slices {
 }
 set spine_y [expr {($spine_low + $spine_high) / 2}]
 set columns [dict create]
+set column_extents [dict create]
 foreach slice $slices gate $slice_gates {
   set pin [[$slice findITerm clk] getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
@@ -94,6 +95,7 @@ foreach slice $slices gate $slice_gates {
   $gate setLocation $gate_x $gate_y
   $gate swapMaster [$db findMaster $slice_gate_master]
   dict lappend columns $pin_x $gate
+  dict lappend column_extents $pin_x [[$slice getBBox] xMin] [[$slice getBBox] xMax]
 }
 
 # TRUNK
@@ -136,31 +138,36 @@ proc trunk_run {input from to} {
   return $input
 }
 
-proc trunk_branch {taps input from} {
-  global columns spine_y clock_tap_buffer trunk_buffers trunk_nodes
+set tap_nets [dict create]
+proc trunk_branch {taps input from prefix} {
+  global columns spine_y clock_tap_buffer trunk_buffers trunk_nodes tap_nets
   set x [expr {([lindex $taps 0] + [lindex $taps end]) / 2}]
   set input [trunk_run $input $from $x]
   if {[llength $taps] == 1} {
     set column [lsearch -real [lsort -real [dict keys $columns]] $x]
-    set output [new_clock_net clk_tap_net_$column]
-    new_buffer clk_tap_$column $clock_tap_buffer $input $output [clear_of_srams $x $spine_y] $spine_y
-    foreach gate [dict get $columns $x] {
-      [$gate findITerm CLK] connect $output
-    }
+    set output [new_clock_net ${prefix}_net_$column]
+    new_buffer ${prefix}_$column $clock_tap_buffer $input $output [clear_of_srams $x $spine_y] $spine_y
+    dict set tap_nets ${prefix}_$column $output
     return
   }
   set output [trunk_buffer $input $x $spine_y]
   lappend trunk_nodes [lindex $trunk_buffers end]
   set half [expr {[llength $taps] / 2}]
-  trunk_branch [lrange $taps 0 $half-1] $output $x
-  trunk_branch [lrange $taps $half end] $output $x
+  trunk_branch [lrange $taps 0 $half-1] $output $x $prefix
+  trunk_branch [lrange $taps $half end] $output $x $prefix
 }
 
 set port [lindex [[$block findBTerm clk] getBPins] 0]
 set port_x [expr {[[$port getBBox] xMin] - 5000}]
 set port_y [[$port getBBox] yMin]
 set taps [lsort -real [dict keys $columns]]
-trunk_branch $taps [trunk_buffer $clock_net $port_x $port_y] $port_x
+trunk_branch $taps [trunk_buffer $clock_net $port_x $port_y] $port_x clk_tap
+foreach x $taps {
+  set tap_net [dict get $tap_nets clk_tap_[lsearch -real $taps $x]]
+  foreach gate [dict get $columns $x] {
+    [$gate findITerm CLK] connect $tap_net
+  }
+}
 set centre [lindex $trunk_nodes 0]
 set centre_name [$centre getName]
 set centre_net [[$centre findITerm Y] getNet]
@@ -169,35 +176,102 @@ set centre_children [lsearch -all -inline -not -exact $centre_children $centre_n
 puts [format "trunk: %d buffers, %d taps, centre at %.1f um" [llength $trunk_buffers] [llength $taps] \
   [expr {[lindex [$centre getLocation] 0] / 1000.0}]]
 
-# The register tree's root hangs on the centre of the trunk, at the middle
-# of the top's registers.
+# The register root hangs on the centre of the trunk, at the middle of the
+# top's registers.
 new_buffer clk_register_root $clock_root_buffer $centre_net $register_root {*}[$centre getLocation]
 
+# REGISTER TRUNK
+# Each slice column's registers get a tree of their own from a tap at the
+# column's x, on a second trunk after the register root, and the east
+# column's registers one more at their centroid, fed from the east half of
+# that trunk. A single tree over the 670 um of registers fed its leaves
+# from branches up to 180 um away, which put the far leaves and the east
+# column 50 to 90 ps late. A column's share of the spine runs to the middle
+# of the channel east of it.
+set edges {}
+set column_x [lsort -real [dict keys $column_extents]]
+foreach x $column_x next [lrange $column_x 1 end] {
+  set east_side [tcl::mathfunc::max {*}[dict get $column_extents $x]]
+  if {$next eq ""} {
+    lappend edges $east_side
+  } else {
+    lappend edges [expr {($east_side + [tcl::mathfunc::min {*}[dict get $column_extents $next]]) / 2}]
+  }
+}
+set column_sinks [dict create]
+foreach iterm [$register_root getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set x [lindex [[$iterm getInst] getLocation] 0]
+  set column east
+  set index 0
+  foreach edge $edges {
+    if {$x <= $edge} {
+      set column $index
+      break
+    }
+    incr index
+  }
+  dict lappend column_sinks $column $iterm
+}
+
+set centre_x [lindex [$centre getLocation] 0]
+set half [expr {[llength $taps] / 2}]
+trunk_branch [lrange $taps 0 $half-1] $register_root $centre_x clk_register_tap
+trunk_branch [lrange $taps $half end] $register_root $centre_x clk_register_tap
+if {[dict exists $column_sinks east]} {
+  set east_node [lindex $trunk_nodes end]
+  set node_x [lindex [$east_node getLocation] 0]
+  set locations [lmap iterm [dict get $column_sinks east] {[$iterm getInst] getLocation}]
+  set east_x [expr {round([tcl::mathop::+ {*}[lmap location $locations {lindex $location 0}]] / double([llength $locations]))}]
+  set east_y [expr {round([tcl::mathop::+ {*}[lmap location $locations {lindex $location 1}]] / double([llength $locations]))}]
+  set east_net [new_clock_net clk_register_tap_net_east]
+  set input [trunk_run [[$east_node findITerm Y] getNet] $node_x $east_x]
+  new_buffer clk_register_tap_east $clock_tap_buffer $input $east_net $east_x $east_y
+  dict set tap_nets clk_register_tap_east $east_net
+}
+set register_taps [dict create]
+dict for {column sinks} $column_sinks {
+  set net [dict get $tap_nets clk_register_tap_$column]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  dict set register_taps clk_register_tap_$column [lmap iterm $sinks {[$iterm getInst] getName}]
+  puts "clk_register_tap_$column: [llength $sinks] registers"
+}
+
 # TREES
-# Only the register root and pclk are listed, so the builder leaves the
-# trunk and the taps as placed.
+# Only the register taps and pclk are listed, so the builder leaves the
+# trunks as placed.
 repair_clock_inverters
 set pclk_net [[$block findBTerm pclk] getNet]
+set tree_nets [lmap tap [dict keys $register_taps] {[dict get $tap_nets $tap] getName}]
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -clk_nets [list [$register_root getName] [$pclk_net getName]]
+  -clk_nets [concat $tree_nets [$pclk_net getName]]
 set_propagated_clock [all_clocks]
 
-# The trunk and tap nets take the register tree's own rule.
-set clock_rule [$register_root getNonDefaultRule]
+# The trunks take the register trees' own rule.
+set clock_rule [[$block findNet [lindex $tree_nets 0]] getNonDefaultRule]
 if {$clock_rule eq "NULL"} {
-  error "clk_register_root has no non-default rule after the tree"
+  error "[lindex $tree_nets 0] has no non-default rule after the tree"
 }
 foreach net [$block getNets] {
-  if {[string match clk_trunk_net_* [$net getName]] || [string match clk_tap_net_* [$net getName]]} {
+  if {[string match clk_trunk_net_* [$net getName]] || [string match clk_tap_net_* [$net getName]] \
+    || [$net getName] eq [$register_root getName]} {
     $net setNonDefaultRule $clock_rule
   }
 }
 estimate_parasitics -placement
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM takes the leaf net whose driver lies nearest its clock pin.
+# Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the
+# branch that feeds the nearest register leaf, and of that leaf's size. The
+# SRAM's clock pin takes 25 fF, as much as 50 register clock pins, so on a
+# register leaf it held that leaf's registers 15 to 25 ps late.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -207,17 +281,12 @@ foreach inst [$block getInsts] {
   if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
     continue
   }
-  set drives_register 0
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] \
       && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      set drives_register 1
+      lappend leaves $inst
       break
     }
-  }
-  if {$drives_register} {
-    lassign [$inst getLocation] x y
-    lappend leaves [list $output $x $y]
   }
 }
 foreach sram $srams {
@@ -227,17 +296,169 @@ foreach sram $srams {
   set best ""
   set best_distance 1e18
   foreach leaf $leaves {
-    lassign $leaf net x y
+    lassign [$leaf getLocation] x y
     set distance [expr {abs($x - $px) + abs($y - $py)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $leaf
       set best_distance $distance
     }
   }
-  [$sram findITerm clk] connect $best
-  puts [format "%s clk on %s, %.1f um away" [$sram getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  set name clk_sram_[lsearch $srams $sram]
+  set branch [[$best findITerm A] getNet]
+  set output [new_clock_net ${name}_net]
+  new_buffer $name [[$best getMaster] getName] $branch $output $px $py
+  [$sram findITerm clk] connect $output
+  puts [format "%s clk on %s beside %s, %.1f um away" [$sram getName] [$branch getName] [$best getName] \
+    [expr {$best_distance / 1000.0}]]
 }
 estimate_parasitics -placement
+
+# BRANCHES
+# Where the last branch of a tree spreads its leaves wide, the far leaves
+# see their clock up to 40 ps after the near ones. The leaves that a branch
+# reaches more than the allowed spread after its earliest move to a copy of
+# the branch buffer at their centroid, on the branch's own input.
+proc pin_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+set fixed_buffers [concat [lmap inst $trunk_buffers {$inst getName}] [dict keys $register_taps]]
+set branches [dict create]
+foreach leaf $leaves {
+  set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [[$driver getInst] getName] ni $fixed_buffers} {
+    dict lappend branches [[$driver getInst] getName] $leaf
+  }
+}
+set branch_spread 10.0                ;# ps between the leaves of one branch
+set split 0
+dict for {name branch_leaves} $branches {
+  set arrivals [lmap leaf $branch_leaves {pin_arrival [sta::find_pin [$leaf getName]/A]}]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set far {}
+  foreach leaf $branch_leaves arrival $arrivals {
+    if {$arrival > $earliest + $branch_spread} {
+      lappend far $leaf
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  incr split
+  set branch [$block findInst $name]
+  set x [expr {round([tcl::mathop::+ {*}[lmap leaf $far {lindex [$leaf getLocation] 0}]] / double([llength $far]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap leaf $far {lindex [$leaf getLocation] 1}]] / double([llength $far]))}]
+  set output [new_clock_net clk_branch_net_$split]
+  new_buffer clk_branch_$split [[$branch getMaster] getName] [[$branch findITerm A] getNet] $output $x $y
+  foreach leaf $far {
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $output
+  }
+}
+estimate_parasitics -placement
+puts "branches split: $split"
+
+# TREE BALANCE
+# The trees differ in size and the east tap sits further out, so each tap
+# is brought to the latest tree by single-load stages ahead of it, of the
+# size and flavour that leaves the worse corner nearer. Wire-heavy trees
+# scale less from SS to FF than the others, so the best stage is not always
+# the strongest.
+proc mean_arrival {pins property} {
+  set values [lmap pin $pins {get_property $pin $property}]
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+proc remove_stage {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+set port_pins [pins_of_clock [port_register_clock_pins] clk]
+set tree_pins [dict create]
+dict for {tap names} $register_taps {
+  set members [dict create]
+  foreach name $names {
+    dict set members $name 1
+  }
+  foreach pin $port_pins {
+    if {[dict exists $members [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+      dict lappend tree_pins $tap $pin
+    }
+  }
+}
+proc tree_offset {tap corner} {
+  global tree_pins latest_tree
+  set property [dict get {ss arrival_max_rise ff arrival_min_rise} $corner]
+  return [expr {[mean_arrival [dict get $tree_pins $tap] $property] \
+    - [mean_arrival [dict get $tree_pins $latest_tree] $property]}]
+}
+proc tree_cost {tap} {
+  return [expr {max(abs([tree_offset $tap ss]), abs([tree_offset $tap ff]))}]
+}
+proc report_trees {} {
+  global tree_pins latest_tree
+  dict for {tap pins} $tree_pins {
+    puts [format "%s: %d port registers, %.1f ps at SS and %.1f ps at FF from %s" $tap [llength $pins] \
+      [tree_offset $tap ss] [tree_offset $tap ff] $latest_tree]
+  }
+}
+set latest_tree ""
+dict for {tap pins} $tree_pins {
+  set mean [mean_arrival $pins arrival_max_rise]
+  if {$latest_tree eq "" || $mean > $latest_mean} {
+    set latest_tree $tap
+    set latest_mean $mean
+  }
+}
+report_trees
+set delay_stages {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L}
+set tree_stages 0
+foreach tap [dict keys $tree_pins] {
+  set inst [$block findInst $tap]
+  while {[tree_offset $tap ss] < 0 && [tree_offset $tap ff] < 0 && $tree_stages < 40} {
+    set cost [tree_cost $tap]
+    set name ${tap}_delay_[incr tree_stages]
+    insert_buffer -net [sta::find_net [[[$inst findITerm A] getNet] getName]] \
+      -buffer_cell [lindex $delay_stages 0] -load_pins [list [sta::find_pin $tap/A]] \
+      -buffer_name $name -net_name ${name}_net
+    set stage [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+    $stage setLocation {*}[$inst getLocation]
+    estimate_parasitics -placement
+    set best ""
+    foreach master $delay_stages {
+      $stage swapMaster [$db findMaster $master]
+      set trial [tree_cost $tap]
+      if {$best eq "" || $trial < $best_cost} {
+        set best $master
+        set best_cost $trial
+      }
+    }
+    if {$best_cost >= $cost} {
+      remove_stage $stage
+      incr tree_stages -1
+      estimate_parasitics -placement
+      break
+    }
+    $stage swapMaster [$db findMaster $best]
+    estimate_parasitics -placement
+  }
+}
+if {$tree_stages >= 40} {
+  error "the register trees do not converge"
+}
+report_trees
+puts "tree balance stages: $tree_stages"
+
+# LEAF BALANCE
+set balance_buffers {3 BUFx2_ASAP7_75t_L 10 BUFx4_ASAP7_75t_L 24 BUFx8_ASAP7_75t_L 1000 BUFx12f_ASAP7_75t_L}
+balance_port_registers $port_pins $port_register_window $balance_buffers 4
+report_port_registers $port_pins $port_register_window
 
 # SLICE LEAD
 # A slice's port registers sit its view's latency behind its clock pin. The
@@ -263,10 +484,6 @@ foreach gate $slice_gates {
     }
   }
 }
-proc mean_arrival {pins property} {
-  set values [lmap pin $pins {get_property $pin $property}]
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
 proc lead_error {corner} {
   global register_pins slice_pins slice_latency
   set property [dict get {ss arrival_max_rise ff arrival_min_rise} $corner]
@@ -276,9 +493,6 @@ proc lead_error {corner} {
 }
 # The slices first meet the latest of them, each through single-load stages
 # ahead of its gate's clock pin.
-proc pin_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
-}
 set latest [tcl::mathfunc::max {*}[lmap pin $slice_pins {pin_arrival $pin}]]
 set added 0
 foreach gate $slice_gates pin $slice_pins {
@@ -310,18 +524,6 @@ set sides [dict create clk_register_root [list clk_register_root] $centre_name $
 set lead_stages 0
 proc lead_cost {} {
   return [expr {max(abs([lead_error ss]), abs([lead_error ff]))}]
-}
-proc remove_stage {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
 }
 proc lead {} {
   global block db sides centre_name clock_lead_buffers lead_stages
@@ -381,7 +583,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # WINDOW AT BOTH CORNERS
-puts [format "trunk %d, balance %d and lead %d buffers" [expr {[llength $trunk_buffers] + [llength $taps] + 1}] $added $lead_stages]
+puts [format "trunks %d, SRAM %d, branch copies %d, tree balance %d, slice balance %d and lead %d buffers" \
+  [expr {[llength $trunk_buffers] + [llength $taps] + [dict size $register_taps] + 1}] [llength $srams] $split \
+  $tree_stages $added $lead_stages]
 foreach {corner property} {ss arrival_max_rise ff arrival_min_rise} {
   set registers [mean_arrival $register_pins $property]
   set arrivals [lmap pin $slice_pins {get_property $pin $property}]
