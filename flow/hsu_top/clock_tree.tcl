@@ -518,15 +518,15 @@ puts [format "slice clock pins within %.1f ps of the latest after %d stages" \
 # Each stage drives one root's input from the centre of the trunk, so that
 # it adds the same delay at every step: ahead of the register root when the
 # slices are late at both corners, ahead of the two branches when they are
-# early at both. Each stage takes the flavour that leaves the worse corner
-# nearer, and the lead stops when no stage would.
+# early at both. Each stage takes the size and flavour that leaves the worse
+# corner nearer, and the lead stops when no stage would.
 set sides [dict create clk_register_root [list clk_register_root] $centre_name $centre_children]
 set lead_stages 0
 proc lead_cost {} {
   return [expr {max(abs([lead_error ss]), abs([lead_error ff]))}]
 }
 proc lead {} {
-  global block db sides centre_name clock_lead_buffers lead_stages
+  global block db sides centre_name clock_lead_buffers delay_stages lead_stages
   while {$lead_stages < 60} {
     set cost [lead_cost]
     set ss [lead_error ss]
@@ -547,7 +547,7 @@ proc lead {} {
     $stage setLocation {*}[[$block findInst $root] getLocation]
     estimate_parasitics -placement
     set best ""
-    foreach master $clock_lead_buffers {
+    foreach master $delay_stages {
       $stage swapMaster [$db findMaster $master]
       set trial [lead_cost]
       if {$best eq "" || $trial < $best_cost} {
