@@ -436,9 +436,25 @@ spine. The clock enters on the east edge at the spine, and a trunk of strong
 buffers along the spine's centre line splits twice, so that each column's tap
 lies at the same wire length from the port. A tap feeds the clock gates of its
 column's two slices, placed at their clock pins. The trunk's centre feeds the
-register tree, on whose leaves the SRAMs hang, through enough light stages to
-put the top's registers the slice's insertion delay, from its timing views,
-behind the slice clock pins at SS and at FF.
+register root through enough light stages to put the top's registers the
+slice's insertion delay, from its timing views, behind the slice clock pins at
+SS and at FF.
+
+The register root drives a second trunk of the same shape, with a register
+tap at each column's x and one more at the centroid of the east column's
+registers. Each tap gets its own tree over the registers in its column's share
+of the spine. A single tree over the whole spine fed its far leaves from
+branches up to 180 um away, and left 85 port registers more than 30 ps after
+their mean (run top-port-registers). After the trees are built, four steps
+bring the port registers together at SS and at FF:
+
+- Each SRAM gets a leaf buffer of its own, since its 25 fF clock pin would
+  slow a register leaf by 15 to 25 ps.
+- A branch whose leaves see their clock more than 10 ps apart hands the late
+  ones to a copy of itself placed at their centroid.
+- Each tap is delayed by single-load stages until its port registers meet
+  those of the latest tree.
+- Leaves whose port registers are still early get a delay buffer.
 
 The slices block M1 to M6 and M7 runs vertically, so a route over a slice
 cannot turn. Each north and south pin therefore stands on its slice pin's M7
