@@ -295,7 +295,7 @@ $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/grid.odb $(TOP_BUILD)/scan.stamp
 	$(call TOP_STAGE,scan,flow/scripts/scan_replace.tcl)
 
 $(TOP_BUILD)/place.stamp: FORCE
-	$(call early_stamp,flow/hsu_top/settings.tcl,flow/hsu_top/legalize.tcl flow/hsu_top/place.tcl flow/hsu_top/regions.tcl $(TOP_SDC))
+	$(call early_stamp,flow/hsu_top/settings.tcl,flow/hsu_top/legalize.tcl flow/hsu_top/place.tcl flow/hsu_top/port_cells.tcl flow/hsu_top/path_classes.tcl flow/hsu_top/regions.tcl $(TOP_SDC))
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/scan.odb $(TOP_BUILD)/place.stamp
 	$(call TOP_STAGE,place,flow/hsu_top/place.tcl)

@@ -21,6 +21,7 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 remove_buffers
 buffer_ports -inputs -outputs
+source [file join $project_dir flow hsu_top port_cells.tcl]
 global_placement -timing_driven -density $place_density
 write_stage place_spread
 
@@ -116,3 +117,7 @@ dict for {owner names} $member_names {
 close $groups
 
 write_stage place
+
+# Worst paths by class, after the database is saved
+source [file join $project_dir flow hsu_top path_classes.tcl]
+report_path_classes place ss

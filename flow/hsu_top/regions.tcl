@@ -82,7 +82,7 @@ set members [dict create]
 set member_area [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
+  if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isFixed]} {
     continue
   }
   set owner [owner_of $inst]
@@ -153,12 +153,31 @@ proc row_span {x y} {
   error "no row at $x $y"
 }
 
+# The port cells fixed beside a pin edge take their own rows at the head of
+# the strip, so the strip grows by their area.
+proc fixed_area {x1 x2 y1 y2} {
+  global block dbu
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x >= $x1 * $dbu && $x < $x2 * $dbu && $y >= $y1 * $dbu && $y < $y2 * $dbu} {
+      set master [$inst getMaster]
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+  }
+  return $area
+}
+
 set row_height 0.27
 set boxes [dict create]
 dict for {slice box} $slice_boxes {
   lassign $box x1 y1 x2 y2
-  set area [dict get $member_area slice$slice]
-  set height [expr {ceil($area / $region_density / ($x2 - $x1) / $row_height) * $row_height}]
+  set band [expr {$slice < 4 ? [list [expr {$y1 - $port_cell_band - 1.0}] $y1] : [list $y2 [expr {$y2 + $port_cell_band + 1.0}]]}]
+  set area [expr {[dict get $member_area slice$slice] / $region_density + [fixed_area $x1 $x2 {*}$band]}]
+  set height [expr {ceil($area / ($x2 - $x1) / $row_height) * $row_height}]
   set centre [expr {($x1 + $x2) / 2}]
   if {$slice < 4} {
     set top [row_edge $centre $y1 below]

@@ -64,6 +64,18 @@ source [file join [file dirname [file normalize [info script]]] legalize.tcl]
 set place_density 0.60
 set signal_wire_layer M5
 set region_density 0.35               ;# slice strips in the spine beside their pin edge
+set port_cell_band 5.0                ;# um of spine rows beside a pin edge for the port cells
+set port_cell_shift 2.0               ;# um a port cell may stand off its track
+# Port buffers, clamps and crossing repeaters by role. A crossing's cell
+# drives about 105 um of spine and an output's buffer a slice side of M7.
+set port_cell_masters {
+  input          BUFx2_ASAP7_75t_R
+  crossing       BUFx4_ASAP7_75t_R
+  repeater       BUFx2_ASAP7_75t_R
+  output         BUFx4_ASAP7_75t_R
+  clamp          AND2x2_ASAP7_75t_R
+  crossing_clamp AND2x4_ASAP7_75t_R
+}
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_routing_layer M4
