@@ -27,6 +27,13 @@ export CORNER = WC
 export ASAP7_USE_VT = RVT LVT
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
+# Every copy of the bank arbiter stays a module of its own: one in each bank
+# and, per bank, one beside each requester. Flattened, synthesis shares their
+# identical request decode, which is then placed between the copies and sends
+# each grant across the spine that the copies are there to avoid.
+ARBITER_SCOPES := u_crossbar u_engine_grant $(foreach slice,0 1 2 3 4 5 6 7,g_slice[$(slice)].u_grant)
+export SYNTH_KEEP_MODULES = $(foreach scope,$(ARBITER_SCOPES),$(foreach bank,0 1 2 3 4 5 6 7,hsu_bank_arbiter$$hsu_top.$(scope).g_bank[$(bank)].u_arbiter))
+
 # The stock adder map gives slow FAx1/HAxp5 chains, so adders go through ABC
 # with the rest of the logic.
 export ADDER_MAP_FILE =

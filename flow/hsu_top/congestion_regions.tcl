@@ -1,7 +1,8 @@
 # CONGESTION BY REGION
 # Sums the overflow of the router's congestion markers by where each lies:
-# over a north or south slice, beside an SRAM, in the spine, a channel, the
-# edge margins or the east column. Writes REPORT.regions.txt beside the report.
+# over a north or south slice, over an SRAM, in the spine, a channel, the
+# edge margins or the east column, and then over each bank's SRAM. Writes
+# REPORT.regions.txt beside the report.
 proc congestion_by_region {report} {
   global slice_master sram_master
   set block [ord::get_db_block]
@@ -17,7 +18,8 @@ proc congestion_by_region {report} {
     if {$name eq $slice_master} {
       lappend slices $entry
     } elseif {$name eq $sram_master} {
-      lappend srams $entry
+      regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank
+      lappend srams [concat $entry $bank]
     }
   }
   set columns_end [tcl::mathfunc::max {*}[lmap box $slices {lindex $box 2}]]
@@ -32,6 +34,7 @@ proc congestion_by_region {report} {
   set text [read $handle]
   close $handle
   set totals [dict create]
+  set by_bank [dict create]
   set markers 0
   foreach {all type overflow x1 y1 x2 y2} [regexp -all -inline \
     {violation type: (\w+) congestion\n[^\n]*\n\s*comment: [^\n]*overflow:(\d+)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
@@ -46,9 +49,10 @@ proc congestion_by_region {report} {
       }
     }
     foreach box $srams {
-      lassign $box bx1 by1 bx2 by2
+      lassign $box bx1 by1 bx2 by2 orient bank
       if {$region eq "" && $x >= $bx1 && $x <= $bx2 && $y >= $by1 && $y <= $by2} {
         set region "over SRAMs"
+        dict incr by_bank "$type, over bank $bank's SRAM" $overflow
       }
     }
     if {$region eq ""} {
@@ -71,6 +75,10 @@ proc congestion_by_region {report} {
   set out [open $report.regions.txt w]
   puts $out [format "%-36s %10s" "direction, region" overflow]
   foreach {key value} [lsort -stride 2 -index 1 -integer -decreasing $totals] {
+    puts $out [format "%-36s %10d" $key $value]
+  }
+  puts $out ""
+  foreach {key value} [lsort -stride 2 -index 1 -integer -decreasing $by_bank] {
     puts $out [format "%-36s %10d" $key $value]
   }
   close $out

@@ -320,6 +320,37 @@ if {$share > $spine_track_share} {
 # Rows stop a halo short of each macro. Taps go in every row, the short
 # channel rows included.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Level with the SRAMs only M6 runs horizontally. A repeater in those rows
+# between two pairs draws the crossbar's buses over the SRAMs, so the rows
+# there and west of the first pair are removed. The logic columns keep
+# theirs for the SRAMs' pin drivers, and the east column keeps its own.
+set band_low [expr {$sram_y - $macro_halo}]
+set band_high [expr {$sram_y + $sram_height + $macro_halo}]
+set logic_columns {}
+foreach {even odd} $srams {
+  lappend logic_columns [list [um [[$even getBBox] xMax]] [um [[$odd getBBox] xMin]]]
+}
+set last_sram [um [[[lindex $srams end] getBBox] xMax]]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[um [$box yMax]] <= $band_low || [um [$box yMin]] >= $band_high || [um [$box xMin]] >= $last_sram} {
+    continue
+  }
+  set inside 0
+  foreach column $logic_columns {
+    lassign $column left right
+    if {[um [$box xMin]] >= $left && [um [$box xMax]] <= $right} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "rows level with the SRAMs outside the logic columns: $removed removed"
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 
 # CHANNELS

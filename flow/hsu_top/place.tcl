@@ -40,12 +40,19 @@ estimate_parasitics -placement
 
 # REPAIR
 # Ports reach the slices across a slice side of unbuffered M7, so repair
-# aims below the slew limit. Timing repair is bounded so that a stage ends
-# in minutes while the slices' views are provisional. Figures come from the
-# reports below.
+# aims below the slew limit. Legalization steps repair's buffers off the
+# macros, which stretches their wires, so slews are repaired again on the
+# legal placement, and timing is repaired last. Timing repair is bounded so
+# that a stage ends in minutes while the slices' views are provisional.
+# Figures come from the reports below.
 repair_design -slew_margin 30
 set_case_analysis 0 [get_ports test_mode]
 write_stage place_global
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin 30
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup -verbose -repair_tns $repair_tns_percent -max_iterations $repair_iterations
 
 # DETAILED PLACEMENT
@@ -112,6 +119,13 @@ dict for {owner names} $member_names {
       puts $groups [format "cell %s %.3f %.3f %.3f %.3f" $owner [expr {[$box xMin] / double($dbu)}] \
         [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "LOCKED"} {
+    set box [$inst getBBox]
+    puts $groups [format "cell ports %.3f %.3f %.3f %.3f" [expr {[$box xMin] / double($dbu)}] \
+      [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
   }
 }
 close $groups

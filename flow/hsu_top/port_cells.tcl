@@ -59,6 +59,7 @@ set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) 
 # names the cell's size in port_cell_masters.
 set port_cells {}
 set clamps {}
+set clamp_tracks [dict create]
 set crossings {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -103,6 +104,7 @@ foreach bterm [$block getBTerms] {
     set near [dict get $slice_side [[$source getInst] getName]]
     lappend port_cells [list $buffer $x $edge output]
     lappend clamps [list $clamp [expr {$near eq $edge ? "clamp" : "crossing_clamp"}]]
+    dict set clamp_tracks $clamp $x
   }
 }
 
@@ -244,6 +246,75 @@ foreach side {north south} {
   }
 }
 puts "port cells: [join [lmap {role count} $counts {format "%d %s" $count $role}] {, }], with [llength $clamps] clamps sized"
+
+# READ DATA BUFFERS
+# An SRAM's read data runs to nine response registers up to 500 um away, and
+# its view drives any load in the same time, so repair leaves a bare pin to
+# drive the whole line. Each rd_out pin gets a buffer in the row beside it,
+# at the pin's end of the logic column between the pair, and repair starts
+# the line from that buffer.
+set read_master [$db findMaster $read_buffer_master]
+set read_buffers {}
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set box [$sram getBBox]
+  set east [expr {[$sram getOrient] eq "MY"}]
+  foreach iterm [$sram getITerms] {
+    if {![string match rd_out* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set x [expr {$east ? [$box xMax] : [$box xMin]}]
+    set row ""
+    set nearest ""
+    foreach candidate [$block getRows] {
+      set row_box [$candidate getBBox]
+      if {[$row_box yMin] > $y || $y >= [$row_box yMax]} {
+        continue
+      }
+      set gap [expr {$east ? [$row_box xMin] - $x : $x - [$row_box xMax]}]
+      if {$gap >= 0 && ($nearest eq "" || $gap < $nearest)} {
+        set row $candidate
+        set nearest $gap
+      }
+    }
+    if {$row eq ""} {
+      error "no row beside [$sram getName]/[[$iterm getMTerm] getName]"
+    }
+    set net [$iterm getNet]
+    set name read_buffer_[llength $read_buffers]
+    set buffer [odb::dbInst_create $block $read_master $name]
+    set line [odb::dbNet_create $block ${name}_out]
+    foreach load [loads_of $net] {
+      $load disconnect
+      $load connect $line
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $line
+
+    # The buffer keeps room to grow toward the logic column, since repair may
+    # size it up in place.
+    set row_box [$row getBBox]
+    set width [$read_master getWidth]
+    if {$east} {
+      set start [row_start $row [expr {[$row_box xMin] + $width / 2}] $width [$row_box xMin]]
+    } else {
+      set site [[$row getSite] getWidth]
+      set start [expr {[$row_box xMax] - $read_buffer_room * $dbu}]
+      set start [expr {[$row_box xMin] + int(($start - [$row_box xMin]) / $site) * $site}]
+    }
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $start [$row_box yMin]
+    $buffer setPlacementStatus LOCKED
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
+    lappend read_buffers $buffer
+  }
+}
+puts "read data buffers: [llength $read_buffers] beside the SRAM pins"
 
 # Repair leaves these cells and every wire that they drive or load as they
 # are: the routes over the slices have no rows for a repeater, and the spine

@@ -1,9 +1,10 @@
 # PLACEMENT REGIONS
 # Each bank's arbiter, request multiplexer and read-owner register go beside
-# its SRAM, and each slice's request and response registers, isolation flop
-# and clamps beside its pin edge. Left free, the placer gathers the crossbar
-# in the middle of the spine, between SRAMs that block M1 to M4. The regions
-# are sized for their cells, clear of the macros and their halos.
+# its SRAM pair, each slice's request and response registers, grant replica,
+# isolation flop and clamps beside its pin edge, the L2 engine's spine
+# registers at the spine's east end and the engine itself beside its pins. Left free, the placer gathers the
+# crossbar in the middle of the spine, between SRAMs that block M1 to M4.
+# The regions are sized for their cells, clear of the macros and their halos.
 #
 # The global placer cannot place a group itself: it charges each region with
 # fixed area from the whole die (8,810 um2 against a 438 um2 strip), so its
@@ -23,6 +24,12 @@ proc owner_of {inst} {
   if {[regexp {^g_slice\[(\d+)\]\.} $name -> slice]} {
     return slice$slice
   }
+  if {[regexp {^u_engine_(request|grant|response)\.} $name]} {
+    return engine
+  }
+  if {[regexp {^u_l2_engine\.} $name]} {
+    return l2
+  }
   return ""
 }
 
@@ -34,7 +41,10 @@ proc is_anchor {inst} {
 # OWNERS
 # A combinational cell takes an owner when everything that it drives,
 # through other logic, ends at registers or macro pins of that one bank or
-# slice. Labels flow backward from the anchors' inputs.
+# slice. Labels flow backward from the anchors' inputs. A cell whose name
+# gives its owner passes that owner on instead: slice k's scan clamps drive
+# slice k + 4's scan input, and would otherwise hand slice k's isolation
+# tree to the slice across the spine.
 set label [dict create]
 set work {}
 foreach inst [$block getInsts] {
@@ -67,8 +77,13 @@ while {[llength $work]} {
           continue
         }
         set key [$source getName]
+        set named [owner_of $source]
         set old [expr {[dict exists $label $key] ? [dict get $label $key] : ""}]
-        set new [expr {$old eq "" || $old eq $owner ? $owner : "shared"}]
+        if {$named ne ""} {
+          set new $named
+        } else {
+          set new [expr {$old eq "" || $old eq $owner ? $owner : "shared"}]
+        }
         if {$new ne $old} {
           dict set label $key $new
           lappend work_next [list $source $new]
@@ -89,7 +104,7 @@ foreach inst [$block getInsts] {
   if {$owner eq "" && [dict exists $label [$inst getName]]} {
     set owner [dict get $label [$inst getName]]
   }
-  if {![regexp {^(bank|slice)\d+$} $owner]} {
+  if {![regexp {^(bank\d+|slice\d+|engine|l2)$} $owner]} {
     continue
   }
   dict lappend members $owner $inst
@@ -142,17 +157,6 @@ proc row_edge {x y direction} {
   return $best
 }
 
-proc row_span {x y} {
-  global block dbu
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMin] <= $x * $dbu && [$box xMax] >= $x * $dbu && [$box yMin] <= $y * $dbu && [$box yMax] >= $y * $dbu} {
-      return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
-    }
-  }
-  error "no row at $x $y"
-}
-
 # The port cells fixed beside a pin edge take their own rows at the head of
 # the strip, so the strip grows by their area.
 proc fixed_area {x1 x2 y1 y2} {
@@ -187,24 +191,59 @@ dict for {slice box} $slice_boxes {
     dict set boxes slice$slice [list $x1 $bottom $x2 [expr {$bottom + $height}]]
   }
 }
+# A bank's logic sits across its SRAM pair, above it for the even bank and
+# below it for the odd one, and reaches its pins down the logic column
+# between the pair. Beside the SRAMs only M6 runs horizontally, and a bank
+# multiplexer there would draw the request buses of all nine requesters
+# over every SRAM of the row.
 dict for {bank box} $sram_boxes {
   lassign $box x1 y1 x2 y2
-  set partner [dict get $sram_boxes [expr {$bank ^ 1}]]
-  set middle [expr {$bank % 2 == 0 ? ($x2 + [lindex $partner 0]) / 2 : ([lindex $partner 2] + $x1) / 2}]
-  lassign [row_span $middle [expr {($y1 + $y2) / 2}]] left right
-  set middle [expr {$left + round(($right - $left) / 2 / 0.054) * 0.054}]
-  set bottom [row_edge $middle $y1 above]
-  set top [row_edge $middle $y2 below]
+  lassign [dict get $sram_boxes [expr {$bank ^ 1}]] partner_x1 partner_y1 partner_x2 partner_y2
+  set left [expr {min($x1, $partner_x1)}]
+  set right [expr {max($x2, $partner_x2)}]
+  set area [dict get $member_area bank$bank]
+  set height [expr {ceil($area / $region_density / ($right - $left) / $row_height) * $row_height}]
+  set centre [expr {($x1 + $x2) / 2}]
   if {$bank % 2 == 0} {
-    dict set boxes bank$bank [list $left $y1 $middle $y2]
+    set bottom [row_edge $centre $y2 above]
+    dict set boxes bank$bank [list $left $bottom $right [expr {$bottom + $height}]]
   } else {
-    dict set boxes bank$bank [list $middle $y1 $right $y2]
+    set top [row_edge $centre $y1 below]
+    dict set boxes bank$bank [list $left [expr {$top - $height}] $right $top]
   }
 }
 
+# The L2 engine's spine registers and grant replica sit at the spine's east
+# end, level with the even banks' logic and as wide.
+if {[dict exists $members engine]} {
+  lassign [dict get $boxes bank0] x1 y1 x2 y2
+  set left [tcl::mathfunc::max {*}[lmap box [dict values $slice_boxes] {lindex $box 2}]]
+  set right [expr {$left + $x2 - $x1}]
+  set height [expr {ceil([dict get $member_area engine] / $region_density / ($right - $left) / $row_height) * $row_height}]
+  dict set boxes engine [list $left $y1 $right [expr {$y1 + $height}]]
+}
+
+# The L2 engine itself stays square against the east edge, centred on its
+# l2_ pins, so that its port logic does not stretch toward the spine.
+if {[dict exists $members l2]} {
+  set pin_ys {}
+  foreach bterm [$block getBTerms] {
+    if {[string match l2_* [$bterm getName]]} {
+      set box [$bterm getBBox]
+      lappend pin_ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+  }
+  set centre [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2}]
+  set side [expr {sqrt([dict get $member_area l2] / $region_density)}]
+  set right [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+  set height [expr {ceil($side / $row_height) * $row_height}]
+  set bottom [expr {[row_edge [expr {$right - 1}] [expr {$centre - $height / 2}] above]}]
+  dict set boxes l2 [list [expr {$right - $side}] $bottom $right [expr {$bottom + $height}]]
+}
+
 # CAPACITY
-# A slice strip is sized at the region density. A bank's box is its half of
-# the logic column, and above 70% its members would not legalize inside it.
+# Every box is sized at the region density, and above 70% its members would
+# not legalize inside it.
 dict for {owner box} $boxes {
   lassign $box x1 y1 x2 y2
   set area [expr {($x2 - $x1) * ($y2 - $y1)}]
@@ -240,6 +279,16 @@ proc move_into_regions {} {
       $inst setLocation [expr {round($x1 * $dbu + ($x - $low_x) * $width / $span_x)}] \
         [expr {round($y1 * $dbu + ($y - $low_y) * $height / $span_y)}]
     }
+  }
+
+  # A port clamp goes back under its track, in its strip's row nearest the
+  # slice, so that the route from its slice pin to the port runs straight.
+  global clamp_tracks
+  dict for {inst x} $clamp_tracks {
+    lassign [dict get $boxes [owner_of $inst]] x1 y1 x2 y2
+    regexp {^slice(\d+)$} [owner_of $inst] -> slice
+    set y [expr {$slice < 4 ? $y2 - 0.27 : $y1}]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {round($y * $dbu)}]
   }
 
   # Other cells in a slice strip step out of it on the side away from the

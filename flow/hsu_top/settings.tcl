@@ -67,15 +67,18 @@ set region_density 0.35               ;# slice strips in the spine beside their 
 set port_cell_band 5.0                ;# um of spine rows beside a pin edge for the port cells
 set port_cell_shift 2.0               ;# um a port cell may stand off its track
 # Port buffers, clamps and crossing repeaters by role. A crossing's cell
-# drives about 105 um of spine and an output's buffer a slice side of M7.
+# drives about 105 um of spine and an output's buffer a slice side of M7,
+# both within the top's 200 ps share of a port path, which takes LVT.
 set port_cell_masters {
   input          BUFx2_ASAP7_75t_R
-  crossing       BUFx4_ASAP7_75t_R
-  repeater       BUFx2_ASAP7_75t_R
-  output         BUFx4_ASAP7_75t_R
+  crossing       BUFx6f_ASAP7_75t_L
+  repeater       BUFx2_ASAP7_75t_L
+  output         BUFx6f_ASAP7_75t_L
   clamp          AND2x2_ASAP7_75t_R
-  crossing_clamp AND2x4_ASAP7_75t_R
+  crossing_clamp AND2x6_ASAP7_75t_L
 }
+set read_buffer_master BUFx8_ASAP7_75t_L
+set read_buffer_room 1.3              ;# um from the row's end, the widest buffer and an endcap
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_routing_layer M4
