@@ -356,6 +356,24 @@ by their record in runs/.
        again on the unchanged models, whose grants fire in any order. Top
        setup at SS on these paths, at the top's next placement, is still
        to come.
+   * - DR-30
+     - On the placed top the first global placement put each north and south
+       port's buffer beside the north margin, and repair strung the south
+       slices' inputs through a north slice's strip, the east column and
+       back across the spine (-484.1 ps for ``rz_zpass[124]``, -414.52 ps
+       for ``pm_ready``, run top-place-views).
+     - serious
+     - Each north and south port's buffer, and a repeater beside the far pin
+       edge of each spine crossing, is placed and fixed in the spine row
+       under the port's M7 track before global placement. The clamps are
+       sized for the crossing that they drive and stay beside their pin
+       edge.
+     - Run top-port-cells: 4,428 port cells within 0.377 um of their tracks,
+       no south-slice input through the east column, worst port-to-slice
+       path -23.41 ps and placed WNS -174.05 ps at SS (ideal clocks). Run
+       top-bank-boxes: port to slice pin +58.39 ps, slice pin to port
+       -24.53 ps. Not yet covered: the top's timing with the tree on
+       global-route and extracted parasitics.
    * - DR-31
      - The L2 engine in the east column reached its spine request register
        and the far banks in one cycle (-208.35 ps at SS, run
@@ -403,3 +421,15 @@ by their record in runs/.
        the pin edge; the placement now pads every cell by a site on each
        side. Not yet covered: a detailed route to 0 markers within a session
        and sign-off's routing and DRC checks.
+   * - DR-34
+     - After the top's trunk tree on the resized floorplan 85 of the 1,716
+       ``clk`` port registers lay more than 30 ps from their mean at SS
+       (795.2 to 917.0 ps around 830.6 ps, run top-place-views).
+     - serious
+     - A register trunk gives each slice column and the east column a tree
+       of its own, each SRAM a leaf buffer of its own, far leaves a copy of
+       their branch, and the taps single-load stages up to the latest tree.
+     - Run top-port-registers: on its placement every port register within
+       20.6 ps of the mean at SS and 15.9 ps at FF, and on the scratch
+       placement of run top-clock-trunk 0 of 1,716 outside 30 ps at SS and
+       FF. Not yet covered: sign-off's clocks check on a routed top.
