@@ -247,6 +247,42 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 4,171
      - not run
      - 137,088 um2 with macros, 54%
+   * - slice-route-markers
+     - ``hsu_slice``, route database of slice-ready-skid (second adjustments), detailed route with a marker report per pass
+     - detailed route, pass 0 and part of pass 1
+     - as slice-ready-skid
+     - as slice-ready-skid
+     - as slice-ready-skid
+     - 0
+     - 23,227 after pass 0, 17,185 at 30% of pass 1 (stopped)
+     - 8,820 um2, 62%
+   * - top-port-cells
+     - ``hsu_top``, synthesis of top-place-views, port buffers and spine repeaters fixed under their M7 tracks (226a755)
+     - place
+     - -174.05
+     - -229.2
+     - not run
+     - not run
+     - not run
+     - 136,184 um2 with macros, 53%
+   * - top-port-registers
+     - ``hsu_top`` trunk tree with column and east trees (ca6322c), on the placement of top-place-views and on a scratch placement
+     - clock tree, hold repair
+     - not judged
+     - not judged
+     - before the fix 194 endpoints and 3 buffers, stopped at -58.54 ps; after it not run
+     - not run
+     - not run
+     - as the placements
+   * - top-bank-boxes
+     - ``hsu_top`` RTL with grant replicas, east-end engine registers and clamps closed at reset (b065f82), bank boxes across the SRAM pairs (1c1d433)
+     - place, global route estimate
+     - -145.01
+     - -169.4
+     - not run
+     - 19,039
+     - not run
+     - not recorded
 
 Records:
 
@@ -275,3 +311,7 @@ Records:
 - :doc:`top_clock_trunk`
 - :doc:`slice_view_timing`
 - :doc:`top_place_views`
+- :doc:`slice_route_markers`
+- :doc:`top_port_cells`
+- :doc:`top_port_registers`
+- :doc:`top_bank_boxes`

@@ -135,19 +135,19 @@ registers less the mean of the top's boundary and port registers.
      - trunks 19, SRAM 8, branch copies 5, tree balance 9, leaf balance 1, lead 6
    * - scan-input hold buffers
      - 763
-     - CTS_SCAN
+     - not run (the session stopped before repair on the new tree)
    * - hold repair
      - 194 endpoints, 3 buffers, stopped (RSZ-0064) at -58.54 ps
-     - CTS_HOLD
+     - not run (the session stopped before repair on the new tree)
    * - hold slack at SS and FF after repair
      - -13.16 ps, -57.39 ps
-     - CTS_HOLDSLACK
+     - not run (the session stopped before repair on the new tree)
    * - setup WNS at SS and FF after repair
      - -684.95 ps, -403.87 ps
-     - CTS_WNS
+     - not run (the session stopped before repair on the new tree)
    * - port registers at SS and FF after repair
      - 116 and 69 outside
-     - CTS_PORTS
+     - not run (the session stopped before repair on the new tree)
 
 Hold repair before the fix never finished its work: it found 194 endpoints,
 cycled for 230 iterations and gave up with 3 buffers. The worst endpoint was
