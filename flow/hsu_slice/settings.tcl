@@ -89,6 +89,12 @@ set repair_tns_percent 0
 set repair_iterations 300             ;# unbounded, repair ran 35 min for 4.9 ns of TNS at an unchanged WNS
 set hold_margin 15
 set scan_hold_buffer BUFx2_ASAP7_75t_R     ;# one on a scan input that misses hold across skewed groups
+# Hold on the port inputs took 1,424 BUFx2 chained up to five deep, 1,212 of
+# them within 20 um of the pin edge; legalized with padding they spread up to
+# 30 um from the pins and cost the inputs 264 ps of setup at SS. HB4xp67 gives
+# 2.5 times a BUFx2's delay at FF in 1.4 times its area, so hold repair takes
+# the hold cells instead.
+set hold_buffer_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ROUTING
 set route_repair_iterations 100        ;# repair on routed wires moved WNS by nothing in 300 iterations on the slice

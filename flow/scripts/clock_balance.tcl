@@ -224,3 +224,16 @@ proc buffer_scan_inputs {margin buffer_cell rounds} {
   }
   puts "scan hold buffers: $total"
 }
+
+# Hold repair takes the hold cells (HB*xp67) where a level's settings name
+# them, and only there: they are too weak for any other repair.
+proc repair_hold {margin iterations} {
+  global hold_buffer_cells
+  if {[info exists hold_buffer_cells]} {
+    unset_dont_use $hold_buffer_cells
+  }
+  repair_timing -hold -hold_margin $margin -max_iterations $iterations -verbose
+  if {[info exists hold_buffer_cells]} {
+    set_dont_use $hold_buffer_cells
+  }
+}

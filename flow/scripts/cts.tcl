@@ -27,7 +27,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 write_stage cts_setup
 source [file join $flow_dir clock_balance.tcl]
 buffer_scan_inputs $hold_margin $scan_hold_buffer 6
-repair_timing -hold -hold_margin $hold_margin -max_iterations $repair_iterations -verbose
+repair_hold $hold_margin $repair_iterations
 detailed_placement
 optimize_mirroring
 check_placement -verbose

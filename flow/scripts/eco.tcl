@@ -49,7 +49,8 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -max_iterations $route_repair_iterations -verbose
-repair_timing -hold -hold_margin 0 -max_iterations $route_repair_iterations -verbose
+source [file join $flow_dir clock_balance.tcl]
+repair_hold 0 $route_repair_iterations
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} {
     $inst setPlacementStatus LOCKED

@@ -38,7 +38,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 global_route -start_incremental
 source [file join $flow_dir clock_balance.tcl]
 buffer_scan_inputs $hold_margin $scan_hold_buffer 6
-repair_timing -hold -hold_margin $hold_margin -max_iterations $route_repair_iterations -verbose
+repair_hold $hold_margin $route_repair_iterations
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file route_congestion_timing.rpt]
 check_placement -verbose
