@@ -248,6 +248,20 @@ SLICE_LEF ?= $(SLICE_VIEW_DIR)/hsu_slice.lef
 SLICE_LIB ?= $(SLICE_VIEW_DIR)/hsu_slice_ss.lib
 SLICE_VIEWS = SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB=$(abspath $(SLICE_LIB)) \
   SLICE_VIEW_DIR=$(abspath $(dir $(SLICE_LIB)))
+SLICE_PLACED_FILES = $(SLICE_LEF) $(SLICE_LIB) $(dir $(SLICE_LIB))hsu_slice_ff.lib
+
+# The top reads the slice only through views that the slice flow has already
+# written. They are not prerequisites, since their rules would start the
+# slice's own placement or route. A stage stops on a missing view instead.
+define slice_views_present
+	@missing=0; for file in $(1); do \
+	  if [ ! -s $$file ]; then echo "slice view missing: $$file" >&2; missing=1; fi; \
+	done; \
+	if [ $$missing = 1 ]; then \
+	  echo "write the slice's views first (views-slice, views-tree-slice, views-final-slice) or name their folder" >&2; \
+	  exit 1; \
+	fi
+endef
 
 TOP_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
   WORK_HOME=$(abspath $(TOP_BUILD)) NUM_CORES=$(NUM_CORES) \
@@ -265,7 +279,8 @@ scan-top: $(TOP_BUILD)/scan.odb
 place-top: $(TOP_BUILD)/place.odb
 
 $(TOP_BUILD)/synth.stamp: FORCE
-	$(call stamp,$(TOP_CONFIG) $(TOP_RTL) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB))
+	$(call slice_views_present,$(SLICE_PLACED_FILES))
+	$(call stamp,$(TOP_CONFIG) $(TOP_RTL) $(TOP_SDC) $(SLICE_PLACED_FILES))
 
 $(TOP_BUILD)/synth.odb: $(TOP_BUILD)/synth.stamp
 	$(TOP_ORFS) clean_synth
@@ -314,26 +329,30 @@ $(TOP_BUILD)/stitch.v: $(TOP_BUILD)/stitch.odb
 
 # Clock tree, repair against the built tree, global and detailed route
 # From the tree on, the top times the slices by views with their own tree:
-# the routed slice's, unless another folder is named.
+# the routed slice's, unless another folder is named (views_tree from the
+# slice's global route lets the top's tree start before the slice is routed).
 SLICE_TREE_VIEWS ?= $(SLICE_FINAL_VIEW_DIR)
 SLICE_TREE_FILES = $(foreach corner,ss ff,$(SLICE_TREE_VIEWS)/hsu_slice_$(corner).lib \
   $(SLICE_TREE_VIEWS)/hsu_slice_$(corner).latency)
 TOP_TREE_STAGE = LEVEL=hsu_top BUILD_DIR=$(TOP_BUILD) SLICE_VIEW_DIR=$(abspath $(SLICE_TREE_VIEWS)) \
   $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(TOP_BUILD)/logs/$(1).log $(2)
 
-$(TOP_BUILD)/clock_tree.stamp: FORCE $(SLICE_TREE_FILES)
+$(TOP_BUILD)/clock_tree.stamp: FORCE
+	$(call slice_views_present,$(SLICE_TREE_FILES))
 	$(call tree_stamp,flow/hsu_top/settings.tcl,flow/scripts/load.tcl flow/hsu_top/legalize.tcl flow/hsu_top/clock_tree.tcl flow/scripts/clock_balance.tcl $(SLICE_TREE_FILES))
 
 $(TOP_BUILD)/clock_tree.odb: $(TOP_BUILD)/stitch.odb $(TOP_BUILD)/clock_tree.stamp
 	$(call TOP_TREE_STAGE,clock_tree,flow/hsu_top/clock_tree.tcl)
 
-$(TOP_BUILD)/cts.stamp: FORCE $(SLICE_TREE_FILES)
+$(TOP_BUILD)/cts.stamp: FORCE
+	$(call slice_views_present,$(SLICE_TREE_FILES))
 	$(call tree_stamp,flow/hsu_top/settings.tcl,flow/scripts/load.tcl flow/hsu_top/legalize.tcl flow/scripts/cts.tcl flow/scripts/clock_balance.tcl $(TOP_SDC) $(SLICE_TREE_FILES))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/clock_tree.odb $(TOP_BUILD)/cts.stamp
 	$(call TOP_TREE_STAGE,cts,flow/scripts/cts.tcl)
 
-$(TOP_BUILD)/route.stamp: FORCE $(SLICE_TREE_FILES)
+$(TOP_BUILD)/route.stamp: FORCE
+	$(call slice_views_present,$(SLICE_TREE_FILES))
 	$(call stamp,$(TOP_SETTINGS) flow/scripts/route.tcl flow/scripts/route_layers.tcl flow/scripts/clock_balance.tcl $(TOP_SDC) $(SLICE_TREE_FILES))
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.stamp
@@ -345,14 +364,16 @@ $(TOP_BUILD)/detail_route.stamp: FORCE
 $(TOP_BUILD)/detail_route.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/detail_route.stamp
 	$(call TOP_TREE_STAGE,detail_route,flow/scripts/detail_route.tcl)
 
-$(TOP_BUILD)/final.stamp: FORCE $(SLICE_TREE_FILES)
+$(TOP_BUILD)/final.stamp: FORCE
+	$(call slice_views_present,$(SLICE_TREE_FILES))
 	$(call stamp,$(TOP_SETTINGS) flow/scripts/eco.tcl flow/scripts/route_layers.tcl $(TOP_SDC) $(SLICE_TREE_FILES))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/detail_route.odb $(TOP_BUILD)/final.stamp
 	$(call TOP_TREE_STAGE,eco,flow/scripts/eco.tcl)
 
 # The slices go in as instances of the routed slice's GDS.
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(SLICE_BUILD)/final.gds flow/scripts/stream.sh
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/scripts/stream.sh
+	$(call slice_views_present,$(SLICE_BUILD)/final.gds)
 	STREAM_LEFS="$(abspath $(SLICE_LEF)) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef" \
 	STREAM_GDS="$(abspath $(SLICE_BUILD)/final.gds)" \
 	  flow/scripts/stream.sh hsu_top $(TOP_BUILD) $(TOP_BUILD)/final.def $@
@@ -428,7 +449,11 @@ signoff:
 signoff-slice: $(SLICE_BUILD)/final.gds views-final-slice
 	signoff run signoff/hsu_slice.toml --record
 
-signoff-top: $(TOP_BUILD)/final.gds views-final-top signoff-slice
+# The top's stages take the slice's views as they stand, so the slice and its
+# placed views are built first.
+signoff-top: signoff-slice
+	$(MAKE) views-slice
+	$(MAKE) $(TOP_BUILD)/final.gds views-final-top
 	signoff run signoff/hsu_top.toml --record
 
 own-checks: check-slices-off check-bist check-xcheck check-test-mode check-scan-slice check-scan-top \
