@@ -399,6 +399,15 @@ image-top: $(TOP_BUILD)/place.odb
 	IMAGE_DEF=$(TOP_BUILD)/place.def IMAGE_PNG=$(TOP_BUILD)/place.png $(SLICE_VIEWS) \
 	  IMAGE_GROUPS=$(TOP_BUILD)/reports/place_groups.txt klayout -zz -r flow/hsu_top/image.py
 
+# Congestion markers by direction and overflow over the macros, from a
+# congestion report that the region summary has read (global_route_congestion
+# by default, route_congestion after the route stage).
+CONGESTION_REPORT ?= global_route_congestion.rpt
+.PHONY: congestion-image-top
+congestion-image-top:
+	CONGESTION_BOXES=$(TOP_BUILD)/reports/$(CONGESTION_REPORT).boxes.txt \
+	  CONGESTION_PNG=$(TOP_BUILD)/$(basename $(CONGESTION_REPORT)).png klayout -zz -r flow/hsu_top/congestion_image.py
+
 early-top: $(TOP_BUILD)/place.odb
 	signoff run signoff/hsu_top.toml --early $< --out $(TOP_BUILD)/early
 

@@ -2,7 +2,8 @@
 # Sums the overflow of the router's congestion markers by where each lies:
 # over a north or south slice, over an SRAM, in the spine, a channel, the
 # edge margins or the east column, and then over each bank's SRAM. Writes
-# REPORT.regions.txt beside the report.
+# REPORT.regions.txt beside the report, and REPORT.boxes.txt with the macros
+# and markers for the congestion picture.
 proc congestion_by_region {report} {
   global slice_master sram_master
   set block [ord::get_db_block]
@@ -36,9 +37,17 @@ proc congestion_by_region {report} {
   set totals [dict create]
   set by_bank [dict create]
   set markers 0
+  set boxes [open $report.boxes.txt w]
+  foreach box $slices {
+    puts $boxes "slice [lrange $box 0 3]"
+  }
+  foreach box $srams {
+    puts $boxes "sram [lrange $box 0 3]"
+  }
   foreach {all type overflow x1 y1 x2 y2} [regexp -all -inline \
     {violation type: (\w+) congestion\n[^\n]*\n\s*comment: [^\n]*overflow:(\d+)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
     incr markers
+    puts $boxes "[string tolower $type] $x1 $y1 $x2 $y2 $overflow"
     set x [expr {($x1 + $x2) / 2}]
     set y [expr {($y1 + $y2) / 2}]
     set region ""
@@ -68,6 +77,7 @@ proc congestion_by_region {report} {
     }
     dict incr totals "$type, $region" $overflow
   }
+  close $boxes
   set matched [regexp -all {violation type:} $text]
   if {$matched != $markers} {
     error "$report: [expr {$matched - $markers}] of $matched markers not read"
