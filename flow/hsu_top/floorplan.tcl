@@ -65,22 +65,21 @@ foreach inst $slices {
 }
 
 # CROSSBAR
-# Every slice's request bus and the L2 engine's, and every bank's read data,
-# grant and owner bits, cross the middle of the spine and pass an SRAM.
-set request_bits 0
-foreach mterm [$slice_cell getMTerms] {
-  if {[string match st_req_* [$mterm getName]]} {
-    incr request_bits
-  }
-}
-set read_bits 0
+# Every requester's spine request register and every bank's read data and
+# read-owner bits cross the middle of the spine and pass an SRAM. A request
+# carries a bank line for each bank, the word address, the data and a write
+# bit. Grants do not cross, since each requester's replica of the arbiters
+# makes them beside it.
+set sram_pins [dict create]
 foreach mterm [$sram_cell getMTerms] {
-  if {[string match rd_out* [$mterm getName]]} {
-    incr read_bits
+  if {[regexp {^(addr_in|wd_in|rd_out)} [$mterm getName] -> pin]} {
+    dict incr sram_pins $pin
   }
 }
 set requesters [expr {[llength $slices] + 1}]
-set crossbar_nets [expr {$requesters * $request_bits + [llength $srams] * ($read_bits + 2 * $requesters)}]
+set request_bits [expr {[llength $srams] + [dict get $sram_pins addr_in] + [dict get $sram_pins wd_in] + 1}]
+set read_bits [dict get $sram_pins rd_out]
+set crossbar_nets [expr {$requesters * $request_bits + [llength $srams] * ($read_bits + $requesters)}]
 
 # OUTLINE
 # x positions sit on a common multiple of the site and the M5 and M7

@@ -21,6 +21,16 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 remove_buffers
 buffer_ports -inputs -outputs
+
+# TIE CELLS
+# Synthesis leaves one cell of each kind for the whole die, and the net of
+# the tie-high reached the isolation flops' unused reset and both reset
+# synchronizers across the spine with a 3.6 ns edge. Each load gets a tie
+# cell of its own, which the placer then puts beside it.
+foreach {cell port} {TIEHIx1_ASAP7_75t_R H TIELOx1_ASAP7_75t_R L} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
 source [file join $project_dir flow hsu_top port_cells.tcl]
 global_placement -timing_driven -density $place_density
 write_stage place_spread

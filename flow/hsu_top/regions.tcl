@@ -191,19 +191,21 @@ dict for {slice box} $slice_boxes {
     dict set boxes slice$slice [list $x1 $bottom $x2 [expr {$bottom + $height}]]
   }
 }
-# A bank's logic sits across its SRAM pair, above it for the even bank and
-# below it for the odd one, and reaches its pins down the logic column
-# between the pair. Beside the SRAMs only M6 runs horizontally, and a bank
-# multiplexer there would draw the request buses of all nine requesters
-# over every SRAM of the row.
+# A bank's logic sits over the logic column between its SRAM pair, above
+# the pair for the even bank and below it for the odd one, and reaches its
+# SRAM's pins straight down the column. Beside the SRAMs only M6 runs
+# horizontally, and a bank multiplexer there would draw the request buses of
+# all nine requesters over every SRAM of the row. A box across the whole
+# pair left the multiplexers 15 to 30 um from the column, so that their
+# outputs crossed the partner's SRAM.
 dict for {bank box} $sram_boxes {
   lassign $box x1 y1 x2 y2
   lassign [dict get $sram_boxes [expr {$bank ^ 1}]] partner_x1 partner_y1 partner_x2 partner_y2
-  set left [expr {min($x1, $partner_x1)}]
-  set right [expr {max($x2, $partner_x2)}]
+  set left [expr {min($x2, $partner_x2)}]
+  set right [expr {max($x1, $partner_x1)}]
   set area [dict get $member_area bank$bank]
   set height [expr {ceil($area / $region_density / ($right - $left) / $row_height) * $row_height}]
-  set centre [expr {($x1 + $x2) / 2}]
+  set centre [expr {($left + $right) / 2}]
   if {$bank % 2 == 0} {
     set bottom [row_edge $centre $y2 above]
     dict set boxes bank$bank [list $left $bottom $right [expr {$bottom + $height}]]
@@ -214,11 +216,12 @@ dict for {bank box} $sram_boxes {
 }
 
 # The L2 engine's spine registers and grant replica sit at the spine's east
-# end, level with the even banks' logic and as wide.
+# end, level with the even banks' logic and as wide as an SRAM pair.
 if {[dict exists $members engine]} {
   lassign [dict get $boxes bank0] x1 y1 x2 y2
+  set pair_width [expr {[lindex [dict get $sram_boxes 1] 2] - [lindex [dict get $sram_boxes 0] 0]}]
   set left [tcl::mathfunc::max {*}[lmap box [dict values $slice_boxes] {lindex $box 2}]]
-  set right [expr {$left + $x2 - $x1}]
+  set right [expr {$left + $pair_width}]
   set height [expr {ceil([dict get $member_area engine] / $region_density / ($right - $left) / $row_height) * $row_height}]
   dict set boxes engine [list $left $y1 $right [expr {$y1 + $height}]]
 }
@@ -256,8 +259,23 @@ dict for {owner box} $boxes {
   }
 }
 
-# Each group keeps its members' order from global placement, scaled into
-# its region, so that legalization only settles them locally.
+# Each group keeps its members' order from global placement and spreads
+# evenly over its region, by rank in x and in y, so that legalization only
+# settles them locally. Scaled by their span instead, most members of a
+# group fell within a few microns of each other and were legalized into a
+# dense pile at one end of the box.
+proc spread {positions low size} {
+  set order [lsort -integer -indices $positions]
+  set count [llength $positions]
+  set spread [lrepeat $count 0]
+  set rank 0
+  foreach index $order {
+    lset spread $index [expr {round($low + ($rank + 0.5) * $size / $count)}]
+    incr rank
+  }
+  return $spread
+}
+
 proc move_into_regions {} {
   global boxes members dbu
   dict for {owner cells} $members {
@@ -269,15 +287,10 @@ proc move_into_regions {} {
       lappend xs $x
       lappend ys $y
     }
-    set low_x [tcl::mathfunc::min {*}$xs]
-    set low_y [tcl::mathfunc::min {*}$ys]
-    set span_x [expr {max([tcl::mathfunc::max {*}$xs] - $low_x, 1)}]
-    set span_y [expr {max([tcl::mathfunc::max {*}$ys] - $low_y, 1)}]
-    set width [expr {($x2 - $x1) * $dbu - 1000}]
-    set height [expr {($y2 - $y1) * $dbu - 300}]
+    set xs [spread $xs [expr {$x1 * $dbu}] [expr {($x2 - $x1) * $dbu - 1000}]]
+    set ys [spread $ys [expr {$y1 * $dbu}] [expr {($y2 - $y1) * $dbu - 300}]]
     foreach inst $cells x $xs y $ys {
-      $inst setLocation [expr {round($x1 * $dbu + ($x - $low_x) * $width / $span_x)}] \
-        [expr {round($y1 * $dbu + ($y - $low_y) * $height / $span_y)}]
+      $inst setLocation $x $y
     }
   }
 
