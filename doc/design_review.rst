@@ -220,8 +220,8 @@ by their record in runs/.
      - serious
      - The spine is sized from the crossbar, now at most 55% of the router's
        tracks at an SRAM's cut (DR-27).
-     - Top floorplan (1,358 nets, 104.49 um spine, die 732.672 x 366.390 um)
-       and the top's global route through the SRAMs (run top-spine-tracks).
+     - Top floorplan (1,313 nets, 101.79 um spine, die 727.488 x 363.690 um)
+       and the top's global route through the SRAMs (run top-region-spread).
    * - DR-18
      - On a macro tree the slices were clocked too late to cover their
        insertion, and hold repair stopped at 9,575 buffers (run
@@ -320,7 +320,10 @@ by their record in runs/.
        top_spine_raw_tracks), and a top global route with no overflow over
        the SRAMs or in the spine. Run top-spine-tracks: 2,473 tracks, 54.9%,
        104.49 um; global route 4,123, of it 1,466 over the SRAMs (1,316 over
-       one bank's SRAM) and 544 in the spine, so not yet met.
+       one bank's SRAM) and 544 in the spine, so not yet met. Run
+       top-region-spread, counted without grants: 2,388 tracks, 55.0%,
+       101.79 um; global route 1,331, of it 10 over the SRAMs and 4 in the
+       spine.
    * - DR-28
      - After global route the slice's worst paths ran from ``pm_ready``,
        which arrives 700 ps into the cycle, through the pass-mask buffer's

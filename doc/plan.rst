@@ -219,8 +219,8 @@ replica.
    * - L2 engine
      - ``u_engine_request``
      - ``u_engine_grant``
-     - at the spine's east end, with ``u_engine_response``; the placement
-       regions do not hold these yet
+     - at the spine's east end, with ``u_engine_response``, in a box of
+       their own level with the even banks' logic
 
 Miss latency
 ~~~~~~~~~~~~
@@ -478,31 +478,38 @@ slices is placed R0 with its pins facing south, and the south row MX with its
 pins facing north. With a slice side ``s``, a spine height ``h`` and 6 um edge
 margins, the height is ``2s + h + 12`` and the east column's width ``e`` sets
 the ratio. The slices' x origins sit on a 1.728 um grid, a common multiple of
-the site and the M5 and M7 pitches. At ``s = 124.74`` um and ``h = 104.49`` um
-the die is 732.672 x 366.390 um, a ratio of 2.000, with 11.772 um channels
-and ``e = 184.572`` um (run top-spine-tracks).
+the site and the M5 and M7 pitches. At ``s = 124.74`` um and ``h = 101.79`` um
+the die is 727.488 x 363.690 um, a ratio of 2.000, with 11.772 um channels
+and ``e = 179.388`` um (run top-region-spread).
 
-The spine height comes from the crossbar. Every slice's request bus and the
-L2 engine's, and every bank's read data, grants and owner bits, 1,358 nets in
-the synthesized netlist, run along the spine and past every SRAM, which
-blocks M1 to M4 over its 42 um. M2 belongs to the cells in the spine rows, so
+The spine height comes from the crossbar. Every slice's spine request
+register and the L2 engine's, and every bank's read data and read-owner
+bits, run along the spine and past every SRAM, which blocks M1 to M4 over its
+42 um. A request carries a bank line for each bank, the word address, the
+data and the write bit (81 nets), and a bank sends 64 data bits and an owner
+bit for each of the nine requesters, 1,313 nets in all. Grants do not cross
+the spine, since each requester's replica makes its own. M2 belongs to the cells in the spine rows, so
 the crossbar is counted on M4 beside the SRAM and on M6 across the spine, on
 the tracks that the global router is given there. These are the tracks of
 each 0.57 um gcell less those beside the M6 straps, derated by the router's
 layer adjustment (0.15 on M4, 0.1 on M6) and rounded down per gcell. The
 SRAMs' pin access and the bank logic between each pair also take M4 beside
 the SRAMs, so the crossbar may take at most 55% of these tracks. At
-104.49 um an SRAM's cut keeps 1,082 tracks on M4 and 1,391 on M6, and the
-crossbar takes 54.9% of them (run top-spine-tracks). The 81.54 um spine of
+101.79 um an SRAM's cut keeps 1,035 tracks on M4 and 1,353 on M6, and the
+crossbar takes 55.0% of them (run top-region-spread). The 81.54 um spine of
 run top-spine, sized at 65% of the raw tracks, left the crossbar 76.9% of
 the router's tracks, and global routing overflowed over the SRAMs and in the
 spine. The floorplan prints these figures and stops when the share is above
 55%.
 
 The spine holds the eight SRAMs upright in a row, R0 and MY in pairs with
-their pin edges facing a shared logic column, with the bank arbiters, the
-per-slice request and response registers, and the clamps beside each slice's
-pin edge. The east column holds
+their pin edges facing a shared logic column. Each bank's arbiter, input
+multiplexers and read-owner register sit over that column, above the pair
+for the even bank and below it for the odd one, so that the request buses
+pass the SRAMs above and below them, where M4 is free, and the multiplexers
+reach the SRAM pins straight down the column. Each slice's request and
+response registers, grant replica, isolation flop and clamps sit in a strip
+beside its pin edge. The east column holds
 the L2 engine, the register file, the sequencer and the BIST controller, next
 to the east-edge ports.
 

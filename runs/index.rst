@@ -247,6 +247,24 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 4,171
      - not run
      - 137,088 um2 with macros, 54%
+   * - top-bank-boxes-rerun
+     - ``hsu_top`` at 1c1d433 (flow of 54a1f6c), slice views of the placed 124.74 um slice (df7667f)
+     - place, global route estimate
+     - -120.20
+     - -127.4
+     - not run
+     - 4,093
+     - not run
+     - 137,347 um2 with macros, 54%
+   * - top-region-spread
+     - as top-bank-boxes-rerun, flow of 951eca2 (spine 101.79 um)
+     - place, global route estimate
+     - -139.35
+     - -135.5
+     - not run
+     - 1,331
+     - not run
+     - 137,284 um2 with macros, 55%
 
 Records:
 
@@ -275,3 +293,5 @@ Records:
 - :doc:`top_clock_trunk`
 - :doc:`slice_view_timing`
 - :doc:`top_place_views`
+- :doc:`top_bank_boxes_rerun`
+- :doc:`top_region_spread`
