@@ -283,6 +283,24 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 19,039
      - not run
      - not recorded
+   * - top-bank-boxes-rerun
+     - ``hsu_top`` at 1c1d433 (flow of 54a1f6c), slice views of the placed 124.74 um slice (df7667f)
+     - place, global route estimate
+     - -120.20
+     - -127.4
+     - not run
+     - 4,093
+     - not run
+     - 137,347 um2 with macros, 54%
+   * - top-region-spread
+     - as top-bank-boxes-rerun, flow of 951eca2 (spine 101.79 um)
+     - place, global route estimate
+     - -139.35
+     - -135.5
+     - not run
+     - 1,331
+     - not run
+     - 137,284 um2 with macros, 55%
 
 Records:
 
@@ -315,3 +333,5 @@ Records:
 - :doc:`top_port_cells`
 - :doc:`top_port_registers`
 - :doc:`top_bank_boxes`
+- :doc:`top_bank_boxes_rerun`
+- :doc:`top_region_spread`
