@@ -17,95 +17,76 @@ spine logic in its coloured strip along its pin edge, and the east column.
 
 ## Targets
 
-Figures come from the runs named in `runs/index.rst`, on the flow of
-commits up to 8241a1e, the slice RTL of a3b79aa (frozen) and the top RTL of
-dc1635d. Nothing is signed off yet: neither level has a GDS or a whole
-`signoff` run. The slice has run to global route and through one pass of its
-detailed route; the top has been placed on its resized floorplan and routed
-globally there, and its trunk tree has run on a scratch placement.
+Nothing is signed off: neither level has had a whole `signoff` run, and
+neither has a GDS. Figures come from the runs named in `runs/index.rst`.
+The slice RTL is frozen at a3b79aa and the top RTL stands at 5f0c006; the
+flow figures below come from commits up to the hold cells (run slice-hold-cells) (slice) and
+run top-region-spread (top).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| setup and hold in func, func_off, shift at SS and FF | met | slice after global route: WNS -42.12 ps, TNS -1.20 ns at SS, hold +36.27 ps at SS and -7.96 ps at FF (flow estimate); top placed on the corrected slice views: -414.52 ps, TNS -270.2 ns at SS with ideal clocks | slice-ready-skid, top-place-views | open |
-| registers on port paths within 30 ps of their mean | sign-off's clocks check at ASAP7 | slice after global route: 442.2 to 485.8 ps around 460.3 ps at SS, 206.6 to 236.3 ps around 221.5 ps at FF; top's `clk` port registers 107.1 ps above their mean at SS on a scratch placement | slice-ready-skid, top-clock-trunk | slice met in the flow; top open |
-| slice and top registers across a slice boundary within 30 ps | the plan's window, SS and FF | 2.5 to 9.7 ps at SS and -0.9 to +4.9 ps at FF after the tree on the resized floorplan, before repair | top-place-views | met in the flow before repair |
+| slice setup at SS | met (0 ps, 5% OCV) | WNS -12.15 ps, TNS -0.156 ns after global route (flow estimate) | slice-hold-cells | open |
+| slice hold at SS and FF | met | -7.92 ps at SS, -24.76 ps at FF after global route | slice-hold-cells | open |
+| slice port registers within 30 ps of their mean | sign-off's clocks check | 440.8 to 477.8 ps around 455.6 ps at SS, 206.8 to 237.9 ps around 219.1 ps at FF | slice-hold-cells | met in the flow |
+| slice global route | no overflow | 0 | slice-hold-cells | met |
+| slice detailed route | no marker | not finished | slice-hold-cells | open |
+| slice die area | at most 15,561 um2 (locked goal) | 124.74 um square, 15,560 um2 | slice-hold-cells | met |
+| top setup at SS | met | placed, ideal clocks: WNS -120.20 ps on the 124.74 um slice views | top-bank-boxes-rerun | open |
+| top global route | no overflow | 1,331, all but 23 of it over the south slices' M7 | top-region-spread | open |
+| top `clk` port registers within 30 ps of their mean | sign-off's clocks check | 0 of 1,716 outside at SS and FF on a scratch placement | top-port-registers | open on the flow's placement |
+| slice and top registers across a slice boundary | within 30 ps, SS and FF | -13.8 to -8.4 ps at SS, +3.6 to +8.1 ps at FF | top-port-registers | met in the flow before repair |
 | SLVT share of cells | at most 28% | 0.00% (RVT and LVT only) | own-checks | met on the earlier routed slice and placed top |
-| idle standard-cell power | at most 15% of full load | slice 12.57% on an earlier tree | own-checks | not measured on the new tree; top not run |
-| static IR drop, VDD and VDD_SW | at most 3% at 1.25x peak, SRAMs at 3 mW | top alone estimated at 4.14% and 2.06% on the first floorplan | top-provisional | open |
-| slices-off four-state run | no unknown at top flops or outputs | 0 unknowns and the regulator handshake in order on RTL and on the synthesized, placed and stitched top | top-isolation-bist | open until the routed netlist |
-| control outputs known after reset | no unknown | 0 unknowns on the top and slice RTL, `l2_req_write` now reset | `make check-xcheck` | met on RTL |
-| store BIST on the final netlist | passes | passes on all eight banks and flags exactly the banks with a stuck bit, on RTL and on the synthesized, placed and stitched top | top-isolation-bist | open until the routed netlist |
-| throughput | at least 126 samples per clock | 128.00 | bench `+test=workload` | met on RTL |
-| mutants | at least 85%, control at least 70% | slice 30 of 30 (100%), control 19 of 20 (95%); top 29 of 30 (96.7%), control 18 of 20 (90%) | function runs of both levels on 79374b0 | met; survivors listed below |
+| idle standard-cell power | at most 15% of full load | slice 12.57% on an earlier tree | own-checks | not measured on the present tree; top not run |
+| static IR drop, VDD and VDD_SW | at most 1.2% a level; combined at most 3% at 1.25x peak | top alone estimated at 4.14% and 2.06% on the first floorplan | top-provisional | open |
+| slices-off four-state run | no unknown at top flops or outputs, unknown slice outputs from time 0 | 0 unknowns on the top RTL with the clamps closed by `rst_n` | `tests/slices_off/run.sh rtl` on 63237b3 | open until the routed netlist |
+| control outputs known after reset | no unknown | 0 unknowns on the top and slice RTL | `make check-xcheck` | met on RTL |
+| store BIST on the final netlist | passes, fails on a planted fault | passes on all eight banks and flags exactly the banks with a stuck bit, on RTL and on the synthesized, placed and stitched top | top-isolation-bist | open until the routed netlist |
+| throughput | at least 126 samples per clock | 128.00 | top function run on 6f8642b (RTL 5f0c006) | met on RTL |
+| bench | every run passes | 16 of 16 | top function run on 6f8642b | met on RTL |
+| coverage | lines and branches | top 99.83% of lines, 99.80% of branches; slice 100% and 100% | top function run on 6f8642b; slice on 79374b0 | met |
+| mutants | at least 85%, control at least 70% | top 29 of 30 (96.7%), control 18 of 20 (90%); slice 30 of 30, control 19 of 20 | top function run on 6f8642b; slice on 79374b0 | met; survivors listed below |
 | slice cells | at most 1.5 x 48,000 (size_ratio) | 54,158 after synthesis, 1.13 x | slice-ready-skid | within the ratio |
 | top cells | at most 1.5 x 32,000 (size_ratio) | 36,617 placed on the 124 um slice, 1.14 x | top-124 | within the ratio |
-| slice detailed route | no marker | 29,574 after the first pass, not finished | slice-ready-skid | open |
-| top global route | no overflow | 4,171 on the resized spine with M7 open over the slices | top-place-views | open |
 
 ## Closed and open
 
-Closed: the interface note, the plan and the review table (DR-1 to DR-25,
+Closed: the interface note, the plan and the review table (DR-1 to DR-34,
 SR-1 to SR-6 and the model and bench findings); both Murphi models
 (`make model`); the bench at both levels, with back-pressure in eight
-`ready` patterns on every port that it drives, a stall on each port's first
-transfer after every reset and hold assertions on every valid/ready port of
-the top (`+test=backpressure`), coverage at 100% of the slice's lines and
-branches and 99.8% of the top's, and mutants at both levels (function runs
-on 79374b0); the slices-off, control-output and test-mode runs on RTL, and
-the slices-off and store BIST runs on the placed top (run
-top-isolation-bist); the integration note; scan stitching,
-with the slice's shift in Icarus and the top's through all 21 chains in
-Verilator in under five minutes (run top-scan-shift); the slice's pin slots
-and the top's floorplan from its wire counts, with their checks and faults.
+`ready` patterns on every port that it drives and hold assertions on every
+valid/ready port of the top; coverage and mutants at both levels; the
+slices-off check with unknown slice outputs from time 0 (it fails on clamps
+that wait for the clock, `tests/faults/slices_off_clamp_on_clock.patch`),
+the control-output and test-mode runs on RTL, and the slices-off and store
+BIST runs on the placed top (run top-isolation-bist); scan stitching, with
+the slice's shift in Icarus and the top's through all 21 chains in
+Verilator (run top-scan-shift); the slice's pin slots and the top's
+floorplan from its wire counts, with their checks and faults; the top's
+crossbar grant replicas (DR-29), the L2 engine's east-end registers (DR-31)
+and clamps closed by `rst_n` (DR-32), with bench, coverage and mutants rerun
+on them.
 
 Open:
 
-- The slice's first full pass (run slice-ready-skid). Its RTL gained a skid
-  register behind each ready input (DR-28), and its chains are stitched
-  after the tree by clock leaf with 578 lock-up latches (run
-  slice-scan-leaf), which cut the hold buffers from 7,140 to 1,049. After
-  global route it has no overflow, hold at FF misses by 7.96 ps and setup
-  at SS by 42.12 ps on the rasterizer inputs, whose port registers sit on a
-  branch that 5% OCV moves 44 ps early at SS and 57 ps late at FF against
-  the budget's reference. The first pass of its detailed route left 29,574
-  markers in 1 h 39 min and the second ran too slowly to finish, so global
-  route now sends more wire up to M5 and M6 (M6 8.9% to 17.0%), and the
-  detailed route on that database has not finished. The ECO stage, GDS,
-  final views and the whole `signoff` run follow it in `make signoff-slice`.
-- The top's global route, now run up to M8 with M8 closed so that M7 keeps
-  its tracks over the slices (DR-26, run top-m7-range: 367,111 to 54,259 on
-  one placement), and with the spine sized on the router's tracks (DR-27,
-  104.49 um, run top-spine-tracks), still overflows by 4,123, 1,316 of it
-  over one bank's SRAM where only M6 crosses.
-- The top's clock tree has a trunk along the spine (run top-clock-trunk,
-  307 hold buffers after it on a scratch placement). In the flow on the
-  resized floorplan it puts the top's registers 830.5 ps after the port at
-  SS and every slice boundary within 9.7 ps at SS and 4.9 ps at FF (run
-  top-place-views), but the top's `clk` port registers still spread up to
-  86.4 ps above their mean, and repair after the tree has not finished.
-- The top's setup (run top-place-views, ideal clocks): the south slices'
-  inputs detour through the east column because the port buffers are not
-  held in the spine strips (-414.52 ps), the crossbar's SRAM inputs miss by
-  200 ps, an arbiter's grant reaches the far requester's skid register in
-  the same cycle (-202.95 ps), and the L2 engine's spine request and the
-  `dc_wr_` outputs miss by about 200 ps. The slice views were also wrong in six ways, so every top
-  figure before run slice-view-timing misjudged the slice boundary (the
-  clock port's driving cell in every arc, no OCV in the check arcs, the
-  clock-tree path over every register rather than the port registers).
-  Inputs and latest outputs now agree with the slice's own timing within
-  6 ps. The earliest output arrival is still 12 to 34 ps late in the view,
-  so hold at top registers behind slice outputs is optimistic by that much
-  until flat timing judges it.
-- Detailed route, GDS and a whole `signoff` run at the top; the combined IR
-  drop and flat timing need both levels routed.
-- The slices-off check now drives the slice outputs unknown from time 0 and
-  fails on this RTL and on its synthesized and stitched netlists. The
-  isolation registers reset synchronously, so until the first clock edge of
-  `rst_n` the clamps pass the unpowered slices' unknowns to the slice ports
-  and into the spine's unreset skid entries (slices-off run notes, Case
-  caught). The power sequencer has no time-out on the regulator's handshake.
-- Mutant survivors, from the function runs on 79374b0, judged on the RTL
-  with the skid registers:
+- The slice's first full pass (issue: slice routed to GDS and signed off).
+  A site of padding on each side of every cell (DR-33) and hold repair with
+  the hold cells `HB4xp67` (run slice-hold-cells) give a global route with
+  no overflow, setup -12.15 ps at SS and hold -24.76 ps at FF. Its detailed route, ECO, GDS, final views and the whole `signoff` run are
+  the next steps of `make signoff-slice`; the detailed route on this
+  database had not finished at this commit.
+- The top's placement and global route (issue: top through global route).
+  Port cells are fixed under their M7 tracks (DR-30, run top-port-cells),
+  each bank's logic sits over its logic column, groups are spread by rank
+  and the spine is counted without grants (run top-region-spread). Global
+  route still overflows by 1,331, nearly all over the south slices, where
+  the router gives an M7 gcell beside a strap 0 to 4 of its 9 tracks. The
+  tree of run top-port-registers has not yet run on this placement, and
+  the gate for the top's detailed route (no overflow, WNS at SS at least
+  -50 ps with the tree) is not met. The top's RTL is not frozen.
+- Detailed route, GDS and a whole `signoff` run at both levels; the
+  combined IR drop and flat timing need both levels routed.
+- The power sequencer has no time-out on the regulator's handshake.
+- Mutant survivors, judged on the RTL:
   - Slice, `hsu_slice_queue.sv:269`, slot 11's load of `beats` from the
     forward held off. It differs only when a read response and a forward
     reach one slot in the same cycle. A forwarded quad sends no read, and a
@@ -116,22 +97,16 @@ Open:
     `head_forward`. `fwd_ready` already requires the slot not to be filled.
     Equivalent by reading.
   - Top, the test pin of slice 1's queue gate stuck at 1, and slice 7's
-    lanes gate enable stuck at 1. Each keeps a clock group running in idle
-    cycles. With both gates held open in every slice all 12 runs pass, and
-    in the back-pressure, storm and flush runs every slice output (each
-    `valid`, `ready` and `ctl_` output, and each payload under `valid`)
-    stays the same cycle by cycle. Only the `pm_` and `dc_wr` payload moves
-    while its `valid` is low, because the registers behind the gate reload
-    in idle cycles. The interface leaves payload free while `valid` is low,
-    and the RTL moves it hundreds of times in a run anyway. What remains is
-    clock power, which no RTL test sees.
-
-  The slice's earlier survivor in the merge's AND mask (`beat_and` bit 7
-  stuck at 0) is caught by the sweep run's mask check.
+    lanes gate enable stuck at 1 (`reset` stuck at 1 in its enable). Each
+    keeps a clock group running in idle cycles. With both gates held open
+    in every slice all runs pass, and every slice output (each `valid`,
+    `ready` and `ctl_` output, and each payload under `valid`) stays the
+    same cycle by cycle. Only the `pm_` and `dc_wr` payload moves while its
+    `valid` is low, which the interface leaves free. What remains is clock
+    power, which no RTL test sees.
 - The slice's RTL is frozen at a3b79aa (skid registers behind the ready
   inputs, DR-28); after it a slice RTL change needs a reason from a report,
-  a review finding or a failing test. The top's RTL is not frozen yet: that
-  follows the top's routed timing.
+  a review finding or a failing test.
 
 ## Layout
 
@@ -144,7 +119,7 @@ Open:
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
 | `scripts/` | floorplan check and the project's own metric and flat-timing checks |
 | `tests/` | the project's own four-state and scan-shift checks and their faults |
-| `signoff/` | sign-off configurations and the locked limits |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | plan, interface, [integration](doc/integration.rst), design review, protocol models |
 | `runs/` | run table and records |
 
