@@ -301,6 +301,24 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 1,331
      - not run
      - 137,284 um2 with macros, 55%
+   * - slice-padded
+     - ``hsu_slice`` a3b79aa, 124.74 um floorplan (df7667f), a site of padding on each side of every cell, density 0.78
+     - global route, 20% of the first detailed-route pass (stopped)
+     - -263.89
+     - -7,351
+     - +27.18 SS, +1.72 FF; 1,424 BUFx2 hold buffers
+     - 0
+     - not run to the end
+     - 8,746 um2, 61%
+   * - slice-hold-cells
+     - the same, hold repair with HB1xp67 to HB4xp67
+     - global route
+     - -12.15
+     - -0.156
+     - -7.92 SS, -24.76 FF; 359 HB4xp67, 12 BUFx4
+     - 0
+     - detailed route running at this commit
+     - 8,680 um2, 61%
 
 Records:
 
@@ -335,3 +353,4 @@ Records:
 - :doc:`top_bank_boxes`
 - :doc:`top_bank_boxes_rerun`
 - :doc:`top_region_spread`
+- :doc:`slice_hold_cells`
