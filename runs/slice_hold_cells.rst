@@ -105,3 +105,57 @@ smaller than the delay that a hold cell adds, and about 30 port input
 registers within 7 ps. They are left to the ECO stage and closure. The
 port registers stay within their 30 ps window (440.8 to 477.8 ps at SS,
 206.8 to 237.9 ps at FF).
+
+Detailed route
+--------------
+
+The route database went into the detailed route alone at 12 threads
+(``make detail-route-slice NUM_CORES=12``), with only short reports and the
+top's placement at 3 to 4 threads beside it. The first pass took
+1 h 18 min (14 h of CPU time, peak 19.5 GB) and left 22,917 markers, about
+as many as the unpadded database of run slice-route-markers (23,227 in
+1 h 59 min at 7 threads):
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0    474      0    581      0     50      0
+   EOL                  0    393      0     58      0    227      0     41      0      0
+   Metal Spacing      293   1387      0   2196      0   1031      0    463      0     33
+   Recheck              8   3064      0   2716      0   1298      0    347      0     30
+   Short                0    607     31    656     25    409     89    394      4     31
+   eolKeepOut           0   4314      0    372      0   1063      0    225      0      6
+   [INFO DRT-0199]   Number of violations = 22917.
+
+``scripts/drc_markers.py`` on the pass's report and the route database's
+cell boxes classes them as follows. A marker counts for the pin-edge strip
+within 6 um of the pin edge, and beside a clock gate or lock-up latch within
+1 um of one:
+
+.. code-block:: text
+
+   by layer   M2 9765 (42.6%)   M3 5998 (26.2%)   M4 4029 (17.6%)   M5 1470 (6.4%)
+   by region  beside clock gate or latch 8335 (36.4%)   queue 6774 (29.6%)   cache 3103 (13.5%)
+              lanes 1570   merge 1547   input 669   store 588   decide 233   pin-edge strip 98
+   markers per 100 um2 of cells   queue 217.9   merge 150.3   cache 149.8   lanes 149.3
+                                  input 147.7   decide 114.1   store 103.4
+
+The pin-edge strip, which held the densest bins of the unpadded placement,
+now has 98 markers. Beside a clock gate the median is 16 markers within
+1 um of the cell, against 12 beside a sample of 500 ``SDFHx1`` and 7 beside
+``NAND2``, ``NOR2`` and inverters. The clock gates and latches (495 and 578
+cells) are spread through every unit, so their 1 um halo takes a third of
+all markers without being their cause. The markers are spread over the
+whole core in proportion to its cell density, densest in the queue's beat
+registers, and about a third of them are rechecks, which the router counts
+at the boundaries of its pass-0 clips (marker columns every 4 um in x).
+Padding moved the markers out of the pin-edge strip but did not lower
+their number. What is left follows the core's density of 61% with M2 and
+M3 at 67% and 68% of their global-route capacity, which the locked
+die-area goal leaves no room to lower by area.
+
+.. image:: images/slice_hold_cells_markers.png
+
+The picture draws each unit's cells in its colour (input, cache, decide,
+queue, lanes, merge, store) and the first pass's markers in black, with the
+pin edge at the bottom.
