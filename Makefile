@@ -246,7 +246,10 @@ TOP_RESULTS = $(TOP_BUILD)/results/asap7/hsu_top/base
 # The slices enter the top as macros, by the views that the slice flow writes.
 SLICE_LEF ?= $(SLICE_VIEW_DIR)/hsu_slice.lef
 SLICE_LIB ?= $(SLICE_VIEW_DIR)/hsu_slice_ss.lib
-SLICE_VIEWS = SLICE_LEF=$(abspath $(SLICE_LEF)) SLICE_LIB=$(abspath $(SLICE_LIB)) \
+# The top's own database takes the slice by a copy of its LEF whose M6
+# obstruction becomes a routing obstruction of the top (slice_abstract.py).
+TOP_SLICE_LEF = $(TOP_BUILD)/hsu_slice_top.lef
+SLICE_VIEWS = SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) SLICE_LIB=$(abspath $(SLICE_LIB)) \
   SLICE_VIEW_DIR=$(abspath $(dir $(SLICE_LIB)))
 SLICE_PLACED_FILES = $(SLICE_LEF) $(SLICE_LIB) $(dir $(SLICE_LIB))hsu_slice_ff.lib
 
@@ -280,9 +283,10 @@ place-top: $(TOP_BUILD)/place.odb
 
 $(TOP_BUILD)/synth.stamp: FORCE
 	$(call slice_views_present,$(SLICE_PLACED_FILES))
-	$(call stamp,$(TOP_CONFIG) $(TOP_RTL) $(TOP_SDC) $(SLICE_PLACED_FILES))
+	$(call stamp,$(TOP_CONFIG) $(TOP_RTL) $(TOP_SDC) $(SLICE_PLACED_FILES) flow/hsu_top/slice_abstract.py)
 
 $(TOP_BUILD)/synth.odb: $(TOP_BUILD)/synth.stamp
+	python3 flow/hsu_top/slice_abstract.py $(SLICE_LEF) $(TOP_SLICE_LEF)
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/synth.v

@@ -306,7 +306,11 @@ by their record in runs/.
      - Run top-m7-range (M7 resources 2,838,586 before and 4,122,802 after,
        overflow 54,259 on the same placement, no guide above M7). The guide
        check in the global route stages and the wire check in the detailed
-       route.
+       route. Up to M8 the router still blocked 5 of the 9 M7 tracks of a
+       gcell over any macro that obstructs M6, so the top takes the slice by
+       a copy of its LEF without that obstruction and obstructs M6 over each
+       slice itself. Run top-slice-m6: M7 resources 4,844,187 to 6,602,757
+       and overflow 1,331 to 18 on the same placement.
    * - DR-27
      - The spine was sized for the crossbar at 65% of the raw M4 and M6
        tracks through an SRAM, and the router's adjustments, the straps and

@@ -265,6 +265,15 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 1,331
      - not run
      - 137,284 um2 with macros, 55%
+   * - top-slice-m6
+     - as top-region-spread, flow of the commit that records it (slice M6 obstruction moved to the top)
+     - place, global route estimate
+     - -139.35
+     - -135.5
+     - not run
+     - 18
+     - not run
+     - 137,284 um2 with macros, 55%
 
 Records:
 
@@ -295,3 +304,4 @@ Records:
 - :doc:`top_place_views`
 - :doc:`top_bank_boxes_rerun`
 - :doc:`top_region_spread`
+- :doc:`top_slice_m6`

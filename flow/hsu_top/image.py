@@ -12,6 +12,8 @@ options.lefdef_config.lef_files = [
     os.environ["SLICE_LEF"],
 ]
 options.lefdef_config.produce_cell_outlines = True
+# The build folder holds the top's own copy of the slice LEF beside the DEF.
+options.lefdef_config.read_lef_with_def = False
 # The macros name a foreign layout, which is not read here: draw them from their LEF.
 options.lefdef_config.macro_resolution_mode = 1
 

@@ -14,6 +14,26 @@ set_wire_rc -signal -layer $signal_wire_layer
 # shift paths get hold repair with the functional ones. Sign-off holds it per mode.
 unset_case_analysis [get_ports scan_en]
 
+# SLICE OBSTRUCTIONS
+# The slice's abstract here has no M6 obstruction, so M6 over each slice is
+# obstructed by the top instead. Through the slice's own obstruction the
+# global router kept 4 of the 9 M7 tracks of a gcell over every slice.
+set block [ord::get_db_block]
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master} {
+    continue
+  }
+  foreach box [[$inst getMaster] getObstructions] {
+    if {[$box getTechLayer] eq $m6} {
+      error "[$inst getName]: the slice's abstract still obstructs M6"
+    }
+  }
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+puts "M6 obstructions over the slices: [llength [$block getObstructions]]"
+
 # GLOBAL PLACEMENT
 # buffer_ports and repair_design skip an input under case analysis, which
 # left test_mode unbuffered on every slice's clamps. It is freed for both
