@@ -266,7 +266,7 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - not run
      - 137,284 um2 with macros, 55%
    * - top-slice-m6
-     - as top-region-spread, flow of the commit that records it (slice M6 obstruction moved to the top)
+     - as top-region-spread, flow of 8b5fbf0 (slice M6 obstruction moved to the top)
      - place, global route estimate
      - -139.35
      - -135.5

@@ -67,6 +67,15 @@ pin edge and one gcell in slice 3's strip. The nets there are bank 6's
 read data, its multiplexer outputs and request lines, which meet at the
 SRAM's pin edge. They were not followed further.
 
+Clamps under their tracks
+-------------------------
+
+Every port clamp of this placement stands within 4.3 um in x of the output
+buffer fixed under its port's track, and slice 1's 177 crossing clamps
+within 1.9 um (read from the placed DEF). Run top-bank-boxes found them 70
+to 100 um away, before 1c1d433 put each clamp back under its track after
+the regions move the groups.
+
 Not run
 -------
 
