@@ -274,6 +274,15 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 18
      - not run
      - 137,284 um2 with macros, 55%
+   * - top-tree-m6
+     - placement of top-slice-m6 stitched, tree of ca6322c and 5a836c7, slice views from the slice's global route (363.2 ps at SS, 189.8 ps at FF)
+     - clock tree, repair
+     - -369.93 (``rst_n`` max delay), -361.43 on ``clk``
+     - -478.6
+     - +33.39 ps at SS, +9.41 ps at FF; 178 hold buffers and 115 on scan inputs
+     - not run
+     - not run
+     - 137,426 um2 with macros, 55%
 
 Records:
 
@@ -305,3 +314,4 @@ Records:
 - :doc:`top_bank_boxes_rerun`
 - :doc:`top_region_spread`
 - :doc:`top_slice_m6`
+- :doc:`top_tree_m6`
