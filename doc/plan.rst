@@ -547,8 +547,8 @@ none under a strap (runs top-spine and top-spine-tracks), and the floorplan
 stops on a pin off its track or under a strap.
 
 The global router keeps only 4 of the 9 M7 tracks of a gcell over a macro
-that obstructs M6, which overflowed the dc_ pin field over the south slices.
-The top's database therefore takes the slice by a copy of its LEF without
+that obstructs M6, which overflowed the ``dc_`` pin field over the south
+slices. The top's database therefore takes the slice by a copy of its LEF without
 the M6 obstruction and obstructs M6 over each slice itself, and the router
 then sees all of M7 less the straps (run top-slice-m6). The slice's own LEF
 stays in sign-off, the GDS and the hand-off views.
