@@ -276,11 +276,11 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 137,284 um2 with macros, 55%
    * - top-tree-m6
      - placement of top-slice-m6 stitched, tree of ca6322c and 5a836c7, slice views from the slice's global route (363.2 ps at SS, 189.8 ps at FF)
-     - clock tree, repair
-     - -369.93 (``rst_n`` max delay), -361.43 on ``clk``
+     - clock tree, repair, global route (repair on its wires not reached)
+     - -369.93 (``rst_n`` max delay), -361.43 on ``clk``, after the tree's repair
      - -478.6
      - +33.39 ps at SS, +9.41 ps at FF; 178 hold buffers and 115 on scan inputs
-     - not run
+     - 0
      - not run
      - 137,426 um2 with macros, 55%
 

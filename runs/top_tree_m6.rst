@@ -6,8 +6,7 @@ unchanged) ran in the flow on the stitched placement of run top-slice-m6,
 with the slice views written from the slice's global route on the 124.74 um
 floorplan (latency 363.2 ps at SS and 189.8 ps at FF, written at 14:33 UTC
 and copied into the build folder), at 3 threads. ``make route-top`` ran
-the tree, repair after it and, until the session ended, global route with
-repair.
+the tree, repair after it and the global route of the route stage.
 
 Tree
 ----
@@ -106,10 +105,33 @@ The worst setup paths were read:
 - Bank read data into the L2 engine's response register at the east end
   (-260.36 ps), the class that placement left at -139.35 ps.
 
+Global route after the tree
+---------------------------
+
+The route stage's global route on the repaired database left no overflow
+after five of its fifty extra iterations:
+
+.. code-block:: text
+
+   [INFO GRT-0102] Start extra iteration 5/50
+   Total         24859126       3657459           14.71%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2193886 um
+   [INFO GRT-0303] Global routing runtime = 00:06:25
+   Error: route.tcl, 23 /var/cache/babax-hsu/h_top/flow_top/reports/route_congestion.rpt missing
+
+The stage then stopped in its region summary, because the router writes no
+congestion report when it leaves no overflow. The summary now takes a
+missing report, or one older than every database in the build folder, as
+no overflow from this route. It was checked on a missing, a current and a
+stale report.
+
 Not run
 -------
 
-Global route with repair (``route``) was running when the session ended and
-was stopped, so the detailed-route gate (no overflow and WNS at SS of
--50 ps or better on global-route parasitics) was not measured. The
-project's clock report was not run on this database.
+The rest of the route stage (repair on global-route parasitics, hold repair
+and the stage's timing reports) was not reached, so the detailed-route gate,
+WNS at SS of -50 ps or better on global-route parasitics with the tree in,
+was not measured. It would not be met: the tree leaves 134 port registers
+outside the 30 ps window at SS, and the placement and repair figures above
+are far from -50 ps. The detailed route was not run. The project's clock
+report was not run on this database.

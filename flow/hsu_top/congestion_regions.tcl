@@ -28,12 +28,21 @@ proc congestion_by_region {report} {
   set spine_high [tcl::mathfunc::min {*}[lmap box $slices {expr {[lindex $box 4] eq "R0" ? [lindex $box 1] : 1e9}}]]
   set die_height [expr {[$die dy] / double($dbu)}]
 
-  if {![file exists $report]} {
-    error "$report missing"
+  # The router writes no report when it leaves no overflow. A report older
+  # than every database in the build folder comes from an earlier route and
+  # is not read.
+  set newest 0
+  foreach database [glob -nocomplain [file join [file dirname [file dirname $report]] *.odb]] {
+    set newest [expr {max($newest, [file mtime $database])}]
   }
-  set handle [open $report]
-  set text [read $handle]
-  close $handle
+  set text ""
+  if {[file exists $report] && [file mtime $report] >= $newest} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+  } else {
+    puts "$report: none from this route, so no overflow"
+  }
   set totals [dict create]
   set by_bank [dict create]
   set markers 0
