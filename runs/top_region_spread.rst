@@ -109,12 +109,14 @@ the dc_ pin field needs up to 6 (two routes for every 0.192 um pin slot).
 
 We probed the cause on copies of the placed database, each routed once
 without extra iterations. The 5 blocked tracks stayed when the slices' M7
-straps, the slice's M6 supply pins, its M6 obstruction or all its
-obstructions were removed, and when M8 was opened. With M7 as the top
-layer the router blocks all of M7 over the slices, as found in run
-top-m7-range. The global router's other engine (``-use_cugr``) reported
-11,502 of overflow on the same placement and was not pursued. The rule
-that blocks these tracks was not found.
+straps were removed and when M8 was opened, and with M7 as the top layer
+the router blocks all of M7 over the slices, as found in run top-m7-range.
+Removing the slice's M6 obstruction in the database changed nothing, but a
+later check showed that the removal itself had not taken effect, since the
+master's obstructions cannot be deleted there. Run top-slice-m6 repeated
+that probe with a copy of the slice LEF and found the M6 obstruction to be
+the cause. The global router's other engine (``-use_cugr``) reported 11,502
+of overflow on the same placement and was not pursued.
 
 Not run
 -------
