@@ -105,7 +105,7 @@ read back from the routed database, gives M7 a capacity of 9 tracks per
 gcell everywhere but blocks 5 of them over every slice, away from the
 straps as well as beside them. In the east column no track is blocked.
 The router therefore sees 4 M7 tracks per 0.57 um gcell over a slice, where
-the dc_ pin field needs up to 6 (two routes for every 0.192 um pin slot).
+the ``dc_`` pin field needs up to 6 (two routes for every 0.192 um pin slot).
 
 We probed the cause on copies of the placed database, each routed once
 without extra iterations. The 5 blocked tracks stayed when the slices' M7

@@ -49,8 +49,12 @@ six lead stages put the slices' registers beside the top's.
 The slices' registers lie within 30 ps of the top's at both corners, slice 5
 by 0.5 ps at SS. The top's port registers do not: 134 lie up to 36.2 ps
 above their mean at SS. The leaf balance only delays early leaves, so a
-late tail stays as it is. Which leaves carry the late registers was not
-read in this run.
+late tail stays as it is. Read again on the repaired database, with the
+clock wires estimated at the platform's figure rather than the stage's M5
+setting, every late port register is one of slice 6's request registers
+(``g_slice[6].u_request``), on the seven leaves ``clkbuf_leaf_15`` to
+``clkbuf_leaf_21`` of column 2's tree, in slice 6's strip at x = 282 to
+336 um. Why that branch of tap 2 arrives late was not read.
 
 Repair after the tree
 ---------------------
