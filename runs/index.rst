@@ -319,6 +319,24 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 0
      - detailed route running at this commit
      - 8,680 um2, 61%
+   * - top-slice-m6
+     - as top-region-spread, flow of 8b5fbf0 (slice M6 obstruction moved to the top)
+     - place, global route estimate
+     - -139.35
+     - -135.5
+     - not run
+     - 18
+     - not run
+     - 137,284 um2 with macros, 55%
+   * - top-tree-m6
+     - placement of top-slice-m6 stitched, tree of ca6322c and 5a836c7, slice views from the slice's global route (363.2 ps at SS, 189.8 ps at FF)
+     - clock tree, repair, global route (repair on its wires not reached)
+     - -369.93 (``rst_n`` max delay), -361.43 on ``clk``, after the tree's repair
+     - -478.6
+     - +33.39 ps at SS, +9.41 ps at FF; 178 hold buffers and 115 on scan inputs
+     - 0
+     - not run
+     - 137,426 um2 with macros, 55%
 
 Records:
 
@@ -354,3 +372,5 @@ Records:
 - :doc:`top_bank_boxes_rerun`
 - :doc:`top_region_spread`
 - :doc:`slice_hold_cells`
+- :doc:`top_slice_m6`
+- :doc:`top_tree_m6`
