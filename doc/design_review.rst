@@ -425,9 +425,12 @@ by their record in runs/.
        with its database saved between bounded runs.
      - Run slice-route-markers: 23,227 markers after pass 0 on the second
        adjustments, 44% on M2 at pin access, in cell bins of up to 99% at
-       the pin edge; the placement now pads every cell by a site on each
-       side. Not yet covered: a detailed route to 0 markers within a session
-       and sign-off's routing and DRC checks.
+       the pin edge. Run slice-hold-cells, with every cell padded by a site
+       on each side and hold repair on ``HB4xp67``: 22,917 markers after
+       pass 0 in 1 h 18 min at 12 threads, 98 of them in the pin-edge
+       strip and the rest spread with the core's cell density. Not yet
+       covered: a detailed route to 0 markers within a session and
+       sign-off's routing and DRC checks.
    * - DR-34
      - After the top's trunk tree on the resized floorplan 85 of the 1,716
        ``clk`` port registers lay more than 30 ps from their mean at SS

@@ -1,5 +1,11 @@
 source [file join [file dirname [info script]] load.tcl]
-read_stage route
+# DROUTE_FROM names a saved stage to go on from, such as the database of a
+# bounded run.
+set source_stage route
+if {[info exists ::env(DROUTE_FROM)] && $::env(DROUTE_FROM) ne ""} {
+  set source_stage $::env(DROUTE_FROM)
+}
+read_stage $source_stage
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_routing_layer-$max_routing_layer
 
