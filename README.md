@@ -20,8 +20,8 @@ spine logic in its coloured strip along its pin edge, and the east column.
 Nothing is signed off: neither level has had a whole `signoff` run, and
 neither has a GDS. Figures come from the runs named in `runs/index.rst`.
 The slice RTL is frozen at a3b79aa and the top RTL stands at 5f0c006; the
-flow figures below come from commits up to the hold cells (run slice-hold-cells) (slice) and
-run top-region-spread (top).
+slice's flow figures come from commit 95abc6f (run slice-hold-cells) and the
+top's from commits up to 2d851eb (run top-tree-m6).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -29,12 +29,12 @@ run top-region-spread (top).
 | slice hold at SS and FF | met | -7.92 ps at SS, -24.76 ps at FF after global route | slice-hold-cells | open |
 | slice port registers within 30 ps of their mean | sign-off's clocks check | 440.8 to 477.8 ps around 455.6 ps at SS, 206.8 to 237.9 ps around 219.1 ps at FF | slice-hold-cells | met in the flow |
 | slice global route | no overflow | 0 | slice-hold-cells | met |
-| slice detailed route | no marker | not finished | slice-hold-cells | open |
+| slice detailed route | no marker | 22,917 after the first pass (1 h 18 min at 12 threads) | slice-hold-cells | open |
 | slice die area | at most 15,561 um2 (locked goal) | 124.74 um square, 15,560 um2 | slice-hold-cells | met |
-| top setup at SS | met | placed, ideal clocks: WNS -120.20 ps on the 124.74 um slice views | top-bank-boxes-rerun | open |
-| top global route | no overflow | 1,331, all but 23 of it over the south slices' M7 | top-region-spread | open |
-| top `clk` port registers within 30 ps of their mean | sign-off's clocks check | 0 of 1,716 outside at SS and FF on a scratch placement | top-port-registers | open on the flow's placement |
-| slice and top registers across a slice boundary | within 30 ps, SS and FF | -13.8 to -8.4 ps at SS, +3.6 to +8.1 ps at FF | top-port-registers | met in the flow before repair |
+| top setup at SS | met | placed, ideal clocks: WNS -139.35 ps on the 124.74 um slice views; after the tree -361.43 ps on `clk` and -369.93 ps on the `rst_n` max delay | top-region-spread, top-tree-m6 | open |
+| top global route | no overflow | 0 after the tree | top-tree-m6 | met before repair on its wires |
+| top `clk` port registers within 30 ps of their mean | sign-off's clocks check | 134 of 1,716 outside at SS (up to 36.2 ps late) and 10 at FF after repair | top-tree-m6 | open |
+| slice and top registers across a slice boundary | within 30 ps, SS and FF | -29.5 to -2.1 ps at SS, +1.1 to +13.8 ps at FF | top-tree-m6 | met in the flow |
 | SLVT share of cells | at most 28% | 0.00% (RVT and LVT only) | own-checks | met on the earlier routed slice and placed top |
 | idle standard-cell power | at most 15% of full load | slice 12.57% on an earlier tree | own-checks | not measured on the present tree; top not run |
 | static IR drop, VDD and VDD_SW | at most 1.2% a level; combined at most 3% at 1.25x peak | top alone estimated at 4.14% and 2.06% on the first floorplan | top-provisional | open |
@@ -71,18 +71,29 @@ Open:
 - The slice's first full pass (issue: slice routed to GDS and signed off).
   A site of padding on each side of every cell (DR-33) and hold repair with
   the hold cells `HB4xp67` (run slice-hold-cells) give a global route with
-  no overflow, setup -12.15 ps at SS and hold -24.76 ps at FF. Its detailed route, ECO, GDS, final views and the whole `signoff` run are
-  the next steps of `make signoff-slice`; the detailed route on this
-  database had not finished at this commit.
+  no overflow, setup -12.15 ps at SS and hold -24.76 ps at FF. The
+  detailed route's first pass on it left 22,917 markers in 1 h 18 min at
+  12 threads, as many as without padding, spread over the core with its
+  cell density (61%, M2 and M3 at 67% and 68% of their global-route
+  capacity) rather than gathered at the pin edge. The second pass ran at
+  10% in 10 minutes, so the route does not finish within a session; it is
+  now split into bounded runs that save their database (`DROUTE_END_ITER`,
+  `DROUTE_FROM`). The ECO stage, GDS, final views and the whole `signoff`
+  run follow it in `make signoff-slice`.
 - The top's placement and global route (issue: top through global route).
   Port cells are fixed under their M7 tracks (DR-30, run top-port-cells),
   each bank's logic sits over its logic column, groups are spread by rank
-  and the spine is counted without grants (run top-region-spread). Global
-  route still overflows by 1,331, nearly all over the south slices, where
-  the router gives an M7 gcell beside a strap 0 to 4 of its 9 tracks. The
-  tree of run top-port-registers has not yet run on this placement, and
-  the gate for the top's detailed route (no overflow, WNS at SS at least
-  -50 ps with the tree) is not met. The top's RTL is not frozen.
+  and the spine is counted without grants, 101.79 um (run
+  top-region-spread). The top reads the slice's abstract without its M6
+  obstruction and blocks M6 over the slices itself, since the router kept
+  only 4 of 9 M7 tracks per gcell over a macro that obstructs M6 (run
+  top-slice-m6). After the tree global route has no overflow (run
+  top-tree-m6), but setup at SS misses by 370 ps on the `rst_n` max delay,
+  whose input delay takes the tree's latency, and by 361 ps on `clk`;
+  134 `clk` port registers lie more than 30 ps from their mean at SS, all
+  on slice 6's request registers. The gate for the top's detailed route
+  (no overflow, WNS at SS at least -50 ps with the tree) is not met. The
+  top's RTL is not frozen.
 - Detailed route, GDS and a whole `signoff` run at both levels; the
   combined IR drop and flat timing need both levels routed.
 - The power sequencer has no time-out on the regulator's handshake.
