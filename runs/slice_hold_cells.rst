@@ -102,7 +102,17 @@ Hold at FF still misses on 40 or so endpoints. The worst are
 ``u_merge.mask_skid_valid`` (-24.76 ps) and ``u_merge.pm_sent``
 (-17.28 ps), which hold repair leaves because their setup slack at SS is
 smaller than the delay that a hold cell adds, and about 30 port input
-registers within 7 ps. They are left to the ECO stage and closure. The
+registers within 7 ps. On ``pm_ready`` to ``u_merge.mask_skid_valid`` the
+register's clock arrives at 267.9 ps at FF with the late derate, against
+the input's reference of 208.8 ps with the early one, and the path takes
+47.7 ps, so the window that the two derates open is larger than the path.
+The port buffer ``input133`` also feeds ``pm_sent``, whose setup slack
+stops hold repair from delaying it, although the path into
+``mask_skid_valid`` has 82.1 ps of setup slack at SS. A hold cell at the
+register's own input would serve both. The worst setup path at SS,
+``st_rsp_data[51]`` into ``u_store.fill_word[51]`` (-12.2 ps), takes
+139.8 ps in its ``HB4xp67`` on a falling edge at SS, about twice the rise
+delay that chose it. These are left to the ECO stage and closure. The
 port registers stay within their 30 ps window (440.8 to 477.8 ps at SS,
 206.8 to 237.9 ps at FF).
 
