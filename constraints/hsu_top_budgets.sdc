@@ -58,24 +58,29 @@ set_port_budget $apb_clock {scan_in[20] scan_out[20]} [expr {0.4 * $apb_period}]
 
 # RESETS
 # rst_n and presetn assert asynchronously at their reset synchronizers, which
-# release them on their own clock. Each pin is bounded to one period of its
-# clock with the clock latency ignored, and has no hold check.
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
+# release them on their own clock, and rst_n also sets the isolation flops.
+# Each pin is bounded to one period of its clock with the clock latency
+# ignored, and has no hold check.
+# The asynchronous ports count from the clock's ideal edge, not from the
+# registers' mean arrival. With a reference pin their input delay took the
+# tree's latency, about 860 ps at SS, which the max delay does not give back
+# at the flops (run top-port-timing).
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency $clock_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_input_delay {*}$apb_clock 0 [get_ports presetn]
+set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency $apb_period -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # POWER HANDSHAKE
 # pwr_sw_good comes from the board regulator with no clock and goes through a
 # two-flop synchronizer. It is bounded to one clk period, with no hold check.
-set_input_delay {*}$core_clock 0 [get_ports pwr_sw_good]
+set_input_delay -clock clk 0 [get_ports pwr_sw_good]
 set_max_delay -ignore_clock_latency $clock_period -from [get_ports pwr_sw_good]
 set_false_path -hold -from [get_ports pwr_sw_good]
 # The regulator takes pwr_sw_en asynchronously. The port is bounded to one
 # clk period from the sequencer's register, with no hold check.
-set_output_delay {*}$core_clock 0 [get_ports pwr_sw_en]
+set_output_delay -clock clk 0 [get_ports pwr_sw_en]
 set_max_delay -ignore_clock_latency $clock_period -to [get_ports pwr_sw_en]
 set_false_path -hold -to [get_ports pwr_sw_en]
 
