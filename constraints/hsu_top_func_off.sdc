@@ -22,3 +22,11 @@ if {![llength $clamp_gates]} {
 set_case_analysis 0 [get_pins -of_objects $clamp_gates -filter "lib_pin_name == B"]
 
 source constraints/hsu_top_budgets.sdc
+
+# SCAN CHAINS
+# As in the functional mode, chain inputs have the shift period of setup.
+set slice_scan_inputs [get_pins -of_objects [get_cells -filter "ref_name == hsu_slice" *] \
+  -filter "direction == input && lib_pin_name =~ scan_in*"]
+set chain_inputs [concat [get_pins */SI] $slice_scan_inputs]
+set_multicycle_path -setup 10 -to $chain_inputs
+set_multicycle_path -hold 9 -to $chain_inputs
