@@ -265,6 +265,13 @@ foreach net [$block getNets] {
     $net setNonDefaultRule $clock_rule
   }
 }
+
+# The builder drops some branch buffers on the SRAMs, and legalizing steps
+# each off to the SRAM's nearer edge. The buffers are legalized here, before
+# the branches are judged, because a branch that fed both strips of column 2
+# moved 22 um north after its split and left slice 6's request registers 18
+# ps behind their neighbours (run top-port-timing).
+detailed_placement
 estimate_parasitics -placement
 
 # SRAMS ON THE REGISTER TREE
