@@ -272,7 +272,7 @@ TOP_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_CO
 TOP_STAGE = LEVEL=hsu_top BUILD_DIR=$(TOP_BUILD) $(SLICE_VIEWS) $(OPENROAD) -exit -no_init \
   -threads $(NUM_CORES) -log $(TOP_BUILD)/logs/$(1).log $(2)
 TOP_SETTINGS := flow/scripts/load.tcl flow/hsu_top/settings.tcl flow/hsu_top/legalize.tcl
-TOP_SDC := constraints/hsu_top_func.sdc constraints/hsu_top_budgets.sdc
+TOP_SDC := constraints/hsu_top_flow.sdc constraints/hsu_top_func.sdc constraints/hsu_top_budgets.sdc
 
 .PHONY: synth-top floorplan-top grid-top scan-top place-top check-top image-top early-top clean-top
 synth-top: $(TOP_BUILD)/synth.odb

@@ -1,7 +1,7 @@
 # LIBRARIES
 set threshold_flavours {RVT LVT}
 set timing_corners {ss SS ff FF}
-set flow_sdc constraints/hsu_top_func.sdc
+set flow_sdc constraints/hsu_top_flow.sdc
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQN* DFFL* SDFL* ICG*}
 set slice_master hsu_slice
 set sram_master fakeram_256x64
