@@ -266,11 +266,11 @@ foreach net [$block getNets] {
   }
 }
 
-# The builder drops some branch buffers on the SRAMs, and legalizing steps
-# each off to the SRAM's nearer edge. The buffers are legalized here, before
-# the branches are judged, because a branch that fed both strips of column 2
-# moved 22 um north after its split and left slice 6's request registers 18
-# ps behind their neighbours (run top-port-timing).
+# The builder leaves some buffers over the macros, and legalizing moves
+# them off. The buffers are legalized here, before the branches are judged,
+# because column 2's branch into both of its strips ended 22 um north of
+# the centre line after its split, with slice 6's request registers 18 ps
+# behind their neighbours (run top-port-timing).
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,0 +1,115 @@
+Top port timing and tree window (top-port-timing)
+=================================================
+
+This run starts from the stitched placement of run top-slice-m6 and the
+slice views from the slice's global route, as run top-tree-m6 did, and
+reruns the tree, its repair and the route stage at 3 threads. The stages
+were started by their own commands (``openroad ... flow/hsu_top/clock_tree.tcl``,
+then ``flow/scripts/cts.tcl`` and ``flow/scripts/route.tcl``, with
+``SLICE_VIEW_DIR`` on the copied tree views), because the changed SDC is
+in the stamps of synthesis and placement and make would have rebuilt the
+top from synthesis. The placement is therefore the one made under the old
+SDC.
+
+Reset and power handshake
+-------------------------
+
+The integration note gives ``rst_n``, ``presetn`` and ``pwr_sw_good`` as
+asynchronous, each bounded to one period of its clock with the clock
+latency ignored and no hold check, and ``pwr_sw_en`` the same way. The SDC
+set their delays with the mean-arrival reference, so once the tree was in
+``rst_n``'s input delay carried the registers' latency (859.44 ps at SS in
+run top-tree-m6) into a max delay that ignores latency at the flops. Of
+the -369.93 ps in that run, all of it came from the constraint: the wire
+from the port to the farthest isolation flop takes 518 ps.
+
+These four ports now count from their clock's ideal edge (``-clock clk``
+or ``-clock pclk`` without a reference pin). The bound itself, one period
+with latency ignored and no hold check, is unchanged, so no target moved.
+``pwr_sw_en`` was not affected by the reference (its required time read
+1000 ps in run top-tree-m6) and takes the same form for consistency.
+
+Scan chains in the functional modes
+-----------------------------------
+
+``scan_in[0]`` into slice 0 (-361.43 ps in run top-tree-m6) is the chain
+leg from the east port to slice 0's ``scan_in`` pin at the west end, 400 ps
+of port budget and about 465 ps of wire and buffers, timed at 1 ns:
+
+.. code-block:: text
+
+   400.0 1449.7 v input external delay
+     9.4 1459.2 v scan_in[0] (in)
+   212.1 1713.0 v place41001/Y (BUFx16f_ASAP7_75t_L)
+   210.8 1923.8 v place40999/Y (BUFx12f_ASAP7_75t_L)
+    40.2 1964.0 v g_slice[0].u_slice/scan_in[0] (hsu_slice)
+
+The flow gives chain inputs ten cycles of setup, the shift period, but it
+names only the flops' ``SI`` pins, so a leg into a slice kept the 1 ns
+period. The functional SDCs (``func`` and ``func_off``) had no chain
+multicycle at all. Both now give every chain input, the flops' ``SI`` pins
+and the slices' ``scan_in`` pins, ten cycles of setup with hold on the
+same edge. The multicycle holds because ``scan_en`` is 0 in these modes,
+every top scan flop's ``SE`` is on ``scan_en`` (the ``scan_enable`` item of
+``make check-top``), and the shift mode times the same legs at 10 ns.
+
+With that, repair after the new tree stalled on ``scan_out[3]`` at
+-306.98 ps. In the flow ``scan_en`` is a free input, so each column chain's
+end reaches its port through the gate that holds it low outside shift.
+Sign-off's functional modes hold ``scan_en`` at 0 and have no such path,
+so this multicycle went into an SDC of the flow's own
+(``constraints/hsu_top_flow.sdc``), which reads the functional SDC and
+adds ten cycles of setup into the ``scan_out`` ports. That repair was
+stopped and run again on the same tree.
+
+Port-register window
+--------------------
+
+Column 2's tree has three branches from its first buffer. The west one
+(``clkbuf_1_0__f_clk_register_tap_net_2``) feeds 14 leaves in both of the
+column's strips (x = 280 to 340 um), and after the stage it stood at
+(311.0, 204.1) um, 22.4 um north of the centre line. Read with the stage's
+M5 clock wires on the tree of run top-tree-m6, the seven leaves in slice
+6's strip (y = 135 um) took their clock at 828 to 830 ps and the seven
+north ones at 810 to 813 ps. The stage judges each branch for leaves more
+than 10 ps apart and gives the far ones a copy of the branch buffer, but it
+did so before its first legalization, which moved cells up to 22.5 um
+(``cells stepped off the macros: 24`` then ``max displacement 22.5 u``).
+This branch was not split, and its late leaves stayed late, because the
+leaf balance only delays early leaves. Where the builder had first put the
+buffer was not read.
+
+The tree stage now legalizes the builder's buffers before the branches
+are judged. The split then gave the south leaves a copy of the branch
+buffer (10 branch copies, 9 before):
+
+.. code-block:: text
+
+   cells stepped off the macros: 16
+   branches split: 10
+   trunks 19, SRAM 8, branch copies 10, tree balance 9, slice balance 5 and lead 6 buffers
+   port registers clk slow: 1716, mean 852.4, from 828.9 to 875.7 ps, 0 more than 30 ps from the mean
+   port registers clk fast: 1716, mean 469.2, from 455.7 to 479.8 ps, 0 more than 30 ps from the mean
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree
+     - top-tree-m6
+     - top-port-timing
+   * - port registers at SS
+     - 833.3 to 893.4 ps around 857.2 ps, 134 outside
+     - 828.9 to 875.7 ps around 852.4 ps, none outside
+   * - port registers at FF
+     - 450.6 to 501.6 ps around 471.3 ps, 3 outside
+     - 455.7 to 479.8 ps around 469.2 ps, none outside
+   * - slice registers from the top's at SS
+     - -29.5 to -2.1 ps
+     - -22.1 to +5.3 ps
+   * - slice registers from the top's at FF
+     - +1.1 to +13.8 ps
+     - +4.6 to +17.4 ps
+
+Tap 0's tree was left 69.2 ps early at SS by the tree balance, which added
+no stage there, and the leaf balance then delayed 333 registers on 19
+leaves over four rounds. Why no stage helped tap 0 was not read.
