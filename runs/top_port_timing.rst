@@ -113,3 +113,109 @@ buffer (10 branch copies, 9 before):
 Tap 0's tree was left 69.2 ps early at SS by the tree balance, which added
 no stage there, and the leaf balance then delayed 333 registers on 19
 leaves over four rounds. Why no stage helped tap 0 was not read.
+
+Repair after the tree
+---------------------
+
+The repair stage (``flow/scripts/cts.tcl``, unchanged) ran on the new tree
+with the SDCs above. Setup repair, bounded to the worst endpoint by the
+flow's TNS setting of 0%, stalled at -286.47 ps on
+``g_slice[0].u_response.rsp_data[25]`` for most of its 400 iterations, and
+hold repair ran to the end:
+
+.. code-block:: text
+
+   scan hold buffers: 240
+   [INFO RSZ-0046] Found 283 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 312 hold buffers.
+   port registers clk slow: 1716, mean 846.9, from 821.8 to 875.1 ps, 0 more than 30 ps from the mean
+   port registers clk fast: 1716, mean 465.7, from 452.3 to 475.8 ps, 0 more than 30 ps from the mean
+
+.. list-table::
+   :header-rows: 1
+
+   * - after repair (``cts_summary.txt``)
+     - top-tree-m6
+     - top-port-timing
+   * - setup WNS at SS, ``clk``
+     - -361.43 ps
+     - -248.22 ps
+   * - setup WNS at SS, max-delay paths
+     - -369.93 ps
+     - +102.67 ps
+   * - setup WNS at FF, ``clk``
+     - -66.09 ps
+     - +58.97 ps
+   * - TNS at SS
+     - -478.6 ns
+     - -441.6 ns
+   * - hold WNS, ``clk``, SS and FF
+     - +33.39 ps, +9.41 ps
+     - +14.99 ps, +5.52 ps
+   * - hold buffers
+     - 178, and 115 on scan inputs
+     - 312, and 240 on scan inputs
+
+The worst max-delay path is now ``rst_n`` to slice 4's isolation flop
+(+102.67 ps). The hold buffers nearly doubled. Why was not read, so it is
+open whether the new tree's skew between groups or the repair's resizing
+caused it.
+
+The worst ``clk`` paths at SS are all long spine paths:
+
+- bank read data into the L2 engine's response register at the east end
+  (``u_engine_response.rsp_data[25]``, -248.22 ps), from bank 1 at the west
+  end across the die;
+- the power sequencer's enables into slices 4 and 0's clock gates
+  (-234.42 and -230.83 ps) and into slice 0's isolation flop (-225.04 ps);
+- far bank read data into slice 0's response register (-231.55 ps);
+- request registers into banks 0 and 1's SRAM write data (-227.63 ps);
+- bank lines into the grant replicas and from there into the request
+  registers (``g_slice[4].u_request.req_data[9]``, -216.80 ps).
+
+Path classes
+------------
+
+The classes (``flow/hsu_top/path_classes.tcl``) were read on the repaired
+database in a separate session with placement parasitics. That session
+used the platform's clock wire figure, not the stage's M5 setting, and the
+functional SDC without the flow's free ``scan_en``, so its figures are not
+the stage's:
+
+.. code-block:: text
+
+   class                                  slack (ps)  endpoint
+   port to slice pin                         -109.78  g_slice[7].u_slice/rz_cover[12]
+   slice pin to port                          -67.36  pm_tile[56]
+   slice request pin to spine register        201.34  g_slice[3].u_request.req_banks[1]$_SDFFE_PN0P_/D
+   spine register to SRAM                    -270.30  g_bank[3].u_bank.u_ram/wd_in[62]
+   SRAM to response register                 -244.69  u_engine_response.rsp_data[25]$_DFF_P_/D
+   response register to slice pin             309.24  g_slice[1].u_slice/st_rsp_data[47]
+   grant into a request register             -262.86  g_slice[5].u_request.skid_data[57]$_DFFE_PP_/D
+   from the L2 engine                         745.89  u_command_sync.g_status[1].u_status_sync.stage1$_DFF_P_/D
+   into the L2 engine                          -79.57  u_l2_engine.skid_data[60]$_DFFE_PP_/D
+
+With the platform's clock wire figure the port-register window does not
+hold. It reads 987.8 to 1056.3 ps around 1026.1 ps at SS, with 125 registers
+outside, and 337 outside at FF. The stage's own figure assumes clock wires
+on M5 at 19 ohm/um against the platform's 51. Which of the two the routed
+clock follows has to be read on global-route parasitics, which this run
+did not reach.
+
+In that session the worst grant path starts at the L2 engine's request
+register at the spine's east end (``u_engine_request.req_banks[6]``). The
+bank lines cross about 400 um of spine to slice 5's grant replica in 6
+buffers (one stage takes 137 ps), and then through the replica's arbiter
+and the request register's enable logic. The launch clock there arrives
+178 ps after the capture clock, in part because of the clock wire figure.
+These paths were not changed in this run. Each of them crosses the die in
+one cycle, and a register part of the way (a second register on the
+engine's bank lines and read data, as the plan already gives the engine at
+the east end, or the sequencer's enables registered beside each slice)
+would be an RTL change.
+
+Route stage
+-----------
+
+The route stage (``flow/scripts/route.tcl``) was started on the repaired
+database at 17:03 UTC.
