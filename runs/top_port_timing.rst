@@ -51,7 +51,9 @@ multicycle at all. Both now give every chain input, the flops' ``SI`` pins
 and the slices' ``scan_in`` pins, ten cycles of setup with hold on the
 same edge. The multicycle holds because ``scan_en`` is 0 in these modes,
 every top scan flop's ``SE`` is on ``scan_en`` (the ``scan_enable`` item of
-``make check-top``), and the shift mode times the same legs at 10 ns.
+``make check-top``, which was not run on this database), and the shift mode
+times the same legs at 10 ns. That each slice's ``scan_en`` pin is on the
+top's ``scan_en`` was not checked in this run.
 
 With that, repair after the new tree stalled on ``scan_out[3]`` at
 -306.98 ps. In the flow ``scan_en`` is a free input, so each column chain's
