@@ -339,11 +339,11 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 137,426 um2 with macros, 55%
    * - top-port-timing
      - as top-tree-m6, SDC of ab8fa59 and 4f4bdf7, flow SDC of f5e11a6, tree of fafef99
-     - clock tree, repair; route stage started
+     - clock tree, repair, global route (repair on its wires not reached)
      - -248.22 on ``clk``, +102.67 on max-delay paths, after the tree's repair
      - -441.6
      - +14.99 ps at SS, +5.52 ps at FF; 312 hold buffers and 240 on scan inputs
-     - see the record
+     - 0
      - not run
      - 137,453 um2 with macros, 55%
 

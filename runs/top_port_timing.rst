@@ -219,5 +219,30 @@ would be an RTL change.
 Route stage
 -----------
 
-The route stage (``flow/scripts/route.tcl``) was started on the repaired
-database at 17:03 UTC.
+The route stage (``flow/scripts/route.tcl``) ran on the repaired database
+from 17:03 UTC. Pin access took 13 min 45 s and global route 5 min 50 s,
+and the route left no overflow after five extra iterations, as in run
+top-tree-m6:
+
+.. code-block:: text
+
+   [INFO GRT-0102] Start extra iteration 5/50
+   Total         24859122       3657217           14.71%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2194110 um
+   [INFO GRT-0303] Global routing runtime = 00:05:50
+
+The stage was stopped at 17:27 UTC in its first ``repair_design`` on
+global-route parasitics, because the session ended. No route database or
+report was written.
+
+Not run
+-------
+
+Repair on global-route parasitics, hold repair after it and the stage's
+timing reports were not reached, so the detailed-route gate, WNS at SS of
+-50 ps or better on global-route parasitics with the tree in, was not
+measured. It would not be met. Repair after the tree leaves -248.22 ps, and
+the spine paths above need RTL or placement changes. The port-register
+window on routed clock wires, the project's clock report and sign-off's
+timing on the new SDCs were not run. The detailed route was not run, and
+no picture was made, since the placement did not change beyond the tree.
