@@ -265,6 +265,13 @@ foreach net [$block getNets] {
     $net setNonDefaultRule $clock_rule
   }
 }
+
+# The builder leaves some buffers over the macros, and legalizing moves
+# them off. The buffers are legalized here, before the branches are judged,
+# because column 2's branch into both of its strips ended 22 um north of
+# the centre line after its split, with slice 6's request registers 18 ps
+# behind their neighbours (run top-port-timing).
+detailed_placement
 estimate_parasitics -placement
 
 # SRAMS ON THE REGISTER TREE
