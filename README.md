@@ -21,7 +21,7 @@ Nothing is signed off: neither level has had a whole `signoff` run, and
 neither has a GDS. Figures come from the runs named in `runs/index.rst`.
 The slice RTL is frozen at a3b79aa and the top RTL stands at 5f0c006; the
 slice's flow figures come from commit 95abc6f (run slice-hold-cells) and the
-top's from commits up to 2d851eb (run top-tree-m6).
+top's from commits up to 0fcd610 (run top-port-timing).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -31,10 +31,10 @@ top's from commits up to 2d851eb (run top-tree-m6).
 | slice global route | no overflow | 0 | slice-hold-cells | met |
 | slice detailed route | no marker | 22,917 after the first pass (1 h 18 min at 12 threads) | slice-hold-cells | open |
 | slice die area | at most 15,561 um2 (locked goal) | 124.74 um square, 15,560 um2 | slice-hold-cells | met |
-| top setup at SS | met | placed, ideal clocks: WNS -139.35 ps on the 124.74 um slice views; after the tree -361.43 ps on `clk` and -369.93 ps on the `rst_n` max delay | top-region-spread, top-tree-m6 | open |
-| top global route | no overflow | 0 after the tree | top-tree-m6 | met before repair on its wires |
-| top `clk` port registers within 30 ps of their mean | sign-off's clocks check | 134 of 1,716 outside at SS (up to 36.2 ps late) and 10 at FF after repair | top-tree-m6 | open |
-| slice and top registers across a slice boundary | within 30 ps, SS and FF | -29.5 to -2.1 ps at SS, +1.1 to +13.8 ps at FF | top-tree-m6 | met in the flow |
+| top setup at SS | met | placed, ideal clocks: WNS -139.35 ps on the 124.74 um slice views; after the tree and its repair -248.22 ps on `clk`, +102.67 ps on the max-delay paths | top-region-spread, top-port-timing | open |
+| top global route | no overflow | 0 after the tree (2,194,110 um) | top-port-timing | met before repair on its wires |
+| top `clk` port registers within 30 ps of their mean | sign-off's clocks check | 0 of 1,716 outside at SS (821.8 to 875.1 ps) and FF on the stage's M5 clock-wire estimate; 125 at SS and 337 at FF on the platform's wire model | top-port-timing | open until global-route or extracted parasitics |
+| slice and top registers across a slice boundary | within 30 ps, SS and FF | -22.1 to +5.3 ps at SS, +4.6 to +17.4 ps at FF | top-port-timing | met in the flow |
 | SLVT share of cells | at most 28% | 0.00% (RVT and LVT only) | own-checks | met on the earlier routed slice and placed top |
 | idle standard-cell power | at most 15% of full load | slice 12.57% on an earlier tree | own-checks | not measured on the present tree; top not run |
 | static IR drop, VDD and VDD_SW | at most 1.2% a level; combined at most 3% at 1.25x peak | top alone estimated at 4.14% and 2.06% on the first floorplan | top-provisional | open |
@@ -87,13 +87,27 @@ Open:
   top-region-spread). The top reads the slice's abstract without its M6
   obstruction and blocks M6 over the slices itself, since the router kept
   only 4 of 9 M7 tracks per gcell over a macro that obstructs M6 (run
-  top-slice-m6). After the tree global route has no overflow (run
-  top-tree-m6), but setup at SS misses by 370 ps on the `rst_n` max delay,
-  whose input delay takes the tree's latency, and by 361 ps on `clk`;
-  134 `clk` port registers lie more than 30 ps from their mean at SS, all
-  on slice 6's request registers. The gate for the top's detailed route
-  (no overflow, WNS at SS at least -50 ps with the tree) is not met. The
-  top's RTL is not frozen.
+  top-slice-m6). The asynchronous inputs now count from their clock's
+  ideal edge, chain inputs have the shift period of setup in the
+  functional modes, and the tree legalizes the builder's buffers before it
+  splits branches (run top-port-timing). After the tree's repair setup at
+  SS misses by 248.22 ps on long spine paths (bank read data into the L2
+  engine's east-end response register, the sequencer's enables into the
+  slices' clock gates, far banks into slice 0's response register, the
+  engine's bank lines into the grant replicas), hold is met (+14.99 ps at
+  SS, +5.52 ps at FF, 312 buffers and 240 on scan inputs), every `clk`
+  port register lies within 30 ps of its mean on the stage's M5 clock-wire
+  estimate (125 outside at SS on the platform's wire model), and global
+  route has no overflow. Repair on global-route wires was not reached, so
+  the gate for the top's detailed route (no overflow, WNS at SS at least
+  -50 ps with the tree) is not met. The long paths each cross the die in
+  one cycle and need an RTL or placement change. The top's RTL is not
+  frozen.
+- The functional modes' multicycle on chain inputs rests on scan_en being
+  held at 0: the floorplan check's `scan_enable` item traces every scan
+  flop's SE to the `scan_en` port, but it has not run on the top's database
+  since the change, and no check yet traces each slice's `scan_en` pin to
+  the port.
 - Detailed route, GDS and a whole `signoff` run at both levels; the
   combined IR drop and flat timing need both levels routed.
 - The power sequencer has no time-out on the regulator's handshake.
