@@ -169,3 +169,32 @@ die-area goal leaves no room to lower by area.
 The picture draws each unit's cells in its colour (input, cache, decide,
 queue, lanes, merge, store) and the first pass's markers in black, with the
 pin edge at the bottom.
+
+Bounded runs
+------------
+
+Pass 1 of the unbounded run reached 10% in 9 min 43 s with the pass-0
+count unchanged (22,917), so the route would not end within the session,
+and it was stopped. ``flow/scripts/detail_route.tcl`` now takes
+``DROUTE_FROM`` to go on from a saved stage, besides ``DROUTE_END_ITER``.
+A bounded run on the same route database at 12 threads
+(``DROUTE_END_ITER=1``, build folder ``slice_drt_bounded``) repeated the
+first pass exactly, 22,917 markers in 1 h 12 min 48 s, and then started
+pass 1: the router's ``-droute_end_iter N`` runs passes 0 to N, not N
+passes. It was stopped in pass 1 without a database. A run with
+``DROUTE_END_ITER=0`` was started at 17:40 UTC to save the first pass's
+database. Whether a new ``detailed_route`` on that database goes on from
+its wires has not been found out yet.
+
+A first attempt at the bounded run, started outside make, ran at 4 threads
+although ``openroad -threads 12`` was given, because ``load.tcl`` sets the
+thread count from ``NUM_CORES`` (4 when unset). Stages run outside make
+need ``NUM_CORES`` in their environment.
+
+Not run
+-------
+
+The ECO stage, fill, GDS, the final views and their strip check (the
+planted wire of ``tests/faults/strip_wire.tcl`` has not been tried), the
+whole ``signoff`` run, and the IR, idle-power, SLVT and port-window
+figures on a routed slice.

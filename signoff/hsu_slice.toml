@@ -100,6 +100,14 @@ command = "CHECK_ODB=build/flow_slice/place.odb CHECK_TARGETS=scripts/floorplan_
 needs = ["build/flow_slice/place.odb"]
 says = "FAIL pins"
 
+# The routed view's check fails on a slice wire in the pin strip off the pins.
+[[fault]]
+name = "strip_wire"
+build = "tclsh tests/faults/strip_wire.tcl build/flow_slice"
+command = "LEVEL=hsu_slice BUILD_DIR=build/flow_slice VIEW_STAGE=final VIEW_CORNER=SS VIEW_DIR=build/strip_check openroad -exit -no_init flow/scripts/views.tcl"
+needs = ["build/flow_slice/final.odb", "build/flow_slice/final.def"]
+says = "wire points lie in the pin strip off the pins"
+
 # The clock report fails when one port register is clocked far behind the others.
 [[fault]]
 name = "late_port_register"

@@ -1,8 +1,5 @@
 # deliberate test bug: a slice M5 wire in the pin strip, between two pins and off both their tracks
 set source_dir [lindex $argv 0]
-set fault_dir build/faults/strip_wire
-file mkdir $fault_dir
-file copy -force [file join $source_dir final.odb] [file join $fault_dir final.odb]
 
 set input [open [file join $source_dir final.def]]
 set text [read $input]
@@ -25,7 +22,7 @@ set at [string first "+ ROUTED " $text [string first "\nNETS " $text]]
 set end [string first "\n" $text $at]
 set planted "\n      NEW M5 ( $x $y0 ) ( $x $y1 )"
 set text [string replace $text $end $end "$planted\n"]
-set output [open [file join $fault_dir final.def] w]
+set output [open [file join $source_dir final.def] w]
 puts -nonewline $output $text
 close $output
 puts "planted M5 wire at x $x from $y0 to $y1"
