@@ -186,7 +186,7 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 136,121 um2 with macros, 61%; registers 879.7 ps after the port at SS, slice boundaries within +5.3 ps at SS and +10.8 ps at FF; on views rewritten during the run, 902.9 ps, 16.3 ps and 3.3 ps, WNS -592.22 ps
    * - top-m7-range
      - ``hsu_top`` placement of top-spine, global route up to M8 with M8 closed
-     - global route
+     - global route, detailed route pass 0
      - not run
      - not run
      - not run
@@ -213,7 +213,7 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 8,820 um2, 62%
    * - slice-ready-skid
      - the same, second routing adjustments (8241a1e)
-     - global route
+     - global route, detailed route pass 0
      - -42.12
      - -1.20
      - +36.27 SS, -7.96 FF
@@ -312,12 +312,12 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 8,746 um2, 61%
    * - slice-hold-cells
      - the same, hold repair with HB1xp67 to HB4xp67
-     - global route
+     - global route, detailed route pass 0
      - -12.15
      - -0.156
      - -7.92 SS, -24.76 FF; 359 HB4xp67, 12 BUFx4
      - 0
-     - detailed route running at this commit
+     - 22,917 after pass 0 (1 h 18 min at 12 threads), stopped in pass 1
      - 8,680 um2, 61%
    * - top-slice-m6
      - as top-region-spread, flow of 8b5fbf0 (slice M6 obstruction moved to the top)
