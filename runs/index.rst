@@ -186,7 +186,7 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 136,121 um2 with macros, 61%; registers 879.7 ps after the port at SS, slice boundaries within +5.3 ps at SS and +10.8 ps at FF; on views rewritten during the run, 902.9 ps, 16.3 ps and 3.3 ps, WNS -592.22 ps
    * - top-m7-range
      - ``hsu_top`` placement of top-spine, global route up to M8 with M8 closed
-     - global route, detailed route pass 0
+     - global route
      - not run
      - not run
      - not run
@@ -213,7 +213,7 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 8,820 um2, 62%
    * - slice-ready-skid
      - the same, second routing adjustments (8241a1e)
-     - global route, detailed route pass 0
+     - global route
      - -42.12
      - -1.20
      - +36.27 SS, -7.96 FF
