@@ -111,6 +111,12 @@ Open:
   flop's SE to the `scan_en` port, but it has not run on the top's database
   since the change, and no check yet traces each slice's `scan_en` pin to
   the port.
+- The flow's port-register report and its path reports disagree on some
+  slice input registers: `u_store.fill_word[51]` has its clock at about
+  404 ps at SS in the path report, below the report's 440.8 ps low end,
+  and `u_merge.mask_skid_valid` at about 255 ps at FF, above its 237.9 ps
+  high end (run slice-hold-cells). Sign-off's clocks check decides at the
+  first whole run.
 - Detailed route, GDS and a whole `signoff` run at both levels; the
   combined IR drop and flat timing need both levels routed.
 - The power sequencer has no time-out on the regulator's handshake.
