@@ -107,10 +107,11 @@ Open:
   one cycle and need an RTL or placement change. The top's RTL is not
   frozen.
 - The functional modes' multicycle on chain inputs rests on scan_en being
-  held at 0: the floorplan check's `scan_enable` item traces every scan
-  flop's SE to the `scan_en` port, but it has not run on the top's database
-  since the change, and no check yet traces each slice's `scan_en` pin to
-  the port.
+  held at 0. The floorplan check's `scan_enable` item, run on the tree
+  database of run top-port-timing, traces every one of the top's 3,841
+  scan flops' SE to the `scan_en` port. No check yet traces each slice's
+  `scan_en` pin to the port, so for the chain legs into the slices the
+  multicycle stands without its proof.
 - The flow's port-register report and its path reports disagree on some
   slice input registers: `u_store.fill_word[51]` has its clock at about
   404 ps at SS in the path report, below the report's 440.8 ps low end,
