@@ -346,9 +346,19 @@ set plain {}
 set off_enable {}
 set scan_flops {}
 set latches [dict create]
+set scan_blocks 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[string match SDF* $master_name]} {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm $scan_enable]
+    if {$pin ne "NULL"} {
+      incr scan_blocks
+      set enable [expr {[$pin getNet] eq "NULL" ? "NULL" : [source_net [$pin getNet]]}]
+      if {$enable eq "NULL" || [$block findBTerm $scan_enable] ni [$enable getBTerms]} {
+        lappend off_enable [$inst getName]
+      }
+    }
+  } elseif {[string match SDF* $master_name]} {
     lappend scan_flops $inst
     set enable [source_net [[$inst findITerm SE] getNet]]
     if {$enable eq "NULL" || [$block findBTerm $scan_enable] ni [$enable getBTerms]} {
@@ -371,7 +381,7 @@ foreach inst [$block getInsts] {
 result scan_flops [expr {![llength $plain] && [llength $scan_flops] > 0}] \
   "[llength $scan_flops] scan flops, [llength $plain] plain flops [join [lrange $plain 0 4] {, }]"
 result scan_enable [expr {![llength $off_enable]}] \
-  "[llength $off_enable] scan flops with SE off $scan_enable [join [lrange $off_enable 0 4] {, }]"
+  "[llength $off_enable] of [llength $scan_flops] scan flops and $scan_blocks blocks with their enable off $scan_enable [join [lrange $off_enable 0 4] {, }]"
 
 # CHAINS
 # A chain runs from a scan_in bit through SI and QN of each flop to the

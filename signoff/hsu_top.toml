@@ -74,6 +74,15 @@ command = "tests/slices_off/run.sh netlist build/flow_top/synth.v"
 needs = ["build/flow_top/synth.v"]
 says = "CHECK FAIL slices_off_netlist"
 
+# The scan-enable check fails when a slice's scan_en leaves the top's
+# scan_en, which the functional modes' multicycle on chain inputs rests on.
+[[fault]]
+name = "slice_scan_enable_off"
+build = "openroad -exit -no_init tests/faults/slice_scan_enable_off.tcl"
+command = "CHECK_ODB=build/flow_top/stitch.odb CHECK_TARGETS=scripts/floorplan_targets/hsu_top.tcl CHECK_CHAINS=0 CHECK_SKIP=utilization openroad -exit -no_init scripts/check_floorplan.tcl"
+needs = ["build/flow_top/stitch.odb"]
+says = "FAIL scan_enable"
+
 # The slices-off run fails when the isolation flops wait for a clk edge to
 # close the clamps.
 [[fault]]

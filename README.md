@@ -107,11 +107,12 @@ Open:
   one cycle and need an RTL or placement change. The top's RTL is not
   frozen.
 - The functional modes' multicycle on chain inputs rests on scan_en being
-  held at 0. The floorplan check's `scan_enable` item, run on the tree
-  database of run top-port-timing, traces every one of the top's 3,841
-  scan flops' SE to the `scan_en` port. No check yet traces each slice's
-  `scan_en` pin to the port, so for the chain legs into the slices the
-  multicycle stands without its proof.
+  held at 0. The floorplan check's `scan_enable` item traces every scan
+  flop's SE and now each slice's `scan_en` pin through buffers to the
+  `scan_en` port: on the stitched database of run top-slice-m6 it finds
+  3,841 scan flops and 8 slices on the port, and it fails on slice 3's pin
+  moved to a net of its own (`tests/faults/slice_scan_enable_off.tcl`).
+  It has to pass again on the routed top.
 - The flow's port-register report and its path reports disagree on some
   slice input registers: `u_store.fill_word[51]` has its clock at about
   404 ps at SS in the path report, below the report's 440.8 ps low end,
