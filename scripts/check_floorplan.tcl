@@ -230,9 +230,11 @@ proc wire_layers {wire} {
   return [dict keys $layers]
 }
 
-# The top's settings wrap the legalizer, which a plain interpreter lacks.
+# The top's settings wrap the legalizer and the slice's set the placement
+# padding, which a plain interpreter lacks.
 set settings [interp create]
 $settings eval {proc detailed_placement {args} {}}
+$settings eval {proc set_placement_padding {args} {}}
 $settings eval [list source [file join $project_dir $flow_settings]]
 set flow_min [$settings eval {set min_routing_layer}]
 set flow_max [$settings eval {set max_routing_layer}]
