@@ -22,6 +22,7 @@ source constraints/hsu_top_budgets.sdc
 # slice was otherwise timed at 1 ns across the die (run top-port-timing).
 set slice_scan_inputs [get_pins -of_objects [get_cells -filter "ref_name == hsu_slice" *] \
   -filter "direction == input && lib_pin_name =~ scan_in*"]
-set chain_inputs [concat [get_pins */SI] $slice_scan_inputs]
+# The synthesized netlist has no scan flops yet.
+set chain_inputs [concat [get_pins -quiet */SI] $slice_scan_inputs]
 set_multicycle_path -setup 10 -to $chain_inputs
 set_multicycle_path -hold 9 -to $chain_inputs

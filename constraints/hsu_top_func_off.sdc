@@ -27,6 +27,7 @@ source constraints/hsu_top_budgets.sdc
 # As in the functional mode, chain inputs have the shift period of setup.
 set slice_scan_inputs [get_pins -of_objects [get_cells -filter "ref_name == hsu_slice" *] \
   -filter "direction == input && lib_pin_name =~ scan_in*"]
-set chain_inputs [concat [get_pins */SI] $slice_scan_inputs]
+# The synthesized netlist has no scan flops yet.
+set chain_inputs [concat [get_pins -quiet */SI] $slice_scan_inputs]
 set_multicycle_path -setup 10 -to $chain_inputs
 set_multicycle_path -hold 9 -to $chain_inputs
