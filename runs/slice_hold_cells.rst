@@ -182,9 +182,23 @@ A bounded run on the same route database at 12 threads
 first pass exactly, 22,917 markers in 1 h 12 min 48 s, and then started
 pass 1: the router's ``-droute_end_iter N`` runs passes 0 to N, not N
 passes. It was stopped in pass 1 without a database. A run with
-``DROUTE_END_ITER=0`` was started at 17:40 UTC to save the first pass's
-database. Whether a new ``detailed_route`` on that database goes on from
-its wires has not been found out yet.
+``DROUTE_END_ITER=0`` then ran pass 0 alone, again with 22,917 markers,
+and saved its database (``slice_drt_bounded/detail_route.odb``, 105 MB).
+
+A new ``detailed_route`` on a copy of that database
+(``DROUTE_FROM=detail_route``, 12 threads) printed the same lines as the
+run from the route database up to the start of pass 0, track assignment
+included:
+
+.. code-block:: text
+
+   [INFO DRT-0184] Done with 340751 vertical wires in 5 frboxes and 266576 horizontal wires in 5 frboxes.
+   [INFO DRT-0186] Done with 42614 vertical wires in 5 frboxes and 45494 horizontal wires in 5 frboxes.
+   [INFO DRT-0195] Start 0th optimization iteration.
+
+So the router starts again from the guides and does not go on from the
+saved wires, and a slice route cannot be split over sessions this way. The
+run was stopped at the end of the session before its first 10% mark.
 
 A first attempt at the bounded run, started outside make, ran at 4 threads
 although ``openroad -threads 12`` was given, because ``load.tcl`` sets the

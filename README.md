@@ -78,9 +78,10 @@ Open:
   capacity) rather than gathered at the pin edge. The second pass ran at
   10% in 10 minutes, so the route does not finish within a session; it is
   now split into bounded runs that save their database (`DROUTE_END_ITER`,
-  where the router's N runs passes 0 to N, and `DROUTE_FROM`). Whether a
-  new route on a saved database goes on from its wires has not been found
-  out. The ECO stage, GDS, final views with their strip check (its planted
+  where the router's N runs passes 0 to N, and `DROUTE_FROM`). A new route
+  on the saved first-pass database repeated track assignment and started
+  pass 0 again, as from the route database, so the router does not go on
+  from saved wires and the route has to finish within one run. The ECO stage, GDS, final views with their strip check (its planted
   wire, `tests/faults/strip_wire.tcl`, not yet tried) and the whole
   `signoff` run follow it in `make signoff-slice`.
 - The top's placement and global route (issue: top through global route).
