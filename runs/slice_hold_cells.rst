@@ -196,8 +196,8 @@ included:
    [INFO DRT-0186] Done with 42614 vertical wires in 5 frboxes and 45494 horizontal wires in 5 frboxes.
    [INFO DRT-0195] Start 0th optimization iteration.
 
-So the router starts again from the guides and does not go on from the
-saved wires, and a slice route cannot be split over sessions this way. The
+The log reads as a router that starts again from the guides rather than
+going on from the saved wires, so a slice route cannot be split over runs this way. The
 run was stopped at the end of the session before its first 10% mark.
 
 A first attempt at the bounded run, started outside make, ran at 4 threads
