@@ -104,4 +104,5 @@ set route_repair_iterations 100        ;# repair on routed wires moved WNS by no
 # further and M5 and M6 less, the same tree routes globally with a third less
 # on M2 and a quarter less on M3, M6 at 17.6%, and no overflow.
 set route_adjustment {M2 0.75 M3 0.6 M4 0.35 M5 0.15 M6 0.1}
+set clock_default_rule 1              ;# clock nets without the tree's double spacing
 set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
