@@ -209,6 +209,13 @@ image-slice: $(SLICE_BUILD)/place.odb
 	IMAGE_ODB=$< IMAGE_DEF=$(SLICE_BUILD)/place.def $(OPENROAD) -exit -no_init flow/scripts/image.tcl
 	IMAGE_DEF=$(SLICE_BUILD)/place.def IMAGE_PNG=$(SLICE_BUILD)/place.png klayout -zz -r flow/scripts/image.py
 
+# The routed slice: cell outlines and the signal layers
+.PHONY: image-final-slice
+image-final-slice: $(SLICE_BUILD)/final.odb
+	IMAGE_ODB=$< IMAGE_DEF=$(SLICE_BUILD)/final_image.def $(OPENROAD) -exit -no_init flow/scripts/image.tcl
+	IMAGE_DEF=$(SLICE_BUILD)/final_image.def IMAGE_PNG=$(SLICE_BUILD)/final.png \
+	  IMAGE_LAYERS="OUTLINE M2 M3 M4 M5 M6 M4.PIN M5.PIN" klayout -zz -r flow/scripts/image.py
+
 # Placement by unit: the registers carry their unit's name, and other cells
 # take the unit most common on their nets.
 SLICE_UNITS := input ^u_(input|tag)[./] cache ^u_cache[./] decide ^u_decide[./] queue ^u_queue[./] \

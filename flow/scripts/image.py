@@ -19,6 +19,8 @@ view.max_hier()
 # Cell outlines, the M5 and M6 straps and the pins only: the rails and the
 # cells' own shapes would hide the placement.
 shown = ("OUTLINE", "M5", "M6", "M5.PIN", "M6.PIN")
+if "IMAGE_LAYERS" in os.environ:
+    shown = tuple(os.environ["IMAGE_LAYERS"].split())
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
