@@ -428,9 +428,12 @@ by their record in runs/.
        the pin edge. Run slice-hold-cells, with every cell padded by a site
        on each side and hold repair on ``HB4xp67``: 22,917 markers after
        pass 0 in 1 h 18 min at 12 threads, 98 of them in the pin-edge
-       strip and the rest spread with the core's cell density. Not yet
-       covered: a detailed route to 0 markers within a session and
-       sign-off's routing and DRC checks.
+       strip and the rest spread with the core's cell density, a third of
+       them beside clock gates and lock-up latches. Run
+       slice-default-rule: the tree's double-spacing rule on the 542 clock
+       nets was the cause, and without it the detailed route reached 0
+       markers in 31 min 44 s at 12 threads (pass 0 12,297 markers in
+       10 min 50 s). Not yet covered: sign-off's routing and DRC checks.
    * - DR-34
      - After the top's trunk tree on the resized floorplan 85 of the 1,716
        ``clk`` port registers lay more than 30 ps from their mean at SS

@@ -1,7 +1,20 @@
 source [file join [file dirname [info script]] load.tcl]
 read_stage detail_route
 set ::clock_tree_built 1
-load_timing
+
+# EXTRACTED PARASITICS
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read, so the wires are extracted before the
+# SDC is read, as sign-off reads them.
+read_corners
+if {[llength [info procs read_macro_views]]} {
+  read_macro_views
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+read_sdc [file join $project_dir $flow_sdc]
+source [file join $platform_dir setRC.tcl]
+set_dont_use $dont_use_cells
 source [file join $flow_dir route_layers.tcl]
 set_global_route_layers
 set_propagated_clock [all_clocks]
@@ -14,12 +27,10 @@ set_multicycle_path -hold 9 -from [get_ports scan_en]
 set_multicycle_path -setup 10 -to [get_pins -quiet */SI]
 set_multicycle_path -hold 9 -to [get_pins -quiet */SI]
 
-# EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
-proc extract_and_report {label} {
-  global platform_dir timing_corners
-  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-  set_cmd_units -time ps
+set_cmd_units -time ps
+source [file join $flow_dir clock_balance.tcl]
+proc report_timing_summary {label} {
+  global timing_corners port_register_window
   set summary [report_file eco_$label.txt]
   sta::redirect_file_begin $summary
   report_tns
@@ -32,14 +43,205 @@ proc extract_and_report {label} {
     report_checks -scenes $corner -path_delay min -format slack_only
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_port_registers [port_register_clock_pins] $port_register_window
   sta::redirect_file_end
   puts [read [open $summary]]
 }
-extract_and_report before
+report_timing_summary before
+
+# CLOCK BALANCE ON EXTRACTED WIRES
+# The tree was balanced on estimated wires, which make the clock slower than
+# extraction does, and the registers behind the tree builder's delay buffers
+# come out late. Late port registers lose a delay buffer that no early port
+# register shares, and early ones get a buffer on their leaf, in rounds. Nets
+# changed here have no extracted wires until the route below.
+proc clock_buffers_above {iterm} {
+  set found {}
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend found [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set iterm [$inst findITerm A]
+    } elseif {[string match ICG* $master]} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      break
+    }
+  }
+  return $found
+}
+
+proc remove_clock_buffer {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+proc port_register_means {pins} {
+  set result {}
+  foreach property {arrival_max_rise arrival_min_rise} {
+    set values [lmap pin $pins {get_property $pin $property}]
+    lappend result $values [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  }
+  return $result
+}
+
+proc advance_late_port_registers {window rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set pins [port_register_clock_pins]
+    lassign [port_register_means $pins] slow slow_mean fast fast_mean
+    set late [dict create]
+    set early [dict create]
+    foreach pin $pins slow_value $slow fast_value $fast {
+      set above [clock_buffers_above [sta::sta_to_db_pin $pin]]
+      set delay_buffers [lsearch -all -inline $above delaybuf_*]
+      if {$slow_value > $slow_mean + 0.8 * $window || $fast_value > $fast_mean + 0.8 * $window} {
+        foreach name $delay_buffers {
+          dict incr late $name
+        }
+      }
+      if {$slow_value < $slow_mean || $fast_value < $fast_mean} {
+        foreach name $delay_buffers {
+          dict set early $name 1
+        }
+      }
+    }
+    set chosen ""
+    set best 0
+    dict for {name count} $late {
+      if {![dict exists $early $name] && $count > $best} {
+        set chosen $name
+        set best $count
+      }
+    }
+    if {$chosen eq ""} {
+      break
+    }
+    remove_clock_buffer $chosen
+    puts [format "advance round %d: mean %.1f ps slow, %.1f ps fast, %s removed above %d late port registers" \
+      $round $slow_mean $fast_mean $chosen $best]
+  }
+}
+
+proc delay_early_port_registers {window buffer_cells rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set pins [port_register_clock_pins]
+    lassign [port_register_means $pins] slow slow_mean fast fast_mean
+    set early [dict create]
+    foreach pin $pins slow_value $slow fast_value $fast {
+      if {$slow_value < $slow_mean - 0.8 * $window || $fast_value < $fast_mean - 0.8 * $window} {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend early [[$iterm getNet] getName] [get_full_name $pin]
+      }
+    }
+    if {![dict size $early]} {
+      break
+    }
+    set moved 0
+    set leaf 0
+    dict for {net loads} $early {
+      incr leaf
+      set count [llength $loads]
+      foreach {limit cell} $buffer_cells {
+        if {$count <= $limit} {
+          break
+        }
+      }
+      insert_buffer -net [sta::find_net $net] -buffer_cell $cell \
+        -load_pins [lmap load $loads {sta::find_pin $load}] \
+        -buffer_name eco_clock_${round}_$leaf -net_name eco_clock_net_${round}_$leaf
+      incr moved $count
+    }
+    puts [format "delay round %d: mean %.1f ps slow, %.1f ps fast, %d registers on %d leaves delayed" \
+      $round $slow_mean $fast_mean $moved [dict size $early]]
+  }
+}
+
+# HOLD PADDING
+# Hold repair inserted no cell on extracted wires, so each endpoint that
+# misses hold gets a hold cell at its own input, sized to the miss at the
+# fast corner, where its setup slack at the slow corner leaves room.
+proc pad_hold {margin setup_room cells rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set padded 0
+    set skipped 0
+    # Path ends go stale once the netlist changes, so the misses are read first.
+    set misses [dict create]
+    foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+                    -slack_max $margin] {
+      set name [get_full_name [get_property $path endpoint]]
+      set miss [expr {$margin - [get_property $path slack]}]
+      if {![dict exists $misses $name] || [dict get $misses $name] < $miss} {
+        dict set misses $name $miss
+      }
+    }
+    set rooms [dict create]
+    dict for {name miss} $misses {
+      set pin [sta::find_pin $name]
+      if {$pin ne "NULL" && $pin ne "" && ![sta::Pin_is_top_level_port $pin]} {
+        dict set rooms $name [get_property $pin slack_max]
+      }
+    }
+    dict for {name miss} $misses {
+      if {![dict exists $rooms $name]} {
+        incr skipped
+        continue
+      }
+      set pin [sta::find_pin $name]
+      set room [dict get $rooms $name]
+      set chosen ""
+      foreach {delay cell} $cells {
+        if {$room ne "" && $room >= $setup_room * $delay} {
+          set chosen $cell
+          if {$delay >= $miss} {
+            break
+          }
+        }
+      }
+      if {$chosen eq ""} {
+        incr skipped
+        if {$skipped <= 20} {
+          puts [format "hold round %d: %s misses %.1f ps with %s ps of setup slack" $round $name $miss $room]
+        }
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      incr padded
+      insert_buffer -net [sta::find_net [[$iterm getNet] getName]] -buffer_cell $chosen \
+        -load_pins [list $pin] -buffer_name eco_hold_${round}_$padded -net_name eco_hold_net_${round}_$padded
+    }
+    puts "hold round $round: $padded endpoints padded, $skipped without setup room"
+    if {$padded == 0} {
+      break
+    }
+  }
+}
 
 # REPAIR
-# Cells that repair leaves alone stay where they are; only new and resized
-# cells are legalized, and only their nets are routed again.
+# Cells that repair leaves alone stay where they are, and only new and
+# resized cells are legalized.
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -47,10 +249,21 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+advance_late_port_registers $port_register_window 6
+if {[info exists clock_balance_buffer]} {
+  delay_early_port_registers $port_register_window $clock_balance_buffer 4
+}
+report_port_registers [port_register_clock_pins] $port_register_window
 repair_design
 repair_timing -setup -setup_margin 0 -max_iterations $route_repair_iterations -verbose
-source [file join $flow_dir clock_balance.tcl]
-repair_hold 0 $route_repair_iterations
+# Hold cells by their delay at FF for a small load (ps). An endpoint keeps
+# four times that in setup slack, since HB4xp67 took 140 ps at SS on a
+# falling edge.
+set hold_cells {12 HB1xp67_ASAP7_75t_R 20 HB2xp67_ASAP7_75t_R 28 HB3xp67_ASAP7_75t_R 35 HB4xp67_ASAP7_75t_R}
+set hold_setup_room 4
+unset_dont_use [lmap {delay cell} $hold_cells {set cell}]
+pad_hold 5 $hold_setup_room $hold_cells 3
+set_dont_use [lmap {delay cell} $hold_cells {set cell}]
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} {
     $inst setPlacementStatus LOCKED
@@ -75,13 +288,17 @@ foreach inst [$block getInsts] {
   }
 }
 set touched [lsort -unique $touched]
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
+global_route -end_incremental -congestion_report_file [report_file eco_congestion.rpt]
+puts "ECO: [llength $touched] nets changed"
+
+# The router does not keep a routed database's wires: run on it, it routed
+# every net again over the old wires and left 700,000 markers. Every wire is
+# taken off and the nets are routed again from their guides.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file [report_file eco_congestion.rpt]
-puts "ECO: [llength $touched] nets routed again"
 
 # DETAILED ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
@@ -90,10 +307,21 @@ detailed_route -or_seed 42 -verbose 1 -drc_report_iter_step 5 \
   -output_drc [report_file eco_drc.rpt]
 
 # FILL
-filler_placement $filler_cells
+# Each threshold flavour's implant needs fillers of its own.
+set fillers {}
+foreach cell $filler_cells {
+  foreach suffix {R L SL} {
+    set name [regsub {_[A-Z]+$} $cell _$suffix]
+    if {[[ord::get_db] findMaster $name] ne "NULL"} {
+      lappend fillers $name
+    }
+  }
+}
+filler_placement [lsort -unique $fillers]
 global_connect
 check_placement -verbose
-extract_and_report after
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+report_timing_summary after
 
 write_def [file join $build_dir final.def]
 check_wires_below [file join $build_dir final.def]
