@@ -319,6 +319,15 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 0
      - 22,917 after pass 0 (1 h 18 min at 12 threads), stopped in pass 1
      - 8,680 um2, 61%
+   * - slice-default-rule
+     - the same tree, clock nets on the default rule (b772bf2), ECO on extracted wires (2af36a8)
+     - global route, detailed route, ECO, GDS, final views
+     - -16.39 at global route; +31.56 extracted after the ECO
+     - -0.102 at global route; 0 after the ECO
+     - after the ECO +12.55 SS, +5.06 FF; 234 hold cells added
+     - 0
+     - 0 (route 31 min 44 s at 12 threads, ECO route 32 min 26 s)
+     - 8,679 um2, 61% at global route
    * - top-slice-m6
      - as top-region-spread, flow of 8b5fbf0 (slice M6 obstruction moved to the top)
      - place, global route estimate
@@ -384,3 +393,4 @@ Records:
 - :doc:`top_slice_m6`
 - :doc:`top_tree_m6`
 - :doc:`top_port_timing`
+- :doc:`slice_default_rule`

@@ -27,6 +27,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches where a scan chain passes from one clock leaf to another, on the scan path only"
 
+[[allow]]
+what = "unread_input"
+names = ["st_rsp_data[56]", "st_rsp_data[57]", "st_rsp_data[58]", "st_rsp_data[59]",
+         "st_rsp_data[60]", "st_rsp_data[61]", "st_rsp_data[62]", "st_rsp_data[63]"]
+reason = "the store word's reserved byte, written zero by the slice and never read back"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
