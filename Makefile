@@ -145,14 +145,14 @@ $(SLICE_BUILD)/detail_route.odb: $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/detail_
 # The ECO stage repairs what extracted parasitics show on the routed
 # database, routes the changed nets again and fills.
 $(SLICE_BUILD)/final.stamp: FORCE
-	$(call stamp,$(SLICE_SETTINGS) flow/scripts/eco.tcl flow/scripts/route_layers.tcl flow/scripts/clock_balance.tcl constraints/hsu_slice_func.sdc constraints/hsu_slice_budgets.sdc)
+	$(call stamp,$(SLICE_SETTINGS) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/route_layers.tcl flow/scripts/clock_balance.tcl constraints/hsu_slice_func.sdc constraints/hsu_slice_budgets.sdc)
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/detail_route.odb $(SLICE_BUILD)/final.stamp
 	$(call SLICE_STAGE,eco,eco)
 
 # The cells go into the GDS as instances of the kit's layouts, by the
 # platform's layer map in its KLayout technology.
-$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb flow/scripts/stream.sh
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb flow/scripts/stream.sh flow/scripts/def_stubs.py
 	flow/scripts/stream.sh hsu_slice $(SLICE_BUILD) $(SLICE_BUILD)/final.def $@
 
 .PHONY: cts-slice route-slice detail-route-slice final-slice gds-slice
@@ -180,7 +180,7 @@ SLICE_FINAL_VIEW_DIR := $(SLICE_BUILD)/views_final
 views-final-slice: $(SLICE_FINAL_VIEW_DIR)/hsu_slice_ss.lib $(SLICE_FINAL_VIEW_DIR)/hsu_slice_ff.lib \
   $(SLICE_FINAL_VIEW_DIR)/hsu_slice_tt.lib
 
-$(SLICE_FINAL_VIEW_DIR)/hsu_slice_%.lib: $(SLICE_BUILD)/final.odb flow/scripts/views.tcl $(SLICE_SETTINGS)
+$(SLICE_FINAL_VIEW_DIR)/hsu_slice_%.lib: $(SLICE_BUILD)/final.odb flow/scripts/views.tcl flow/scripts/extract.tcl $(SLICE_SETTINGS)
 	VIEW_STAGE=final VIEW_DIR=$(SLICE_FINAL_VIEW_DIR) VIEW_CORNER=$(shell echo $* | tr a-z A-Z) \
 	  $(call SLICE_STAGE,views_final_$*,views)
 
@@ -377,13 +377,13 @@ $(TOP_BUILD)/detail_route.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/detail_route.
 
 $(TOP_BUILD)/final.stamp: FORCE
 	$(call slice_views_present,$(SLICE_TREE_FILES))
-	$(call stamp,$(TOP_SETTINGS) flow/scripts/eco.tcl flow/scripts/route_layers.tcl flow/scripts/clock_balance.tcl $(TOP_SDC) $(SLICE_TREE_FILES))
+	$(call stamp,$(TOP_SETTINGS) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/route_layers.tcl flow/scripts/clock_balance.tcl $(TOP_SDC) $(SLICE_TREE_FILES))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/detail_route.odb $(TOP_BUILD)/final.stamp
 	$(call TOP_TREE_STAGE,eco,flow/scripts/eco.tcl)
 
 # The slices go in as instances of the routed slice's GDS.
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/scripts/stream.sh
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/scripts/stream.sh flow/scripts/def_stubs.py
 	$(call slice_views_present,$(SLICE_BUILD)/final.gds)
 	STREAM_LEFS="$(abspath $(SLICE_LEF)) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef" \
 	STREAM_GDS="$(abspath $(SLICE_BUILD)/final.gds)" \

@@ -10,8 +10,8 @@ read_corners
 if {[llength [info procs read_macro_views]]} {
   read_macro_views
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+source [file join $flow_dir extract.tcl]
+extract_wires [file join $build_dir detail_route.spef]
 read_sdc [file join $project_dir $flow_sdc]
 source [file join $platform_dir setRC.tcl]
 set_dont_use $dont_use_cells
@@ -254,6 +254,31 @@ if {[info exists clock_balance_buffer]} {
   delay_early_port_registers $port_register_window $clock_balance_buffer 4
 }
 report_port_registers [port_register_clock_pins] $port_register_window
+# An output port that shares its driver with logic gets a buffer of its own
+# (the last scan flop of a chain drives scan_out and its own logic).
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal] && ([string match TIE* $master] ||
+        ([string match BUF* $master] && [llength [$net getITerms]] == 1))} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    incr port_buffers
+    insert_buffer -net [sta::find_net [$net getName]] -buffer_cell $port_buffer_cell \
+      -load_pins [list [sta::find_pin [$bterm getName]]] \
+      -buffer_name eco_port_$port_buffers -net_name eco_port_net_$port_buffers
+  }
+}
+puts "output ports buffered: $port_buffers"
 repair_design
 repair_timing -setup -setup_margin 0 -max_iterations $route_repair_iterations -verbose
 # Hold cells by their delay at FF for a small load (ps). An endpoint keeps
@@ -320,10 +345,12 @@ foreach cell $filler_cells {
 filler_placement [lsort -unique $fillers]
 global_connect
 check_placement -verbose
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-report_timing_summary after
 
+# Extraction drops the router's patches from the database, so the database
+# and the DEF are written first.
 write_def [file join $build_dir final.def]
 check_wires_below [file join $build_dir final.def]
 write_verilog [file join $build_dir final.v]
 write_stage final
+extract_wires [file join $build_dir final.spef]
+report_timing_summary after

@@ -20,6 +20,8 @@ $PYTHON_EXE "$FLOW_HOME/util/generate_klayout_tech.py" --template "$platform/KLa
 
 # STREAM
 # The SRAM model has no layout, so its cell stays empty.
-GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name="$design" -rd in_def="$def" -rd in_files="$gds" \
+streamed="$(dirname "$def")/stream.def"
+$PYTHON_EXE "$(dirname "$0")/def_stubs.py" "$def" "$streamed"
+GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name="$design" -rd in_def="$streamed" -rd in_files="$gds" \
   -rd seal_file= -rd out_file="$out" -rd tech_file="$objects/klayout.lyt" -rd layer_map= \
   -r "$FLOW_HOME/util/def2stream.py"

@@ -30,10 +30,10 @@ set_load 0 [all_outputs]
 # Routed views take extracted parasitics, globally routed ones the router's
 # estimate, earlier ones the placement estimate
 if {$view_stage eq "final"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+  source [file join $flow_dir extract.tcl]
+  extract_wires [file join $view_dir ${level}_[string tolower $view_corner].spef]
   if {$view_corner eq "SS"} {
-    write_spef [file join $view_dir $level.spef]
+    file copy -force [file join $view_dir ${level}_ss.spef] [file join $view_dir $level.spef]
     write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} [file join $view_dir $level.v]
   }
 } elseif {$view_stage eq "route"} {
