@@ -249,6 +249,33 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# LEAF CLOCK GATES
+# A gate that drives its registers directly gave them up to 112.9 ps of
+# clock slew at TT with ICGx3 and 25 flops, against sign-off's 60 ps; the
+# strongest gate gives about 31 ps into 30 fF.
+set leaf_gate_master ICGx8DC_ASAP7_75t_L
+set leaf_gates 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master] || $master eq $leaf_gate_master} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set load [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$load isSequential] && ![string match ICG* [$load getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster $leaf_gate_master]
+      incr leaf_gates
+      break
+    }
+  }
+}
+puts "leaf clock gates made $leaf_gate_master: $leaf_gates"
+
 advance_late_port_registers $port_register_window 6
 if {[info exists clock_balance_buffer]} {
   delay_early_port_registers $port_register_window $clock_balance_buffer 4
@@ -290,7 +317,8 @@ unset_dont_use [lmap {delay cell} $hold_cells {set cell}]
 pad_hold 5 $hold_setup_room $hold_cells 3
 set_dont_use [lmap {delay cell} $hold_cells {set cell}]
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }
