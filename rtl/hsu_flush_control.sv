@@ -20,6 +20,7 @@ module hsu_flush_control
 
   logic [2:0]        age;
   logic [SLICES-1:0] empty_flushed;
+  logic [SLICES-1:0] empty_idle;
   logic              all_flushed;
 
   always_ff @(posedge clk) begin
@@ -27,6 +28,7 @@ module hsu_flush_control
       ctl_flush <= 1'b1;
       age <= '0;
       empty_flushed <= '0;
+      empty_idle <= '0;
       all_flushed <= 1'b0;
       slices_idle <= 1'b0;
     end else begin
@@ -37,8 +39,9 @@ module hsu_flush_control
         age <= age + 3'd1;
       end
       empty_flushed <= slice_flushed & spine_empty;
+      empty_idle <= slice_idle & spine_empty;
       all_flushed <= &empty_flushed;
-      slices_idle <= &(slice_idle & spine_empty);
+      slices_idle <= &empty_idle;
     end
   end
 

@@ -10,13 +10,13 @@ module hsu_power_sequencer (
   input  logic slices_flushed,
   output logic pwr_sw_en,
   output logic isolated,         // functional isolation, ignoring test_mode
-  output logic slice_rst_n,
-  output logic slice_clock_enable,
+  output logic slice_reset,      // slice reset asserted, ignoring rst_n and test_mode
+  output logic slice_clock_on,   // ignoring test_mode
   output logic slices_on
 );
 
   localparam logic [4:0] RESET_CYCLES = 5'd16;
-  localparam logic [4:0] RELEASE_CYCLES = 5'd4;
+  localparam logic [4:0] RELEASE_CYCLES = 5'd5;
 
   typedef enum logic [3:0] {
     WAIT_GOOD,
@@ -99,10 +99,10 @@ module hsu_power_sequencer (
         end
         RESET_ON: begin
           state <= SWITCH_OFF;
-          switch_q <= 1'b0;
         end
         SWITCH_OFF: begin
           state <= WAIT_OFF;
+          switch_q <= 1'b0;
         end
         WAIT_OFF: begin
           if (!good) begin
@@ -126,11 +126,13 @@ module hsu_power_sequencer (
   assign slices_on = ~isolate_q;
 
   // OUTPUTS
-  // rst_n resets the slices at once, and test_mode overrides every sequencer flop. Isolation is
-  // registered again beside each slice, which also applies test_mode.
+  // Isolation, the slice reset and the clock enable reach the slices through a register beside
+  // each slice, which applies rst_n and test_mode. The rail therefore drops one state after the
+  // reset is asserted here, and isolation is released five cycles after the reset, so that
+  // the slices see both steps as before.
   assign isolated = isolate_q;
-  assign slice_rst_n = (~reset_q & rst_n) | test_mode;
-  assign slice_clock_enable = clock_q | test_mode;
+  assign slice_reset = reset_q;
+  assign slice_clock_on = clock_q;
   assign pwr_sw_en = switch_q | test_mode;
 
 endmodule

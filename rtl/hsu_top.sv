@@ -190,8 +190,8 @@ module hsu_top
   logic               slices_idle;
   logic               slices_on;
   logic               isolated;
-  logic               slice_rst_n;
-  logic               slice_clock_enable;
+  logic               slice_reset;
+  logic               slice_clock_on;
   logic               ctl_flush;
   logic               bist_done;
   logic [BANKS-1:0]   bist_fail;
@@ -254,10 +254,10 @@ module hsu_top
     .l2_rsp_data      (l2_rsp_data)
   );
 
-  // SPINE EAST END
+  // SPINE CENTRE
   // The engine sits in the east column, so its bank requests, grants and read data pass one more
-  // register at the spine's east end as well as the engine's own. No leg then runs from the east
-  // column to a far bank in one cycle.
+  // register at the spine's centre as well as the engine's own. No leg then runs from the east
+  // column to a bank, or from a bank to a far bank's requester, in one cycle.
   hsu_spine_request u_engine_request (
     .clk       (clk),
     .rst_n     (core_rst_n),
@@ -311,8 +311,8 @@ module hsu_top
     .slices_flushed     (slices_flushed),
     .pwr_sw_en          (pwr_sw_en),
     .isolated           (isolated),
-    .slice_rst_n        (slice_rst_n),
-    .slice_clock_enable (slice_clock_enable),
+    .slice_reset        (slice_reset),
+    .slice_clock_on     (slice_clock_on),
     .slices_on          (slices_on)
   );
 
@@ -406,7 +406,19 @@ module hsu_top
     logic [3:0]            scan_raw;
     logic                  isolate_q;
     (* keep *) logic       isolate;                // the UPF's isolation signal, by name
+    logic                  strip_rst_n;
+    logic                  clock_on_q;
+    logic                  reset_q;
+    logic                  rst_n_gated;
     logic [BANKS-1:0]      slice_grant;
+
+    logic [BANKS-1:0]          near_banks;         // strip register, toward the centre stage
+    logic                      near_write;
+    logic [BANK_ADDR_BITS-1:0] near_word;
+    logic [WORD_BITS-1:0]      near_data;
+    logic                      near_ready;
+    logic                      near_empty;
+    logic                      centre_empty;
 
     logic                  st_req_valid;
     logic                  st_req_ready;
@@ -416,16 +428,45 @@ module hsu_top
     logic                  st_rsp_valid;
     logic [WORD_BITS-1:0]  st_rsp_data;
 
+    // STRIP RESET
+    // The core reset passes one more stage beside each slice, cleared by rst_n at once like the
+    // synchronizer, so that the strip's flops take their reset from a flop beside them. keep
+    // stops synthesis from merging the eight copies.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        strip_rst_n <= 1'b0;
+      end else begin
+        strip_rst_n <= core_rst_n;
+      end
+    end
+
+    // SLICE CONTROLS
+    // The sequencer's clock enable and slice reset are registered again beside each slice, as
+    // isolation is, so that neither crosses the die in the cycle that uses it. The reset and
+    // test_mode still act at once, after the register.
+    always_ff @(posedge clk) begin
+      if (!strip_rst_n) begin
+        clock_on_q <= 1'b1;
+        reset_q <= 1'b1;
+      end else begin
+        clock_on_q <= slice_clock_on;
+        reset_q <= slice_reset;
+      end
+    end
+
+    assign rst_n_gated = (~reset_q & strip_rst_n) | test_mode;
+
     hsu_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (slice_clock_enable),
+      .enable      (clock_on_q | test_mode),
       .test_enable (scan_en),
       .gated_clk   (slice_clk)
     );
 
     hsu_slice u_slice (
       .clk          (slice_clk),
-      .rst_n        (slice_rst_n),
+      .rst_n        (rst_n_gated),
       .scan_en      (scan_en),
       .scan_in      (slice_scan_in[s]),
       .scan_out     (scan_raw),
@@ -473,12 +514,12 @@ module hsu_top
     // Isolation is registered again beside each slice, so that no clamp hangs off the sequencer
     // or the reset synchronizer. keep stops synthesis from merging the eight copies. rst_n sets
     // the flop at once, so the clamps close before the first clock edge. Its release needs no
-    // synchronizer, because core_rst_n is still low then and holds D at 1.
+    // synchronizer, because strip_rst_n is still low then and holds D at 1.
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         isolate_q <= 1'b1;
-      end else if (!core_rst_n) begin
+      end else if (!strip_rst_n) begin
         isolate_q <= 1'b1;
       end else begin
         isolate_q <= isolated;
@@ -541,22 +582,44 @@ module hsu_top
     assign slice_idle[s] = store[0];
 
     // SPINE REGISTERS
+    // The strip register beside the slice hands each request to a second register at the spine's
+    // centre, where every requester's arbitrated register, grant replica and response register
+    // sit together. No leg then runs more than half the spine in a cycle.
     hsu_spine_request u_request (
       .clk       (clk),
-      .rst_n     (core_rst_n),
+      .rst_n     (strip_rst_n),
       .in_valid  (st_req_valid),
       .in_ready  (st_req_ready),
       .in_write  (st_req_write),
       .in_banks  (BANKS'(1) << tile_bank(st_req_tile)),
       .in_word   (tile_word(st_req_tile)),
       .in_data   (st_req_data),
+      .req_banks (near_banks),
+      .req_write (near_write),
+      .req_word  (near_word),
+      .req_data  (near_data),
+      .granted   (near_ready),
+      .empty     (near_empty)
+    );
+
+    hsu_spine_request u_centre_request (
+      .clk       (clk),
+      .rst_n     (core_rst_n),
+      .in_valid  (|near_banks),
+      .in_ready  (near_ready),
+      .in_write  (near_write),
+      .in_banks  (near_banks),
+      .in_word   (near_word),
+      .in_data   (near_data),
       .req_banks (req_banks[s]),
       .req_write (req_write[s]),
       .req_word  (req_word[s]),
       .req_data  (req_data[s]),
       .granted   (granted[s]),
-      .empty     (spine_empty[s])
+      .empty     (centre_empty)
     );
+
+    assign spine_empty[s] = near_empty & centre_empty;
 
     hsu_grant_replica #(
       .REQUESTERS (REQUESTERS),
