@@ -25,9 +25,9 @@ view.max_hier()
 
 # GROUPS
 # Each bank's and slice's cells are filled in its own colour, banks in warm
-# and slices in cool shades, with its region's outline in white. The L2
-# engine's spine registers are grey, the engine itself light grey, and the
-# port cells fixed under their tracks white.
+# and slices in cool shades, with its region's outline in white. The
+# requesters' registers at the spine's centre are grey, the L2 engine light
+# grey, and the port cells fixed under their tracks white.
 bank_colours = [0xE6194B, 0xF58231, 0xFFE119, 0xBFEF45, 0xFABED4, 0xFFD8B1, 0x9A6324, 0x800000]
 slice_colours = [0x4363D8, 0x42D4F4, 0x3CB44B, 0x911EB4, 0xF032E6, 0x469990, 0xDCBEFF, 0x000075]
 layout = view.cellview(0).layout()
@@ -46,7 +46,7 @@ view.add_missing_layers()
 
 
 def group_colour(name):
-    if name == "engine":
+    if name == "centre":
         return 0x808080
     if name == "l2":
         return 0xC0C0C0

@@ -1,6 +1,7 @@
 # PATH CLASSES
 # The worst setup paths at one scene by the class that decides their fix:
-# ports to and from the slices, the crossbar's legs and the L2 engine.
+# ports to and from the slices, the crossbar's legs, the L2 engine, the
+# sequencer's slice controls and the core reset.
 # Writes STAGE_classes_SCENE.txt with a summary line a class, then the
 # worst path of each class in full.
 proc filter_registers {registers patterns} {
@@ -21,8 +22,11 @@ proc report_path_classes {stage scene} {
   set srams [get_cells -filter "ref_name == $sram_master" *]
   set slices [get_cells -filter "ref_name == $slice_master" *]
   set registers [all_registers -cells]
-  set request_registers [filter_registers $registers {*u_request.* u_engine_request.*}]
+  set strip_registers [filter_registers $registers {g_slice*.u_request.*}]
+  set request_registers [filter_registers $registers {*u_centre_request.* u_engine_request.*}]
   set engine_registers [filter_registers $registers u_l2_engine.*]
+  set sequencer_registers [filter_registers $registers u_power_sequencer.*]
+  set reset_registers [filter_registers $registers u_core_reset.*]
   set classes [list \
     "port to slice pin" [list -from [get_ports -filter "direction == input" {rz_* pm_* dc_*}]] \
     "slice pin to port" [list -to [get_ports -filter "direction == output" {rz_* pm_* dc_*}]] \
@@ -32,9 +36,12 @@ proc report_path_classes {stage scene} {
     "SRAM to response register" [list -from [get_pins -of_objects $srams -filter "direction == output"]] \
     "response register to slice pin" \
       [list -to [get_pins -of_objects $slices -filter "direction == input && lib_pin_name =~ st_rsp_*"]] \
-    "grant into a request register" [list -to $request_registers] \
+    "strip register to centre register" [list -from $strip_registers -to $request_registers] \
+    "grant into a centre register" [list -to $request_registers] \
     "from the L2 engine" [list -from $engine_registers] \
-    "into the L2 engine" [list -to $engine_registers]]
+    "into the L2 engine" [list -to $engine_registers] \
+    "from the power sequencer" [list -from $sequencer_registers] \
+    "from the core reset" [list -from $reset_registers]]
 
   set file [report_file ${stage}_classes_$scene.txt]
   set handle [open $file w]

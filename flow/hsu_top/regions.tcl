@@ -1,8 +1,9 @@
 # PLACEMENT REGIONS
 # Each bank's arbiter, request multiplexer and read-owner register go beside
-# its SRAM pair, each slice's request and response registers, grant replica,
-# isolation flop and clamps beside its pin edge, the L2 engine's spine
-# registers at the spine's east end and the engine itself beside its pins. Left free, the placer gathers the
+# its SRAM pair, each slice's strip request register, isolation and control
+# flops and clamps beside its pin edge, every requester's centre request
+# register, grant replica and response register at the spine's centre, and
+# the L2 engine itself beside its pins. Left free, the placer gathers the
 # crossbar in the middle of the spine, between SRAMs that block M1 to M4.
 # The regions are sized for their cells, clear of the macros and their halos.
 #
@@ -21,11 +22,12 @@ proc owner_of {inst} {
   if {[regexp {^(u_crossbar\.)?g_bank\[(\d+)\]\.} $name -> prefix bank]} {
     return bank$bank
   }
+  if {[regexp {^g_slice\[\d+\]\.u_(centre_request|grant|response)\.} $name]
+    || [regexp {^u_engine_(request|grant|response)\.} $name]} {
+    return centre
+  }
   if {[regexp {^g_slice\[(\d+)\]\.} $name -> slice]} {
     return slice$slice
-  }
-  if {[regexp {^u_engine_(request|grant|response)\.} $name]} {
-    return engine
   }
   if {[regexp {^u_l2_engine\.} $name]} {
     return l2
@@ -104,7 +106,7 @@ foreach inst [$block getInsts] {
   if {$owner eq "" && [dict exists $label [$inst getName]]} {
     set owner [dict get $label [$inst getName]]
   }
-  if {![regexp {^(bank\d+|slice\d+|engine|l2)$} $owner]} {
+  if {![regexp {^(bank\d+|slice\d+|centre|l2)$} $owner]} {
     continue
   }
   dict lappend members $owner $inst
@@ -215,15 +217,21 @@ dict for {bank box} $sram_boxes {
   }
 }
 
-# The L2 engine's spine registers and grant replica sit at the spine's east
-# end, level with the even banks' logic and as wide as an SRAM pair.
-if {[dict exists $members engine]} {
-  lassign [dict get $boxes bank0] x1 y1 x2 y2
-  set pair_width [expr {[lindex [dict get $sram_boxes 1] 2] - [lindex [dict get $sram_boxes 0] 0]}]
-  set left [tcl::mathfunc::max {*}[lmap box [dict values $slice_boxes] {lindex $box 2}]]
-  set right [expr {$left + $pair_width}]
-  set height [expr {ceil([dict get $member_area engine] / $region_density / ($right - $left) / $row_height) * $row_height}]
-  dict set boxes engine [list $left $y1 $right [expr {$y1 + $height}]]
+# Every requester's centre request register, grant replica and response
+# register sit between the two middle SRAM pairs, across the gap between them
+# and centred on the spine's centre line, so that no bank is more than half
+# the spine away.
+if {[dict exists $members centre]} {
+  set middle [expr {[dict size $sram_boxes] / 2}]
+  set left [expr {max([lindex [dict get $sram_boxes [expr {$middle - 1}]] 2], \
+    [lindex [dict get $sram_boxes [expr {$middle - 2}]] 2]) + 2 * $macro_halo}]
+  set right [expr {min([lindex [dict get $sram_boxes $middle] 0], \
+    [lindex [dict get $sram_boxes [expr {$middle + 1}]] 0]) - 2 * $macro_halo}]
+  lassign [dict get $sram_boxes 0] sram_x1 sram_y1 sram_x2 sram_y2
+  set middle_y [expr {($sram_y1 + $sram_y2) / 2}]
+  set height [expr {ceil([dict get $member_area centre] / $region_density / ($right - $left) / $row_height) * $row_height}]
+  set bottom [row_edge [expr {($left + $right) / 2}] [expr {$middle_y - $height / 2}] above]
+  dict set boxes centre [list $left $bottom $right [expr {$bottom + $height}]]
 }
 
 # The L2 engine itself stays square against the east edge, centred on its
