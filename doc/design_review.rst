@@ -115,7 +115,7 @@ by their record in runs/.
        ahead of a slice's last flush write to it, and the update is lost.
      - serious
      - A slice counts as flushed only when ``ctl_flushed`` is 1 and its
-       spine request register is empty.
+       strip and centre request registers are empty.
      - Bench ``+test=storm +seed=21`` (model case M1: every slice's last flush write to one bank ahead of the engine's read) and the message model. Passes.
    * - SR-3
      - A store or power-down command issued while the slices are off waits
@@ -350,19 +350,20 @@ by their record in runs/.
      - Each requester's request register is freed by its own replica of the
        eight arbiters beside it (``hsu_grant_replica``), fed by every
        requester's registered bank lines. Grant cycle and order are
-       unchanged, so responses stay in request order and the miss latency
-       is unchanged. The far request leg to an SRAM's inputs
-       is left to repeaters, with the spare cycle kept for a bank input
-       register.
+       unchanged, so responses stay in request order. After run
+       top-port-timing left every crossbar leg across the spine at -217 to
+       -248 ps, every requester's arbitrated register, replica and response
+       register moved to a stage at the spine's centre, behind a strip
+       register beside each slice that takes the miss's spare cycle in
+       place of a bank input register (plan, Spine centre).
      - RTL assertions ``grant_follows_banks`` and
        ``engine_grant_follows_banks`` in every bench run (a replica that
        ignored one requester failed 10 of the 12 runs). The bench's
-       miss-latency check (miss 16 against hit 11 cycles, within 7) and
-       ``+test=workload`` (128.00 samples per clock). Every bench run ends
-       in the same cycle as without the replicas. ``make model`` passes
-       again on the unchanged models, whose grants fire in any order. Top
-       setup at SS on these paths, at the top's next placement, is still
-       to come.
+       miss-latency check (miss 17 against hit 11 cycles with the centre
+       stage, within 7) and ``+test=workload`` (128.00 samples per clock).
+       The message model was not rerun on the centre stage, which adds a
+       register to the in-order request channel and changes no message.
+       Top setup at SS on these paths: see run top-spine-centre.
    * - DR-30
      - On the placed top the first global placement put each north and south
        port's buffer beside the north margin, and repair strung the south
@@ -387,16 +388,17 @@ by their record in runs/.
        top-place-views).
      - serious
      - The engine's bank requests pass a register beside the engine and one
-       at the spine's east end, whose grant comes from its own replica, and
-       its read data passes a register at the east end and one beside the
-       engine. Write-back runs four reads over a six-cycle round trip, and
+       at the spine's centre, whose grant comes from its own replica, and
+       its read data passes a register at the centre and one beside the
+       engine. The second register stood at the spine's east end until run
+       top-port-timing, where its legs to the west banks missed by up to
+       248.22 ps. Write-back runs four reads over a six-cycle round trip, and
        fill and clear still end only when both request registers are empty.
      - Bench ``+test=bins +seed=14``, ``+test=flush +seed=20`` and every run
        that ends in a write-back, fill or clear, which check every L2 word,
        the store after each command, and that no quad is taken before the
-       last store word is written. Top setup at SS on the engine's paths, at
-       the top's next placement with the east-end registers held at the
-       spine's east end, is still to come.
+       last store word is written. Top setup at SS on the engine's paths:
+       see run top-spine-centre.
    * - DR-32
      - The isolation flops reset synchronously, so from power-on until the
        first ``clk`` edge with ``rst_n`` low the clamps passed an unpowered
@@ -405,8 +407,9 @@ by their record in runs/.
      - serious
      - ``rst_n`` sets each slice's isolation flop asynchronously, so the
        clamps close as soon as it is asserted. The flop is released while
-       the synchronous core reset still holds its input at 1, so it needs
-       no synchronizer, and only the sequencer opens the clamps.
+       the strip's synchronous reset, a stage after the core reset that
+       ``rst_n`` also clears at once, still holds its input at 1, so it
+       needs no synchronizer, and only the sequencer opens the clamps.
        ``test_mode`` still forces isolation off.
      - The slices-off run with every slice output unknown from time 0 on
        the routed netlist, still to come (on the RTL and the synthesized

@@ -251,17 +251,19 @@ Crossbar and L2 engine
 ----------------------
 
 Nothing at the ports depends on where a grant is computed. Each requester of
-the store frees its request register by its own copy of the eight bank
+the store frees its centre request register by its own copy of the eight bank
 arbiters beside that register, and an RTL assertion checks in every
 cycle of every bench run that each copy grants exactly as the banks do. The
-grant order at a bank stays the round robin of the interface note, and a
-slice's store read still returns four cycles after its request.
+grant order at a bank stays the round robin of the interface note. A slice's
+request passes a strip register beside the slice and a centre register, so a
+store read returns five cycles after its request, and a miss's pass mask
+leaves 6 cycles after a hit's, within the limit of 7.
 
 The L2 engine's bank requests and read data pass one register beside the
-engine and one at the spine's east end. Its write-back keeps at most four
+engine and one at the spine's centre. Its write-back keeps at most four
 store reads in flight over a six-cycle round trip, so the 2,048-word
 write-back of a bin change takes at least about 3,100 cycles, and longer
-while ``l2_req_ready`` is low. The east-end read register costs about 512
+while ``l2_req_ready`` is low. The centre read register costs about 512
 of them (bench ``+test=workload`` ends at 5,809 cycles with it and at 5,297
 without it).
 
@@ -285,8 +287,8 @@ that never answers leaves the command busy until ``rst_n``.
      - switches VDD_SW on and raises ``pwr_sw_good`` when it is in range
    * - power-up
      - on ``pwr_sw_good``: slices' clock on with their reset held for 16
-       cycles, reset released, isolation released four cycles later and the
-       clamps open one cycle after that; ``slices_on`` reads 1
+       cycles, reset released, and the clamps open five cycles after the
+       slices' reset is released; ``slices_on`` reads 1
      -
    * - ``POWER_DOWN``
      - flushes every slice (dirty summaries written to the store), closes

@@ -700,6 +700,6 @@ quad is in flight, every cached summary has been written back and
 invalidated, and every store and depth-cache request has been accepted with
 no read outstanding. It falls within two cycles of ``ctl_flush`` falling.
 
-A store read returns its word four cycles after the request pin's transfer
+A store read returns its word five cycles after the request pin's transfer
 when no other requester uses the bank. Store requests leave a slice in order,
 one per cycle.

@@ -177,78 +177,130 @@ controller onto its pins. Each bank has a round-robin arbiter over the eight
 slices and the L2 engine. A slice presents at most one request per cycle and
 every bank has the same latency from grant to data, so no two responses for
 one slice arrive in the same cycle and a slice's responses return in request
-order. A request waits in its slice's spine request register until it is
-granted.
+order.
 
-No path may cross the spine and come back in one cycle. A far requester is up
-to about 400 um from a bank, and a grant sent back from the bank's arbiter
-doubled that: on the placed top the grant that freed a far requester's request
-register missed by 202.95 ps (run top-place-views). Each requester therefore
-has a replica of all eight arbiters beside its request register
-(``hsu_grant_replica``). The replica is fed by the same registered bank lines
-(``req_banks``) of every requester as the banks, and it is built from the
-banks' own arbiter module, so its round-robin pointers step exactly as the
-banks' do. Its grant frees the request register, and the banks' arbiters
-drive only the SRAM inputs. An assertion in the top checks in every cycle out
-of reset that each replica's grants equal the banks'.
+A slice's request passes two registers. The strip register
+(``g_slice[k].u_request``) sits beside the slice's pin edge and takes the
+request from the slice with a registered ready. The centre register
+(``g_slice[k].u_centre_request``) sits at the spine's centre, between the two
+middle SRAM pairs, takes the request from the strip register with a registered
+ready of its own and holds it until it is granted. The response register of
+every requester (``g_slice[k].u_response``, ``u_engine_response``) sits at the
+centre as well.
+
+No path may cross the spine and come back in one cycle. A grant sent back from
+a bank's arbiter to a far requester doubled the leg: on the placed top the
+grant that freed a far requester's request register missed by 202.95 ps (run
+top-place-views). Each requester therefore has a replica of all eight arbiters
+beside its centre register (``hsu_grant_replica``). The replica is fed by the
+same registered bank lines (``req_banks``) of every requester as the banks,
+and it is built from the banks' own arbiter module, so its round-robin pointers
+step exactly as the banks' do. Its grant frees the centre register, and the
+banks' arbiters drive only the SRAM inputs. An assertion in the top checks in
+every cycle out of reset that each replica's grants equal the banks'.
 
 We chose the replica over a registered grant. A registered grant frees the
 request register one cycle after the bank took the request, so the bank must
 skip the requester that it has just granted, a slice can be served at most
 every other cycle at one bank, and the grant order is no longer the round
 robin that the interface note gives. The replica keeps the grant cycle and
-order, so responses stay in request order and the miss latency is unchanged.
-Every bench run ends in exactly the same cycle with the replicas as without
-them. The cost is nine replicas of eight arbiters with 576 flops, about 5,300
-cells in all (``make synth-top``: 25,338 cells without the replicas and
-30,626 with them), and the 72 bank lines run the length of the spine to every
-replica.
+order, so responses stay in request order. The cost is nine replicas of eight
+arbiters with 576 flops, about 5,300 cells in all (``make synth-top``: 25,338
+cells without the replicas and 30,626 with them).
 
-.. list-table:: Replica instances
+Spine centre
+~~~~~~~~~~~~
+
+With each slice's request register, replica and response register in its own
+strip and the engine's at the spine's east end, every leg of the crossbar
+crossed up to about 480 um of spine in one cycle. After the tree's repair in
+run top-port-timing these legs were the worst setup paths at SS:
+
+.. list-table:: Crossbar legs at SS after the tree's repair (run top-port-timing)
+   :header-rows: 1
+
+   * - leg
+     - worst path
+     - slack
+   * - read data to a far requester
+     - bank 1 to the engine's east-end response register
+     - -248.22 ps
+   * - read data to a far slice
+     - bank 7 to slice 0's response register
+     - -231.55 ps
+   * - request register to a far SRAM
+     - the engine's east-end register to bank 1's SRAM inputs
+     - -227.63 ps
+   * - bank lines through a far replica
+     - into slice 4's request register
+     - -216.80 ps
+
+On that placement a repeated spine wire took about 150 ps for every 100 um
+(in the run's class probe, bank 1's read data took 240 ps in the SRAM and
+about 820 ps of wire and repeaters over some 480 um to the engine's response
+register), so a leg across the spine with an arbiter and a multiplexer on it
+cannot fit in a cycle. We gather every requester's
+arbitrated register, replica and response register at the spine's centre and
+spend the spare cycle of the miss latency on the strip register in front of
+the centre register. Then:
+
+- a request leg runs from the centre to a bank, at most about 210 um, through
+  the bank's arbiter and multiplexer;
+- the grant loop stays inside the centre box, since every replica and every
+  centre register sits there;
+- read data runs from a bank to the centre, at most about 210 um, and from the
+  response register to the slice's pin in the next cycle, at most about
+  270 um of plain wire into the slice's input register;
+- the strip register reaches the centre register over plain wire, and the
+  centre register's ready that frees it is a flop.
+
+We did not take the spare cycle as a bank input register beside each SRAM. It
+would leave the leg of up to about 410 um from a far slice's request register,
+through the arbiter and the multiplexer, in front of the new register, and it
+would do nothing for the grant loop or the read data. A register part way
+along the read data would need a second cycle, which the miss limit does not
+leave.
+
+.. list-table:: Crossbar registers by place
    :header-rows: 1
 
    * - requester
-     - request register
-     - replica
-     - placed
+     - strip
+     - centre
    * - slice ``k``
-     - ``g_slice[k].u_request``
-     - ``g_slice[k].u_grant``
-     - in slice ``k``'s strip beside its pin edge, with the rest of
-       ``g_slice[k]``
+     - ``g_slice[k].u_request``, beside the slice's pin edge
+     - ``g_slice[k].u_centre_request``, ``g_slice[k].u_grant`` and
+       ``g_slice[k].u_response``
    * - L2 engine
-     - ``u_engine_request``
-     - ``u_engine_grant``
-     - at the spine's east end, with ``u_engine_response``, in a box of
-       their own level with the even banks' logic
+     - the engine's own register in the east column
+     - ``u_engine_request``, ``u_engine_grant`` and ``u_engine_response``
 
 Miss latency
 ~~~~~~~~~~~~
 
-From the slice's request pin to its response pin takes four cycles without
-contention: the spine request register, the SRAM's input, the per-slice
+From the slice's request pin to its response pin takes five cycles without
+contention: the strip register, the centre register, the SRAM's input, the
 response register and the slice's input register. The slice adds one cycle
 from tag miss to request pin and one from response pin to the entry, so a
-miss is usable six cycles after S1, against the seven allowed, with or without
-a dirty victim, because the read leaves before the write-back. The grant
-replicas add no cycle. The spare cycle is kept for a bank input register
-beside each SRAM, to be taken if the request leg from the far end of the
-spine to an SRAM's inputs does not fit in a cycle with its repeaters. A miss
-would then be usable seven cycles after S1, at the limit.
+miss is usable seven cycles after S1, with or without a dirty victim, because
+the read leaves before the write-back. The grant replicas add no cycle. The
+limit itself is counted at the pass mask, as the interface note gives it, and
+there a miss comes 6 cycles after a hit (bench ``+test=miss``: 17 against 11
+cycles, 16 before the centre stage), one cycle inside the limit of 7.
 
 L2 engine and commands
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The L2 engine fills the store from L2, clears it to a value, and writes it
 back to L2. It is a requester at every bank. The engine sits in the east
-column, about 300 um from the farthest bank, so its bank requests pass two
-registers, one beside the engine and one at the spine's east end
+column, about 650 um from the farthest bank, so its bank requests pass two
+registers, one beside the engine and one at the spine's centre
 (``u_engine_request``), and the read data passes two as well (the engine's own
-response register and ``u_engine_response``). The east-end request register
+response register and ``u_engine_response``). The centre request register
 is freed by its own arbiter replica (``u_engine_grant``), and the engine's
-register by the east-end register's registered ``ready``. No leg then runs
-from the east column to a far bank in one cycle. A fill or clear ends only
-when both request registers are empty.
+register by the centre register's registered ``ready``. The legs between the
+engine and the centre, about 420 um, carry only wire and a register's input
+multiplexer. A fill or clear ends only when both request registers are empty.
 
 The engine's latency is free. Fill and clear only write, so the extra
 registers change nothing for them. A write-back read takes one cycle more to
@@ -266,8 +318,8 @@ flush, write-back, then fill or clear. The slices take no quad from the flush
 until the fill or clear has finished, so no quad of the new bin meets a stale
 entry or an unfilled word.
 
-A slice counts as flushed only when its ``ctl_flushed`` is 1 and its spine
-request register is empty. Writes have no response, and without the second
+A slice counts as flushed only when its ``ctl_flushed`` is 1 and its strip
+and centre registers are empty. Writes have no response, and without the second
 condition the engine's first read of a word could win the arbiter ahead of a
 slice's last write to it. A slice that is isolated counts as flushed, since it
 was flushed before it was switched off.
@@ -302,9 +354,28 @@ after isolation is released, so that a quad offered during power-up is not
 taken by a slice whose ``rz_ready`` is still clamped. ``pwr_sw_good`` is
 synchronized.
 
+The sequencer sits in the east column, and each of its slice controls is
+registered again beside every slice: isolation, the clock gate's enable and
+the slice reset. All three reach a slice exactly one cycle after the
+sequencer's own flops. From the sequencer the clock enable went straight to
+each slice's clock gate, whose clock arrives about 500 ps ahead of the
+registers', and it missed at slices 4 and 0 by 234.42 and 230.83 ps (run
+top-port-timing). Beside the slice the register leaves the gate most of a
+cycle, and the leg across the die runs from flop to flop.
+
+With all three one cycle late the order at a slice is kept. Power-down closes
+the clamps a cycle before the slice's last clock edge and asserts the slice
+reset a cycle after it. ``pwr_sw_en`` drops one state after the sequencer
+asserts the reset, so the rail still falls after the slices' reset. Power-up
+gives the slices 16 clock edges under reset, as before, and the sequencer
+waits five cycles after releasing the reset before it releases isolation,
+so the slices again see five cycles out of reset ahead of their clamps
+opening.
+
 ``test_mode`` forces isolation off, ``pwr_sw_en`` high, the slices' reset
 released and their clock gates open, whatever the sequencer's flops hold, so
-that shift never clamps a chain or drops the rail.
+that shift never clamps a chain or drops the rail. It acts after the
+registers beside each slice, so it takes effect at once.
 
 Isolation
 ~~~~~~~~~
@@ -318,11 +389,22 @@ sequencer, so that the enable is not one net across the die.
 The clamps must be closed from the moment ``rst_n`` is asserted, because at
 power-on the slices are unpowered and the spine's data registers have no
 reset. Each isolation flop is therefore set asynchronously by ``rst_n`` and
-held at 1 by the synchronous core reset. Its set needs no synchronizer:
-``core_rst_n`` is still low for two edges after ``rst_n`` is released, so the
-flop's input is 1 when the set is removed and the flop cannot change. The
-clamps close as soon as ``rst_n`` falls, before any clock edge, and open only
-one cycle after the sequencer releases isolation.
+held at 1 by the strip's reset. Its set needs no synchronizer: the strip's
+reset is still low for three edges after ``rst_n`` is released, so the flop's
+input is 1 when the set is removed and the flop cannot change. The clamps
+close as soon as ``rst_n`` falls, before any clock edge, and open only one
+cycle after the sequencer releases isolation.
+
+Each strip has a reset of its own (``strip_rst_n``), one more stage after the
+core reset synchronizer, cleared by ``rst_n`` at once and kept apart from the
+other strips' by ``keep``. The strip's registers take their synchronous reset
+from it: the isolation flop, the clock enable and slice reset registers, and
+the strip request register. The core reset otherwise crossed the die to the
+west strips in the cycle that used it, -91.2 ps into slice 0's isolation flop
+in a probe of the repaired database of run top-port-timing. The slice's own
+``rst_n`` pin also takes the strip's reset, so ``rst_n`` still resets the
+slices at once. The strip's request register leaves reset a cycle after the
+centre register, which is harmless, since both hold no request then.
 
 We did not take the core reset synchronizer's output into the clamp enable,
 although it asserts just as early. It is launched by ``clk`` in the east
@@ -330,8 +412,8 @@ column, so every clamp and the ports behind it would hang off a timed path
 across the die, which is what the flop beside each slice avoids. A copy of the
 synchronizer beside each slice does not help either, because synthesis merges
 identical synchronizers into one. The isolation flops are the only functional
-flops besides the reset synchronizers without a scan twin. ``test_mode``
-opens the clamps whatever they hold.
+flops besides the reset synchronizers and the strips' reset stages without a
+scan twin. ``test_mode`` opens the clamps whatever they hold.
 
 BIST
 ~~~~
@@ -482,10 +564,9 @@ the site and the M5 and M7 pitches. At ``s = 124.74`` um and ``h = 101.79`` um
 the die is 727.488 x 363.690 um, a ratio of 2.000, with 11.772 um channels
 and ``e = 179.388`` um (run top-region-spread).
 
-The spine height comes from the crossbar. Every slice's spine request
-register and the L2 engine's, and every bank's read data and read-owner
-bits, run along the spine and past every SRAM, which blocks M1 to M4 over its
-42 um. A request carries a bank line for each bank, the word address, the
+The spine height comes from the crossbar. Every requester's centre request
+register, and every bank's read data and read-owner bits, run along the spine
+and past every SRAM, which blocks M1 to M4 over its 42 um. A request carries a bank line for each bank, the word address, the
 data and the write bit (81 nets), and a bank sends 64 data bits and an owner
 bit for each of the nine requesters, 1,313 nets in all. Grants do not cross
 the spine, since each requester's replica makes its own. M2 belongs to the cells in the spine rows, so
@@ -502,14 +583,24 @@ the router's tracks, and global routing overflowed over the SRAMs and in the
 spine. The floorplan prints these figures and stops when the share is above
 55%.
 
+With the crossbar's registers at the spine's centre the count still holds at
+the outer pairs. At the two middle pairs the strip registers' legs to the
+centre and the response registers' legs to the slices cross as well, while
+the read data of the banks on the far side no longer does. Taken over the
+west middle pair this gives about the same 1,313 nets, with the west slices'
+legs in place of the east banks' read data. The count was not changed, and
+the middle pairs' congestion is read at global route.
+
 The spine holds the eight SRAMs upright in a row, R0 and MY in pairs with
 their pin edges facing a shared logic column. Each bank's arbiter, input
 multiplexers and read-owner register sit over that column, above the pair
 for the even bank and below it for the odd one, so that the request buses
 pass the SRAMs above and below them, where M4 is free, and the multiplexers
-reach the SRAM pins straight down the column. Each slice's request and
-response registers, grant replica, isolation flop and clamps sit in a strip
-beside its pin edge. The east column holds
+reach the SRAM pins straight down the column. Each slice's strip request
+register, isolation and control flops and clamps sit in a strip beside its
+pin edge. Every requester's centre request register, grant replica and
+response register sit in one box at the spine's centre, across the gap
+between the two middle SRAM pairs. The east column holds
 the L2 engine, the register file, the sequencer and the BIST controller, next
 to the east-edge ports.
 
