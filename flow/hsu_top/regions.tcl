@@ -284,6 +284,17 @@ proc spread {positions low size} {
   return $spread
 }
 
+# The centre box is as wide as it is high, and spread by rank its 16,000
+# cells lost their neighbours: a replica's arbiter ended across the box from
+# its centre register, and repair strung buffers through the whole spine.
+# Its members are scaled into the box instead, keeping their places relative
+# to one another, and are left free in the second global placement.
+proc scale {positions low size} {
+  set min [tcl::mathfunc::min {*}$positions]
+  set span [expr {max([tcl::mathfunc::max {*}$positions] - $min, 1)}]
+  return [lmap position $positions {expr {round($low + ($position - $min) * double($size) / $span)}}]
+}
+
 proc move_into_regions {} {
   global boxes members dbu
   dict for {owner cells} $members {
@@ -295,8 +306,9 @@ proc move_into_regions {} {
       lappend xs $x
       lappend ys $y
     }
-    set xs [spread $xs [expr {$x1 * $dbu}] [expr {($x2 - $x1) * $dbu - 1000}]]
-    set ys [spread $ys [expr {$y1 * $dbu}] [expr {($y2 - $y1) * $dbu - 300}]]
+    set place [expr {$owner eq "centre" ? "scale" : "spread"}]
+    set xs [$place $xs [expr {$x1 * $dbu}] [expr {($x2 - $x1) * $dbu - 1000}]]
+    set ys [$place $ys [expr {$y1 * $dbu}] [expr {($y2 - $y1) * $dbu - 300}]]
     foreach inst $cells x $xs y $ys {
       $inst setLocation $x $y
     }
@@ -341,6 +353,9 @@ proc move_into_regions {} {
 proc hold_members {status} {
   global members
   dict for {owner cells} $members {
+    if {$owner eq "centre"} {
+      continue
+    }
     foreach inst $cells {
       $inst setPlacementStatus $status
     }

@@ -133,6 +133,18 @@ Open:
   - Top, `hsu_slice_queue.sv:180`, `head_filled` stuck at 0 in
     `head_forward`. `fwd_ready` already requires the slot not to be filled.
     Equivalent by reading.
+  - Top, `hsu_power_sequencer.sv:103`, bit 0 of `state` stuck at 0 where
+    `SWITCH_OFF` drops `switch_q`. It also decodes `WAIT_OFF` as `SWITCH_OFF`
+    there, and `switch_q` is already 0 in `WAIT_OFF`, which only
+    `SWITCH_OFF` enters. Equivalent by reading.
+  - Top, `hsu_top.sv:436`, slice 6's strip reset without its asynchronous
+    clear by `rst_n`. Slice 6's reset then falls at the first `clk` edge of
+    `rst_n` instead of at once, while its clamps are already closed by the
+    isolation flop's own set, and from that edge on the strip reset is low
+    as before. Only slice 6 and its strip request register see the reset one
+    edge late, inside the reset, so no top port differs and the black-box
+    bench cannot see it. The slices' reset pins are read by the test-mode
+    check only in its test-mode cases.
   - Top, the test pin of slice 1's queue gate stuck at 1, and slice 7's
     lanes gate enable stuck at 1 (`reset` stuck at 1 in its enable). Each
     keeps a clock group running in idle cycles. With both gates held open
