@@ -599,8 +599,11 @@ pass the SRAMs above and below them, where M4 is free, and the multiplexers
 reach the SRAM pins straight down the column. Each slice's strip request
 register, isolation and control flops and clamps sit in a strip beside its
 pin edge. Every requester's centre request register, grant replica and
-response register sit in one box at the spine's centre, across the gap
-between the two middle SRAM pairs. The east column holds
+response register start in one box at the spine's centre, across the gap
+between the two middle SRAM pairs, scaled into it from the first global
+placement, and the second global placement then places them freely. On run
+top-spine-centre the replicas gathered between the second and fourth pairs
+and each centre register moved toward its requester. The east column holds
 the L2 engine, the register file, the sequencer and the BIST controller, next
 to the east-edge ports.
 

@@ -346,6 +346,15 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 0
      - not run
      - 137,453 um2 with macros, 55%
+   * - top-spine-centre
+     - RTL of b132c87 (centre stage, sequencer controls and strip resets beside each slice), regions of 448aebb, slice views as top-port-timing
+     - place
+     - -5.93 (ideal clocks)
+     - -0.006
+     - not run
+     - not run
+     - not run
+     - 137,066 um2 with macros, 55%
 
 Records:
 
@@ -384,3 +393,4 @@ Records:
 - :doc:`top_slice_m6`
 - :doc:`top_tree_m6`
 - :doc:`top_port_timing`
+- :doc:`top_spine_centre`

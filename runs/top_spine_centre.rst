@@ -1,0 +1,142 @@
+Top with the crossbar's centre stage (top-spine-centre)
+=====================================================
+
+This run builds the top from synthesis on the RTL of b132c87, in which every
+requester's arbitrated request register, grant replica and response register
+form a stage at the spine's centre behind a strip register beside each
+slice, the sequencer's clock enable and slice reset are registered beside
+each slice, each strip has a reset stage of its own, and ``slices_idle``
+takes a per-slice stage (plan, Spine centre and Power sequencer). The
+placement regions of a8c76f6 and 448aebb put the centre stage in a box
+between the two middle SRAM pairs. The slice views are those of run
+top-port-timing, by absolute path: the placed views in
+``/var/cache/babax-hsu/build/flow_slice/views`` up to placement and the
+views from the slice's global route in ``.../views_tree`` from the tree on.
+Every stage ran at 3 threads, synthesis to placement by ``make place-top``
+and the later stages by their own commands, as in run top-port-timing.
+
+Why the RTL changed
+-------------------
+
+After the tree's repair in run top-port-timing the worst ``clk`` paths at
+SS were legs that crossed the die in one cycle: read data from the west
+banks into the L2 engine's east-end response register (-248.22 ps), bank 7
+into slice 0's response register (-231.55 ps), the engine's east-end
+request register into banks 0 and 1's SRAM inputs (-227.63 ps), bank lines
+through a far replica into a request register (-216.80 ps), the sequencer's
+clock enable into the clock gates of slices 4 and 0 (-234.42 and
+-230.83 ps), and slice 6's ``ctl_idle`` into ``slices_idle`` (-228.07 ps).
+A probe of that repaired database with the stage's M5 clock wires found the
+worst path into slice 0's isolation flop coming from the core reset
+synchronizer (-91.2 ps), not from the sequencer.
+
+The plan's spare cycle went to the strip register in front of the centre
+register, rather than to a bank input register, because the latter would
+leave the 410 um leg with the arbiter and multiplexer in front of it. The
+bench measures the miss at 17 cycles against 11 for a hit (16 before), one
+cycle inside the limit of 7.
+
+Function checks on the changed RTL
+----------------------------------
+
+``signoff run signoff/hsu_top.toml --only lock,design,bench,coverage,mutants``
+on b132c87:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 82 s
+   PASS  coverage     3 of 3 items passed, 104 s
+   PASS  mutants      2 of 2 items passed, 759 s
+   figures: bench_samples_per_clock=128 ...
+   lines_percent 99.83, branches_percent 99.80, mutants_percent 93.33, control_mutants_percent 85.0
+
+Mutants fell from 29 to 28 of 30 and control from 18 to 17 of 20. The two
+new survivors are equivalent at the top's ports (README, Closed and open).
+The slices-off check on RTL (``tests/slices_off/run.sh rtl``, 0 unknowns,
+16 reset edges for every slice), the test-mode check and the control-output
+check on the top's RTL pass. ``make model`` was not run, since ``rumur`` is
+not installed on this machine.
+
+Placement
+---------
+
+The first placement spread the centre group by rank over its box and held
+it there, as the strips and banks are held. Its 16,271 cells lost their
+neighbours, a replica's arbiter ending across the 79 x 86 um box from its
+centre register, and repair's buffers were legalized up to 150 um east of
+their nets. The placement was stopped at its reports:
+
+.. code-block:: text
+
+   grant into a centre register              -848.91  g_slice[3].u_centre_request.req_write$_DFFE_PP_/D
+   spine register to SRAM                    -807.50  g_bank[5].u_bank.u_ram/wd_in[46]
+   from the core reset                       -455.77  g_slice[1].u_grant.g_bank[2].u_arbiter/above_last[8]$_SDFFE_PN0P_/D
+
+The centre group is now scaled into its box, which keeps its members' places
+relative to one another, and is left free in the second global placement.
+The placer then moved 14,009 of its cells more than 1 um out of the box. The
+replicas gathered between the second and fourth SRAM pairs (x = 332 to
+486 um, around 357 um), each centre register moved toward its requester
+(slice 0's around x = 187 um, slice 3's around 426 um, the engine's around
+468 um), and each response register lies between its requester and the
+middle (slice 0's around 267 um, slice 3's around 388 um).
+
+.. list-table:: Path classes at SS after placement, ideal clocks
+   :header-rows: 1
+
+   * - class
+     - top-slice-m6 (placement of top-port-timing)
+     - top-spine-centre
+   * - port to slice pin
+     - +78.91
+     - +78.91
+   * - slice pin to port
+     - -40.91
+     - +11.47
+   * - slice request pin to the strip register
+     - +328.13
+     - +429.49
+   * - strip register to centre register
+     - none
+     - +483.92
+   * - request register to SRAM
+     - -115.56
+     - -5.93
+   * - SRAM to response register
+     - -139.35
+     - +3.52
+   * - response register to slice pin
+     - +594.38
+     - +395.58
+   * - grant into a request register
+     - -105.97
+     - +4.48
+   * - from the L2 engine
+     - +765.77
+     - +661.53
+   * - into the L2 engine
+     - +38.12
+     - +22.96
+   * - from the power sequencer
+     - not read
+     - +779.52
+   * - from the core reset
+     - not read
+     - +30.78
+
+.. code-block:: text
+
+   Design area 137066 um^2 55% utilization.
+   tns max -5.93
+   wns max -5.93
+   clk -5.93 at SS, +179.11 at FF
+
+The worst path at SS is a centre register into bank 0's ``we_in``
+(-5.93 ps), the only failing endpoint.
+
+.. image:: images/top_spine_centre_place.png
+   :width: 600
+   :alt: hsu_top placed with the centre stage, bank and slice groups coloured and the centre stage grey
+
+The centre stage is grey in the picture, spread over the middle half of the
+spine beside the strips, with its box outlined at the centre.
