@@ -140,3 +140,85 @@ The worst path at SS is a centre register into bank 0's ``we_in``
 
 The centre stage is grey in the picture, spread over the middle half of the
 spine beside the strips, with its box outlined at the centre.
+
+Tree and repair
+---------------
+
+The tree stage (``flow/hsu_top/clock_tree.tcl``, unchanged) took 20 min and
+the repair stage (``flow/scripts/cts.tcl``) 19 min 35 s. Only two branches
+were split, against ten in run top-port-timing, and 17 port registers
+ended more than 30 ps after their mean at SS, the latest 1.3 ps beyond the
+window. Which registers these are was not read. After repair 10 remain
+outside at SS:
+
+.. code-block:: text
+
+   branches split: 2
+   trunks 19, SRAM 8, branch copies 2, tree balance 7, slice balance 5 and lead 6 buffers
+   port registers clk slow: 1731, mean 849.7, from 824.9 to 881.0 ps, 17 more than 30 ps from the mean
+   port registers clk fast: 1731, mean 468.6, from 449.9 to 491.1 ps, 0 more than 30 ps from the mean
+   scan hold buffers: 180
+   [INFO RSZ-0046] Found 197 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 12 hold buffers.
+   port registers clk slow: 1731, mean 843.9, from 817.1 to 875.1 ps, 10 more than 30 ps from the mean
+   port registers clk fast: 1731, mean 464.8, from 445.5 to 488.5 ps, 0 more than 30 ps from the mean
+
+.. list-table:: After the tree's repair (``cts_summary.txt``, platform signal wires)
+   :header-rows: 1
+
+   * - figure
+     - top-port-timing
+     - top-spine-centre
+   * - setup WNS at SS, ``clk``
+     - -248.22 ps
+     - -88.10 ps
+   * - setup WNS at SS, max-delay paths
+     - +102.67 ps
+     - +87.40 ps
+   * - setup WNS at FF, ``clk``
+     - +58.97 ps
+     - +123.58 ps
+   * - TNS at SS
+     - -441.6 ns
+     - -87.6 ns
+   * - hold WNS, ``clk``, SS and FF
+     - +14.99 ps, +5.52 ps
+     - +37.59 ps, +6.46 ps
+   * - hold buffers
+     - 312, and 240 on scan inputs
+     - 12, and 180 on scan inputs
+   * - ``clk`` port registers outside 30 ps at SS
+     - 0
+     - 10
+
+No crossbar, sequencer or reset path is among the worst at SS any more. Of
+the 210 failing endpoints that the stage lists, the worst are port paths:
+``rz_`` inputs into the south slices 4 to 7 (-88.10 ps on ``rz_cover[92]``
+into slice 5) and ``l2_req_ready`` into the engine's L2 request register
+(-85.38 ps). The worst spine paths are the grant into slice 2's centre
+register (-71.88 ps on ``req_data[59]``, 22 endpoints of that register) and
+a centre register into bank 0's ``wd_in[55]`` (-66.76 ps).
+
+The stage estimates signal wires with the platform's figure, while
+placement and the tree take M5's. Read with M5's on the same database
+(``flow/hsu_top/path_classes.tcl``, placement parasitics), the classes are:
+
+.. code-block:: text
+
+   class                                  slack (ps)  endpoint
+   port to slice pin                          -61.26  g_slice[5].u_slice/rz_cover[12]
+   slice pin to port                           -5.76  dc_wr_strb[91]
+   slice request pin to spine register        299.43  g_slice[0].u_request.req_banks[1]$_SDFFE_PN0P_/D
+   spine register to SRAM                     -22.04  g_bank[6].u_bank.u_ram/wd_in[26]
+   SRAM to response register                   49.34  g_bank[1].u_bank.bist_mismatch$_DFF_P_/D
+   response register to slice pin             125.87  g_slice[4].u_slice/st_rsp_data[49]
+   strip register to centre register          487.78  g_slice[4].u_centre_request.req_banks[7]$_SDFFE_PN0P_/D
+   grant into a centre register                 6.72  g_slice[2].u_centre_request.req_data[46]$_DFFE_PP_/D
+   from the L2 engine                         645.35  u_command_sync.g_status[1].u_status_sync.stage1$_DFF_P_/D
+   into the L2 engine                         -84.31  u_l2_engine.l2_req_addr[18]$_DFFE_PP_/D
+   from the power sequencer                   768.69  pwr_sw_en
+   from the core reset                          1.82  l2_rsp_ready
+
+The ``rz_`` inputs into the south slices (-109.78 ps in the class probe of
+run top-port-timing) and ``l2_req_ready`` (-79.57 ps there) were outside
+this run's RTL change and are not changed by it.

@@ -8,20 +8,22 @@ switched supply VDD_SW around the top (`hsu_top`), which holds the summary
 store of eight 256x64 SRAMs, the bank crossbar, the L2 port, the APB register
 file, the power sequencer, the isolation clamps and the store's BIST.
 
-<img src="runs/images/top_spine_tracks_place.png" width="600" alt="hsu_top placed on the spine sized on the router's tracks, eight slices in two rows and the SRAM pairs between them, bank and slice groups coloured">
+<img src="runs/images/top_spine_centre_place.png" width="600" alt="hsu_top placed with the crossbar's centre stage, eight slices in two rows and the SRAM pairs between them, bank and slice groups coloured">
 
-The picture is the top placed on the spine sized on the router's tracks
-(run top-spine-tracks): two rows of four slices, the 104.49 um spine between
-them with a pair of SRAMs and its bank logic under each column, each slice's
-spine logic in its coloured strip along its pin edge, and the east column.
+The picture is the top placed with the crossbar's centre stage (run
+top-spine-centre): two rows of four slices, the spine between them with a
+pair of SRAMs and its bank logic under each column, each slice's strip
+register, controls and clamps in its coloured strip along its pin edge, the
+requesters' centre registers, replicas and response registers in grey over
+the middle of the spine, and the east column.
 
 ## Targets
 
 Nothing is signed off: neither level has had a whole `signoff` run, and
 neither has a GDS. Figures come from the runs named in `runs/index.rst`.
-The slice RTL is frozen at a3b79aa and the top RTL stands at 5f0c006; the
+The slice RTL is frozen at a3b79aa and the top RTL stands at b132c87; the
 slice's flow figures come from commit 95abc6f (run slice-hold-cells) and the
-top's from commits up to 0fcd610 (run top-port-timing).
+top's from run top-spine-centre.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -38,13 +40,13 @@ top's from commits up to 0fcd610 (run top-port-timing).
 | SLVT share of cells | at most 28% | 0.00% (RVT and LVT only) | own-checks | met on the earlier routed slice and placed top |
 | idle standard-cell power | at most 15% of full load | slice 12.57% on an earlier tree | own-checks | not measured on the present tree; top not run |
 | static IR drop, VDD and VDD_SW | at most 1.2% a level; combined at most 3% at 1.25x peak | top alone estimated at 4.14% and 2.06% on the first floorplan | top-provisional | open |
-| slices-off four-state run | no unknown at top flops or outputs, unknown slice outputs from time 0 | 0 unknowns on the top RTL with the clamps closed by `rst_n` | `tests/slices_off/run.sh rtl` on 63237b3 | open until the routed netlist |
+| slices-off four-state run | no unknown at top flops or outputs, unknown slice outputs from time 0 | 0 unknowns on the top RTL with the clamps closed by `rst_n` | `tests/slices_off/run.sh rtl` on b132c87 | open until the routed netlist |
 | control outputs known after reset | no unknown | 0 unknowns on the top and slice RTL | `make check-xcheck` | met on RTL |
 | store BIST on the final netlist | passes, fails on a planted fault | passes on all eight banks and flags exactly the banks with a stuck bit, on RTL and on the synthesized, placed and stitched top | top-isolation-bist | open until the routed netlist |
-| throughput | at least 126 samples per clock | 128.00 | top function run on 6f8642b (RTL 5f0c006) | met on RTL |
-| bench | every run passes | 16 of 16 | top function run on 6f8642b | met on RTL |
-| coverage | lines and branches | top 99.83% of lines, 99.80% of branches; slice 100% and 100% | top function run on 6f8642b; slice on 79374b0 | met |
-| mutants | at least 85%, control at least 70% | top 29 of 30 (96.7%), control 18 of 20 (90%); slice 30 of 30, control 19 of 20 | top function run on 6f8642b; slice on 79374b0 | met; survivors listed below |
+| throughput | at least 126 samples per clock | 128.00 | top function run on b132c87 | met on RTL |
+| bench | every run passes | 16 of 16 | top function run on b132c87 | met on RTL |
+| coverage | lines and branches | top 99.83% of lines, 99.80% of branches; slice 100% and 100% | top function run on b132c87; slice on 79374b0 | met |
+| mutants | at least 85%, control at least 70% | top 28 of 30 (93.3%), control 17 of 20 (85%); slice 30 of 30, control 19 of 20 | top function run on b132c87; slice on 79374b0 | met; survivors listed below |
 | slice cells | at most 1.5 x 48,000 (size_ratio) | 54,158 after synthesis, 1.13 x | slice-ready-skid | within the ratio |
 | top cells | at most 1.5 x 32,000 (size_ratio) | 36,617 placed on the 124 um slice, 1.14 x | top-124 | within the ratio |
 
@@ -62,9 +64,11 @@ BIST runs on the placed top (run top-isolation-bist); scan stitching, with
 the slice's shift in Icarus and the top's through all 21 chains in
 Verilator (run top-scan-shift); the slice's pin slots and the top's
 floorplan from its wire counts, with their checks and faults; the top's
-crossbar grant replicas (DR-29), the L2 engine's east-end registers (DR-31)
+crossbar grant replicas (DR-29), the L2 engine's second registers (DR-31)
 and clamps closed by `rst_n` (DR-32), with bench, coverage and mutants rerun
-on them.
+on them; the crossbar's centre stage, with the sequencer's slice controls
+and each strip's reset registered beside the slice (run top-spine-centre),
+with bench, coverage and mutants rerun on b132c87.
 
 Open:
 
