@@ -222,3 +222,26 @@ placement and the tree take M5's. Read with M5's on the same database
 The ``rz_`` inputs into the south slices (-109.78 ps in the class probe of
 run top-port-timing) and ``l2_req_ready`` (-79.57 ps there) were outside
 this run's RTL change and are not changed by it.
+
+Route stage
+-----------
+
+The route stage (``flow/scripts/route.tcl``) started at 22:30 UTC on the
+repaired database. Pin access took 8 min 40 s and global route 3 min 14 s,
+and the route left no overflow without extra iterations (run
+top-port-timing needed five), with 13.5% less wire:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2539090        326070           12.84%             0 /  0 /  0
+   M4             4030869        542411           13.46%             0 /  0 /  0
+   M6             3284730        448155           13.64%             0 /  0 /  0
+   M7             6602757        919391           13.92%             0 /  0 /  0
+   Total         24854265       3133038           12.61%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1897280 um
+   [INFO GRT-0303] Global routing runtime = 00:03:14
+
+The region summary found no congestion to report. Against 2,194,110 um in
+run top-port-timing, the read data no longer runs from every bank to every
+requester's strip across the spine, only to the middle.
