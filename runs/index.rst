@@ -348,13 +348,13 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 137,453 um2 with macros, 55%
    * - top-spine-centre
      - RTL of b132c87 (centre stage, sequencer controls and strip resets beside each slice), regions of 448aebb, slice views as top-port-timing
-     - place
-     - -5.93 (ideal clocks)
-     - -0.006
+     - place, clock tree, repair, global route with repair on its wires
+     - -5.93 placed (ideal clocks); -88.10 after the tree's repair; -81.34 on global-route parasitics
+     - -45.7 at the route stage
+     - +39.12 ps at SS, -6.43 ps at FF at the route stage; 102 hold buffers and 497 on scan inputs in all
+     - 0
      - not run
-     - not run
-     - not run
-     - 137,066 um2 with macros, 55%
+     - 137,263 um2 with macros, 55%
 
 Records:
 

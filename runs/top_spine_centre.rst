@@ -228,7 +228,7 @@ Route stage
 
 The route stage (``flow/scripts/route.tcl``) started at 22:30 UTC on the
 repaired database. Pin access took 8 min 40 s and global route 3 min 14 s,
-and the route left no overflow without extra iterations (run
+and the route left no overflow after three extra iterations (run
 top-port-timing needed five), with 13.5% less wire:
 
 .. code-block:: text
@@ -245,3 +245,108 @@ top-port-timing needed five), with 13.5% less wire:
 The region summary found no congestion to report. Against 2,194,110 um in
 run top-port-timing, the read data no longer runs from every bank to every
 requester's strip across the spine, only to the middle.
+
+Repair on the global-route wires then ran to the end, and the stage
+finished at 23:03 UTC after 33 min. Repair inserted 115 buffers for slew
+and capacitance and resized 521 cells for setup, and hold repair put 317
+buffers on scan inputs and 90 on other endpoints. The incremental routes
+printed no overflow.
+
+.. code-block:: text
+
+   ss setup: path delay 16.63, clk -81.34
+   ss hold: clk 39.12
+   ff setup: clk 110.40
+   ff hold: clk -6.43
+   tns max -45717.76
+   port registers clk slow: 1731, mean 844.0, from 808.2 to 885.8 ps, 205 more than 30 ps from the mean
+   port registers clk fast: 1731, mean 456.8, from 440.7 to 483.2 ps, 0 more than 30 ps from the mean
+
+The gate for detailed route is not met: global route has no overflow, but
+WNS at SS on global-route parasitics with the tree in is -81.34 ps against
+the -50 ps asked. The classes on the stage's database with global-route
+parasitics (``flow/hsu_top/path_classes.tcl``) agree with the stage:
+
+.. code-block:: text
+
+   class                                  slack (ps)  endpoint
+   port to slice pin                          -81.34  g_slice[5].u_slice/rz_front[3]
+   slice pin to port                          -59.67  dc_wr_strb[81]
+   slice request pin to spine register        279.37  g_slice[0].u_request.req_banks[0]$_SDFFE_PN0P_/D
+   spine register to SRAM                     -68.31  g_bank[0].u_bank.u_ram/wd_in[36]
+   SRAM to response register                   27.48  g_bank[1].u_bank.bist_mismatch$_DFF_P_/D
+   response register to slice pin              42.30  g_slice[4].u_slice/st_rsp_data[49]
+   strip register to centre register          455.82  g_slice[4].u_centre_request.req_banks[4]$_SDFFE_PN0P_/D
+   grant into a centre register               -69.28  g_slice[2].u_centre_request.skid_data[31]$_DFFE_PP_/D
+   from the L2 engine                         646.96  u_command_sync.g_status[1].u_status_sync.stage1$_DFF_P_/D
+   into the L2 engine                         -61.16  u_l2_engine.l2_req_data[58]$_DFFE_PP_/D
+   from the power sequencer                   756.63  pwr_sw_en
+   from the core reset                        -59.57  l2_rsp_ready
+
+What limits each class, as read on the worst paths:
+
+- Port to slice pin (-81.34 ps) and slice pin to port (-59.67 ps): the
+  ``rz_`` inputs into the south slices and the ``dc_wr_`` outputs of the
+  north slices cross a slice and the spine on M7 within the top's 200 and
+  250 ps shares. The RTL change did not touch them.
+- ``ctl_flush`` into slices 4 and 0 (-77.63 and -76.61 ps in the stage's
+  list): the flush control's register sits in the east column and drives
+  every slice's pin across the die, as the clock enable did. Registering it
+  beside each slice moves the slices' flush by a cycle against the flush
+  control's own count (``SETTLE``), which was not worked through in this
+  run.
+- Grant into slice 2's centre register (-69.28 ps, and 30 more endpoints of
+  that register): slice 5's centre register that launches it takes its
+  clock at 889.2 ps and slice 2's at 742.3 ps, 86 ps apart after pessimism
+  removal, without which the path would pass. The tree balances the port
+  registers only, and the centre registers sit on leaves of three column
+  taps.
+- Centre register to bank 0's SRAM (-68.31 ps): slice 7's centre register
+  takes its clock at 869.4 ps and bank 0's SRAM at 673.8 ps, so the SRAM's
+  own leaf costs about 134 ps after pessimism removal.
+- ``slices_idle``'s new per-slice stage (``u_flush_control.empty_idle[0]``,
+  -67.13 ps): the stage's flops belong to the flush control and were placed
+  beside it in the east column, not beside the slices, so the stage did not
+  shorten the leg.
+- ``l2_req_ready`` into the engine (-61.16 ps) and the core reset into
+  ``l2_rsp_ready`` (-59.57 ps): L2 port paths in the east column, with the
+  reset synchronizer placed at x = 442 um, toward the middle of its loads.
+
+Hold at FF misses by 6.43 ps on ``pm_ready`` into slice 0, and by 6.01 and
+1.54 ps on two scan inputs of slice 0's replica. 101 pins exceed the slew
+limit of 320 ps after the stage (worst 545.59 ps), which the stage's repair
+did not clear and which were not read further. On global-route parasitics
+205 ``clk`` port registers lie more than 30 ps from their mean at SS (808.2
+to 885.8 ps) and none at FF. The stage's M5 clock-wire estimate had left 10
+at SS, so the routed clock runs slower than the estimate.
+
+.. list-table:: Before and after at the route stage
+   :header-rows: 1
+
+   * - figure
+     - top-port-timing
+     - top-spine-centre
+   * - global route overflow
+     - 0 after five extra iterations
+     - 0 after three
+   * - wire after global route
+     - 2,194,110 um
+     - 1,897,280 um
+   * - WNS at SS on global-route parasitics
+     - not reached
+     - -81.34 ps
+   * - TNS at SS
+     - not reached
+     - -45.7 ns
+   * - hold at SS and FF
+     - not reached
+     - +39.12 ps, -6.43 ps
+
+Not run
+-------
+
+The detailed route was not started, as asked. The congestion picture was
+not made, since global route left no overflow to show. The clock report,
+the scan-enable check on the routed database, the slices-off and BIST runs
+on a netlist of this run, and sign-off's timing were not run. The message
+model was not rerun (``rumur`` is not installed).
