@@ -286,9 +286,9 @@ parasitics (``flow/hsu_top/path_classes.tcl``) agree with the stage:
 What limits each class, as read on the worst paths:
 
 - Port to slice pin (-81.34 ps) and slice pin to port (-59.67 ps): the
-  ``rz_`` inputs into the south slices and the ``dc_wr_`` outputs of the
-  north slices cross a slice and the spine on M7 within the top's 200 and
-  250 ps shares. The RTL change did not touch them.
+  ``rz_`` inputs from the north edge into the south slices, and slice 5's
+  ``dc_wr_strb`` toward the south edge, run within the top's 200 and 250 ps
+  shares. The RTL change did not touch them.
 - ``ctl_flush`` into slices 4 and 0 (-77.63 and -76.61 ps in the stage's
   list): the flush control's register sits in the east column and drives
   every slice's pin across the die, as the clock enable did. Registering it

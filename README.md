@@ -33,9 +33,10 @@ top's from run top-spine-centre.
 | slice global route | no overflow | 0 | slice-hold-cells | met |
 | slice detailed route | no marker | 22,917 after the first pass (1 h 18 min at 12 threads) | slice-hold-cells | open |
 | slice die area | at most 15,561 um2 (locked goal) | 124.74 um square, 15,560 um2 | slice-hold-cells | met |
-| top setup at SS | met | placed, ideal clocks: WNS -139.35 ps on the 124.74 um slice views; after the tree and its repair -248.22 ps on `clk`, +102.67 ps on the max-delay paths | top-region-spread, top-port-timing | open |
-| top global route | no overflow | 0 after the tree (2,194,110 um) | top-port-timing | met before repair on its wires |
-| top `clk` port registers within 30 ps of their mean | sign-off's clocks check | 0 of 1,716 outside at SS (821.8 to 875.1 ps) and FF on the stage's M5 clock-wire estimate; 125 at SS and 337 at FF on the platform's wire model | top-port-timing | open until global-route or extracted parasitics |
+| top setup at SS | met | placed, ideal clocks: WNS -5.93 ps; after the tree's repair -88.10 ps on `clk`; on global-route parasitics after repair -81.34 ps on `clk`, +16.63 ps on the max-delay paths | top-spine-centre | open |
+| top hold at SS and FF | met | +39.12 ps at SS, -6.43 ps at FF on global-route parasitics | top-spine-centre | open |
+| top global route | no overflow | 0 after the tree (1,897,280 um), and none printed by the incremental routes of the repair | top-spine-centre | met |
+| top `clk` port registers within 30 ps of their mean | sign-off's clocks check | 10 of 1,731 outside at SS after the tree's repair on the stage's M5 clock-wire estimate, 205 at SS on global-route parasitics (808.2 to 885.8 ps), none at FF | top-spine-centre | open |
 | slice and top registers across a slice boundary | within 30 ps, SS and FF | -22.1 to +5.3 ps at SS, +4.6 to +17.4 ps at FF | top-port-timing | met in the flow |
 | SLVT share of cells | at most 28% | 0.00% (RVT and LVT only) | own-checks | met on the earlier routed slice and placed top |
 | idle standard-cell power | at most 15% of full load | slice 12.57% on an earlier tree | own-checks | not measured on the present tree; top not run |
@@ -98,19 +99,28 @@ Open:
   top-slice-m6). The asynchronous inputs now count from their clock's
   ideal edge, chain inputs have the shift period of setup in the
   functional modes, and the tree legalizes the builder's buffers before it
-  splits branches (run top-port-timing). After the tree's repair setup at
-  SS misses by 248.22 ps on long spine paths (bank read data into the L2
-  engine's east-end response register, the sequencer's enables into the
-  slices' clock gates, far banks into slice 0's response register, the
-  engine's bank lines into the grant replicas), hold is met (+14.99 ps at
-  SS, +5.52 ps at FF, 312 buffers and 240 on scan inputs), every `clk`
-  port register lies within 30 ps of its mean on the stage's M5 clock-wire
-  estimate (125 outside at SS on the platform's wire model), and global
-  route has no overflow. Repair on global-route wires was not reached, so
+  splits branches (run top-port-timing). Every requester's arbitrated
+  request register, grant replica and response register now form a stage
+  at the spine's centre behind a strip register beside each slice, and the
+  sequencer's clock enable and slice reset and each strip's reset are
+  registered beside the slice (run top-spine-centre). On that RTL the
+  placement reads -5.93 ps at SS with ideal clocks, the tree's repair
+  -88.10 ps on `clk` (from -248.22 ps), worst on the `rz_` inputs into the
+  south slices and on `l2_req_ready`, with the spine's worst at -71.88 ps,
+  hold is met (+37.59 ps at SS, +6.46 ps at FF, 12 buffers and 180 on scan
+  inputs), 10 `clk` port registers lie more than 30 ps from their mean at
+  SS, and global route has no overflow (1,897,280 um). After repair on the
+  global-route wires WNS at SS is -81.34 ps and hold at FF -6.43 ps, so
   the gate for the top's detailed route (no overflow, WNS at SS at least
-  -50 ps with the tree) is not met. The long paths each cross the die in
-  one cycle and need an RTL or placement change. The top's RTL is not
-  frozen.
+  -50 ps on global-route parasitics with the tree) is not met. What is
+  left: the `rz_` inputs into the south slices and slice 5's
+  `dc_wr_` outputs (-81.34 and -59.67 ps), `ctl_flush` from the east column
+  into slices 4 and 0 (-77.63 ps), clock skew between the centre registers
+  (86 ps on the grant into slice 2's, -69.28 ps) and at the SRAMs' own
+  leaves (bank 0, -68.31 ps), the `slices_idle` stage placed in the east
+  column (-67.13 ps), the L2 port paths (-61.16 and -59.57 ps), 101 pins
+  over the slew limit, and 205 `clk` port registers outside their window on
+  global-route parasitics. The top's RTL is not frozen.
 - The functional modes' multicycle on chain inputs rests on scan_en being
   held at 0. The floorplan check's `scan_enable` item traces every scan
   flop's SE and now each slice's `scan_en` pin through buffers to the
