@@ -363,7 +363,11 @@ by their record in runs/.
        stage, within 7) and ``+test=workload`` (128.00 samples per clock).
        The message model was not rerun on the centre stage, which adds a
        register to the in-order request channel and changes no message.
-       Top setup at SS on these paths: see run top-spine-centre.
+       Run top-spine-centre: the crossbar's legs within 6 ps at placement
+       with ideal clocks, and at -69.28 ps (grant) and -68.31 ps (centre
+       register to an SRAM) on global-route parasitics, both set by clock
+       skew between registers and at the SRAM leaves. Not yet covered: the
+       top's setup on these paths with the skew repaired.
    * - DR-30
      - On the placed top the first global placement put each north and south
        port's buffer beside the north margin, and repair strung the south
@@ -397,8 +401,11 @@ by their record in runs/.
      - Bench ``+test=bins +seed=14``, ``+test=flush +seed=20`` and every run
        that ends in a write-back, fill or clear, which check every L2 word,
        the store after each command, and that no quad is taken before the
-       last store word is written. Top setup at SS on the engine's paths:
-       see run top-spine-centre.
+       last store word is written. Run top-spine-centre: every crossbar
+       leg within 6 ps at placement with ideal clocks, and on global-route
+       parasitics the engine's centre request register at -65.33 ps, with
+       the slices' centre registers. Not yet covered: the engine's legs
+       with the skew between centre registers repaired.
    * - DR-32
      - The isolation flops reset synchronously, so from power-on until the
        first ``clk`` edge with ``rst_n`` low the clamps passed an unpowered
