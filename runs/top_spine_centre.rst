@@ -342,11 +342,32 @@ at SS, so the routed clock runs slower than the estimate.
      - not reached
      - +39.12 ps, -6.43 ps
 
+Checks on the databases
+-----------------------
+
+The floorplan check passes on the placed database (``make check-top``'s
+command) and on the route stage's database. On the latter, with
+utilization left out, its ``scan_enable`` item finds every one of 5,185
+scan flops and all 8 slices' ``scan_en`` pins on the ``scan_en`` port
+(3,841 scan flops on run top-slice-m6, before the centre stage):
+
+.. code-block:: text
+
+   ok   scan_flops         5185 scan flops, 0 plain flops
+   ok   scan_enable        0 of 5185 scan flops and 8 blocks with their enable off scan_en
+   floorplan check: passed, not checked: utilization, scan_chains
+
+Sign-off's early run on the placed database (``signoff run
+signoff/hsu_top.toml --early build/flow_top4/place.odb``) passed lock,
+placement, exceptions, constrained and sdc (30 of 30). It noted that the
+slice's final Liberty does not exist yet, so paths through the slices were
+not judged there.
+
 Not run
 -------
 
 The detailed route was not started, as asked. The congestion picture was
 not made, since global route left no overflow to show. The clock report,
-the scan-enable check on the routed database, the slices-off and BIST runs
-on a netlist of this run, and sign-off's timing were not run. The message
-model was not rerun (``rumur`` is not installed).
+the slices-off and BIST runs on a netlist of this run, and sign-off's
+timing were not run. The message model was not rerun (``rumur`` is not
+installed).

@@ -127,7 +127,9 @@ Open:
   `scan_en` port: on the stitched database of run top-slice-m6 it finds
   3,841 scan flops and 8 slices on the port, and it fails on slice 3's pin
   moved to a net of its own (`tests/faults/slice_scan_enable_off.tcl`).
-  It has to pass again on the routed top.
+  On the route stage's database of run top-spine-centre it passes with
+  5,185 scan flops and 8 slices. It has to pass again on the detailed-routed
+  top.
 - The flow's port-register report and its path reports disagree on some
   slice input registers: `u_store.fill_word[51]` has its clock at about
   404 ps at SS in the path report, below the report's 440.8 ps low end,
