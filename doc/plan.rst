@@ -240,14 +240,14 @@ On that placement a repeated spine wire took about 150 ps for every 100 um
 about 820 ps of wire and repeaters over some 480 um to the engine's response
 register), so a leg across the spine with an arbiter and a multiplexer on it
 cannot fit in a cycle. We gather every requester's
-arbitrated register, replica and response register at the spine's centre and
-spend the spare cycle of the miss latency on the strip register in front of
-the centre register. Then:
+arbitrated register, replica and response register toward the spine's centre
+and spend the spare cycle of the miss latency on the strip register in front
+of the centre register. Then:
 
-- a request leg runs from the centre to a bank, at most about 210 um, through
-  the bank's arbiter and multiplexer;
-- the grant loop stays inside the centre box, since every replica and every
-  centre register sits there;
+- a request leg runs from the middle of the spine to a bank, through the
+  bank's arbiter and multiplexer, over about half the spine;
+- the grant loop stays within the middle of the spine, where every replica
+  and every centre register is placed;
 - read data runs from a bank to the centre, at most about 210 um, and from the
   response register to the slice's pin in the next cycle, at most about
   270 um of plain wire into the slice's input register;
@@ -258,8 +258,13 @@ We did not take the spare cycle as a bank input register beside each SRAM. It
 would leave the leg of up to about 410 um from a far slice's request register,
 through the arbiter and the multiplexer, in front of the new register, and it
 would do nothing for the grant loop or the read data. A register part way
-along the read data would need a second cycle, which the miss limit does not
-leave.
+along the read data would take the last cycle inside the miss limit, and with
+the response registers toward the centre it is not needed.
+
+On run top-spine-centre every crossbar leg is within 6 ps at placement with
+ideal clocks. On global-route parasitics with the tree in, the worst legs
+miss by 69 ps, set by clock skew: the tree balances the port registers, not
+the centre registers among themselves or against the SRAMs' own leaves.
 
 .. list-table:: Crossbar registers by place
    :header-rows: 1

@@ -256,8 +256,8 @@ module hsu_top
 
   // SPINE CENTRE
   // The engine sits in the east column, so its bank requests, grants and read data pass one more
-  // register at the spine's centre as well as the engine's own. No leg then runs from the east
-  // column to a bank, or from a bank to a far bank's requester, in one cycle.
+  // register toward the spine's centre as well as the engine's own. No leg then runs from the
+  // east column to a bank in one cycle.
   hsu_spine_request u_engine_request (
     .clk       (clk),
     .rst_n     (core_rst_n),
@@ -582,9 +582,9 @@ module hsu_top
     assign slice_idle[s] = store[0];
 
     // SPINE REGISTERS
-    // The strip register beside the slice hands each request to a second register at the spine's
-    // centre, where every requester's arbitrated register, grant replica and response register
-    // sit together. No leg then runs more than half the spine in a cycle.
+    // The strip register beside the slice hands each request to a centre register, which is
+    // placed toward the middle of the spine with the grant replicas and the response registers,
+    // so that neither the grant loop nor a bank leg runs the whole spine in a cycle.
     hsu_spine_request u_request (
       .clk       (clk),
       .rst_n     (strip_rst_n),
