@@ -248,9 +248,9 @@ of the centre register. Then:
   bank's arbiter and multiplexer, over about half the spine;
 - the grant loop stays within the middle of the spine, where every replica
   and every centre register is placed;
-- read data runs from a bank to the centre, at most about 210 um, and from the
-  response register to the slice's pin in the next cycle, at most about
-  270 um of plain wire into the slice's input register;
+- read data runs from a bank to its requester's response register toward
+  the middle, and from there to the slice's pin in the next cycle, over
+  plain wire into the slice's input register;
 - the strip register reaches the centre register over plain wire, and the
   centre register's ready that frees it is a flop.
 

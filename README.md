@@ -21,7 +21,8 @@ the middle of the spine, and the east column.
 
 Nothing is signed off: neither level has had a whole `signoff` run, and
 neither has a GDS. Figures come from the runs named in `runs/index.rst`.
-The slice RTL is frozen at a3b79aa and the top RTL stands at b132c87; the
+The slice RTL is frozen at a3b79aa and the top RTL stands at 19c5279 (the
+function of b132c87, comments since); the
 slice's flow figures come from commit 95abc6f (run slice-hold-cells) and the
 top's from run top-spine-centre.
 
