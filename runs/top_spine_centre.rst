@@ -1,5 +1,5 @@
 Top with the crossbar's centre stage (top-spine-centre)
-=====================================================
+=======================================================
 
 This run builds the top from synthesis on the RTL of b132c87, in which every
 requester's arbitrated request register, grant replica and response register
