@@ -318,7 +318,11 @@ limit of 320 ps after the stage (worst 545.59 ps), which the stage's repair
 did not clear and which were not read further. On global-route parasitics
 205 ``clk`` port registers lie more than 30 ps from their mean at SS (808.2
 to 885.8 ps) and none at FF. The stage's M5 clock-wire estimate had left 10
-at SS, so the routed clock runs slower than the estimate.
+at SS. Read by unit on the route stage's database with global-route
+parasitics, every one of them is a strip request register: 119 early, in
+the strips of slices 4 and 0 (79 and 39, and one more of slice 4), and 86
+late, in slice 5's strip (up to 885.8 ps). Why these strips' leaves move
+apart on routed clock wires was not read.
 
 .. list-table:: Before and after at the route stage
    :header-rows: 1

@@ -121,7 +121,8 @@ Open:
   leaves (bank 0, -68.31 ps), the `slices_idle` stage placed in the east
   column (-67.13 ps), the L2 port paths (-61.16 and -59.57 ps), 101 pins
   over the slew limit, and 205 `clk` port registers outside their window on
-  global-route parasitics. The top's RTL is not frozen.
+  global-route parasitics, all of them strip request registers of slices
+  0, 4 (early) and 5 (late). The top's RTL is not frozen.
 - The functional modes' multicycle on chain inputs rests on scan_en being
   held at 0. The floorplan check's `scan_enable` item traces every scan
   flop's SE and now each slice's `scan_en` pin through buffers to the
