@@ -8,20 +8,23 @@ switched supply VDD_SW around the top (`hsu_top`), which holds the summary
 store of eight 256x64 SRAMs, the bank crossbar, the L2 port, the APB register
 file, the power sequencer, the isolation clamps and the store's BIST.
 
-<img src="runs/images/top_spine_tracks_place.png" width="600" alt="hsu_top placed on the spine sized on the router's tracks, eight slices in two rows and the SRAM pairs between them, bank and slice groups coloured">
+<img src="runs/images/top_spine_centre_place.png" width="600" alt="hsu_top placed with the crossbar's centre stage, eight slices in two rows and the SRAM pairs between them, bank and slice groups coloured">
 
-The picture is the top placed on the spine sized on the router's tracks
-(run top-spine-tracks): two rows of four slices, the 104.49 um spine between
-them with a pair of SRAMs and its bank logic under each column, each slice's
-spine logic in its coloured strip along its pin edge, and the east column.
+The picture is the top placed with the crossbar's centre stage (run
+top-spine-centre): two rows of four slices, the spine between them with a
+pair of SRAMs and its bank logic under each column, each slice's strip
+register, controls and clamps in its coloured strip along its pin edge, the
+requesters' centre registers, replicas and response registers in grey over
+the middle of the spine, and the east column.
 
 ## Targets
 
 Nothing is signed off: neither level has had a whole `signoff` run, and
 neither has a GDS. Figures come from the runs named in `runs/index.rst`.
-The slice RTL is frozen at a3b79aa and the top RTL stands at 5f0c006; the
+The slice RTL is frozen at a3b79aa and the top RTL stands at 19c5279 (the
+function of b132c87, comments since); the
 slice's flow figures come from commit 95abc6f (run slice-hold-cells) and the
-top's from commits up to 0fcd610 (run top-port-timing).
+top's from run top-spine-centre.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -31,20 +34,21 @@ top's from commits up to 0fcd610 (run top-port-timing).
 | slice global route | no overflow | 0 | slice-hold-cells | met |
 | slice detailed route | no marker | 22,917 after the first pass (1 h 18 min at 12 threads) | slice-hold-cells | open |
 | slice die area | at most 15,561 um2 (locked goal) | 124.74 um square, 15,560 um2 | slice-hold-cells | met |
-| top setup at SS | met | placed, ideal clocks: WNS -139.35 ps on the 124.74 um slice views; after the tree and its repair -248.22 ps on `clk`, +102.67 ps on the max-delay paths | top-region-spread, top-port-timing | open |
-| top global route | no overflow | 0 after the tree (2,194,110 um) | top-port-timing | met before repair on its wires |
-| top `clk` port registers within 30 ps of their mean | sign-off's clocks check | 0 of 1,716 outside at SS (821.8 to 875.1 ps) and FF on the stage's M5 clock-wire estimate; 125 at SS and 337 at FF on the platform's wire model | top-port-timing | open until global-route or extracted parasitics |
+| top setup at SS | met | placed, ideal clocks: WNS -5.93 ps; after the tree's repair -88.10 ps on `clk`; on global-route parasitics after repair -81.34 ps on `clk`, +16.63 ps on the max-delay paths | top-spine-centre | open |
+| top hold at SS and FF | met | +39.12 ps at SS, -6.43 ps at FF on global-route parasitics | top-spine-centre | open |
+| top global route | no overflow | 0 after the tree (1,897,280 um), and none printed by the incremental routes of the repair | top-spine-centre | met |
+| top `clk` port registers within 30 ps of their mean | sign-off's clocks check | 10 of 1,731 outside at SS after the tree's repair on the stage's M5 clock-wire estimate, 205 at SS on global-route parasitics (808.2 to 885.8 ps), none at FF | top-spine-centre | open |
 | slice and top registers across a slice boundary | within 30 ps, SS and FF | -22.1 to +5.3 ps at SS, +4.6 to +17.4 ps at FF | top-port-timing | met in the flow |
 | SLVT share of cells | at most 28% | 0.00% (RVT and LVT only) | own-checks | met on the earlier routed slice and placed top |
 | idle standard-cell power | at most 15% of full load | slice 12.57% on an earlier tree | own-checks | not measured on the present tree; top not run |
 | static IR drop, VDD and VDD_SW | at most 1.2% a level; combined at most 3% at 1.25x peak | top alone estimated at 4.14% and 2.06% on the first floorplan | top-provisional | open |
-| slices-off four-state run | no unknown at top flops or outputs, unknown slice outputs from time 0 | 0 unknowns on the top RTL with the clamps closed by `rst_n` | `tests/slices_off/run.sh rtl` on 63237b3 | open until the routed netlist |
+| slices-off four-state run | no unknown at top flops or outputs, unknown slice outputs from time 0 | 0 unknowns on the top RTL with the clamps closed by `rst_n` | `tests/slices_off/run.sh rtl` on b132c87 | open until the routed netlist |
 | control outputs known after reset | no unknown | 0 unknowns on the top and slice RTL | `make check-xcheck` | met on RTL |
 | store BIST on the final netlist | passes, fails on a planted fault | passes on all eight banks and flags exactly the banks with a stuck bit, on RTL and on the synthesized, placed and stitched top | top-isolation-bist | open until the routed netlist |
-| throughput | at least 126 samples per clock | 128.00 | top function run on 6f8642b (RTL 5f0c006) | met on RTL |
-| bench | every run passes | 16 of 16 | top function run on 6f8642b | met on RTL |
-| coverage | lines and branches | top 99.83% of lines, 99.80% of branches; slice 100% and 100% | top function run on 6f8642b; slice on 79374b0 | met |
-| mutants | at least 85%, control at least 70% | top 29 of 30 (96.7%), control 18 of 20 (90%); slice 30 of 30, control 19 of 20 | top function run on 6f8642b; slice on 79374b0 | met; survivors listed below |
+| throughput | at least 126 samples per clock | 128.00 | top function run on b132c87 | met on RTL |
+| bench | every run passes | 16 of 16 | top function run on b132c87 | met on RTL |
+| coverage | lines and branches | top 99.83% of lines, 99.80% of branches; slice 100% and 100% | top function run on b132c87; slice on 79374b0 | met |
+| mutants | at least 85%, control at least 70% | top 28 of 30 (93.3%), control 17 of 20 (85%); slice 30 of 30, control 19 of 20 | top function run on b132c87; slice on 79374b0 | met; survivors listed below |
 | slice cells | at most 1.5 x 48,000 (size_ratio) | 54,158 after synthesis, 1.13 x | slice-ready-skid | within the ratio |
 | top cells | at most 1.5 x 32,000 (size_ratio) | 36,617 placed on the 124 um slice, 1.14 x | top-124 | within the ratio |
 
@@ -62,9 +66,11 @@ BIST runs on the placed top (run top-isolation-bist); scan stitching, with
 the slice's shift in Icarus and the top's through all 21 chains in
 Verilator (run top-scan-shift); the slice's pin slots and the top's
 floorplan from its wire counts, with their checks and faults; the top's
-crossbar grant replicas (DR-29), the L2 engine's east-end registers (DR-31)
+crossbar grant replicas (DR-29), the L2 engine's second registers (DR-31)
 and clamps closed by `rst_n` (DR-32), with bench, coverage and mutants rerun
-on them.
+on them; the crossbar's centre stage, with the sequencer's slice controls
+and each strip's reset registered beside the slice (run top-spine-centre),
+with bench, coverage and mutants rerun on b132c87.
 
 Open:
 
@@ -94,26 +100,38 @@ Open:
   top-slice-m6). The asynchronous inputs now count from their clock's
   ideal edge, chain inputs have the shift period of setup in the
   functional modes, and the tree legalizes the builder's buffers before it
-  splits branches (run top-port-timing). After the tree's repair setup at
-  SS misses by 248.22 ps on long spine paths (bank read data into the L2
-  engine's east-end response register, the sequencer's enables into the
-  slices' clock gates, far banks into slice 0's response register, the
-  engine's bank lines into the grant replicas), hold is met (+14.99 ps at
-  SS, +5.52 ps at FF, 312 buffers and 240 on scan inputs), every `clk`
-  port register lies within 30 ps of its mean on the stage's M5 clock-wire
-  estimate (125 outside at SS on the platform's wire model), and global
-  route has no overflow. Repair on global-route wires was not reached, so
+  splits branches (run top-port-timing). Every requester's arbitrated
+  request register, grant replica and response register now form a stage
+  at the spine's centre behind a strip register beside each slice, and the
+  sequencer's clock enable and slice reset and each strip's reset are
+  registered beside the slice (run top-spine-centre). On that RTL the
+  placement reads -5.93 ps at SS with ideal clocks, the tree's repair
+  -88.10 ps on `clk` (from -248.22 ps), worst on the `rz_` inputs into the
+  south slices and on `l2_req_ready`, with the spine's worst at -71.88 ps,
+  hold is met (+37.59 ps at SS, +6.46 ps at FF, 12 buffers and 180 on scan
+  inputs), 10 `clk` port registers lie more than 30 ps from their mean at
+  SS, and global route has no overflow (1,897,280 um). After repair on the
+  global-route wires WNS at SS is -81.34 ps and hold at FF -6.43 ps, so
   the gate for the top's detailed route (no overflow, WNS at SS at least
-  -50 ps with the tree) is not met. The long paths each cross the die in
-  one cycle and need an RTL or placement change. The top's RTL is not
-  frozen.
+  -50 ps on global-route parasitics with the tree) is not met. What is
+  left: the `rz_` inputs into the south slices and slice 5's
+  `dc_wr_` outputs (-81.34 and -59.67 ps), `ctl_flush` from the east column
+  into slices 4 and 0 (-77.63 ps), clock skew between the centre registers
+  (86 ps on the grant into slice 2's, -69.28 ps) and at the SRAMs' own
+  leaves (bank 0, -68.31 ps), the `slices_idle` stage placed in the east
+  column (-67.13 ps), the L2 port paths (-61.16 and -59.57 ps), 101 pins
+  over the slew limit, and 205 `clk` port registers outside their window on
+  global-route parasitics, all of them strip request registers of slices
+  0, 4 (early) and 5 (late). The top's RTL is not frozen.
 - The functional modes' multicycle on chain inputs rests on scan_en being
   held at 0. The floorplan check's `scan_enable` item traces every scan
   flop's SE and now each slice's `scan_en` pin through buffers to the
   `scan_en` port: on the stitched database of run top-slice-m6 it finds
   3,841 scan flops and 8 slices on the port, and it fails on slice 3's pin
   moved to a net of its own (`tests/faults/slice_scan_enable_off.tcl`).
-  It has to pass again on the routed top.
+  On the route stage's database of run top-spine-centre it passes with
+  5,185 scan flops and 8 slices. It has to pass again on the detailed-routed
+  top.
 - The flow's port-register report and its path reports disagree on some
   slice input registers: `u_store.fill_word[51]` has its clock at about
   404 ps at SS in the path report, below the report's 440.8 ps low end,
@@ -133,6 +151,18 @@ Open:
   - Top, `hsu_slice_queue.sv:180`, `head_filled` stuck at 0 in
     `head_forward`. `fwd_ready` already requires the slot not to be filled.
     Equivalent by reading.
+  - Top, `hsu_power_sequencer.sv:103`, bit 0 of `state` stuck at 0 where
+    `SWITCH_OFF` drops `switch_q`. It also decodes `WAIT_OFF` as `SWITCH_OFF`
+    there, and `switch_q` is already 0 in `WAIT_OFF`, which only
+    `SWITCH_OFF` enters. Equivalent by reading.
+  - Top, `hsu_top.sv:436`, slice 6's strip reset without its asynchronous
+    clear by `rst_n`. Slice 6's reset then falls at the first `clk` edge of
+    `rst_n` instead of at once, while its clamps are already closed by the
+    isolation flop's own set, and from that edge on the strip reset is low
+    as before. Only slice 6 and its strip request register see the reset one
+    edge late, inside the reset, so no top port differs and the black-box
+    bench cannot see it. The slices' reset pins are read by the test-mode
+    check only in its test-mode cases.
   - Top, the test pin of slice 1's queue gate stuck at 1, and slice 7's
     lanes gate enable stuck at 1 (`reset` stuck at 1 in its enable). Each
     keeps a clock group running in idle cycles. With both gates held open
