@@ -240,8 +240,6 @@ proc pad_hold {margin setup_room cells rounds} {
 }
 
 # REPAIR
-# Cells that repair leaves alone stay where they are, and only new and
-# resized cells are legalized.
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -316,12 +314,8 @@ set hold_setup_room 4
 unset_dont_use [lmap {delay cell} $hold_cells {set cell}]
 pad_hold 5 $hold_setup_room $hold_cells 3
 set_dont_use [lmap {delay cell} $hold_cells {set cell}]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
+# Every net is routed again below, so legalization may move any cell: with the
+# unchanged cells locked, 287 of the wider leaf gates found no place.
 detailed_placement
 set touched {}
 foreach inst [$block getInsts] {
