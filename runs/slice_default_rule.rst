@@ -75,103 +75,102 @@ removed, and then the detailed route, both at 12 threads
 The wires total 384,570 um (M2 41,875, M3 106,931, M4 104,742, M5 103,615,
 M6 27,406) with 648,429 vias.
 
-Extracted timing
-----------------
+Timing on the routed database
+-----------------------------
 
-The ECO stage reads the routed database with extracted parasitics. It read
-the SDC before extracting, so the port budgets' reference register, which
-the SDC picks as the one nearest the mean clock arrival, was chosen on
-unloaded wires. The ECO stage now extracts first, as sign-off does. On
-extracted wires the routed slice reads:
+The first ECO runs (2af36a8) timed the routed slice after
+``extract_parasitics`` alone. The timer takes extracted wires only from a
+SPEF that is read back, so every net was timed as its pins alone (``clk``
+3.4 fF against 21.1 fF), and the clock looked 160 ps faster than at global
+route. On those figures the ECO moved the port registers by taking two of
+the tree builder's delay buffers out and padded 234 hold endpoints. The
+first whole sign-off run, on that database, then found setup at SS missed by
+102.25 ps on ``ctl_flush`` into ``ctl_flushed`` (a hold cell on an input
+that had no hold miss, behind a register the ECO had clocked early), and
+three more faults of the flow:
+
+- extraction drops the router's patches from the database, and the ECO wrote
+  its database after extracting (sign-off's routing check: 11,913 M2 and 772
+  M3 minimum-area faults, 14,770 V1 enclosures in the DRC deck);
+- KLayout's DEF reader joined six wire-end stubs of 3 nm into the segment
+  before them and dropped that segment's extension (six M2 pieces missing
+  from the GDS);
+- ``scan_out[3]`` was driven by its chain's last flop, which also drives
+  logic (no port buffer);
+- 5,268 of 11,705 clock pins had more than the 60 ps slew at TT that
+  sign-off's clocks check allows (112.9 ps behind an ``ICGx3`` gate clone
+  with 25 flops).
+
+``flow/scripts/extract.tcl`` now sets the kit's via resistances on the cut
+layers, extracts, writes the SPEF and reads it back (4a8cf0f), for the ECO
+stage and the routed views. The ECO writes its database and DEF before it
+extracts, buffers an output port that shares its driver with logic, and
+``stream.sh`` leaves wire-end stubs that lie inside the previous segment's
+extension out of the DEF that it streams (9 on this database). Leaf clock
+gates take ``ICGx8DC`` (31 ps into 30 fF at TT, against 78 ps for
+``ICGx3``), and legalization may move any cell, since every net is routed
+again (2464c88, 89ea4a0).
+
+With the SPEF read back, the routed slice before the ECO reads:
 
 .. code-block:: text
 
-   eco_before   ss setup clk 63.71   ff setup clk 182.87
-                ss hold clk -81.72   ff hold clk -58.42
-                port registers clk slow: 583, mean 289.2, from 250.4 to 334.3 ps, 132 more than 30 ps from the mean
-                port registers clk fast: 583, mean 139.4, from 115.4 to 171.6 ps, 21 more than 30 ps from the mean
+   eco_before   ss setup clk -27.90   ff setup clk 149.88
+                ss hold clk 5.31      ff hold clk -13.26
+                port registers clk slow: 583, mean 438.2, from 425.0 to 460.7 ps, 0 more than 30 ps from the mean
+                port registers clk fast: 583, mean 200.4, from 188.9 to 216.4 ps, 0 more than 30 ps from the mean
 
-Setup is met with room, but hold misses by up to 82 ps at SS. The worst path
-runs from ``ctl_flush`` into ``ctl_flushed``. Its input counts from the
-reference register ``scan_lockup_111`` (217.1 ps early at SS), while
-``ctl_flushed`` is clocked at 332.5 ps, behind the tree builder's chain of
-14 delay buffers (``delaybuf_57`` to ``delaybuf_70``). The tree and its
-balance were built on estimated clock wires, and the estimate at global
-route puts the port registers' mean 159 ps later than extraction does
-(448.5 against 289.2 ps at SS). The tree builder's delay chains are cells
-only and do not shrink with the wires, so the registers behind them come
-out late. The flow's window of 431.0 to 472.1 ps at global route is 250.4 to
-334.3 ps on extracted wires.
+These agree with the global-route estimate (port registers 431.0 to
+472.1 ps), so the tree's balance holds on extracted wires and the clock
+balance of the ECO has nothing to move.
 
 ECO
 ---
 
-The ECO stage (``flow/scripts/eco.tcl``, commit 2af36a8) now works on the
-extracted database in this order:
+The ECO stage (``flow/scripts/eco.tcl``) reads the routed database, extracts
+and reads the SPEF back, then reads the SDC, so that the budgets' reference
+register is the one that sign-off picks. It then:
 
-- the SDC is read after extraction, so the reference register is the one
-  that sign-off picks;
-- a late port register loses a delay buffer of the tree builder that no
-  early port register shares, in rounds, and early ones get a buffer on
-  their leaf;
-- each endpoint that misses hold by more than a 5 ps margin gets a hold cell
-  at its own input, sized to the miss, where its setup slack at SS is at
-  least four times the cell's delay at FF (repair_timing -hold inserted no
-  cell on extracted wires: 117 endpoints, stuck at ``u_merge.pm_sent``);
-- every wire is taken off and the nets are routed again from their guides,
-  since the router, run on the routed database, routed every net again over
-  the old wires (699,509 markers at 40% of its first pass);
-- fillers in both threshold flavours (the R fillers alone stopped
-  ``filler_placement`` with DPL-0050 on the L cells' implant), and the
-  timing reported on extracted wires again.
+- gives every clock gate that drives registers directly ``ICGx8DC`` (489
+  gates);
+- takes out a delay buffer of the tree builder above late port registers and
+  puts a buffer on the leaf of early ones, in rounds (none was needed here);
+- buffers output ports that share their driver with logic (4, among them
+  ``scan_out[3]``);
+- repairs setup, and pads each endpoint that misses hold by more than a
+  5 ps margin with a hold cell at its own input, where its setup slack at SS
+  is at least four times the cell's delay at FF (``repair_timing -hold``
+  inserted no cell on extracted wires);
+- legalizes, takes every wire off and routes all nets again from their
+  guides (the router, run on the routed database, routed every net again
+  over the old wires: 699,509 markers at 40% of its first pass);
+- fills in both threshold flavours (the R fillers alone stopped
+  ``filler_placement`` with DPL-0050), writes the database and DEF, and only
+  then extracts and reports.
+
+On the run of 89ea4a0, before its route:
 
 .. code-block:: text
 
-   advance round 1: mean 289.2 ps slow, 139.4 ps fast, delaybuf_53_clk removed above 96 late port registers
-   advance round 2: mean 286.5 ps slow, 138.0 ps fast, delaybuf_70_clk removed above 21 late port registers
-   advance round 3: mean 286.0 ps slow, 137.7 ps fast, delaybuf_69_clk removed above 21 late port registers
-   delay round 1: mean 285.4 ps slow, 137.4 ps fast, 15 registers on 1 leaves delayed
-   hold round 1: 231 endpoints padded, 0 without setup room
-   hold round 2: 3 endpoints padded, 0 without setup room
-   [INFO DRT-0199]   Number of violations = 0.
-   [INFO DRT-0267] cpu time = 05:38:34, elapsed time = 00:32:26, memory = 17304.37 (MB), peak = 21667.63 (MB)
-   [INFO DPL-0001] Placed 85260 filler instances.
+   leaf clock gates made ICGx8DC_ASAP7_75t_L: 489
+   port registers clk slow: 583, mean 434.5, from 416.4 to 455.2 ps, 0 more than 30 ps from the mean
+   port registers clk fast: 583, mean 198.7, from 183.9 to 216.4 ps, 0 more than 30 ps from the mean
+   output ports buffered: 4
+   [INFO RSZ-0094] Found 479 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 99 instances: 17 up, 0 up match, 0 down, 82 VT
+   hold round 1: 105 endpoints padded, 47 without setup room
+   hold round 2: 1 endpoints padded, 50 without setup room
+   Total Placement Failures:          0
 
-The 234 hold cells are 207 ``HB1xp67``, 19 ``HB2xp67``, 2 ``HB3xp67`` and
-6 ``HB4xp67``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - extracted, flow's own report
-     - before the ECO
-     - after the ECO (``eco_after.txt``)
-   * - setup WNS at SS / FF
-     - +63.71 / +182.87 ps
-     - +31.56 / +167.49 ps
-   * - hold WNS at SS / FF
-     - -81.72 / -58.42 ps
-     - +12.55 / +5.06 ps
-   * - port registers at SS
-     - 250.4 to 334.3 ps around 289.2 ps, 132 outside 30 ps
-     - 263.6 to 305.3 ps around 285.8 ps, none outside
-   * - port registers at FF
-     - 115.4 to 171.6 ps around 139.4 ps, 21 outside
-     - 122.8 to 154.2 ps around 137.6 ps, none outside
-   * - markers
-     - 0
-     - 0
-
-The GDS (``make gds-slice``) and the final views (``make
-views-final-slice``, one session a corner) were written from this database.
-The views give the top a clock latency of 258.8 ps at SS, 188.2 ps at TT
-and 127.8 ps at FF. The routed picture is
-``runs/images/slice_default_rule_routed.png``.
+The 50 endpoints left are slice input registers within the 5 ps margin
+(the worst, ``u_input.in_back[9]``, 1.7 ps short of hold at FF) whose setup
+slack of 32 to 47 ps is below the rule's 48 ps for the smallest hold cell.
 
 Not done
 --------
 
-The tree is still built and balanced on estimated clock wires, so the ECO
-moves the port registers after the fact. Building the tree on a wire figure
-that agrees with extraction would leave the ECO less to do; that figure was
-not derived. The route stage's hold at FF (-16.06 ps) was left to the ECO.
+At this commit the ECO run of 89ea4a0 was in its detailed route; its
+figures and the whole sign-off run on it are not in this record yet. The
+tree is still built with ``ICGx3`` leaf gates, which the ECO replaces; the
+tree stage should take the strong gate itself. Idle standard-cell power and
+the SLVT share were not measured on this tree.

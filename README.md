@@ -19,21 +19,24 @@ the middle of the spine, and the east column.
 
 ## Targets
 
-Nothing is signed off: neither level has had a whole `signoff` run, and
-neither has a GDS. Figures come from the runs named in `runs/index.rst`.
-The slice RTL is frozen at a3b79aa and the top RTL stands at 19c5279 (the
-function of b132c87, comments since); the
-slice's flow figures come from commit 95abc6f (run slice-hold-cells) and the
-top's from run top-spine-centre.
+Nothing is signed off. The slice has a GDS and one whole `signoff` run, on
+the database of an earlier ECO of run slice-default-rule (commit 2af36a8),
+which failed; the top has neither. Figures come from the runs named in
+`runs/index.rst`. The slice RTL is frozen at a3b79aa and the top RTL stands
+at 19c5279 (the function of b132c87, comments since); the slice's flow
+figures come from commits b772bf2 to 89ea4a0 (run slice-default-rule) and
+the top's from run top-spine-centre.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| slice setup at SS | met (0 ps, 5% OCV) | WNS -12.15 ps, TNS -0.156 ns after global route (flow estimate) | slice-hold-cells | open |
-| slice hold at SS and FF | met | -7.92 ps at SS, -24.76 ps at FF after global route | slice-hold-cells | open |
-| slice port registers within 30 ps of their mean | sign-off's clocks check | 440.8 to 477.8 ps around 455.6 ps at SS, 206.8 to 237.9 ps around 219.1 ps at FF | slice-hold-cells | met in the flow |
-| slice global route | no overflow | 0 | slice-hold-cells | met |
-| slice detailed route | no marker | 22,917 after the first pass (1 h 18 min at 12 threads) | slice-hold-cells | open |
-| slice die area | at most 15,561 um2 (locked goal) | 124.74 um square, 15,560 um2 | slice-hold-cells | met |
+| slice setup at SS | met (0 ps, 5% OCV) | global route -16.39 ps (flow estimate); routed, on extracted wires before the ECO, -27.90 ps | slice-default-rule | open |
+| slice hold at SS and FF | met | routed, on extracted wires before the ECO, +5.31 ps at SS, -13.26 ps at FF | slice-default-rule | open |
+| slice port registers within 30 ps of their mean | sign-off's clocks check | routed, extracted: 425.0 to 460.7 ps around 438.2 ps at SS, 188.9 to 216.4 ps around 200.4 ps at FF; sign-off's port skew 26.4 ps on the earlier ECO | slice-default-rule | met in the flow |
+| slice clock-pin slew at TT | at most 60 ps (sign-off's clocks check) | 112.9 ps, 5,268 of 11,705 pins over, behind `ICGx3` gate clones (sign-off on the earlier ECO) | slice-default-rule | open, leaf gates take `ICGx8DC` in the ECO |
+| slice global route | no overflow | 0 | slice-default-rule | met |
+| slice detailed route | no marker | 0 after 7 passes in 31 min 44 s at 12 threads | slice-default-rule | met in the router |
+| slice static IR drop | at most 1.2% | 0.90% (5.68 mV) at the workload's power, 10.78 mW | sign-off on the earlier ECO of slice-default-rule | met there |
+| slice die area | at most 15,561 um2 (locked goal) | 124.74 um square, 15,560 um2 | slice-default-rule | met |
 | top setup at SS | met | placed, ideal clocks: WNS -5.93 ps; after the tree's repair -88.10 ps on `clk`; on global-route parasitics after repair -81.34 ps on `clk`, +16.63 ps on the max-delay paths | top-spine-centre | open |
 | top hold at SS and FF | met | +39.12 ps at SS, -6.43 ps at FF on global-route parasitics | top-spine-centre | open |
 | top global route | no overflow | 0 after the tree (1,897,280 um), and none printed by the incremental routes of the repair | top-spine-centre | met |
@@ -75,21 +78,22 @@ with bench, coverage and mutants rerun on b132c87.
 Open:
 
 - The slice's first full pass (issue: slice routed to GDS and signed off).
-  A site of padding on each side of every cell (DR-33) and hold repair with
-  the hold cells `HB4xp67` (run slice-hold-cells) give a global route with
-  no overflow, setup -12.15 ps at SS and hold -24.76 ps at FF. The
-  detailed route's first pass on it left 22,917 markers in 1 h 18 min at
-  12 threads, as many as without padding, spread over the core with its
-  cell density (61%, M2 and M3 at 67% and 68% of their global-route
-  capacity) rather than gathered at the pin edge. The second pass ran at
-  10% in 10 minutes, so the route does not finish within a session; it is
-  now split into bounded runs that save their database (`DROUTE_END_ITER`,
-  where the router's N runs passes 0 to N, and `DROUTE_FROM`). A new route
-  on the saved first-pass database repeated track assignment and started
-  pass 0 again, as from the route database, so the router does not go on
-  from saved wires and the route has to finish within one run. The ECO stage, GDS, final views with their strip check (its planted
-  wire, `tests/faults/strip_wire.tcl`, not yet tried) and the whole
-  `signoff` run follow it in `make signoff-slice`.
+  The tree builder's double-spacing rule on the slice's 542 clock nets was
+  what held the detailed route back (DR-33): without it the route reached 0
+  markers in 31 min 44 s at 12 threads (run slice-default-rule). The ECO
+  stage now times the routed slice on extracted wires read back as SPEF
+  (before, every net was timed as its pins alone), writes its database
+  before extraction drops the router's patches, gives leaf clock gates
+  `ICGx8DC` for the clock-pin slew limit at TT, buffers every output port
+  and routes all nets again; the streamed DEF leaves out wire-end stubs that
+  KLayout's reader dropped. The first whole `signoff` run, on the database
+  of the earlier ECO (2af36a8), passed bench, coverage, mutants, gatesim,
+  equiv, rtl, power and IR (0.90% at the workload's power) and failed setup
+  at SS (-102.25 ps), the routing and DRC checks (the lost patches), the
+  GDS's wires (the stubs), the clock-pin slew (112.9 ps at TT) and
+  `scan_out[3]`'s port buffer; each has its fix in the flow since. The
+  whole run on the new ECO, with `runs/signoff.csv` and `signoff/pending`,
+  is the next step of this item.
 - The top's placement and global route (issue: top through global route).
   Port cells are fixed under their M7 tracks (DR-30, run top-port-cells),
   each bank's logic sits over its logic column, groups are spread by rank
