@@ -274,6 +274,62 @@ foreach net [$block getNets] {
 detailed_placement
 estimate_parasitics -placement
 
+# BRANCH PLACEMENT
+# The builder sets its inner buffers on its own grid, and many ended far
+# from their loads, some across the spine: column 1's branch into slice 5's
+# strip stood 64 um north of it, beside slice 1's strip, and clocked slice
+# 5's strip and centre registers 35 to 40 ps after slice 1's (run
+# top-spine-centre). Each inner buffer moves to its loads' centroid, leaves
+# first, before the tree is legalized again.
+set inner_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set inner 1
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      set inner 0
+      break
+    }
+  }
+  if {$inner} {
+    lappend inner_buffers $inst
+  }
+}
+set branch_moves [dict create]
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $inner_buffers {
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex [$load getLocation] 0}]] / double([llength $loads]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex [$load getLocation] 1}]] / double([llength $loads]))}]
+    set x [clear_of_srams $x $y]
+    lassign [$inst getLocation] old_x old_y
+    if {$pass == 0} {
+      dict set branch_moves [$inst getName] [list $old_x $old_y]
+    }
+    $inst setLocation $x $y
+  }
+}
+set moved 0
+set longest 0.0
+dict for {name start} $branch_moves {
+  lassign [[$block findInst $name] getLocation] x y
+  set distance [expr {(abs($x - [lindex $start 0]) + abs($y - [lindex $start 1])) / 1000.0}]
+  if {$distance > 10.0} {
+    incr moved
+  }
+  set longest [expr {max($longest, $distance)}]
+}
+puts [format "inner tree buffers: %d, %d moved more than 10 um, up to %.1f um" [llength $inner_buffers] $moved $longest]
+detailed_placement
+estimate_parasitics -placement
+
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the
 # branch that feeds the nearest register leaf, and of that leaf's size. The
@@ -463,9 +519,108 @@ report_trees
 puts "tree balance stages: $tree_stages"
 
 # LEAF BALANCE
+# The centre registers are balanced with the port registers, so that each
+# requester's centre stage takes its clock with the strips and banks that it
+# exchanges data with. The leaves are held to a narrower window than the
+# port registers' own, because the routed trunk runs faster than its M5
+# estimate, the far column's most: column 0's tap 16 ps early against 6 ps
+# for column 1, which left the strips of slices 0 and 4 outside the window on
+# global-route parasitics (run top-spine-centre).
+set centre_names {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]
+    && ([regexp {^g_slice\[\d+\]\.u_(centre_request|grant|response)\.} $name]
+      || [regexp {^u_engine_(request|grant|response)\.} $name])} {
+    lappend centre_names [$inst getName]
+  }
+}
+set centre_pins [pins_of_clock [clock_pins_of $centre_names] clk]
+proc report_centre_registers {} {
+  global centre_pins port_register_window
+  foreach {corner figures} [arrival_window $centre_pins $port_register_window] {
+    lassign $figures count mean low high outside
+    puts [format "centre registers %s: %d, mean %.1f, from %.1f to %.1f ps, %d more than %.0f ps from the mean" \
+      $corner $count $mean $low $high $outside $port_register_window]
+  }
+}
+report_centre_registers
+set leaf_window 20.0                  ;# ps, against the port registers' 30
 set balance_buffers {3 BUFx2_ASAP7_75t_L 10 BUFx4_ASAP7_75t_L 24 BUFx8_ASAP7_75t_L 1000 BUFx12f_ASAP7_75t_L}
-balance_port_registers $port_pins $port_register_window $balance_buffers 4
+balance_port_registers [concat $port_pins $centre_pins] $leaf_window $balance_buffers 4
 report_port_registers $port_pins $port_register_window
+report_centre_registers
+
+# SRAM BALANCE
+# An SRAM's leaf hangs one stage above the register leaves, which then gain
+# balance stages, so the SRAMs took their clock 90 to 130 ps before the
+# registers that write and read them (bank 0's at 763.6 ps against 854.6 ps
+# at slice 7's centre register on global-route parasitics, run
+# top-spine-centre). Each SRAM's leaf gets single-load stages ahead of it
+# until it meets the mean of those registers at both corners.
+proc sram_offset {pin partners corner} {
+  set property [dict get {ss arrival_max_rise ff arrival_min_rise} $corner]
+  return [expr {[get_property $pin $property] - [mean_arrival $partners $property]}]
+}
+proc sram_cost {pin partners} {
+  return [expr {max(abs([sram_offset $pin $partners ss]), abs([sram_offset $pin $partners ff]))}]
+}
+set sram_stages 0
+foreach sram $srams {
+  set inputs {}
+  set outputs {}
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lappend inputs $net
+    } elseif {[$iterm isOutputSignal]} {
+      lappend outputs $net
+    }
+  }
+  set partners [pins_of_clock [clock_pins_of [concat [registers_through $inputs backward] \
+    [registers_through $outputs forward]]] clk]
+  if {![llength $partners]} {
+    error "[$sram getName] exchanges data with no clk register"
+  }
+  set pin [sta::find_pin [$sram getName]/clk]
+  set leaf [[[[$sram findITerm clk] getNet] getFirstOutput] getInst]
+  while {[sram_offset $pin $partners ss] < 0 && [sram_offset $pin $partners ff] < 0 && $sram_stages < 80} {
+    set cost [sram_cost $pin $partners]
+    set name [$leaf getName]_delay_[incr sram_stages]
+    insert_buffer -net [sta::find_net [[[$leaf findITerm A] getNet] getName]] \
+      -buffer_cell [lindex $delay_stages 0] -load_pins [list [sta::find_pin [$leaf getName]/A]] \
+      -buffer_name $name -net_name ${name}_net
+    set stage [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+    $stage setLocation {*}[$leaf getLocation]
+    estimate_parasitics -placement
+    set best ""
+    foreach master $delay_stages {
+      $stage swapMaster [$db findMaster $master]
+      set trial [sram_cost $pin $partners]
+      if {$best eq "" || $trial < $best_cost} {
+        set best $master
+        set best_cost $trial
+      }
+    }
+    if {$best_cost >= $cost} {
+      remove_stage $stage
+      incr sram_stages -1
+      estimate_parasitics -placement
+      break
+    }
+    $stage swapMaster [$db findMaster $best]
+    estimate_parasitics -placement
+  }
+  puts [format "%s clk %.1f ps at SS and %.1f ps at FF from the mean of its %d registers" [$sram getName] \
+    [sram_offset $pin $partners ss] [sram_offset $pin $partners ff] [llength $partners]]
+}
+if {$sram_stages >= 80} {
+  error "the SRAM leaves do not converge"
+}
+estimate_parasitics -placement
 
 # SLICE LEAD
 # A slice's port registers sit its view's latency behind its clock pin. The
@@ -590,9 +745,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # WINDOW AT BOTH CORNERS
-puts [format "trunks %d, SRAM %d, branch copies %d, tree balance %d, slice balance %d and lead %d buffers" \
+puts [format "trunks %d, SRAM %d, branch copies %d, tree balance %d, SRAM balance %d, slice balance %d and lead %d buffers" \
   [expr {[llength $trunk_buffers] + [llength $taps] + [dict size $register_taps] + 1}] [llength $srams] $split \
-  $tree_stages $added $lead_stages]
+  $tree_stages $sram_stages $added $lead_stages]
 foreach {corner property} {ss arrival_max_rise ff arrival_min_rise} {
   set registers [mean_arrival $register_pins $property]
   set arrivals [lmap pin $slice_pins {get_property $pin $property}]
@@ -606,6 +761,7 @@ foreach {corner property} {ss arrival_max_rise ff arrival_min_rise} {
 }
 
 report_port_registers [port_register_clock_pins] $port_register_window
+report_centre_registers
 check_placement -verbose
 
 write_stage clock_tree
