@@ -364,6 +364,15 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 0
      - not run
      - 137,263 um2 with macros, 55%
+   * - top-tree-leaves
+     - placement of top-spine-centre stitched, tree of daa9536, slice views as top-spine-centre
+     - clock tree, and a global route of its database without repair
+     - not read (no repair)
+     - not read
+     - not run
+     - not run
+     - not run
+     - as top-spine-centre
 
 Records:
 
@@ -404,3 +413,4 @@ Records:
 - :doc:`top_port_timing`
 - :doc:`slice_default_rule`
 - :doc:`top_spine_centre`
+- :doc:`top_tree_leaves`
