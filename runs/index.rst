@@ -367,10 +367,10 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
    * - top-tree-leaves
      - placement of top-spine-centre stitched, tree of daa9536, slice views as top-spine-centre
      - clock tree, and a global route of its database without repair
-     - not read (no repair)
-     - not read
+     - -410.14 on global-route parasitics before any repair (not comparable)
+     - -210.1 before any repair
      - not run
-     - not run
+     - 0 (probe, without pin access)
      - not run
      - as top-spine-centre
 

@@ -180,8 +180,76 @@ The stage ended at 00:35 UTC after 29 min and wrote
 Global-route probe on the tree's database
 -----------------------------------------
 
-A global route of the tree's database without repair, read with
-global-route parasitics, was started at 00:36 UTC. It has no figures yet.
+The tree's database was routed globally in a probe session (the route
+stage's layers and adjustments, without its pin access and without any
+repair) and read on global-route parasitics. Global route left no
+overflow and 1,907,166 um of wire. The tree's fix does not hold there:
+
+.. code-block:: text
+
+   port registers clk slow: 1731, mean 854.8, from 822.2 to 901.3 ps, 119 more than 30 ps from the mean
+   port registers clk fast: 1731, mean 464.7, from 445.1 to 500.2 ps, 53 more than 30 ps from the mean
+   groute OUTSIDE 2 early g_slice[0]
+   groute OUTSIDE 9 early g_slice[0].u_request
+   groute OUTSIDE 12 early g_slice[4].u_request
+   groute OUTSIDE 96 late g_slice[6].u_request
+   groute centre registers slow 2646 868.0 839.155334 908.270813 69
+   groute SRAM g_bank\[0\].u_bank.u_ram clk ss 842.5 ff 458.0
+   groute SRAM g_bank\[4\].u_bank.u_ram clk ss 881.1 ff 484.9
+
+.. list-table:: ``clk`` port registers on global-route parasitics
+   :header-rows: 1
+
+   * - figure
+     - top-spine-centre (route stage, after repair)
+     - top-tree-leaves (tree stage, no repair)
+   * - outside 30 ps at SS
+     - 205 (808.2 to 885.8 ps)
+     - 119 (822.2 to 901.3 ps)
+   * - outside 30 ps at FF
+     - 0
+     - 53 (445.1 to 500.2 ps)
+   * - early strips
+     - slices 4 and 0, 119
+     - slices 4 and 0, 23
+   * - late strips
+     - slice 5, 86
+     - slice 6, 96
+   * - bank 0's SRAM at SS
+     - 763.6 ps
+     - 842.5 ps
+
+The strips of slices 0 and 4 moved mostly back into the window and slice
+5's strip left the late group, but slice 6's strip now arrives up to 46 ps
+after the mean, and 69 centre registers lie outside 30 ps. Slice 6 sits in
+column 2, whose two branches had swapped sides of the spine and were moved
+to their loads. On the M5 estimate that column's strip was within the
+window, so the routed branch wires into slice 6's strip are the next thing
+to read, and that was not done in this run. The SRAMs now take their clock
+with the registers (842.5 to 881.1 ps at SS). The worst setup slack on this
+database is -410.14 ps at SS, but that is before any repair and is not
+comparable with the route stage's -81.34 ps. The path classes
+(``flow/hsu_top/path_classes.tcl``) on the same database were:
+
+.. code-block:: text
+
+   class                                  slack (ps)  endpoint
+   port to slice pin                          -96.46  g_slice[5].u_slice/rz_cover[12]
+   slice pin to port                          -83.07  dc_wr_data[635]
+   slice request pin to spine register        295.14  g_slice[0].u_request.req_banks[1]$_SDFFE_PN0P_/D
+   spine register to SRAM                    -170.05  g_bank[0].u_bank.u_ram/wd_in[36]
+   SRAM to response register                 -163.18  g_bank[1].u_bank.bist_mismatch$_DFF_P_/D
+   response register to slice pin              53.59  g_slice[4].u_slice/st_rsp_data[51]
+   strip register to centre register          446.28  g_slice[4].u_centre_request.req_banks[7]$_SDFFE_PN0P_/D
+   grant into a centre register              -159.21  g_slice[1].u_centre_request.skid_data[57]$_DFFE_PP_/D
+   from the L2 engine                         651.34  u_command_sync.g_status[1].u_status_sync.stage1$_DFF_P_/D
+   into the L2 engine                         -85.05  u_l2_engine.drain_count[10]$_SDFFE_PP0P_/D
+   from the power sequencer                   756.20  pwr_sw_en
+   from the core reset                        -45.01  u_flush_control.empty_idle[0]$_SDFF_PN0_/D
+
+Without the repair stage these slacks say little about the SRAMs' balance,
+so neither the SRAM step nor the centre registers' balance is judged by
+this run. DR-34 stays open.
 
 Placement of the idle stage
 ---------------------------
@@ -199,10 +267,10 @@ east column, since it was not among the failing paths.
 Not run
 -------
 
-The repair stage after the tree (``flow/scripts/cts.tcl``), the route
-stage and its path classes were not run on this tree, so no WNS or hold
-figure after repair stands for it, and the detailed-route gate was not
-judged. The placement with the new idle-stage regions was not run. The
+The repair stage after the tree (``flow/scripts/cts.tcl``) and the route
+stage were not run on this tree, so no WNS or hold figure after repair
+stands for it, and the detailed-route gate was not judged. The probe's
+global route ran without pin access, unlike the route stage. The placement with the new idle-stage regions was not run. The
 ``ctl_flush`` legs across the die (-77.63 ps in run top-spine-centre), the
 ``rz_`` inputs into the south slices (-81.34 ps), slice 5's ``dc_wr_strb``
 (-59.67 ps), ``l2_req_ready`` (-61.16 ps) and the core reset into
