@@ -223,9 +223,26 @@ The strips of slices 0 and 4 moved mostly back into the window and slice
 5's strip left the late group, but slice 6's strip now arrives up to 46 ps
 after the mean, and 69 centre registers lie outside 30 ps. Slice 6 sits in
 column 2, whose two branches had swapped sides of the spine and were moved
-to their loads. On the M5 estimate that column's strip was within the
-window, so the routed branch wires into slice 6's strip are the next thing
-to read, and that was not done in this run. The SRAMs now take their clock
+to their loads. A second probe traced slice 6's strip on the same
+database (global route again, without pin access). Column 2's whole tree
+is slower on routed wires, and the branch from its root buffer
+(338.1, 186.6 um) past bank 4's SRAM to the south branch (312.7, 146.3 um)
+gains the most:
+
+.. code-block:: text
+
+   clock pin or buffer input        M5 estimate   global route (ps, SS)
+   clkbuf_0 of column 2                   699.9         684.2
+   clkbuf_2_0_0 (south branch)            745.1         760.8
+   clkbuf_3_0_0                           780.5         807.5
+   leaf 55                                810.1         840.1
+   slice 6's strip (req_data[10])         855.2         888.4
+   slice 2's strip (req_data[10])         847.0         874.0
+
+So the estimate misses the routed length of the clock nets that now cross
+the SRAM column, and the tree is balanced on that estimate. Balancing the
+tree on global-route parasitics of its own nets, or keeping the branches
+off the SRAMs' span, are the candidates, and neither was tried. The SRAMs now take their clock
 with the registers (842.5 to 881.1 ps at SS). The worst setup slack on this
 database is -410.14 ps at SS, but that is before any repair and is not
 comparable with the route stage's -81.34 ps. The path classes
