@@ -30,9 +30,11 @@ kit_models="$kit/asap7sc7p5t_AO_RVT_TT_201020.v $kit/asap7sc7p5t_INVBUF_RVT_TT_2
 # The activity has to name the database's own cells, so the netlist is
 # written from it. Without a clock tree most of the idle power is missing.
 # The tree builder marks its nets as clock nets, and a placed database has none.
+# Fillers, decaps and taps are left out, since the kit's empty models cover
+# only their R flavour and the routed slice has both.
 cat > $build/netlist.tcl <<EOF
 read_db $odb
-write_verilog $build/hsu_slice.v
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/hsu_slice.v
 set count 0
 foreach net [[ord::get_db_block] getNets] {
   if {[\$net getSigType] eq "CLOCK"} {
