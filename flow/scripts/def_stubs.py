@@ -25,6 +25,9 @@ def drop(match, axis):
     before = match.group(axis)
     if before == "*" or abs(int(before) - int(match.group(3))) > reach:
         return match.group(0)
+    # A stub that is a wire of its own has no segment before it to cover it.
+    if re.search(r"(NEW|ROUTED)\s+\S+\s*$", match.string[:match.start()]):
+        return match.group(0)
     removed += 1
     return f"( {match.group(1)} {match.group(2)} )"
 
