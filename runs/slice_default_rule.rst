@@ -166,11 +166,123 @@ The 50 endpoints left are slice input registers within the 5 ps margin
 (the worst, ``u_input.in_back[9]``, 1.7 ps short of hold at FF) whose setup
 slack of 32 to 47 ps is below the rule's 48 ps for the smallest hold cell.
 
+The route after the ECO took 38 min 59 s at 12 threads (first pass 18,575
+markers, the legalization having moved cells on 11,864 nets) and left 0
+markers. The ECO added 106 hold cells (104 ``HB1xp67``) and placed 83,959
+fillers. On extracted wires read back as SPEF (``eco_after.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed, extracted, flow's own report
+     - before the ECO
+     - after the ECO of 89ea4a0
+   * - setup WNS at SS / FF
+     - -27.90 / +149.88 ps
+     - -27.46 / +154.70 ps (TNS -0.713 ns)
+   * - hold WNS at SS / FF
+     - +5.31 / -13.26 ps
+     - +17.11 / -12.46 ps
+   * - port registers at SS
+     - 425.0 to 460.7 ps around 438.2 ps
+     - 408.2 to 446.5 ps around 425.3 ps, none outside 30 ps
+   * - port registers at FF
+     - 188.9 to 216.4 ps around 200.4 ps
+     - 180.9 to 214.9 ps around 195.2 ps, none outside 30 ps
+   * - slew over the 320 ps limit
+     - none
+     - 35 pins, the ``SE`` pins of leaf gates (349.9 ps)
+   * - markers
+     - 0
+     - 0
+
+The stronger leaf gates load ``scan_en``'s net with their larger ``SE``
+pins, and the repair after the swap ran on wires that were no longer there,
+so 35 of those pins came out over the slew limit. Setup did not improve:
+moving every cell in legalization cost what repair had gained. Both point
+at the tree stage, which should build the leaf gates strong from the start
+so that the tree's repair and the route see them.
+
+Sign-off
+--------
+
+The whole run (``signoff run signoff/hsu_slice.toml --record``, modes
+``func`` and ``shift``) on the ECO of 89ea4a0 and its GDS ended in SIGNOFF
+FAIL, 22 checks passed. ``runs/signoff.csv`` holds its figures. Excerpts:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1017 s
+   PASS  bench        15 of 15 items passed, 195 s
+   PASS  equiv        5 of 5 items passed, 288 s
+   PASS  mutants      2 of 2 items passed, 1426 s
+   PASS  gatesim      24 of 24 items passed, 1450 s
+   PASS  power        3 of 3 items passed, 1511 s
+   PASS  ir           2 of 2 items passed, 1659 s
+   FAIL  electrical   11 of 13 items passed, 397 s
+           fail slew/func/SS: 35 pins over; worst _94836__clone4/SE 0.3499 ns (at most 0.32)
+   FAIL  slack        33 of 36 items passed, 407 s
+           fail setup/func/SS: -0.027456 ns (at least 0), u_merge.merge_part_max[17]$_DFF_P_/QN to u_cache.beat_max[1][178]$_DFFE_PP_/D; 127 of 23324 endpoints miss, by 0.7495 ns in all
+           fail hold/func/FF: -0.002685 ns (at least 0), ctl_flush to u_input.rz_ready$_SDFF_PP0_/D; 2 of 23324 endpoints miss
+   FAIL  lvs          6 of 7 items passed, 546 s
+           fail gds/wires: 2 wires, vias or pins of the database are missing from the GDS: on M2 at 108.871 10.845 um, on M2 at 13.111 110.817 um
+   FAIL  clocks       8 of 10 items passed, 1988 s
+           fail slew/func/TT: 79.021 ps (at most 60), scan_lockup_418/CLK; 35 of 11705 pins over
+   ERROR faults       2 of 4 items passed, 164 s
+           error late_port_register: the command fails without the fault
+           error strip_wire: the command fails without the fault: Error: views.tcl, 297 2635 M5 wire points lie in the pin strip off the pins
+   SIGNOFF FAIL hsu_slice (not signed off): 22 passed; failed: drc, lvs, slack, clocks, electrical, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, ECO of 89ea4a0)
+     - value
+   * - setup WNS at SS / TT / FF, func
+     - -27.46 / +92.55 / +144.01 ps
+   * - hold WNS at FF / SS, func
+     - -2.69 / +28.06 ps
+   * - static IR drop at the workload's power
+     - 0.79% (5.00 mV), limit 1.2%
+   * - power in the workload window
+     - 11.86 mW, 5.58 mW of it in the clock network
+   * - clock latency, skew, port-register skew
+     - 380.4 ps, 104.5 ps, 36.2 ps
+   * - clock-pin slew at TT
+     - 79.0 ps, 35 pins over 60 ps
+   * - router and DRC-deck markers judged
+     - 0 and 0 (11,677 deck markers in 13 rules that stock blocks break too)
+   * - placed cells, utilization
+     - 55,670, 62.4%
+   * - mutants, control mutants, lines, branches
+     - 100%, 95% (survivor 109, listed in the README), 100%, 100%
+
+Own checks on the same database: SLVT share 0.00%
+(``scripts/slvt_share.tcl``), idle standard-cell power 9.54% of full load
+(``scripts/idle_power.sh``: 1.125 mW idle, 11.790 mW in the workload, limit
+15%), port registers within 22.1 ps of their mean at SS and 18.7 ps at FF
+(``scripts/clock_report.tcl``). The idle-power check first stopped on the
+L-flavour fillers, which have no empty model, and now leaves fillers,
+decaps and taps out of its simulated netlist.
+
+The two GDS pieces were wire-end stubs that are wires of their own, which
+the stream filter had reduced to single points; it now keeps them, and
+``signoff run --only drc,lvs,faults --record`` on the new GDS passed lvs
+(lvs 7 of 7, drc 3 of 3 with 0 judged markers, and the late-register fault caught). The fault ``late_port_register`` read a database
+that only its build step writes, so its command failed on the clean copy;
+the build step now plants the late register in the copy's own
+``final.odb``. The routed views' strip check miscounted the router's
+patches (a ``RECT``'s offsets read as points: 2,635), and with them read
+as offsets it still finds 4 M5 wire points in the pin strip off the pins
+(``dc_wr_data[21]``, ``scan_in[1]``, ``scan_in[3]`` and ``dc_wr_data[28]``
+run M5 in the strip). So the final views were not written from this
+database, and the ``strip_wire`` fault cannot pass its clean run. The
+route needs an M5 blockage in the strip outside the pins' tracks.
+
 Not done
 --------
 
-At this commit the ECO run of 89ea4a0 was in its detailed route; its
-figures and the whole sign-off run on it are not in this record yet. The
-tree is still built with ``ICGx3`` leaf gates, which the ECO replaces; the
-tree stage should take the strong gate itself. Idle standard-cell power and
-the SLVT share were not measured on this tree.
+The tree is still built with ``ICGx3`` leaf gates, which the ECO replaces;
+the tree stage should take the strong gate itself (``gate_leaf_master``),
+which reruns the slice from its tree. The hold padding's setup-room rule is
+coarse: it left 50 input registers within 5 ps of hold.

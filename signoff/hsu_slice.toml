@@ -118,7 +118,7 @@ says = "wire points lie in the pin strip off the pins"
 [[fault]]
 name = "late_port_register"
 build = "LEVEL=hsu_slice BUILD_DIR=build/flow_slice openroad -exit -no_init tests/faults/late_port_register.tcl"
-command = "LEVEL=hsu_slice BUILD_DIR=build/flow_slice CLOCK_ODB=build/faults/late_port_register.odb openroad -exit -no_init scripts/clock_report.tcl"
+command = "LEVEL=hsu_slice BUILD_DIR=build/flow_slice CLOCK_ODB=build/flow_slice/final.odb openroad -exit -no_init scripts/clock_report.tcl"
 needs = ["build/flow_slice/final.odb"]
 says = "FAIL"
 

@@ -261,6 +261,8 @@ if {$view_corner eq "SS"} {
       if {!$in_nets || ![regexp "(ROUTED|NEW) $pin_layer (.*)" $line -> kind rest]} {
         continue
       }
+      # A patch's RECT gives offsets from the point before it, not points.
+      regsub -all {RECT\s*\([^)]*\)} $rest "" rest
       set x ""
       foreach {all px py} [regexp -all -inline {\(\s*(\S+)\s+(\S+)[^)]*\)} $rest] {
         if {$px ne "*"} {

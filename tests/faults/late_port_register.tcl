@@ -9,5 +9,4 @@ for {set stage 1} {$stage <= 4} {incr stage} {
   insert_buffer -net [sta::find_net [[$iterm getNet] getName]] -buffer_cell BUFx2_ASAP7_75t_R \
     -load_pins [list $pin] -buffer_name late_clock_$stage -net_name late_clock_net_$stage
 }
-file mkdir build/faults
-write_db build/faults/late_port_register.odb
+write_db build/flow_slice/final.odb
