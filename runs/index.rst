@@ -320,14 +320,14 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 22,917 after pass 0 (1 h 18 min at 12 threads), stopped in pass 1
      - 8,680 um2, 61%
    * - slice-default-rule
-     - the same tree, clock nets on the default rule (b772bf2), ECO on extracted wires (2af36a8)
-     - global route, detailed route, ECO, GDS, final views
-     - -16.39 at global route; +31.56 extracted after the ECO
-     - -0.102 at global route; 0 after the ECO
-     - after the ECO +12.55 SS, +5.06 FF; 234 hold cells added
+     - the same tree, clock nets on the default rule (b772bf2), ECO on extracted wires read back as SPEF with strong leaf gates (89ea4a0)
+     - global route, detailed route, ECO, GDS, whole sign-off run
+     - -16.39 at global route; sign-off after the ECO -27.46
+     - -0.102 at global route; sign-off 127 endpoints, -0.750 in all
+     - sign-off -2.69 FF, +28.06 SS; 106 hold cells added in the ECO
      - 0
-     - 0 (route 31 min 44 s at 12 threads, ECO route 32 min 26 s)
-     - 8,679 um2, 61% at global route
+     - 0 (route 31 min 44 s at 12 threads, ECO route 38 min 59 s); sign-off drc and lvs pass on the GDS of fd80553
+     - 8,834 um2, 62.4% after the ECO (sign-off)
    * - top-slice-m6
      - as top-region-spread, flow of 8b5fbf0 (slice M6 obstruction moved to the top)
      - place, global route estimate

@@ -19,40 +19,28 @@ the middle of the spine, and the east column.
 
 ## Targets
 
-Nothing is signed off. The slice has a GDS and one whole `signoff` run, on
-the database of an earlier ECO of run slice-default-rule (commit 2af36a8),
-which failed; the top has neither. Figures come from the runs named in
+Nothing is signed off. The slice has a GDS and a whole `signoff` run on the
+ECO of run slice-default-rule (commit 89ea4a0, its GDS and the drc, lvs and
+faults checks again on fd80553), which failed on setup at SS, hold at FF,
+clock-pin slew, 35 SE-pin slews and the strip fault, each in
+`signoff/pending`; the top has neither. Figures come from the runs named in
 `runs/index.rst`. The slice RTL is frozen at a3b79aa and the top RTL stands
 at 19c5279 (the function of b132c87, comments since); the slice's flow
-figures come from commits b772bf2 to 89ea4a0 (run slice-default-rule) and
-the top's from run top-spine-centre.
+figures come from commits b772bf2 to fd80553 (run slice-default-rule) and
+the top's from runs top-spine-centre and top-tree-leaves.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| slice setup at SS | met (0 ps, 5% OCV) | global route -16.39 ps (flow estimate); routed, on extracted wires before the ECO, -27.90 ps | slice-default-rule | open |
-| slice hold at SS and FF | met | routed, on extracted wires before the ECO, +5.31 ps at SS, -13.26 ps at FF | slice-default-rule | open |
-| slice port registers within 30 ps of their mean | sign-off's clocks check | routed, extracted: 425.0 to 460.7 ps around 438.2 ps at SS, 188.9 to 216.4 ps around 200.4 ps at FF; sign-off's port skew 26.4 ps on the earlier ECO | slice-default-rule | met in the flow |
-| slice clock-pin slew at TT | at most 60 ps (sign-off's clocks check) | 112.9 ps, 5,268 of 11,705 pins over, behind `ICGx3` gate clones (sign-off on the earlier ECO) | slice-default-rule | open, leaf gates take `ICGx8DC` in the ECO |
+| slice setup at SS | met (0 ps, 5% OCV) | sign-off -27.46 ps at SS, 127 endpoints (TT +92.55, FF +144.01 ps) | slice-default-rule, sign-off on 89ea4a0 | open |
+| slice hold at SS and FF | met | sign-off -2.69 ps at FF on 2 endpoints, +28.06 ps at SS | slice-default-rule, sign-off on 89ea4a0 | open |
+| slice port registers near their mean | sign-off's clocks check | passes; port-register skew 36.2 ps; own report within 22.1 ps at SS and 18.7 ps at FF | slice-default-rule, sign-off on 89ea4a0 | met |
+| slice clock-pin slew at TT | at most 60 ps (sign-off's clocks check) | 79.0 ps on 35 of 11,705 pins (112.9 ps on 5,268 before the strong leaf gates) | slice-default-rule, sign-off on 89ea4a0 | open |
 | slice global route | no overflow | 0 | slice-default-rule | met |
-| slice detailed route | no marker | 0 after 7 passes in 31 min 44 s at 12 threads | slice-default-rule | met in the router |
-| slice static IR drop | at most 1.2% | 0.90% (5.68 mV) at the workload's power, 10.78 mW | sign-off on the earlier ECO of slice-default-rule | met there |
-| slice die area | at most 15,561 um2 (locked goal) | 124.74 um square, 15,560 um2 | slice-default-rule | met |
-| top setup at SS | met | placed, ideal clocks: WNS -5.93 ps; after the tree's repair -88.10 ps on `clk`; on global-route parasitics after repair -81.34 ps on `clk`, +16.63 ps on the max-delay paths | top-spine-centre | open |
-| top hold at SS and FF | met | +39.12 ps at SS, -6.43 ps at FF on global-route parasitics | top-spine-centre | open |
-| top global route | no overflow | 0 after the tree (1,897,280 um), and none printed by the incremental routes of the repair | top-spine-centre | met |
-| top `clk` port registers within 30 ps of their mean | sign-off's clocks check | 10 of 1,731 outside at SS after the tree's repair on the stage's M5 clock-wire estimate, 205 at SS on global-route parasitics (808.2 to 885.8 ps), none at FF | top-spine-centre | open |
-| slice and top registers across a slice boundary | within 30 ps, SS and FF | -22.1 to +5.3 ps at SS, +4.6 to +17.4 ps at FF | top-port-timing | met in the flow |
-| SLVT share of cells | at most 28% | 0.00% (RVT and LVT only) | own-checks | met on the earlier routed slice and placed top |
-| idle standard-cell power | at most 15% of full load | slice 12.57% on an earlier tree | own-checks | not measured on the present tree; top not run |
-| static IR drop, VDD and VDD_SW | at most 1.2% a level; combined at most 3% at 1.25x peak | top alone estimated at 4.14% and 2.06% on the first floorplan | top-provisional | open |
-| slices-off four-state run | no unknown at top flops or outputs, unknown slice outputs from time 0 | 0 unknowns on the top RTL with the clamps closed by `rst_n` | `tests/slices_off/run.sh rtl` on b132c87 | open until the routed netlist |
-| control outputs known after reset | no unknown | 0 unknowns on the top and slice RTL | `make check-xcheck` | met on RTL |
-| store BIST on the final netlist | passes, fails on a planted fault | passes on all eight banks and flags exactly the banks with a stuck bit, on RTL and on the synthesized, placed and stitched top | top-isolation-bist | open until the routed netlist |
-| throughput | at least 126 samples per clock | 128.00 | top function run on b132c87 | met on RTL |
-| bench | every run passes | 16 of 16 | top function run on b132c87 | met on RTL |
-| coverage | lines and branches | top 99.83% of lines, 99.80% of branches; slice 100% and 100% | top function run on b132c87; slice on 79374b0 | met |
-| mutants | at least 85%, control at least 70% | top 28 of 30 (93.3%), control 17 of 20 (85%); slice 30 of 30, control 19 of 20 | top function run on b132c87; slice on 79374b0 | met; survivors listed below |
-| slice cells | at most 1.5 x 48,000 (size_ratio) | 54,158 after synthesis, 1.13 x | slice-ready-skid | within the ratio |
+| slice detailed route, DRC and LVS | no marker | router 0 after 7 passes in 31 min 44 s at 12 threads; sign-off routing, drc and lvs pass | slice-default-rule, sign-off on 89ea4a0 and fd80553 | met |
+| slice static IR drop | at most 1.2% | 0.79% (5.00 mV) at the workload's power, 11.86 mW | slice-default-rule, sign-off on 89ea4a0 | met |
+| slice idle standard-cell power | at most 15% of full load | 9.54% (1.125 of 11.790 mW) | `scripts/idle_power.sh` on the ECO of 89ea4a0 | met |
+| slice SLVT share | at most 28% | 0.00% | `scripts/slvt_share.tcl` on the ECO of 89ea4a0 | met |
+| slice die area | at most 15,561 um2 (locked goal) | 124.74 um square, 15,560 um2 (sign-off goals check) | slice-default-rule | met |
 | top cells | at most 1.5 x 32,000 (size_ratio) | 36,617 placed on the 124 um slice, 1.14 x | top-124 | within the ratio |
 
 ## Closed and open
@@ -79,21 +67,22 @@ Open:
 
 - The slice's first full pass (issue: slice routed to GDS and signed off).
   The tree builder's double-spacing rule on the slice's 542 clock nets was
-  what held the detailed route back (DR-33): without it the route reached 0
+  what held the detailed route back (DR-33): without it the route reaches 0
   markers in 31 min 44 s at 12 threads (run slice-default-rule). The ECO
-  stage now times the routed slice on extracted wires read back as SPEF
-  (before, every net was timed as its pins alone), writes its database
-  before extraction drops the router's patches, gives leaf clock gates
-  `ICGx8DC` for the clock-pin slew limit at TT, buffers every output port
-  and routes all nets again; the streamed DEF leaves out wire-end stubs that
-  KLayout's reader dropped. The first whole `signoff` run, on the database
-  of the earlier ECO (2af36a8), passed bench, coverage, mutants, gatesim,
-  equiv, rtl, power and IR (0.90% at the workload's power) and failed setup
-  at SS (-102.25 ps), the routing and DRC checks (the lost patches), the
-  GDS's wires (the stubs), the clock-pin slew (112.9 ps at TT) and
-  `scan_out[3]`'s port buffer; each has its fix in the flow since. The
-  whole run on the new ECO, with `runs/signoff.csv` and `signoff/pending`,
-  is the next step of this item.
+  stage times the routed slice on extracted wires read back as SPEF,
+  writes its database before extraction drops the router's patches, gives
+  leaf clock gates `ICGx8DC`, buffers every output port, pads hold and
+  routes all nets again; make builds it to GDS. The whole `signoff` run on
+  it passes 22 checks (routing, drc and lvs among them on the GDS of
+  fd80553) and fails on setup at SS (-27.46 ps), hold at FF (-2.69 ps),
+  clock-pin slew at TT (79.0 ps on 35 pins), 35 SE pins over 320 ps and
+  the strip fault, each in `signoff/pending`. The routed slice has 4 M5
+  wire points in the pin strip off the pins, which the routed views' strip
+  check refuses, so the final views in the build folder are not valid and
+  the top still uses the global-route views. Next: the tree stage builds
+  the strong leaf gates itself, an M5 blockage in the strip, and the
+  ECO's hold padding with a finer setup-room rule; then the slice's
+  closure and `make handoff`.
 - The top's placement and global route (issue: top through global route).
   Port cells are fixed under their M7 tracks (DR-30, run top-port-cells),
   each bank's logic sits over its logic column, groups are spread by rank
@@ -136,12 +125,10 @@ Open:
   On the route stage's database of run top-spine-centre it passes with
   5,185 scan flops and 8 slices. It has to pass again on the detailed-routed
   top.
-- The flow's port-register report and its path reports disagree on some
-  slice input registers: `u_store.fill_word[51]` has its clock at about
-  404 ps at SS in the path report, below the report's 440.8 ps low end,
-  and `u_merge.mask_skid_valid` at about 255 ps at FF, above its 237.9 ps
-  high end (run slice-hold-cells). Sign-off's clocks check decides at the
-  first whole run.
+- The flow's port-register report and its path reports disagreed on some
+  slice input registers at global route (run slice-hold-cells). On the
+  routed slice sign-off's clocks check passes the port registers
+  (port-register skew 36.2 ps, run slice-default-rule).
 - Detailed route, GDS and a whole `signoff` run at both levels; the
   combined IR drop and flat timing need both levels routed.
 - The power sequencer has no time-out on the regulator's handshake.
