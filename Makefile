@@ -125,13 +125,13 @@ $(SLICE_BUILD)/stitch.v: $(SLICE_BUILD)/stitch.odb
 # Repair against the built tree, global route with repair, and detailed route
 # with fill
 $(SLICE_BUILD)/cts.stamp: FORCE
-	$(call tree_stamp,flow/hsu_slice/settings.tcl,flow/scripts/load.tcl flow/scripts/cts.tcl flow/scripts/clock_balance.tcl constraints/hsu_slice_func.sdc constraints/hsu_slice_budgets.sdc)
+	$(call tree_stamp,flow/hsu_slice/settings.tcl,flow/scripts/load.tcl flow/scripts/flavours.tcl flow/scripts/cts.tcl flow/scripts/clock_balance.tcl constraints/hsu_slice_func.sdc constraints/hsu_slice_budgets.sdc)
 
 $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/stitch.odb $(SLICE_BUILD)/cts.stamp
 	$(call SLICE_STAGE,cts,cts)
 
 $(SLICE_BUILD)/route.stamp: FORCE
-	$(call stamp,$(SLICE_SETTINGS) flow/scripts/route.tcl flow/scripts/route_layers.tcl flow/scripts/clock_balance.tcl constraints/hsu_slice_func.sdc constraints/hsu_slice_budgets.sdc)
+	$(call stamp,$(SLICE_SETTINGS) flow/scripts/flavours.tcl flow/scripts/route.tcl flow/scripts/route_layers.tcl flow/scripts/clock_balance.tcl constraints/hsu_slice_func.sdc constraints/hsu_slice_budgets.sdc)
 
 $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/cts.odb $(SLICE_BUILD)/route.stamp
 	$(call SLICE_STAGE,route,route)
@@ -145,7 +145,7 @@ $(SLICE_BUILD)/detail_route.odb: $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/detail_
 # The ECO stage repairs what extracted parasitics show on the routed
 # database, routes the changed nets again and fills.
 $(SLICE_BUILD)/final.stamp: FORCE
-	$(call stamp,$(SLICE_SETTINGS) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/route_layers.tcl flow/scripts/clock_balance.tcl constraints/hsu_slice_func.sdc constraints/hsu_slice_budgets.sdc)
+	$(call stamp,$(SLICE_SETTINGS) flow/scripts/flavours.tcl flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/route_layers.tcl flow/scripts/clock_balance.tcl constraints/hsu_slice_func.sdc constraints/hsu_slice_budgets.sdc)
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/detail_route.odb $(SLICE_BUILD)/final.stamp
 	$(call SLICE_STAGE,eco,eco)
@@ -167,7 +167,7 @@ SLICE_VIEW_DIR := $(SLICE_BUILD)/views
 .PHONY: views-slice
 views-slice: $(SLICE_VIEW_DIR)/hsu_slice.lef $(SLICE_VIEW_DIR)/hsu_slice_ff.lib $(SLICE_VIEW_DIR)/hsu_slice_tt.lib
 
-$(SLICE_VIEW_DIR)/hsu_slice_%.lib: $(SLICE_BUILD)/place.odb flow/scripts/views.tcl $(SLICE_SETTINGS)
+$(SLICE_VIEW_DIR)/hsu_slice_%.lib: $(SLICE_BUILD)/place.odb flow/scripts/views.tcl flow/scripts/flavours.tcl $(SLICE_SETTINGS)
 	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(call SLICE_STAGE,views_$*,views)
 
 $(SLICE_VIEW_DIR)/hsu_slice.lef: $(SLICE_VIEW_DIR)/hsu_slice_ss.lib
@@ -180,7 +180,7 @@ SLICE_FINAL_VIEW_DIR := $(SLICE_BUILD)/views_final
 views-final-slice: $(SLICE_FINAL_VIEW_DIR)/hsu_slice_ss.lib $(SLICE_FINAL_VIEW_DIR)/hsu_slice_ff.lib \
   $(SLICE_FINAL_VIEW_DIR)/hsu_slice_tt.lib
 
-$(SLICE_FINAL_VIEW_DIR)/hsu_slice_%.lib: $(SLICE_BUILD)/final.odb flow/scripts/views.tcl flow/scripts/extract.tcl $(SLICE_SETTINGS)
+$(SLICE_FINAL_VIEW_DIR)/hsu_slice_%.lib: $(SLICE_BUILD)/final.odb flow/scripts/views.tcl flow/scripts/flavours.tcl flow/scripts/extract.tcl $(SLICE_SETTINGS)
 	VIEW_STAGE=final VIEW_DIR=$(SLICE_FINAL_VIEW_DIR) VIEW_CORNER=$(shell echo $* | tr a-z A-Z) \
 	  $(call SLICE_STAGE,views_final_$*,views)
 
@@ -193,7 +193,7 @@ SLICE_TREE_VIEW_DIR := $(SLICE_BUILD)/views_tree
 views-tree-slice: $(SLICE_TREE_VIEW_DIR)/hsu_slice_ss.lib $(SLICE_TREE_VIEW_DIR)/hsu_slice_ff.lib \
   $(SLICE_TREE_VIEW_DIR)/hsu_slice_tt.lib
 
-$(SLICE_TREE_VIEW_DIR)/hsu_slice_%.lib: $(SLICE_BUILD)/route.odb flow/scripts/views.tcl $(SLICE_SETTINGS)
+$(SLICE_TREE_VIEW_DIR)/hsu_slice_%.lib: $(SLICE_BUILD)/route.odb flow/scripts/views.tcl flow/scripts/flavours.tcl $(SLICE_SETTINGS)
 	VIEW_STAGE=route VIEW_DIR=$(SLICE_TREE_VIEW_DIR) VIEW_CORNER=$(shell echo $* | tr a-z A-Z) \
 	  $(call SLICE_STAGE,views_tree_$*,views)
 
@@ -357,14 +357,14 @@ $(TOP_BUILD)/clock_tree.odb: $(TOP_BUILD)/stitch.odb $(TOP_BUILD)/clock_tree.sta
 
 $(TOP_BUILD)/cts.stamp: FORCE
 	$(call slice_views_present,$(SLICE_TREE_FILES))
-	$(call tree_stamp,flow/hsu_top/settings.tcl,flow/scripts/load.tcl flow/hsu_top/legalize.tcl flow/scripts/cts.tcl flow/scripts/clock_balance.tcl $(TOP_SDC) $(SLICE_TREE_FILES))
+	$(call tree_stamp,flow/hsu_top/settings.tcl,flow/scripts/load.tcl flow/hsu_top/legalize.tcl flow/scripts/flavours.tcl flow/scripts/cts.tcl flow/scripts/clock_balance.tcl $(TOP_SDC) $(SLICE_TREE_FILES))
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/clock_tree.odb $(TOP_BUILD)/cts.stamp
 	$(call TOP_TREE_STAGE,cts,flow/scripts/cts.tcl)
 
 $(TOP_BUILD)/route.stamp: FORCE
 	$(call slice_views_present,$(SLICE_TREE_FILES))
-	$(call stamp,$(TOP_SETTINGS) flow/scripts/route.tcl flow/scripts/route_layers.tcl flow/scripts/clock_balance.tcl $(TOP_SDC) $(SLICE_TREE_FILES))
+	$(call stamp,$(TOP_SETTINGS) flow/scripts/flavours.tcl flow/scripts/route.tcl flow/scripts/route_layers.tcl flow/scripts/clock_balance.tcl $(TOP_SDC) $(SLICE_TREE_FILES))
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.stamp
 	$(call TOP_TREE_STAGE,route,flow/scripts/route.tcl)
@@ -377,7 +377,7 @@ $(TOP_BUILD)/detail_route.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/detail_route.
 
 $(TOP_BUILD)/final.stamp: FORCE
 	$(call slice_views_present,$(SLICE_TREE_FILES))
-	$(call stamp,$(TOP_SETTINGS) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/route_layers.tcl flow/scripts/clock_balance.tcl $(TOP_SDC) $(SLICE_TREE_FILES))
+	$(call stamp,$(TOP_SETTINGS) flow/scripts/flavours.tcl flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/route_layers.tcl flow/scripts/clock_balance.tcl $(TOP_SDC) $(SLICE_TREE_FILES))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/detail_route.odb $(TOP_BUILD)/final.stamp
 	$(call TOP_TREE_STAGE,eco,flow/scripts/eco.tcl)
@@ -434,7 +434,7 @@ TOP_FINAL_VIEW_DIR := $(TOP_BUILD)/views_final
 views-final-top: $(TOP_FINAL_VIEW_DIR)/hsu_top_ss.lib $(TOP_FINAL_VIEW_DIR)/hsu_top_ff.lib \
   $(TOP_FINAL_VIEW_DIR)/hsu_top_tt.lib
 
-$(TOP_FINAL_VIEW_DIR)/hsu_top_%.lib: $(TOP_BUILD)/final.odb flow/scripts/views.tcl $(TOP_SETTINGS)
+$(TOP_FINAL_VIEW_DIR)/hsu_top_%.lib: $(TOP_BUILD)/final.odb flow/scripts/views.tcl flow/scripts/flavours.tcl $(TOP_SETTINGS)
 	VIEW_STAGE=final VIEW_DIR=$(TOP_FINAL_VIEW_DIR) VIEW_CORNER=$(shell echo $* | tr a-z A-Z) \
 	  $(call TOP_TREE_STAGE,views_final_$*,flow/scripts/views.tcl)
 

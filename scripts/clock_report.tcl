@@ -28,6 +28,8 @@ if {![file exists $odb]} {
 }
 read_db $odb
 set ::clock_tree_built 1
+source [file join $flow_dir flavours.tcl]
+use_db_flavours
 load_timing
 set block [ord::get_db_block]
 puts "$level from $odb"

@@ -76,7 +76,7 @@ set clock_cluster_diameter 60
 set gate_clone_size 24                ;# flops a synthesized clock gate drives at most
 set gate_clone_exclude {*u_gate_*}    ;# the RTL's own gates stay near the root for idle power
 set gate_sink_max 40                  ;# flops that a gate drives itself once its subtree is taken out
-set gate_leaf_master ICGx3_ASAP7_75t_L
+set gate_leaf_master ICGx8DC_ASAP7_75t_L
 set gate_lead_buffer BUFx2_ASAP7_75t_L
 set port_register_window 30           ;# registers on port paths, either side of their mean
 set clock_balance_buffer {3 BUFx2_ASAP7_75t_L 10 BUFx4_ASAP7_75t_L 24 BUFx8_ASAP7_75t_L 1000 BUFx12f_ASAP7_75t_L}
@@ -88,6 +88,11 @@ set setup_margin 5
 set repair_tns_percent 0
 set repair_iterations 300             ;# unbounded, repair ran 35 min for 4.9 ns of TNS at an unchanged WNS
 set hold_margin 15
+# With RVT and LVT alone, repair on the tree stopped at -6.38 ps and on
+# global-route wires at -16.39 ps, and the routed slice missed by 27.46 ps at
+# SS (run slice-default-rule). Repair may swap to SLVT from the tree on,
+# within the specification's 28% share.
+set repair_flavours {SLVT}
 set scan_hold_buffer BUFx2_ASAP7_75t_R     ;# one on a scan input that misses hold across skewed groups
 # Hold on the port inputs took 1,424 BUFx2 chained up to five deep, 1,212 of
 # them within 20 um of the pin edge; legalized with padding they spread up to
@@ -105,4 +110,5 @@ set route_repair_iterations 100        ;# repair on routed wires moved WNS by no
 # on M2 and a quarter less on M3, M6 at 17.6%, and no overflow.
 set route_adjustment {M2 0.75 M3 0.6 M4 0.35 M5 0.15 M6 0.1}
 set clock_default_rule 1              ;# clock nets without the tree's double spacing
+set pin_strip_blockage 1              ;# pin layer blocked between the pins at the edge
 set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

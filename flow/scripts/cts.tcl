@@ -4,6 +4,9 @@ read_stage [expr {$stitch_after_tree ? "stitch" : "clock_tree"}]
 # The port budgets count from the mean arrival at the registers, which the
 # SDC measures on the built tree.
 set ::clock_tree_built 1
+source [file join $flow_dir flavours.tcl]
+add_repair_flavours
+use_db_flavours
 load_timing
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \

@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] load.tcl]
 read_stage detail_route
 set ::clock_tree_built 1
+source [file join $flow_dir flavours.tcl]
+use_db_flavours
 
 # EXTRACTED PARASITICS
 # The port budgets count from the register nearest the mean clock arrival,
@@ -212,8 +214,8 @@ proc pad_hold {margin setup_room cells rounds} {
       set pin [sta::find_pin $name]
       set room [dict get $rooms $name]
       set chosen ""
-      foreach {delay cell} $cells {
-        if {$room ne "" && $room >= $setup_room * $delay} {
+      foreach {delay slow_delay cell} $cells {
+        if {$room ne "" && $room >= $slow_delay + $setup_room} {
           set chosen $cell
           if {$delay >= $miss} {
             break
@@ -306,14 +308,18 @@ foreach bterm [$block getBTerms] {
 puts "output ports buffered: $port_buffers"
 repair_design
 repair_timing -setup -setup_margin 0 -max_iterations $route_repair_iterations -verbose
-# Hold cells by their delay at FF for a small load (ps). An endpoint keeps
-# four times that in setup slack, since HB4xp67 took 140 ps at SS on a
-# falling edge.
-set hold_cells {12 HB1xp67_ASAP7_75t_R 20 HB2xp67_ASAP7_75t_R 28 HB3xp67_ASAP7_75t_R 35 HB4xp67_ASAP7_75t_R}
-set hold_setup_room 4
-unset_dont_use [lmap {delay cell} $hold_cells {set cell}]
-pad_hold 5 $hold_setup_room $hold_cells 3
-set_dont_use [lmap {delay cell} $hold_cells {set cell}]
+# Hold cells by their rising delay at FF and their falling delay at SS, late
+# derate included, into a small load (ps). An endpoint takes a cell only
+# where its setup slack at SS covers the slow delay and the setup margin.
+set hold_cells {
+  15 35 HB1xp67_ASAP7_75t_R
+  22 58 HB2xp67_ASAP7_75t_R
+  29 82 HB3xp67_ASAP7_75t_R
+  38 110 HB4xp67_ASAP7_75t_R
+}
+unset_dont_use [lmap {delay slow_delay cell} $hold_cells {set cell}]
+pad_hold 5 $setup_margin $hold_cells 3
+set_dont_use [lmap {delay slow_delay cell} $hold_cells {set cell}]
 # Every net is routed again below, so legalization may move any cell: with the
 # unchanged cells locked, 287 of the wider leaf gates found no place.
 detailed_placement
@@ -367,6 +373,9 @@ foreach cell $filler_cells {
 filler_placement [lsort -unique $fillers]
 global_connect
 check_placement -verbose
+if {[info exists pin_strip_blockage] && $pin_strip_blockage} {
+  open_pin_strip
+}
 
 # Extraction drops the router's patches from the database, so the database
 # and the DEF are written first.

@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] load.tcl]
 read_stage cts
 set ::clock_tree_built 1
+source [file join $flow_dir flavours.tcl]
+use_db_flavours
 load_timing
 source [file join $flow_dir route_layers.tcl]
 set_global_route_layers
@@ -25,6 +27,10 @@ if {[info exists clock_default_rule] && $clock_default_rule} {
     }
   }
   puts "Clock nets moved to the default rule: $ruled"
+}
+
+if {[info exists pin_strip_blockage] && $pin_strip_blockage} {
+  block_pin_strip
 }
 
 # GLOBAL ROUTE

@@ -91,3 +91,66 @@ proc check_wires_below {def_file} {
     error "$count signal wires lie above $max_routing_layer"
   }
 }
+
+# PIN STRIP
+# The top reaches a slice's pins along their own tracks from outside the
+# outline, and the view's obstruction leaves the pin layer open over a strip
+# of the pins' depth and one track. The routed slice must then keep that
+# layer out of the strip between the pins (4 M5 wire points lay there in
+# run slice-default-rule), so it is blocked there for the route and opened
+# again before the database is written.
+proc pin_strip_extent {} {
+  set block [ord::get_db_block]
+  set box [$block getDieArea]
+  set layer ""
+  set depth 0
+  set spans {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pin [$bterm getBPins] {
+      foreach shape [$pin getBoxes] {
+        if {[$shape yMin] != [$box yMin]} {
+          error "pin [$bterm getName] is not on the south edge"
+        }
+        set layer [$shape getTechLayer]
+        set depth [expr {max($depth, [$shape yMax] - [$shape yMin])}]
+        lappend spans [list [$shape xMin] [$shape xMax]]
+      }
+    }
+  }
+  set strip [expr {[$box yMin] + $depth + [$layer getPitch]}]
+  return [list $layer $strip [lsort -integer -index 0 $spans]]
+}
+
+proc block_pin_strip {} {
+  set block [ord::get_db_block]
+  set box [$block getDieArea]
+  lassign [pin_strip_extent] layer strip spans
+  set spacing [$layer getSpacing]
+  set left [$box xMin]
+  set count 0
+  foreach span [concat $spans [list [list [expr {[$box xMax] + $spacing}] 0]]] {
+    set right [expr {[lindex $span 0] - $spacing}]
+    if {$right > $left} {
+      odb::dbObstruction_create $block $layer $left [$box yMin] $right $strip
+      incr count
+    }
+    set left [expr {max($left, [lindex $span 1] + $spacing)}]
+  }
+  puts "pin strip: $count [$layer getName] blockages up to [expr {$strip / 1000.0}] um"
+}
+
+proc open_pin_strip {} {
+  lassign [pin_strip_extent] layer strip
+  set count 0
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $layer && [$box yMax] == $strip} {
+      odb::dbObstruction_destroy $obstruction
+      incr count
+    }
+  }
+  puts "pin strip: $count blockages removed"
+}

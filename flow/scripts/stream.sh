@@ -13,8 +13,8 @@ platform=$FLOW_HOME/platforms/asap7
 objects=$build/objects
 mkdir -p "$objects"
 cp "$platform/lef/asap7_tech_1x_201209.lef" "$objects/klayout_tech.lef"
-lefs="$objects/klayout_tech.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef ${STREAM_LEFS:-}"
-gds="$platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_L_220121a.gds ${STREAM_GDS:-}"
+lefs="$objects/klayout_tech.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef ${STREAM_LEFS:-}"
+gds="$platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds ${STREAM_GDS:-}"
 $PYTHON_EXE "$FLOW_HOME/util/generate_klayout_tech.py" --template "$platform/KLayout/asap7.lyt" \
   --output "$objects/klayout.lyt" --lef-files $lefs --reference-dir "$(dirname "$def")"
 

@@ -20,6 +20,8 @@ file mkdir $view_dir
 if {$view_stage in {cts route final}} {
   set ::clock_tree_built 1
 }
+source [file join $flow_dir flavours.tcl]
+use_db_flavours
 load_timing
 
 # The model adds the top's load to each output's delay from no load, while

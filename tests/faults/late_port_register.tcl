@@ -1,6 +1,8 @@
 # deliberate test bug: four buffers ahead of one port register's clock pin put it far behind the others
 source flow/scripts/load.tcl
 read_db build/flow_slice/final.odb
+source flow/scripts/flavours.tcl
+use_db_flavours
 load_timing
 source flow/scripts/clock_balance.tcl
 set pin [lindex [port_register_clock_pins] 0]
