@@ -8,11 +8,13 @@ isolation clamps and store BIST on the always-on supply VDD. What is seen at
 the ports and registers is specified in the interface note, and the
 structure behind it in the plan.
 
-The design is not signed off. The top has been placed but not routed, and
-its clock tree has run only on a scratch placement, so every layout and
-timing figure below comes from a placement and will move. Each figure names
-the run record or file that gives it. Figures marked provisional must be
-taken again from the routed database and its views (``make handoff``).
+The design is not signed off. The top has been placed and routed globally
+(run top-spine-centre) and its clock tree has been built again on that
+placement (run top-tree-leaves), but it has not been routed in detail. Every
+layout and timing figure of the top below therefore comes from placement or
+global route and will move, and each names the run or commit that gave it.
+Where a figure can only come from the routed top, it is marked as not
+measured.
 
 Outline
 -------
@@ -24,25 +26,32 @@ Outline
      - value
      - source
    * - die
-     - 687.744 x 343.440 um, rows of ``asap7sc7p5t``, core inset 6.912 um
-       east and west and 6.210 um north and south
-     - run top-spine, provisional
+     - 727.488 x 363.690 um (264,580 um2), core inset 6.912 um east and
+       west and 6.210 um north and south, rows of ``asap7sc7p5t``
+     - run top-region-spread, whose floorplan run top-spine-centre kept
    * - slices
-     - 124.740 um square, four columns at a 136.512 um pitch from x = 6.912
-       um, slices 0 to 3 north (R0, pins facing south), 4 to 7 south (MX)
-     - run top-spine
+     - 124.740 um square, four columns at a 136.512 um pitch from x =
+       6.912 um with 11.772 um channels. Slices 0 to 3 are north at y =
+       232.74 um (R0, pins facing south) and slices 4 to 7 south at y = 6.21
+       um (MX, pins facing north).
+     - run top-region-spread
    * - spine
-     - 81.54 um between the slice rows, eight SRAMs in pairs (MY, R0) at
-       y = 150.672 um
-     - run top-spine, provisional
+     - 101.79 um high (y = 130.95 to 232.74 um), eight SRAMs upright in
+       pairs (MY and R0) centred in it, one pair under each column
+     - run top-region-spread
    * - east column
-     - 139.644 um wide: L2 engine, register file, sequencer, BIST controller
-     - run top-spine, provisional
+     - 179.388 um wide: L2 engine, register file, sequencer, flush control
+       and BIST controller
+     - run top-region-spread
+   * - placed area
+     - 137,066 um2 with the macros, 55% of the core
+     - run top-spine-centre
    * - signal layers
      - M1 to M7, and only M7 over the slices
      - ``flow/hsu_top/settings.tcl``
    * - supply layers
-     - M8 and M9 straps 1.6 um wide at an 8 um pitch, bumps on M9
+     - M8 and M9 straps 1.6 um wide at an 8 um pitch, bump pads of 16 um
+       on M9
      - ``flow/hsu_top/settings.tcl``
 
 The block uses every layer up to M9 over its whole outline, so the chip
@@ -52,56 +61,57 @@ database (``views-final-top``), which does not exist yet.
 Pins
 ----
 
-Every signal pin is on the die edge. The north and south pins sit above and
-below the slice column that they serve, each on the M7 track of its slice
-pin: slice ``k``'s bit on the track nearest its slice pin, slice ``k + 4``'s
-bit on the next track east. The chip must reach them on M7 from outside the
-north and south edges. The east pins are on M4 in three bands.
+Every signal pin is on the die edge, and none is on the west edge. The
+rasterizer, pass-mask and depth-cache bits of slice ``k`` and slice ``k + 4``
+sit on the north and south edges above and below column ``k``, each on the
+M7 track of its slice pin. Slice ``k``'s bit takes the track nearest its
+slice pin and slice ``k + 4``'s bit the next track east. The chip must reach
+these pins on M7 from outside the north and south edges. ``dc_bin`` is on
+the south edge under the east column, and every other port is on the east
+edge on M4, in three bands by interface.
 
-.. list-table:: Pins of the placement of run top-spine (provisional)
+.. list-table:: Pins by edge and layer
    :header-rows: 1
 
    * - edge, layer
      - ports
      - pins
-     - span (um)
+     - where
    * - north, M7
      - ``rz_*`` (784) and ``pm_*`` (264), slices 0 to 7 by column
      - 1,048
-     - x 8.08 to 446.86
+     - x = 8.08 to 446.86 um
    * - south, M7
      - ``dc_*`` but ``dc_bin``, slices 0 to 7 by column
      - 2,464
-     - x 62.22 to 540.18
+     - x = 62.22 to 540.18 um
    * - south, M7
-     - ``dc_bin``, under the east column
+     - ``dc_bin``
      - 16
-     - x 541.26 to 543.18
+     - under the east column, x = 541.19 to 720.58 um
    * - east, M4, north band
      - ``l2_*``
      - 165
-     - y 212.56 to 236.17
+     - y = 232.74 to 363.69 um
    * - east, M4, spine band
      - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
        ``scan_out``
      - 46
-     - y 131.05 to 212.41, ``clk`` at 173.39
+     - y = 130.95 to 232.74 um
    * - east, M4, south band
      - ``apb_*``, ``pclk``, ``presetn``, ``pwr_sw_en``, ``pwr_sw_good``
      - 85
-     - y 118.81 to 130.91
+     - y = 0 to 130.95 um
 
-No pin is on the west edge. The north and south pins follow from the
-slice's pin slots and do not move with a placement; the floorplan stops with
-"crossing pins misplaced" if one would leave its track or fall under one of
-the top's M7 straps. The east bands are placed by the pin placer and will
-move.
-
-Inputs are timed as driven by ``BUFx2_ASAP7_75t_R`` and outputs as loaded by
-5 fF (``constraints/hsu_top_budgets.sdc``). The north and south ports are
-buffered in the spine rows beside the slice pin edge (DR-15 in the design
-review), so an input crosses up to one slice on M7 from the chip's driver
-before its first cell.
+The north and south pins follow from the slice's pin slots and the column
+pitch, so they do not move with a placement. Their spans above come from the
+slot rule (``flow/scripts/pin_slots.tcl``) on the current outline and agree
+with the pins read on run top-spine, since neither the slots nor the pitch
+has changed. The floorplan stops with "crossing pins misplaced" if a pin
+would leave its track or fall under one of the top's M7 straps. The
+``dc_bin`` pins and the east bands are regions of the floorplan on the
+outline above. Inside them the pin placer picks each pin's place, which was
+not read on the current placement and will move.
 
 Supplies
 --------
@@ -123,17 +133,21 @@ Supplies
      - ground bumps
 
 The bumps are a 40 um array centred on the die, supply and ground in a
-checkerboard, with 16 um pads on the M9 straps; a supply bump whose centre
-lies over a slice carries VDD_SW (``flow/hsu_top/grid.tcl``). On the die of
-run top-spine that is 17 x 8 bumps: 68 VSS, 39 VDD_SW and 29 VDD. The block
-holds no power switch. VDD_SW is one net across all eight slices, joined
-through the spine and the channels.
+checkerboard, with 16 um pads on the M9 straps. A supply bump whose centre
+lies over a slice carries VDD_SW (``flow/hsu_top/grid.tcl``). By that rule
+the outline above has 18 x 9 bumps, 81 of them VSS, 40 VDD_SW and 41 VDD.
+These counts are taken from the rule and the outline, not from the grid
+stage's bump report, which was not read. The block holds no power switch.
+VDD_SW is one net across all eight slices, joined through the spine and the
+channels.
 
 The static IR limit is 1.2% of 0.63 V inside the top, from the bumps to the
-slice pins, and 1.2% inside the slice (Power section of the plan). The only
-figure so far is an estimate on the first, provisional floorplan: 4.14% on
-VDD and 2.06% on VDD_SW (run top-provisional). Each SRAM is taken as 3 mW
-at 1 GHz in the power settings.
+slice pins, and 1.2% inside the slice (Power section of the plan). The
+routed slice drops 0.79% at the workload's power (sign-off on the ECO of
+commit 89ea4a0, run slice-default-rule). The top's drop on VDD and VDD_SW on
+the current floorplan, and the combined figure at 1.25 times the peak
+workload, are not measured. Each SRAM is taken as 3 mW at 1 GHz in the power
+settings.
 
 Clocks
 ------
@@ -156,48 +170,76 @@ Clocks
    * - ``clk`` and ``pclk`` in shift
      - 10 ns each
      - 30 ps, 8 ps
-     - scan; no chain mixes the two
+     - scan, and no chain mixes the two
 
-The clock enters on the east edge in the spine band. The top's tree is built
-to feed each slice's clock gate ahead of the top's own registers by the
-slice's insertion, so that the registers on both sides of every slice
-boundary and the top's port registers lie within 30 ps of each other.
+The clock enters on the east edge in the spine band. A trunk along the
+spine splits twice to a tap for each column, which feeds the clock gates of
+that column's two slices. The trunk's centre feeds the register root, whose
+own trunk has a register tap for each column and one for the east column.
+The slice clock gates are fed ahead of the top's registers by the slice's
+insertion, so that the registers on both sides of every slice boundary and
+the top's port registers lie within 30 ps of each other. Each SRAM takes its
+clock from a leaf of its own on the register tree.
 
-.. list-table:: Insertion (provisional)
+.. list-table:: Insertion
    :header-rows: 1
 
    * - path
      - SS
      - FF
      - source
-   * - slice clock pin to the slice's registers on port paths, mean
-     - 452.4 ps
-     - 231.9 ps
-     - slice views after global route, run slice-slot-pins
-   * - ``clk`` port to the top's registers
-     - about 1,120 ps
+   * - slice clock pin to the slice's port registers, mean, on the views
+       that the top's tree uses (the slice's global route)
+     - 363.2 ps
+     - 189.8 ps
+     - run top-tree-m6
+   * - slice clock latency on the routed slice, from sign-off
+     - 380.4 ps
+     - corner not recorded
+     - run slice-default-rule, sign-off on 89ea4a0
+   * - ``clk`` port to the top's 1,731 port registers, mean
+     - 849.8 ps
+     - 467.0 ps
+     - run top-tree-leaves, tree stage, M5 estimate
+   * - ``clk`` port to the slice clock pins
+     - 464.7 to 491.8 ps
      - not read
-     - scratch tree, run top-clock-lead
-   * - slice registers against the top's, worst boundary
-     - +15.0 ps
-     - -12.1 ps
-     - scratch tree, run top-clock-lead
+     - run top-tree-leaves
+   * - slice registers against the top's boundary registers
+     - -5.8 ps
+     - +10.9 ps
+     - run top-tree-leaves
+   * - top's port registers more than 30 ps from their mean, on
+       global-route parasitics
+     - 119
+     - 53
+     - run top-tree-leaves, probe without repair
 
-The chip's tree must treat ``clk`` as a sink with the block's insertion. Every
-port budget below counts from the mean arrival of ``clk`` at the block's own
-registers on port paths, so a chip that delivers ``clk`` late by that
-insertion takes it out of the budgets. The final views write that mean
+On the tree stage's own wire estimate every ``clk`` port register lies within
+30 ps of the mean at both corners. On global-route parasitics the strips of
+slices 0 and 4 are early and slice 6's strip late, so the window is not met
+(DR-34 in the design review is open). The top's tree leads the slices by
+the insertion of their global-route views, since the routed slice's views are
+not used at the top yet. The insertion of ``pclk`` has not been read.
+
+The chip's tree must treat ``clk`` as a sink with the block's insertion.
+Every port budget below counts from the mean arrival of ``clk`` at the
+block's own registers on port paths, so a chip that delivers ``clk`` late by
+that insertion takes it out of the budgets. The final views write that mean
 arrival next to each Liberty view (``hsu_top_ss.latency`` and
-``hsu_top_ff.latency``); ``make handoff`` does not copy them yet. ``pclk``
-has its own tree, and its insertion has not been read.
+``hsu_top_ff.latency``), and the Liberty's clock-tree path carries the same
+figure. ``make handoff`` does not copy the latency files yet.
 
 Port budgets
 ------------
 
 The budgets are the specification's. Each is the part of the cycle that the
 chip may use outside the block, counted from the mean clock arrival at the
-block's registers, as the sign-off tool measures it (``at_mean_arrival`` in
-``constraints/hsu_top_budgets.sdc``). Minimum delays are 0.
+block's registers on port paths, as the sign-off tool measures it.
+``constraints/hsu_top_budgets.sdc`` takes that reference from
+``at_mean_arrival``, which the sign-off command's ``sdc.tcl`` provides, so
+the hand-off SDC needs that file as well. Minimum delays are 0. Inputs are
+timed as driven by ``BUFx2_ASAP7_75t_R`` and outputs as loaded by 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -235,45 +277,94 @@ block's registers, as the sign-off tool measures it (``at_mean_arrival`` in
      - 40% of the period
      - 40% of the period
 
-``rst_n``, ``presetn`` and ``pwr_sw_good`` are asynchronous. Each reaches only
-a two-flop synchronizer and is bounded to one period of its clock with the
-clock latency ignored, with no hold check. ``pwr_sw_en`` leaves a register of
-the sequencer and is bounded the same way, since the regulator takes it
-asynchronously. ``test_mode`` and ``scan_en`` are static in functional use
-(held 0 by case analysis in ``func``).
+The asynchronous ports count from their clock's ideal edge instead. Each is
+bounded to one period of its clock with the clock latency ignored, and has
+no hold check.
 
-Inside the top each slice port is budgeted again from the top's figures, with
-200 ps (``rz_``, ``pm_``) or 250 ps (``dc_``) for the route and clamp and a
-40 ps margin (``constraints/hsu_slice_budgets.sdc``, Timing budgets section
-of the plan).
+- ``rst_n`` reaches the core reset synchronizer, and it also sets the eight
+  isolation flops and clears the eight strip reset stages beside the slices
+  directly.
+- ``presetn`` reaches only the register file's reset synchronizer.
+- ``pwr_sw_good`` reaches only a two-flop synchronizer in the sequencer.
+- ``pwr_sw_en`` leaves a register of the sequencer, through an OR with
+  ``test_mode``, and the regulator takes it asynchronously.
+
+``test_mode`` and ``scan_en`` are static in functional use and held at 0 by
+case analysis in ``func`` and ``func_off``.
+
+Inside the top each slice port is budgeted again from the top's figures,
+with 200 ps (``rz_``, ``pm_``) or 250 ps (``dc_``) for the route and clamp
+and a 40 ps margin (Timing budgets section of the plan). On global-route
+parasitics after repair the worst ``rz_`` input into a south slice misses by
+81.34 ps and the worst ``dc_wr_strb`` output by 59.67 ps at SS (run
+top-spine-centre), so the top's share is not met yet.
+
+What the block expects at its ports
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - expected of the chip
+   * - ``rz_``, ``pm_``, ``dc_``, ``l2_``
+     - valid/ready as in the interface note. Each sender holds ``valid`` and
+       its data until the transfer. The depth cache answers a read within
+       16 cycles for full rate and orders it behind every write to that
+       address accepted earlier. L2 takes at most 16 outstanding reads and
+       answers in order.
+   * - ``apb_*``
+     - APB on ``pclk``, with wait states while ``apb_pready`` is 0
+   * - ``clk``, ``pclk``
+     - free-running, with the insertions above taken by the chip's tree
+   * - ``rst_n``
+     - asserted asynchronously, released at any time. The rasterizer,
+       depth-cache and L2 partners are reset with it.
+   * - ``presetn``
+     - asserted asynchronously, released at any time
+   * - ``pwr_sw_en``, ``pwr_sw_good``
+     - the regulator switches VDD_SW on ``pwr_sw_en`` and answers on
+       ``pwr_sw_good``, holding each level for at least two ``clk`` cycles.
+       It never drops the rail while ``pwr_sw_en`` is high.
+   * - ``test_mode``, ``scan_en``
+     - 0 in functional use, both 1 for shift
 
 Crossbar and L2 engine
 ----------------------
 
-Nothing at the ports depends on where a grant is computed. Each requester of
-the store frees its centre request register by its own copy of the eight bank
-arbiters beside that register, and an RTL assertion checks in every
-cycle of every bench run that each copy grants exactly as the banks do. The
-grant order at a bank stays the round robin of the interface note. A slice's
-request passes a strip register beside the slice and a centre register, so a
-store read returns five cycles after its request, and a miss's pass mask
-leaves 6 cycles after a hit's, within the limit of 7.
+Nothing at the ports depends on where a grant is computed. A slice's store
+request passes two registers in the spine. The strip register sits beside
+the slice's pin edge, and the centre register toward the middle of the
+spine. Each centre register is freed by its own copy of the eight bank
+arbiters placed beside it, and an RTL assertion checks in every cycle of
+every bench run that each copy grants exactly as the banks do. The grant
+order at a bank stays the round robin of the interface note. A store read
+returns five cycles after its request, and a miss's pass mask leaves 6
+cycles after a hit's (bench ``+test=miss``: 17 against 11 cycles, plan,
+section Miss latency), within the limit of 7.
 
-The L2 engine's bank requests and read data pass one register beside the
-engine and one at the spine's centre. Its write-back keeps at most four
-store reads in flight over a six-cycle round trip, so the 2,048-word
+The L2 engine's bank requests pass one register beside the engine and one
+at the spine's centre, and its read data comes back through a response
+register at the centre and one in the engine. Its write-back keeps at most
+four store reads in flight over a six-cycle round trip, so the 2,048-word
 write-back of a bin change takes at least about 3,100 cycles, and longer
-while ``l2_req_ready`` is low. The centre read register costs about 512
+while ``l2_req_ready`` is low. The centre response register costs about 512
 of them (bench ``+test=workload`` ends at 5,809 cycles with it and at 5,297
 without it).
+
+While any command but ``POWER_UP`` runs, and whenever the store is not
+valid or the slices are not on, the flush control holds ``ctl_flush`` high at
+every slice, so ``rz_ready`` stays 0.
 
 Power-up and power-down
 -----------------------
 
 The slices are switched by the board's regulator. The block asks for the
-rail on ``pwr_sw_en`` and waits for the regulator's answer on ``pwr_sw_good``,
-which it synchronizes to ``clk``. Neither wait has a time-out: a regulator
-that never answers leaves the command busy until ``rst_n``.
+rail on ``pwr_sw_en`` and waits for the regulator's answer on
+``pwr_sw_good``, which it synchronizes to ``clk``. The sequencer sits in the
+east column. Its isolation, slice clock enable and slice reset are each
+registered again beside every slice, so each step reaches a slice one cycle
+after the sequencer takes it.
 
 .. list-table:: Handshake
    :header-rows: 1
@@ -281,108 +372,148 @@ that never answers leaves the command busy until ``rst_n``.
    * - step
      - block
      - regulator
-   * - after ``rst_n``
-     - slices in reset and clamps closed at once, before any ``clk`` edge;
-       ``pwr_sw_en`` high from the first ``clk`` edge of ``rst_n``
+   * - ``rst_n`` asserted
+     - The slices are in reset and the clamps closed at once, before any
+       ``clk`` edge. From the first ``clk`` edge of ``rst_n`` the slices'
+       clock runs and ``pwr_sw_en`` is high.
      - switches VDD_SW on and raises ``pwr_sw_good`` when it is in range
    * - power-up
-     - on ``pwr_sw_good``: slices' clock on with their reset held for 16
-       cycles, reset released, and the clamps open five cycles after the
-       slices' reset is released; ``slices_on`` reads 1
+     - Once ``pwr_sw_good`` is seen, the slices' reset is held for 16
+       cycles of their clock and released, and the clamps open five cycles
+       later. ``slices_on`` then reads 1.
      -
    * - ``POWER_DOWN``
-     - flushes every slice (dirty summaries written to the store), closes
-       the clamps, stops the slices' clock, asserts their reset, drops
-       ``pwr_sw_en``; completes when ``pwr_sw_good`` has fallen
+     - Every slice is flushed (dirty summaries written to the store). The
+       clamps close, the slices' clock stops and their reset is asserted on
+       three successive cycles, and ``pwr_sw_en`` falls one cycle after the
+       reset reaches the slices. The command completes when ``pwr_sw_good``
+       has fallen.
      - switches VDD_SW off and drops ``pwr_sw_good``
    * - ``POWER_UP``
-     - raises ``pwr_sw_en``, then as power-up above; completes when
-       isolation is released
+     - ``pwr_sw_en`` rises. Once ``pwr_sw_good`` is seen the slices' clock
+       runs again with their reset held, and the steps of power-up follow.
+       The command completes when isolation is released.
      - switches VDD_SW on and raises ``pwr_sw_good``
 
-``pwr_sw_good`` is sampled by a two-flop synchronizer, so each of its levels
-must last at least two ``clk`` cycles to be seen. The slices keep no state
-across power-down, and the store keeps every summary.
-After power-up the slices take quads only once the store is valid, so a
-``CLEAR`` or ``FILL`` must have completed since the last ``rst_n`` or
+The slices keep no state across power-down, and the store keeps every
+summary. After power-up the slices take quads only once the store is valid,
+so a ``CLEAR`` or ``FILL`` must have completed since the last ``rst_n`` or
 ``BIST``.
 
-On the placed netlist the slices-off run sees isolation released 24 cycles
+The slices-off run on the RTL of commit 666c344 sees the clamps open 24 ns
 after ``pwr_sw_good`` rises, after exactly 16 clock edges of every slice in
-reset, and ``POWER_DOWN`` dropping ``pwr_sw_en`` only with every clamp closed
-and every slice in reset (run top-isolation-bist).
+reset, and ``POWER_DOWN`` drop ``pwr_sw_en`` only with every clamp closed
+and every slice in reset (Slices-off run note, section Results). The 203 ns
+that the rail takes each way in that run is the bench's regulator, not a
+figure of the design.
+
+Some cases are not handled by the sequencer:
+
+- Neither wait has a time-out. A regulator that never answers leaves the
+  command busy until ``rst_n``.
+- ``pwr_sw_good`` is not watched while the slices are on. A rail that falls
+  then leaves the clamps open on an unpowered slice.
 
 UPF and clamps
 --------------
 
 ``constraints/hsu_top.upf`` has a domain ``PD_TOP`` for the block on VDD and
 one domain for each slice, ``PD_SLICE_0`` to ``PD_SLICE_7``. A power switch
-``sw_slices`` stands for the regulator, with ``pwr_sw_en`` as its control and
-``pwr_sw_good`` as its acknowledge; the block holds no switch cell. Each
-slice domain's outputs are isolated in the parent, clamped to 0, by the
-slice's ``isolate`` net (``g_slice[k].isolate``), active high. The UPF names
-no supply nets or power states, because OpenROAD reads none.
+``sw_slices`` stands for the regulator, with VDD as its input supply, VDD_SW
+as its output, ``pwr_sw_en`` as its control and ``pwr_sw_good`` as its
+acknowledge. The block holds no switch cell, so the UPF maps none. Each
+slice domain's outputs are isolated in the parent, clamped to 0, by that
+slice's ``isolate`` net (``g_slice[k].isolate``), active high. The two
+supplies appear only at the switch. The UPF has no supply sets or power
+states, because OpenROAD reads none.
 
-The clamps are in the RTL: one ``AND2x2`` on VDD per slice output, 293 a
-slice and 2,344 in all (run top-isolation-bist), placed in the spine beside
-each slice's pin edge. Each slice's clamps take their enable from an
-isolation flop of their own beside that slice, which ``rst_n`` sets
-asynchronously. The clamps therefore close as soon as ``rst_n`` is asserted,
+The clamps are in the RTL, one ``AND2x2`` on VDD for every slice output, 293
+a slice and 2,344 in all (slices-off run on the RTL of commit 666c344). They
+are placed in the spine beside each slice's pin edge, and the flow sizes the
+clamps of outputs that cross the spine to ``AND2x6`` (LVT). Each slice's
+clamps take their enable from an isolation flop of their own beside that
+slice, which ``rst_n`` sets asynchronously and which is masked by
+``test_mode``. The clamps therefore close as soon as ``rst_n`` is asserted,
 before any clock edge, so an unpowered slice's unknown outputs never reach
-the spine at power-on, and they open one cycle after the sequencer releases
-isolation. ``test_mode`` opens them. No tool may add
-isolation cells, and no level shifters or retention are needed, since VDD
-and VDD_SW are at the same voltage and the slices keep no state.
+the spine at power-on. They open only one cycle after the sequencer releases
+isolation. No tool may add isolation cells. No level shifters or retention
+are needed, since VDD and VDD_SW are at the same voltage and the slices keep
+no state.
 
 Scan
 ----
 
-Every functional flop but the reset synchronizers' and the eight isolation
-flops is a scan flop, since these have an asynchronous reset or set. The top
-has 21 chains on ``scan_in`` and ``scan_out`` at the east edge.
+Every functional flop is a scan flop except the twenty that have an
+asynchronous set or reset, because no ASAP7 scan flop has one:
 
-.. list-table:: Chains (stitched netlists of run top-scan-shift, provisional)
+- the four flops of the core and APB reset synchronizers
+- the eight strip reset stages, one beside each slice
+- the eight isolation flops
+
+The top has 21 chains on ``scan_in`` and ``scan_out`` at the east edge.
+Chain ``4c + j`` runs through chain ``j`` of slice ``c`` and its clamp, then
+through chain ``j`` of slice ``c + 4``. The top's own flops are stitched by
+location on its placed database into four ``clk`` chains and one ``pclk``
+chain. A synchronizer's first stage sits just ahead of its second stage and
+never ends a chain.
+
+.. list-table:: Chain lengths
    :header-rows: 1
 
    * - chains
      - clock
-     - path
      - flops each
-   * - 0 to 15
+     - source
+   * - 0, 4, 8, 12
      - ``clk``
-     - chain ``4c + j`` is chain ``j`` of slice ``c`` then of slice ``c + 4``
-     - 5,514 (two slice chains of 2,757)
+     - 5,564 (two slice chains of 2,782)
+     - slice chains of run slice-ready-skid, on the frozen slice RTL
+       (a3b79aa)
+   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
+     - ``clk``
+     - 5,562 (two slice chains of 2,781)
+     - as above
    * - 16 to 19
      - ``clk``
-     - the top's own ``clk`` flops, by location
-     - 759 to 760
+     - 1,253 or 1,254
+     - derived from the 5,185 scan flops of run top-spine-centre less the
+       170 ``pclk`` flops, which the stitch balances to within one flop. The
+       top's stitch report was not read.
    * - 20
      - ``pclk``
-     - the top's ``pclk`` flops
      - 170
+     - run top-scan-shift, and the ``pclk`` side has not changed since
 
-Shift runs at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` at 1.
-Outside shift every ``scan_out`` is held at 0 by a gate on ``scan_en``, so the
-chain ends have no functional path to the east edge. The chain lengths move
-with every placement, since the chains are stitched by location.
+The slice's stitch adds lock-up latches where a chain passes from one clock
+leaf to another (128 to 167 a chain in run slice-ready-skid), which add no
+shift cycle. Shift runs at 100 MHz on both clocks with ``scan_en`` and
+``test_mode`` at 1. Outside shift every ``scan_out`` is held at 0 by a gate
+on ``scan_en``, so the chain ends have no functional path to the east edge.
+The top's own chain lengths move with every placement, since they are
+stitched by location.
 
 Test mode
 ---------
 
 ``test_mode`` at 1 forces isolation off, ``pwr_sw_en`` high, the slices'
-reset released and the slices' clock gates open, whatever the sequencer's
-flops hold. A chain therefore never passes a closed clamp and the rail never
-drops in shift. Every clock gate takes ``scan_en`` on its test pin.
-``test_mode`` and ``scan_en`` must be 0 in functional use.
+reset released and the slices' clock gates enabled, whatever the
+sequencer's flops and the registers beside each slice hold. It acts after
+those registers, so it takes effect at once. A chain therefore never passes
+a closed clamp and the rail never drops in shift. Every clock gate takes
+``scan_en`` on its test pin. ``test_mode`` and ``scan_en`` must be 0 in
+functional use.
 
 Store BIST
 ----------
 
 BIST is a command: write 0x20 to ``CMD`` (0x008). It is refused with
-``apb_pslverr`` while ``busy`` reads 1. The block flushes the slices, runs
-March C- (w0, r0 w1, r1 w0, r0 w1, r1 w0, r0) on all eight banks at once,
-1,280 reads and 1,280 writes a bank (run top-isolation-bist), and records
-the result.
+``apb_pslverr`` while ``busy`` reads 1. The block flushes the slices, then
+runs March C- on all eight banks at once through the bank wrappers' muxes:
+w0 ascending, r0 w1 ascending, r1 w0 ascending, r0 w1 descending, r1 w0
+descending, r0 ascending. That is 1,280 reads and 1,280 writes a bank, 2,560
+cycles, or 2.56 us at 1 GHz without the flush and the command's handshake.
+In the slices-off run on the RTL of commit 666c344 the command ends 2.64 us
+after the ``CLEAR`` before it, both timed by their ``STATUS`` polls.
 
 .. list-table:: ``STATUS`` (0x004) after ``BIST``
    :header-rows: 1
@@ -392,17 +523,18 @@ the result.
    * - 0 ``busy``
      - 0 once the command has completed
    * - 2 ``store_valid``
-     - 0: every store word is overwritten, so a ``CLEAR`` or ``FILL`` must
-       follow before the slices take quads
+     - 0, since every store word is overwritten, so a ``CLEAR`` or ``FILL``
+       must follow before the slices take quads
    * - 4 ``bist_done``
      - 1 from the first completed ``BIST`` after ``rst_n``
    * - 15:8 ``bist_fail``
-     - bit ``k`` set when bank ``k`` failed the last run; a new run clears it
+     - bit ``k`` set when bank ``k`` failed the last run, cleared when a
+       new run starts
 
-The command takes about 2.6 us at 1 GHz, from the ``CMD`` write to the
-``STATUS`` read that shows it done (run top-isolation-bist). On the placed
-netlist a clean store passes on all eight banks and a stuck bit fails
-exactly the banks that hold it (run top-isolation-bist).
+A clean store reads ``STATUS`` 0x00000038 after ``BIST``, with the slices on
+and idle. ``make check-bist`` on the RTL of commit 666c344 passes on a clean
+store and fails exactly the banks that hold a stuck bit (0x01 and 0xfe), with
+1,280 reads and 1,280 writes on every macro.
 
 Resets
 ------
@@ -413,24 +545,31 @@ Resets
    * - reset
      - alone it does
    * - ``rst_n``
-     - Resets the ``clk`` domain and, at once through the sequencer's
-       output, the slices. Quads in flight, dirty summaries and outstanding
-       depth-cache and L2 transfers are dropped, and the partners on those
-       ports must be reset with it. A running command stops and is not run
-       again; ``aborted`` reads 1. ``store_valid`` falls. The clamps close
-       at once, before any ``clk`` edge. On release the sequencer runs power-up,
-       and the slices take no quad until a ``FILL`` or ``CLEAR``.
+     - Resets the ``clk`` domain, and the slices at once through the strip
+       reset stage beside each slice. Quads in flight, dirty summaries and
+       outstanding depth-cache and L2 transfers are dropped, and the
+       partners on those ports must be reset with it. A command that is
+       running or waiting in the handshake is not run, and ``aborted`` reads
+       1. A ``CMD`` write while ``rst_n`` is asserted is taken by the
+       register file and then dropped in the same way. ``store_valid``
+       falls. The clamps close at once, before any ``clk`` edge. On release
+       the sequencer runs power-up, and the slices take no quad until a
+       ``FILL`` or ``CLEAR``.
    * - ``presetn``
      - Resets the APB registers. A running command runs to its end, and
        ``busy`` reads 1 until it has. ``apb_pready`` is 0 until two ``pclk``
        edges after release, so an access in that time waits.
    * - slices' reset
-     - Not a port. The sequencer drives it from ``rst_n`` and its power
-       steps; ``test_mode`` releases it.
+     - Not a port. Each slice's ``rst_n`` pin is low while its strip reset
+       stage is low or the sequencer's slice reset, registered beside the
+       slice, is asserted. ``test_mode`` releases it. The slice releases it
+       through its own synchronizer.
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer on its own clock. The full rules, including a command write
-close to ``presetn``, are in the interface note, section Resets.
+Each port reset is asserted asynchronously and released through a two-flop
+synchronizer on its own clock. The strip reset stages are cleared by
+``rst_n`` at once and released one ``clk`` edge after the core reset
+synchronizer. The full rules, including a command write close to
+``presetn``, are in the interface note, section Resets.
 
 Verification status
 -------------------
@@ -443,17 +582,30 @@ Verification status
      - result
      - record
    * - slices-off four-state run with the regulator handshake
-     - RTL, synthesized, placed and stitched top
-     - pass, 0 unknowns
-     - run top-isolation-bist
+     - RTL of commit 666c344 (the function of b132c87)
+     - pass, both starts, 0 unknowns
+     - Slices-off run note, section Results
+   * - the same
+     - top synthesized from the RTL of b9515ad, before the centre stage
+     - pass, both starts, 0 unknowns
+     - Slices-off run note, section Faults
    * - store BIST
-     - RTL, synthesized, placed and stitched top
+     - RTL of commit 666c344
+     - pass
+     - ``make check-bist``, RTL half
+   * - store BIST
+     - placed and stitched top of the RTL of dc1635d
      - pass
      - run top-isolation-bist
    * - scan shift through every chain
-     - stitched top and slice netlists
+     - stitched top and slice netlists before the slice's skid registers
+       (chains of 2,757 flops)
      - pass
      - run top-scan-shift
+   * - either run, or the scan shift, on a netlist of the current RTL
+     - not run
+     - open
+     - no netlist of the current RTL was simulated
    * - either run on the routed top
      - not run
      - open
