@@ -311,8 +311,8 @@ What the block expects at its ports
      - valid/ready as in the interface note. Each sender holds ``valid`` and
        its data until the transfer. The depth cache answers a read within
        16 cycles for full rate and orders it behind every write to that
-       address accepted earlier. L2 takes at most 16 outstanding reads and
-       answers in order.
+       address accepted earlier. L2 answers reads in order, and the block
+       keeps at most 16 of them outstanding.
    * - ``apb_*``
      - APB on ``pclk``, with wait states while ``apb_pready`` is 0
    * - ``clk``, ``pclk``
@@ -340,8 +340,8 @@ arbiters placed beside it, and an RTL assertion checks in every cycle of
 every bench run that each copy grants exactly as the banks do. The grant
 order at a bank stays the round robin of the interface note. A store read
 returns five cycles after its request, and a miss's pass mask leaves 6
-cycles after a hit's (bench ``+test=miss``: 17 against 11 cycles, plan,
-section Miss latency), within the limit of 7.
+cycles after a hit's, within the limit of 7 (bench ``+test=miss``, 17
+against 11 cycles, Miss latency section of the plan).
 
 The L2 engine's bank requests pass one register beside the engine and one
 at the spine's centre, and its read data comes back through a response
@@ -403,7 +403,7 @@ so a ``CLEAR`` or ``FILL`` must have completed since the last ``rst_n`` or
 The slices-off run on the RTL of commit 666c344 sees the clamps open 24 ns
 after ``pwr_sw_good`` rises, after exactly 16 clock edges of every slice in
 reset, and ``POWER_DOWN`` drop ``pwr_sw_en`` only with every clamp closed
-and every slice in reset (Slices-off run note, section Results). The 203 ns
+and every slice in reset (Slices-off run, section Results). The 203 ns
 that the rail takes each way in that run is the bench's regulator, not a
 figure of the design.
 
@@ -548,11 +548,12 @@ Resets
      - Resets the ``clk`` domain, and the slices at once through the strip
        reset stage beside each slice. Quads in flight, dirty summaries and
        outstanding depth-cache and L2 transfers are dropped, and the
-       partners on those ports must be reset with it. A command that is
-       running or waiting in the handshake is not run, and ``aborted`` reads
-       1. A ``CMD`` write while ``rst_n`` is asserted is taken by the
-       register file and then dropped in the same way. ``store_valid``
-       falls. The clamps close at once, before any ``clk`` edge. On release
+       partners on those ports must be reset with it. A running command
+       stops and is not run again, a command still waiting in the handshake
+       is not run, and ``aborted`` reads 1. A ``CMD`` written while
+       ``rst_n`` is asserted is acknowledged but not run either, unless its
+       request reaches the ``clk`` side after the core reset synchronizer
+       has released. ``store_valid`` falls. The clamps close at once, before any ``clk`` edge. On release
        the sequencer runs power-up, and the slices take no quad until a
        ``FILL`` or ``CLEAR``.
    * - ``presetn``
@@ -584,11 +585,11 @@ Verification status
    * - slices-off four-state run with the regulator handshake
      - RTL of commit 666c344 (the function of b132c87)
      - pass, both starts, 0 unknowns
-     - Slices-off run note, section Results
+     - Slices-off run, section Results
    * - the same
      - top synthesized from the RTL of b9515ad, before the centre stage
      - pass, both starts, 0 unknowns
-     - Slices-off run note, section Faults
+     - Slices-off run, section Faults
    * - store BIST
      - RTL of commit 666c344
      - pass
