@@ -146,8 +146,9 @@ slice pins, and 1.2% inside the slice (Power section of the plan). The
 routed slice drops 0.79% at the workload's power (sign-off on the ECO of
 commit 89ea4a0, run slice-default-rule). The top's drop on VDD and VDD_SW on
 the current floorplan, and the combined figure at 1.25 times the peak
-workload, are not measured. Each SRAM is taken as 3 mW at 1 GHz in the power
-settings.
+workload, are not measured. The SRAM's view has no power, so the top's
+sign-off configuration loads each instance with the 3 mW at 1 GHz that the
+specification gives.
 
 Clocks
 ------
