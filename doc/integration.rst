@@ -504,6 +504,11 @@ a closed clamp and the rail never drops in shift. Every clock gate takes
 ``scan_en`` on its test pin. ``test_mode`` and ``scan_en`` must be 0 in
 functional use.
 
+The test-mode check (``make check-test-mode``) holds the sequencer in six of
+its states, shifts, captures and returns to functional mode, and looks at
+the rail, the clamps, the slices' reset and their clock in each phase. It
+passes on the RTL of commit 666c344 with no mismatch.
+
 Store BIST
 ----------
 
@@ -595,6 +600,14 @@ Verification status
      - RTL of commit 666c344
      - pass
      - ``make check-bist``, RTL half
+   * - test mode in six sequencer states
+     - RTL of commit 666c344
+     - pass, 0 mismatches
+     - ``make check-test-mode``
+   * - control outputs known after reset
+     - RTL of commit 666c344
+     - pass, 0 unknowns
+     - ``make check-xcheck``, top RTL half
    * - store BIST
      - placed and stitched top of the RTL of dc1635d
      - pass
