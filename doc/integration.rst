@@ -103,8 +103,9 @@ edge on M4, in three bands by interface.
      - 85
      - y = 0 to 130.95 um
 
-The north and south pins follow from the slice's pin slots and the column
-pitch, so they do not move with a placement. Their spans above come from the
+The pin counts are the RTL's port widths. The north and south pins follow
+from the slice's pin slots and the column pitch, so they do not move with a
+placement. Their spans above come from the
 slot rule (``flow/scripts/pin_slots.tcl``) on the current outline and agree
 with the pins read on run top-spine, since neither the slots nor the pitch
 has changed. The floorplan stops with "crossing pins misplaced" if a pin
