@@ -276,6 +276,23 @@ foreach inst [$block getInsts] {
 }
 puts "leaf clock gates made $leaf_gate_master: $leaf_gates"
 
+# Its enable needs about 80 ps of setup at SS, against 47 for ICGx5, and the
+# repair leaves clock cells alone. A gate whose enable misses setup takes the
+# SLVT twin, whose setup is 17 ps shorter.
+set fast_gate_master [regsub {_L$} $leaf_gate_master _SL]
+set fast_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $leaf_gate_master} {
+    continue
+  }
+  set slack [get_property [sta::find_pin [$inst getName]/ENA] slack_max]
+  if {$slack ne "" && $slack < $setup_margin} {
+    $inst swapMaster [[ord::get_db] findMaster $fast_gate_master]
+    incr fast_gates
+  }
+}
+puts "leaf clock gates made $fast_gate_master for their enable's setup: $fast_gates"
+
 advance_late_port_registers $port_register_window 6
 if {[info exists clock_balance_buffer]} {
   delay_early_port_registers $port_register_window $clock_balance_buffer 4
@@ -306,7 +323,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "output ports buffered: $port_buffers"
-repair_design
+# The nets are routed again after repair, and scan_en's net came back with 35
+# gate SE pins over the 320 ps limit at SS, so repair keeps a margin.
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0 -max_iterations $route_repair_iterations -verbose
 # Hold cells by their rising delay at FF and their falling delay at SS, late
 # derate included, into a small load (ps). An endpoint takes a cell only
