@@ -79,6 +79,7 @@ set gate_sink_max 40                  ;# flops that a gate drives itself once it
 set gate_leaf_master ICGx8DC_ASAP7_75t_L
 set gate_lead_buffer BUFx2_ASAP7_75t_L
 set port_register_window 30           ;# registers on port paths, either side of their mean
+set register_balance_window 12        ;# every register, either side of the median
 set clock_balance_buffer {3 BUFx2_ASAP7_75t_L 10 BUFx4_ASAP7_75t_L 24 BUFx8_ASAP7_75t_L 1000 BUFx12f_ASAP7_75t_L}
 
 # TIMING REPAIR

@@ -195,6 +195,172 @@ proc balance_port_registers {pins window buffer_cells rounds} {
   }
 }
 
+# CLOCK BUFFERS
+# The tree's buffers and gates above a clock pin, nearest first
+proc clock_buffers_above {iterm} {
+  set found {}
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend found [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set iterm [$inst findITerm A]
+    } elseif {[string match ICG* $master]} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      break
+    }
+  }
+  return $found
+}
+
+proc remove_clock_buffer {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+# REGISTER BALANCE
+# Each round reads every register's clock arrival at SS. A register later
+# than the median by more than 0.8 of the window loses a delay buffer above it
+# that no register on time shares, one such buffer per group of late
+# registers, and early registers get a buffer on their own leaf.
+proc register_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend pins [sta::find_pin [$inst getName]/CLK]
+    }
+  }
+  return $pins
+}
+
+proc balance_registers {window removable buffer_cells rounds} {
+  set pins [register_clock_pins]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set timed {}
+    set values {}
+    foreach pin $pins {
+      set value [get_property $pin arrival_max_rise]
+      if {[string is double -strict $value]} {
+        lappend timed $pin
+        lappend values $value
+      }
+    }
+    set pins $timed
+    set sorted [lsort -real $values]
+    set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+    set low [lindex $sorted 0]
+    set high [lindex $sorted end]
+
+    # Late registers
+    set late_count [dict create]
+    set late_pins [dict create]
+    set held [dict create]
+    set early [dict create]
+    foreach pin $pins value $values {
+      set iterm [sta::sta_to_db_pin $pin]
+      set late [expr {$value > $median + 0.8 * $window}]
+      if {$value < $median - 0.8 * $window} {
+        dict lappend early [[$iterm getNet] getName] [get_full_name $pin]
+      }
+      foreach name [clock_buffers_above $iterm] {
+        set match 0
+        foreach pattern $removable {
+          if {[string match $pattern $name]} {
+            set match 1
+          }
+        }
+        if {!$match} {
+          continue
+        }
+        if {$late} {
+          dict incr late_count $name
+          dict lappend late_pins $name [get_full_name $pin]
+        } else {
+          dict set held $name 1
+        }
+      }
+    }
+    set candidates {}
+    dict for {name count} $late_count {
+      if {![dict exists $held $name]} {
+        lappend candidates [list $name $count]
+      }
+    }
+    set claimed [dict create]
+    set removed 0
+    foreach candidate [lsort -integer -decreasing -index 1 $candidates] {
+      set name [lindex $candidate 0]
+      set clash 0
+      foreach pin [dict get $late_pins $name] {
+        if {[dict exists $claimed $pin]} {
+          set clash 1
+          break
+        }
+      }
+      if {$clash} {
+        continue
+      }
+      foreach pin [dict get $late_pins $name] {
+        dict set claimed $pin 1
+      }
+      remove_clock_buffer $name
+      incr removed
+    }
+
+    # Early registers
+    set delayed 0
+    set leaf 0
+    dict for {net loads} $early {
+      incr leaf
+      set count [llength $loads]
+      foreach {limit cell} $buffer_cells {
+        if {$count <= $limit} {
+          break
+        }
+      }
+      insert_buffer -net [sta::find_net $net] -buffer_cell $cell \
+        -load_pins [lmap load $loads {sta::find_pin $load}] \
+        -buffer_name register_balance_${round}_$leaf -net_name register_balance_net_${round}_$leaf
+      incr delayed $count
+    }
+    puts [format "register balance round %d: median %.1f ps, from %.1f to %.1f ps, %d delay buffers removed above %d late registers, %d early registers on %d leaves delayed" \
+      $round $median $low $high $removed [dict size $claimed] $delayed [dict size $early]]
+    if {!$removed && !$delayed} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
 # SCAN HOLD
 # Where a chain joins flops from groups that the tree clocks far apart, the
 # scan input misses hold at the fast corner. Repair can only buffer the whole

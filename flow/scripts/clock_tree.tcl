@@ -32,11 +32,21 @@ if {[info exists gate_lead_buffer]} {
 detailed_placement
 estimate_parasitics -placement
 
+source [file join $flow_dir clock_balance.tcl]
+set_cmd_units -time ps
+
+# REGISTER BALANCE
+# The builder balances gated branches against the free one coarsely. On the
+# routed slice of run slice-default-rule the registers' arrivals at SS spread
+# from 357 to 460 ps, and the worst setup path lost 100 ps of it, from a free
+# register behind 14 delay buffers into a gated leaf.
+if {[info exists register_balance_window]} {
+  balance_registers $register_balance_window {delaybuf_* gate_lead_*} $clock_balance_buffer 12
+}
+
 # PORT REGISTERS
 # Port budgets count from the registers' mean arrival, so the registers on
 # port paths are held to a window around it.
-source [file join $flow_dir clock_balance.tcl]
-set_cmd_units -time ps
 set port_pins [port_register_clock_pins]
 report_port_registers $port_pins $port_register_window
 if {[info exists clock_balance_buffer]} {

@@ -57,50 +57,6 @@ report_timing_summary before
 # come out late. Late port registers lose a delay buffer that no early port
 # register shares, and early ones get a buffer on their leaf, in rounds. Nets
 # changed here have no extracted wires until the route below.
-proc clock_buffers_above {iterm} {
-  set found {}
-  while {1} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      break
-    }
-    set driver NULL
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    lappend found [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
-      set iterm [$inst findITerm A]
-    } elseif {[string match ICG* $master]} {
-      set iterm [$inst findITerm CLK]
-    } else {
-      break
-    }
-  }
-  return $found
-}
-
-proc remove_clock_buffer {name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  set loads [lmap iterm [$output getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
-  odb::dbInst_destroy $inst
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbNet_destroy $output
-}
-
 proc port_register_means {pins} {
   set result {}
   foreach property {arrival_max_rise arrival_min_rise} {
