@@ -314,6 +314,26 @@ proc balance_registers {window removable buffer_cells rounds} {
         lappend candidates [list $name $count]
       }
     }
+    # Early registers
+    set delayed 0
+    set leaf 0
+    dict for {net loads} $early {
+      incr leaf
+      set count [llength $loads]
+      foreach {limit cell} $buffer_cells {
+        if {$count <= $limit} {
+          break
+        }
+      }
+      insert_buffer -net [sta::find_net $net] -buffer_cell $cell \
+        -load_pins [lmap load $loads {sta::find_pin $load}] \
+        -buffer_name register_balance_${round}_$leaf -net_name register_balance_net_${round}_$leaf
+      incr delayed $count
+    }
+    estimate_parasitics -placement
+
+    # Delay buffers out. The estimate is made again from scratch, since the
+    # buffers are taken out in the database.
     set claimed [dict create]
     set removed 0
     foreach candidate [lsort -integer -decreasing -index 1 $candidates] {
@@ -335,22 +355,7 @@ proc balance_registers {window removable buffer_cells rounds} {
       incr removed
     }
 
-    # Early registers
-    set delayed 0
-    set leaf 0
-    dict for {net loads} $early {
-      incr leaf
-      set count [llength $loads]
-      foreach {limit cell} $buffer_cells {
-        if {$count <= $limit} {
-          break
-        }
-      }
-      insert_buffer -net [sta::find_net $net] -buffer_cell $cell \
-        -load_pins [lmap load $loads {sta::find_pin $load}] \
-        -buffer_name register_balance_${round}_$leaf -net_name register_balance_net_${round}_$leaf
-      incr delayed $count
-    }
+    estimate_parasitics -placement
     puts [format "register balance round %d: median %.1f ps, from %.1f to %.1f ps, %d delay buffers removed above %d late registers, %d early registers on %d leaves delayed" \
       $round $median $low $high $removed [dict size $claimed] $delayed [dict size $early]]
     if {!$removed && !$delayed} {
