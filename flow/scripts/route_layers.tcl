@@ -98,7 +98,9 @@ proc check_wires_below {def_file} {
 # of the pins' depth and one track. The routed slice must then keep that
 # layer out of the strip between the pins (4 M5 wire points lay there in
 # run slice-default-rule), so it is blocked there for the route and opened
-# again before the database is written.
+# again before the database is written. Each free track gets a blockage of
+# the layer's width, since one wide blockage needs the wide-metal spacing of
+# 72 nm from the pins and left 1,004 spacing markers that no pass cleared.
 proc pin_strip_extent {} {
   set block [ord::get_db_block]
   set box [$block getDieArea]
@@ -128,18 +130,25 @@ proc block_pin_strip {} {
   set block [ord::get_db_block]
   set box [$block getDieArea]
   lassign [pin_strip_extent] layer strip spans
-  set spacing [$layer getSpacing]
-  set left [$box xMin]
+  set half [expr {[$layer getWidth] / 2}]
   set count 0
-  foreach span [concat $spans [list [list [expr {[$box xMax] + $spacing}] 0]]] {
-    set right [expr {[lindex $span 0] - $spacing}]
-    if {$right > $left} {
-      odb::dbObstruction_create $block $layer $left [$box yMin] $right $strip
+  foreach x [[$block findTrackGrid $layer] getGridX] {
+    if {$x - $half < [$box xMin] || $x + $half > [$box xMax]} {
+      continue
+    }
+    set on_pin 0
+    foreach span $spans {
+      if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+        set on_pin 1
+        break
+      }
+    }
+    if {!$on_pin} {
+      odb::dbObstruction_create $block $layer [expr {$x - $half}] [$box yMin] [expr {$x + $half}] $strip
       incr count
     }
-    set left [expr {max($left, [lindex $span 1] + $spacing)}]
   }
-  puts "pin strip: $count [$layer getName] blockages up to [expr {$strip / 1000.0}] um"
+  puts "pin strip: $count [$layer getName] track blockages up to [expr {$strip / 1000.0}] um"
 }
 
 proc open_pin_strip {} {
