@@ -442,17 +442,48 @@ $(TOP_FINAL_VIEW_DIR)/hsu_top_%.lib: $(TOP_BUILD)/final.odb flow/scripts/views.t
 # Each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC,
 # and the top's UPF, gathered in one folder a level.
 HANDOFF := build/handoff
-.PHONY: handoff
-handoff: $(SLICE_BUILD)/final.gds $(TOP_BUILD)/final.gds views-final-slice views-final-top
-	mkdir -p $(HANDOFF)/hsu_slice $(HANDOFF)/hsu_top
+SIGNOFF_OUT := build/signoff
+
+# Each level goes out with its views, its constraints by mode, the timing
+# reports of its last sign-off run by mode at SS and FF, its IR-drop results,
+# and a manifest naming the commit. A level without a sign-off run is not
+# handed off.
+define handoff_reports
+	for mode in $(2); do for corner in SS FF; do \
+	  for report in setup hold; do \
+	    test -f $(SIGNOFF_OUT)/$(1)/timing/$$mode/$$corner/$$report.rpt || { echo "no sign-off $$report report for $(1) $$mode $$corner"; exit 1; }; \
+	    cp $(SIGNOFF_OUT)/$(1)/timing/$$mode/$$corner/$$report.rpt $(HANDOFF)/$(1)/reports/$${mode}_$${corner}_$$report.rpt; \
+	  done; done; done
+	ls $(SIGNOFF_OUT)/$(1)/ir/*.voltage.csv > /dev/null || { echo "no sign-off IR-drop results for $(1)"; exit 1; }
+	cp $(SIGNOFF_OUT)/$(1)/ir/*.voltage.csv $(SIGNOFF_OUT)/$(1)/ir/*.current.csv $(HANDOFF)/$(1)/reports
+	{ echo "level $(1)"; echo "commit $$(git rev-parse HEAD)"; \
+	  git diff --quiet HEAD || echo "working tree differs from the commit"; \
+	  python3 -c "import json; d = json.load(open('$(SIGNOFF_OUT)/$(1)/report.json')); print('sign-off', d['version'], 'verdict', d['verdict'])"; \
+	} > $(HANDOFF)/$(1)/MANIFEST
+endef
+
+.PHONY: handoff handoff-slice handoff-top
+handoff: handoff-slice handoff-top
+
+handoff-slice: $(SLICE_BUILD)/final.gds views-final-slice
+	rm -rf $(HANDOFF)/hsu_slice
+	mkdir -p $(HANDOFF)/hsu_slice/reports
 	cp $(SLICE_BUILD)/final.gds $(HANDOFF)/hsu_slice/hsu_slice.gds
 	cp $(SLICE_FINAL_VIEW_DIR)/hsu_slice.lef $(SLICE_FINAL_VIEW_DIR)/hsu_slice_*.lib \
+	  $(SLICE_FINAL_VIEW_DIR)/hsu_slice_*.latency \
 	  $(SLICE_FINAL_VIEW_DIR)/hsu_slice.v $(SLICE_FINAL_VIEW_DIR)/hsu_slice.spef $(HANDOFF)/hsu_slice
 	cp constraints/hsu_slice_*.sdc $(HANDOFF)/hsu_slice
+	$(call handoff_reports,hsu_slice,func shift)
+
+handoff-top: $(TOP_BUILD)/final.gds views-final-top
+	rm -rf $(HANDOFF)/hsu_top
+	mkdir -p $(HANDOFF)/hsu_top/reports
 	cp $(TOP_BUILD)/final.gds $(HANDOFF)/hsu_top/hsu_top.gds
 	cp $(TOP_FINAL_VIEW_DIR)/hsu_top.lef $(TOP_FINAL_VIEW_DIR)/hsu_top_*.lib \
 	  $(TOP_FINAL_VIEW_DIR)/hsu_top.v $(TOP_FINAL_VIEW_DIR)/hsu_top.spef $(HANDOFF)/hsu_top
 	cp constraints/hsu_top_*.sdc constraints/hsu_top.upf $(HANDOFF)/hsu_top
+	$(call handoff_reports,hsu_top,func func_off shift)
+
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command at each
