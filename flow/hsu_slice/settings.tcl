@@ -99,10 +99,8 @@ set scan_hold_buffer BUFx2_ASAP7_75t_R     ;# one on a scan input that misses ho
 # them within 20 um of the pin edge; legalized with padding they spread up to
 # 30 um from the pins and cost the inputs 264 ps of setup at SS. HB4xp67 gives
 # 2.5 times a BUFx2's delay at FF in 1.4 times its area, so hold repair takes
-# the hold cells instead. Repair then put one HB4xp67 (52 ps at FF, 110 ps at
-# SS) on inputs that missed the 15 ps margin by 6 ps, which left them 33 ps
-# short of setup, so it takes the two smaller cells only.
-set hold_buffer_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+# the hold cells instead.
+set hold_buffer_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ROUTING
 set route_repair_iterations 100        ;# repair on routed wires moved WNS by nothing in 300 iterations on the slice
