@@ -249,6 +249,29 @@ foreach inst [$block getInsts] {
 }
 puts "leaf clock gates made $fast_gate_master for their enable's setup: $fast_gates"
 
+# SHARED HOLD CELLS
+# Hold repair before the route puts its weak hold cells on nets with several
+# loads as well: an HB4xp67 into four pins took 188 ps at SS on u_queue's slot
+# paths (run slice-register-balance, -54.39 ps at global route). A hold cell
+# that drives more than one pin and misses setup becomes a BUFx2, and hold is
+# padded again below at each endpoint, within its setup room.
+set shared_hold 0
+foreach inst [$block getInsts] {
+  if {![string match HB*xp67_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 2} {
+    continue
+  }
+  set slack [get_property [sta::find_pin [$inst getName]/Y] slack_max]
+  if {$slack ne "" && $slack < $setup_margin} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    incr shared_hold
+  }
+}
+puts "hold cells with several loads made BUFx2: $shared_hold"
+
 advance_late_port_registers $port_register_window 6
 if {[info exists clock_balance_buffer]} {
   delay_early_port_registers $port_register_window $clock_balance_buffer 4
