@@ -7,6 +7,7 @@ options.lefdef_config.lef_files = [
     os.path.join(platform, "lef", "asap7_tech_1x_201209.lef"),
     os.path.join(platform, "lef", "asap7sc7p5t_28_R_1x_220121a.lef"),
     os.path.join(platform, "lef", "asap7sc7p5t_28_L_1x_220121a.lef"),
+    os.path.join(platform, "lef", "asap7sc7p5t_28_SL_1x_220121a.lef"),
 ]
 options.lefdef_config.produce_cell_outlines = True
 
