@@ -137,3 +137,98 @@ room. Smaller hold cells for the repair stages (``HB1xp67`` and
 section of the settings that the tree stage's stamp reads, so it reruns the
 tree and could not reach sign-off within the session; it is left for the
 next run.
+
+Route
+-----
+
+The route stage (10 threads, 3834340's scripts up to the route) moved 814
+clock nets to the default rule and put 2,003 track blockages in the pin
+strip, and global route left no overflow (44.29% of the resources, 515,054
+um). The detailed route reached 0 markers after 7 passes in 38 min 29 s of
+passes:
+
+.. code-block:: text
+
+   pass      0         1         2        3        4      5      6
+   markers   13,133    1,089     631      20       1      1      0
+   time      10:22     14:32     6:43     2:17     0:09   0:06   0:31
+
+   Total wire length = 393546 um.
+   Total number of vias = 660388.
+
+ECO
+---
+
+On the routed database, extracted and read back, the ECO found the slot
+paths of ``u_queue`` and the gates' enables as the route stage had left
+them (``eco_before.txt``: -45.25 ps at SS, TNS -2.89 ns, hold +5.58 ps at SS
+and -8.66 ps at FF, one ``SE`` pin at 335.7 ps). It then:
+
+.. code-block:: text
+
+   leaf clock gates made ICGx8DC_ASAP7_75t_L: 1
+   leaf clock gates made ICGx8DC_ASAP7_75t_SL for their enable's setup: 33
+   hold cells with several loads made BUFx2: 1
+   output ports buffered: 4
+   [INFO RSZ-0094] Found 4 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 4 instances: 0 up, 0 up match, 0 down, 4 VT
+   hold round 1: 8 endpoints padded, 5 without setup room
+   hold round 2: 2 endpoints padded, 5 without setup room
+   hold round 3: 1 endpoints padded, 5 without setup room
+   ECO: 279 nets changed
+
+The five endpoints left without setup room are slice input registers that
+are 0.5 to 1.7 ps inside the 5 ps hold margin, with 34 to 39 ps of setup
+slack, below the 40 ps that the smallest hold cell needs. The route after
+the ECO took 7 passes to 0 markers (12,937 / 977 / 551 / 7 / 0, the first
+four passes 37 min 16 s), and the ECO opened the strip again before it
+wrote the database. On extracted wires read back (``eco_after.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed, extracted, flow's own report
+     - slice-default-rule, after its ECO
+     - this run, before the ECO
+     - this run, after the ECO
+   * - setup WNS at SS / FF
+     - -27.46 / +154.70 ps
+     - -45.25 / +134.37 ps
+     - -3.90 / +133.54 ps
+   * - setup TNS at SS
+     - -0.713 ns
+     - -2.890 ns
+     - -0.008 ns
+   * - hold WNS at SS / FF
+     - +17.11 / -12.46 ps
+     - +5.58 / -8.66 ps
+     - +6.70 / +3.70 ps
+   * - slew over the 320 ps limit
+     - 35 ``SE`` pins
+     - 1 ``SE`` pin
+     - none
+   * - port registers at SS, mean and range
+     - 425.3 ps, 408.2 to 446.5 ps
+     - not read
+     - 445.1 ps, 434.9 to 467.1 ps
+   * - port registers at FF, mean and range
+     - 195.2 ps, 180.9 to 214.9 ps
+     - not read
+     - 203.5 ps, 193.6 to 217.1 ps
+
+Views
+-----
+
+The final views were written one corner a session (``make -j3
+views-final-slice NUM_CORES=2``). The SS session's strip check found no
+wire of the slice's own on M5 in the pin strip off the pins:
+
+.. code-block:: text
+
+   pin edge bottom, M5 obstruction held 0.240 um off it
+   M5 wire points in the pin strip off the pins: 0
+   input checks taken with OCV: 1168, kept as written on rst_n
+
+Own checks on the final database: SLVT 2.90% of cells (1,627 of 56,164;
+``scripts/slvt_share.tcl``), port registers within 19.0 ps of their mean at
+SS and 13.0 ps at FF (``scripts/clock_report.tcl``).
