@@ -1,11 +1,11 @@
 # PLACEMENT REGIONS
 # Each bank's arbiter, request multiplexer and read-owner register go beside
 # its SRAM pair, each slice's strip request register, isolation and control
-# flops, clamps and its stage of slices_idle beside its pin edge, every
-# requester's centre request register, grant replica and response register
-# at the spine's centre, and the L2 engine itself beside its pins. Left
-# free, the placer gathers the crossbar in the middle of the spine, between
-# SRAMs that block M1 to M4.
+# flops, clamps and its stages of slices_idle and slices_flushed beside its
+# pin edge, every requester's centre request register, grant replica and
+# response register at the spine's centre, and the L2 engine itself beside
+# its pins. Left free, the placer gathers the crossbar in the middle of the
+# spine, between SRAMs that block M1 to M4.
 # The regions are sized for their cells, clear of the macros and their halos.
 #
 # The global placer cannot place a group itself: it charges each region with
@@ -28,7 +28,7 @@ proc owner_of {inst} {
     return centre
   }
   if {[regexp {^g_slice\[(\d+)\]\.} $name -> slice]
-    || [regexp {^u_flush_control\.empty_idle\[(\d+)\]} $name -> slice]} {
+    || [regexp {^u_flush_control\.empty_(?:idle|flushed)\[(\d+)\]} $name -> slice]} {
     return slice$slice
   }
   if {[regexp {^u_l2_engine\.} $name]} {
