@@ -566,6 +566,7 @@ proc sram_cost {pin partners} {
   return [expr {max(abs([sram_offset $pin $partners ss]), abs([sram_offset $pin $partners ff]))}]
 }
 set sram_stages 0
+set sram_partners [dict create]
 foreach sram $srams {
   set inputs {}
   set outputs {}
@@ -585,6 +586,7 @@ foreach sram $srams {
   if {![llength $partners]} {
     error "[$sram getName] exchanges data with no clk register"
   }
+  dict set sram_partners [$sram getName] $partners
   set pin [sta::find_pin [$sram getName]/clk]
   set leaf [[[[$sram findITerm clk] getNet] getFirstOutput] getInst]
   while {[sram_offset $pin $partners ss] < 0 && [sram_offset $pin $partners ff] < 0 && $sram_stages < 80} {
@@ -743,11 +745,163 @@ estimate_parasitics -placement
 lead
 detailed_placement
 estimate_parasitics -placement
+puts "M5 estimate, before the routed balance:"
+report_port_registers $port_pins $port_register_window
+report_centre_registers
+
+# ROUTED BALANCE
+# The M5 estimate misses the routed length of the clock nets that cross an
+# SRAM pair. Column 2's root net took 31 ps more on global-route wires than
+# estimated, and slice 6's strip ended 46 ps after the mean (run
+# top-tree-leaves). The design is routed globally here as the route stage
+# routes it, and the taps, leaves, SRAMs and lead are balanced again on those
+# wires. Each edit is routed again incrementally, so stages are only added,
+# all of one small size.
+source [file join $flow_dir route_layers.tcl]
+set_global_route_layers
+global_route -congestion_iterations 50
+estimate_parasitics -global_routing
+puts "global route, before the routed balance:"
+report_port_registers $port_pins $port_register_window
+report_centre_registers
+
+proc begin_change {} {
+  global_route -start_incremental
+}
+proc end_change {} {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+set routed_stage_cell BUFx2_ASAP7_75t_L
+set routed_step 10.0                  ;# ps at SS, half of a routed stage
+set routed_stages 0
+# Each stage drives one load and stands on it.
+proc routed_stage {pin_name} {
+  global routed_stage_cell routed_stages
+  set load [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+  set name clk_routed_[incr routed_stages]
+  insert_buffer -net [sta::find_net [[$load getNet] getName]] -buffer_cell $routed_stage_cell \
+    -load_pins [list [sta::find_pin $pin_name]] -buffer_name $name -net_name ${name}_net
+  [[[$load getNet] getFirstOutput] getInst] setLocation {*}[[$load getInst] getLocation]
+}
+proc early_at_both {ss ff} {
+  global routed_step
+  return [expr {$ss < -$routed_step && $ff < -$routed_step / 2}]
+}
+
+# Taps against the latest tree
+set latest_tree ""
+dict for {tap pins} $tree_pins {
+  set mean [mean_arrival $pins arrival_max_rise]
+  if {$latest_tree eq "" || $mean > $latest_mean} {
+    set latest_tree $tap
+    set latest_mean $mean
+  }
+}
+report_trees
+for {set round 1} {$round <= 4} {incr round} {
+  set early_taps [lmap tap [dict keys $tree_pins] \
+    {expr {[early_at_both [tree_offset $tap ss] [tree_offset $tap ff]] ? $tap : [continue]}}]
+  if {![llength $early_taps]} {
+    break
+  }
+  begin_change
+  foreach tap $early_taps {
+    routed_stage $tap/A
+  }
+  end_change
+  puts "routed tap round $round: [join $early_taps {, }]"
+}
+report_trees
+
+# Leaves against the mean of the port and centre registers
+set leaf_pins [concat $port_pins $centre_pins]
+for {set round 1} {$round <= 4} {incr round} {
+  set values [lmap pin $leaf_pins {get_property $pin arrival_max_rise}]
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  set early [dict create]
+  foreach pin $leaf_pins value $values {
+    if {$value < $mean - 0.8 * $leaf_window} {
+      dict lappend early [[[sta::sta_to_db_pin $pin] getNet] getName] [get_full_name $pin]
+    }
+  }
+  if {![dict size $early]} {
+    break
+  }
+  begin_change
+  set moved 0
+  dict for {net loads} $early {
+    set count [llength $loads]
+    foreach {limit cell} $balance_buffers {
+      if {$count <= $limit} {
+        break
+      }
+    }
+    set name clk_routed_[incr routed_stages]
+    insert_buffer -net [sta::find_net $net] -buffer_cell $cell -load_pins [lmap load $loads {sta::find_pin $load}] \
+      -buffer_name $name -net_name ${name}_net
+    incr moved $count
+  }
+  end_change
+  puts [format "routed leaf round %d: mean %.1f ps, %d registers on %d leaves delayed" \
+    $round $mean $moved [dict size $early]]
+}
+
+# SRAMs against the registers they exchange data with
+for {set round 1} {$round <= 3} {incr round} {
+  set early_leaves {}
+  foreach sram $srams {
+    set pin [sta::find_pin [$sram getName]/clk]
+    set partners [dict get $sram_partners [$sram getName]]
+    if {[early_at_both [sram_offset $pin $partners ss] [sram_offset $pin $partners ff]]} {
+      lappend early_leaves [[[[[$sram findITerm clk] getNet] getFirstOutput] getInst] getName]/A
+    }
+  }
+  if {![llength $early_leaves]} {
+    break
+  }
+  begin_change
+  foreach leaf $early_leaves {
+    routed_stage $leaf
+  }
+  end_change
+  puts "routed SRAM round $round: [llength $early_leaves] leaves"
+}
+foreach sram $srams {
+  set pin [sta::find_pin [$sram getName]/clk]
+  set partners [dict get $sram_partners [$sram getName]]
+  puts [format "%s clk %.1f ps at SS and %.1f ps at FF from the mean of its %d registers, global route" \
+    [$sram getName] [sram_offset $pin $partners ss] [sram_offset $pin $partners ff] [llength $partners]]
+}
+
+# Slices against the top's boundary registers. Early slices take a stage at
+# each gate's clock pin, not ahead of the trunk's branches: a small stage
+# there drives both branch runs and put the slices 150 ps late.
+for {set round 1} {$round <= 3} {incr round} {
+  set ss [lead_error ss]
+  set ff [lead_error ff]
+  if {[early_at_both [expr {-$ss}] [expr {-$ff}]]} {
+    set loads [list clk_register_root/A]
+  } elseif {[early_at_both $ss $ff]} {
+    set loads [lmap gate $slice_gates {set pin [$gate getName]/CLK}]
+  } else {
+    break
+  }
+  begin_change
+  foreach load $loads {
+    routed_stage $load
+  }
+  end_change
+  puts [format "routed lead round %d ahead of %s: slice registers %.1f ps at SS and %.1f ps at FF after the top's" \
+    $round [lindex $loads 0] [lead_error ss] [lead_error ff]]
+}
 
 # WINDOW AT BOTH CORNERS
-puts [format "trunks %d, SRAM %d, branch copies %d, tree balance %d, SRAM balance %d, slice balance %d and lead %d buffers" \
+# Figures from here on are on global-route wires.
+puts [format "trunks %d, SRAM %d, branch copies %d, tree balance %d, SRAM balance %d, slice balance %d, lead %d and routed balance %d buffers" \
   [expr {[llength $trunk_buffers] + [llength $taps] + [dict size $register_taps] + 1}] [llength $srams] $split \
-  $tree_stages $sram_stages $added $lead_stages]
+  $tree_stages $sram_stages $added $lead_stages $routed_stages]
 foreach {corner property} {ss arrival_max_rise ff arrival_min_rise} {
   set registers [mean_arrival $register_pins $property]
   set arrivals [lmap pin $slice_pins {get_property $pin $property}]
