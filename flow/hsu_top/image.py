@@ -27,7 +27,8 @@ view.max_hier()
 # Each bank's and slice's cells are filled in its own colour, banks in warm
 # and slices in cool shades, with its region's outline in white. The
 # requesters' registers at the spine's centre are grey, the L2 engine light
-# grey, and the port cells fixed under their tracks white.
+# grey, the flush hold cyan, and the port cells fixed under their tracks
+# white.
 bank_colours = [0xE6194B, 0xF58231, 0xFFE119, 0xBFEF45, 0xFABED4, 0xFFD8B1, 0x9A6324, 0x800000]
 slice_colours = [0x4363D8, 0x42D4F4, 0x3CB44B, 0x911EB4, 0xF032E6, 0x469990, 0xDCBEFF, 0x000075]
 layout = view.cellview(0).layout()
@@ -52,6 +53,8 @@ def group_colour(name):
         return 0xC0C0C0
     if name == "ports":
         return 0xFFFFFF
+    if name == "flush":
+        return 0x00FFFF
     kind, index = re.fullmatch(r"(bank|slice)(\d+)", name).groups()
     return (bank_colours if kind == "bank" else slice_colours)[int(index)]
 

@@ -1,7 +1,7 @@
 # PATH CLASSES
 # The worst setup paths at one scene by the class that decides their fix:
 # ports to and from the slices, the crossbar's legs, the L2 engine, the
-# sequencer's slice controls and the core reset.
+# sequencer's slice controls, the flush hold and the core reset.
 # Writes STAGE_classes_SCENE.txt with a summary line a class, then the
 # worst path of each class in full.
 proc filter_registers {registers patterns} {
@@ -41,6 +41,7 @@ proc report_path_classes {stage scene} {
     "from the L2 engine" [list -from $engine_registers] \
     "into the L2 engine" [list -to $engine_registers] \
     "from the power sequencer" [list -from $sequencer_registers] \
+    "flush hold to slice pin" [list -to [get_pins -of_objects $slices -filter "lib_pin_name == ctl_flush"]] \
     "from the core reset" [list -from $reset_registers]]
 
   set file [report_file ${stage}_classes_$scene.txt]

@@ -34,6 +34,9 @@ proc owner_of {inst} {
   if {[regexp {^u_l2_engine\.} $name]} {
     return l2
   }
+  if {[regexp {^u_flush_control\.(ctl_flush|age)} $name]} {
+    return flush
+  }
   return ""
 }
 
@@ -108,7 +111,7 @@ foreach inst [$block getInsts] {
   if {$owner eq "" && [dict exists $label [$inst getName]]} {
     set owner [dict get $label [$inst getName]]
   }
-  if {![regexp {^(bank\d+|slice\d+|centre|l2)$} $owner]} {
+  if {![regexp {^(bank\d+|slice\d+|centre|l2|flush)$} $owner]} {
     continue
   }
   dict lappend members $owner $inst
@@ -234,6 +237,21 @@ if {[dict exists $members centre]} {
   set height [expr {ceil([dict get $member_area centre] / $region_density / ($right - $left) / $row_height) * $row_height}]
   set bottom [row_edge [expr {($left + $right) / 2}] [expr {$middle_y - $height / 2}] above]
   dict set boxes centre [list $left $bottom $right [expr {$bottom + $height}]]
+}
+
+# The flush hold drives the ctl_flush pin of every slice, so its register
+# and settle count sit in a small square in the spine at the middle of the
+# slice columns, in the first rows at or above its centre line. Beside the
+# flush control in the east column the register reached the pins of slices
+# 4 and 0 across the die and missed by 77.63 ps (run top-spine-centre),
+# while its path east to the sequencer has a whole cycle.
+if {[dict exists $members flush] && [dict exists $boxes centre]} {
+  lassign [dict get $boxes centre] x1 y1 x2 y2
+  set side [expr {max(sqrt([dict get $member_area flush] / $region_density), 4.0)}]
+  set middle_x [expr {($x1 + $x2) / 2}]
+  set height [expr {ceil($side / $row_height) * $row_height}]
+  set bottom [row_edge $middle_x [expr {($y1 + $y2 - $height) / 2}] above]
+  dict set boxes flush [list [expr {$middle_x - $side / 2}] $bottom [expr {$middle_x + $side / 2}] [expr {$bottom + $height}]]
 }
 
 # The L2 engine itself stays square against the east edge, centred on its
