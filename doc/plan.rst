@@ -610,7 +610,10 @@ placement, and the second global placement then places them freely. On run
 top-spine-centre the replicas gathered between the second and fourth pairs
 and each centre register moved toward its requester. The east column holds
 the L2 engine, the register file, the sequencer and the BIST controller, next
-to the east-edge ports.
+to the east-edge ports. The flush hold, which drives every slice's
+``ctl_flush`` pin, sits in the spine at the middle of the slice columns
+instead, and each slice's stages of ``slices_idle`` and ``slices_flushed``
+sit in its strip.
 
 Top pins for slice ``k`` and slice ``k + 4`` sit on the north and south edges
 above and below column ``k``, so their routes run straight up and down.
@@ -638,6 +641,12 @@ bring the port registers together at SS and at FF:
 - Each tap is delayed by single-load stages until its port registers meet
   those of the latest tree.
 - Leaves whose port registers are still early get a delay buffer.
+
+These steps work on an M5 estimate of the clock wires, which misses the
+routed length of nets that cross an SRAM pair (column 2's root net by 31 ps,
+run top-tree-leaves). The tree stage therefore routes the design globally,
+as the route stage does, and repeats the tap, leaf, SRAM and lead steps on
+those wires with stages only added, each edit routed again incrementally.
 
 The slices block M1 to M6 and M7 runs vertically, so a route over a slice
 cannot turn. Each north and south pin therefore stands on its slice pin's M7

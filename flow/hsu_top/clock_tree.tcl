@@ -875,17 +875,40 @@ foreach sram $srams {
     [$sram getName] [sram_offset $pin $partners ss] [sram_offset $pin $partners ff] [llength $partners]]
 }
 
-# Slices against the top's boundary registers. Early slices take a stage at
-# each gate's clock pin, not ahead of the trunk's branches: a small stage
-# there drives both branch runs and put the slices 150 ps late.
+# Slices against the top's boundary registers. Late slices take a stage
+# ahead of the register root, and each early slice one at its gate's clock
+# pin. A small stage ahead of the trunk's two branches drives both runs, and
+# put the slices 145 ps late. On global-route wires the slices came out 21 to
+# 50 ps early at SS but within 8 ps at FF, so a side takes a stage while the
+# other corner is off by less than half a stage the other way.
+proc lead_side {ss ff} {
+  global routed_step
+  if {$ss > $routed_step && $ff > -$routed_step / 2} {
+    return late
+  }
+  if {$ss < -$routed_step && $ff < $routed_step / 2} {
+    return early
+  }
+  return ""
+}
+proc slice_error {pin corner} {
+  global register_pins slice_latency
+  set property [dict get {ss arrival_max_rise ff arrival_min_rise} $corner]
+  return [expr {[get_property $pin $property] + [dict get $slice_latency $corner] \
+    - [mean_arrival $register_pins $property]}]
+}
 for {set round 1} {$round <= 3} {incr round} {
-  set ss [lead_error ss]
-  set ff [lead_error ff]
-  if {[early_at_both [expr {-$ss}] [expr {-$ff}]]} {
+  set loads {}
+  if {[lead_side [lead_error ss] [lead_error ff]] eq "late"} {
     set loads [list clk_register_root/A]
-  } elseif {[early_at_both $ss $ff]} {
-    set loads [lmap gate $slice_gates {set pin [$gate getName]/CLK}]
   } else {
+    foreach gate $slice_gates pin $slice_pins {
+      if {[lead_side [slice_error $pin ss] [slice_error $pin ff]] eq "early"} {
+        lappend loads [$gate getName]/CLK
+      }
+    }
+  }
+  if {![llength $loads]} {
     break
   }
   begin_change
@@ -893,8 +916,8 @@ for {set round 1} {$round <= 3} {incr round} {
     routed_stage $load
   }
   end_change
-  puts [format "routed lead round %d ahead of %s: slice registers %.1f ps at SS and %.1f ps at FF after the top's" \
-    $round [lindex $loads 0] [lead_error ss] [lead_error ff]]
+  puts [format "routed lead round %d, %d stages: slice registers %.1f ps at SS and %.1f ps at FF after the top's" \
+    $round [llength $loads] [lead_error ss] [lead_error ff]]
 }
 
 # WINDOW AT BOTH CORNERS
