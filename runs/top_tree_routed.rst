@@ -233,3 +233,33 @@ a stage at their gates:
 
 The five centre registers outside their window at each corner were not
 named.
+
+Repair after the tree
+---------------------
+
+The repair stage (``flow/scripts/cts.tcl``, unchanged) ran on the third
+tree from 05:42 to 06:01 UTC. It times on placement parasitics with the
+clock on the M5 estimate, as in run top-spine-centre:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 108 buffers in 71 nets.
+   scan hold buffers: 173
+   [INFO RSZ-0046] Found 161 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   tns max -72243.57
+   wns max -83.07
+   port registers clk slow: 1731, mean 853.7, from 840.7 to 875.4 ps, 0 more than 30 ps from the mean
+   port registers clk fast: 1731, mean 467.6, from 451.2 to 481.3 ps, 0 more than 30 ps from the mean
+
+Of the 210 failing endpoints that the stage lists, 77 are ``rz_`` inputs
+into the south slices (50 into slice 4, the worst ``rz_cover[12]`` at
+-83.07 ps), 69
+are centre registers (grants into them, the worst slice 6's at
+-72.00 ps), 24 the L2 engine's ``l2_req_data`` register and 23 the engine's
+centre register. ``slices_idle`` misses by 73.39 ps: with the per-slice
+stages in the strips, the long leg is now the eight-way AND from those
+stages to ``slices_idle`` in the east column, so the stage moved the
+crossing rather than shortening it. Placing ``slices_idle`` and
+``all_flushed`` with the flush hold at the middle of the spine would halve
+it, and was not tried. 6 pins exceed the slew limit (worst 430.76 ps).
