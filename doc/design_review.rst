@@ -452,7 +452,12 @@ by their record in runs/.
      - A register trunk gives each slice column and the east column a tree
        of its own, each SRAM a leaf buffer of its own, far leaves a copy of
        their branch, and the taps single-load stages up to the latest tree.
+       The tree stage then routes the design globally and balances taps,
+       leaves, SRAMs and slices again on those wires.
      - Run top-port-registers: on its placement every port register within
        20.6 ps of the mean at SS and 15.9 ps at FF, and on the scratch
        placement of run top-clock-trunk 0 of 1,716 outside 30 ps at SS and
-       FF. Not yet covered: sign-off's clocks check on a routed top.
+       FF. Run top-tree-routed: 0 of 1,731 outside 30 ps at SS and FF on
+       global-route wires of the tree's database, and 0 after repair on the
+       route stage's own global route. Not yet
+       covered: sign-off's clocks check on a routed top.

@@ -373,6 +373,15 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 0 (probe, without pin access)
      - not run
      - as top-spine-centre
+   * - top-tree-routed
+     - RTL as top-spine-centre, regions of 56a950b (slice stages in the strips, flush hold at the middle of the spine), tree of f1c58ce (balanced again on global-route wires), slice views as top-spine-centre
+     - place, clock tree, repair, global route with repair on its wires
+     - -6.15 placed (ideal clocks); -83.07 after the tree's repair; -74.11 on global-route parasitics
+     - -72.2 after the tree's repair; -38.6 at the route stage
+     - +40.57 ps at SS, +1.96 ps at FF at the route stage; 84 hold buffers and 355 on scan inputs in all
+     - 0
+     - not run
+     - 137,271 um2 with macros, 55%
 
 Records:
 
@@ -414,3 +423,4 @@ Records:
 - :doc:`slice_default_rule`
 - :doc:`top_spine_centre`
 - :doc:`top_tree_leaves`
+- :doc:`top_tree_routed`

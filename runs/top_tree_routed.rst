@@ -263,3 +263,183 @@ stages to ``slices_idle`` in the east column, so the stage moved the
 crossing rather than shortening it. Placing ``slices_idle`` and
 ``all_flushed`` with the flush hold at the middle of the spine would halve
 it, and was not tried. 6 pins exceed the slew limit (worst 430.76 ps).
+
+Route stage
+-----------
+
+The route stage (``flow/scripts/route.tcl``, unchanged) ran from 06:01 to
+06:29 UTC. Global route left no overflow, with 0.4% more wire than in run
+top-spine-centre, and the region summary found nothing to report:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M4             4030869        552770           13.71%             0 /  0 /  0
+   M6             3284730        443944           13.52%             0 /  0 /  0
+   M7             6602757        907954           13.75%             0 /  0 /  0
+   Total         24854301       3146771           12.66%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1905415 um
+   Guides above M7: 0 on 0 nets
+
+Repair on the global-route wires inserted 97 buffers for slew and resized
+407 cells for setup, and hold repair put 182 buffers on scan inputs and 83
+on other endpoints:
+
+.. code-block:: text
+
+   tns max -38634.83
+   wns max -74.11
+   ss hold: clk 40.57
+   ff setup: clk 152.64
+   ff hold: clk 1.96
+   port registers clk slow: 1731, mean 855.6, from 836.2 to 874.9 ps, 0 more than 30 ps from the mean
+   port registers clk fast: 1731, mean 460.2, from 445.6 to 479.3 ps, 0 more than 30 ps from the mean
+
+.. list-table:: Before and after at the route stage, global-route parasitics
+   :header-rows: 1
+
+   * - figure
+     - top-spine-centre
+     - top-tree-routed
+   * - global route overflow
+     - 0
+     - 0
+   * - wire after global route
+     - 1,897,280 um
+     - 1,905,415 um
+   * - WNS at SS
+     - -81.34 ps
+     - -74.11 ps
+   * - TNS at SS
+     - -45.7 ns
+     - -38.6 ns
+   * - hold at SS and FF
+     - +39.12 ps, -6.43 ps
+     - +40.57 ps, +1.96 ps
+   * - ``clk`` port registers outside 30 ps, SS and FF
+     - 205, 0
+     - 0, 0
+   * - pins over the slew limit
+     - 101
+     - 53 (worst 539.84 ps)
+
+The worst endpoints are the ``rz_`` inputs into the south slices
+(``rz_back[7]`` into slice 4 at -74.11 ps), then the grants into the centre
+registers.
+
+Path classes on global-route parasitics
+---------------------------------------
+
+The classes were read on the route stage's database with global-route
+parasitics (``flow/hsu_top/path_classes.tcl``, in a probe session):
+
+.. code-block:: text
+
+   class                                  slack (ps)  endpoint
+   port to slice pin                          -74.11  g_slice[4].u_slice/rz_back[7]
+   slice pin to port                          -48.77  dc_wr_data[125]
+   slice request pin to spine register        298.37  g_slice[7].u_request.req_banks[3]$_SDFFE_PN0P_/D
+   spine register to SRAM                     -54.01  g_bank[0].u_bank.u_ram/wd_in[55]
+   SRAM to response register                  -54.09  g_slice[3].u_response.rsp_data[53]$_DFF_P_/D
+   response register to slice pin              95.45  g_slice[4].u_slice/st_rsp_data[54]
+   strip register to centre register          307.60  g_slice[0].u_centre_request.in_ready$_SDFF_PN0_/D
+   grant into a centre register               -60.25  g_slice[6].u_centre_request.req_banks[2]$_SDFFE_PN0P_/D
+   from the L2 engine                         690.05  u_command_sync.g_status[1].u_status_sync.stage1$_DFF_P_/D
+   into the L2 engine                         -45.47  u_l2_engine.issue_count[5]$_SDFFE_PP0P_/D
+   from the power sequencer                   652.22  u_command_sync.g_status[2].u_status_sync.stage1$_DFF_P_/D
+   flush hold to slice pin                    -18.57  g_slice[4].u_slice/ctl_flush
+   from the core reset                        -37.20  l2_rsp_ready
+
+.. list-table:: Classes at SS on global-route parasitics, route stage
+   :header-rows: 1
+
+   * - class
+     - top-spine-centre
+     - top-tree-routed
+   * - port to slice pin
+     - -81.34
+     - -74.11
+   * - slice pin to port
+     - -59.67
+     - -48.77
+   * - spine register to SRAM
+     - -68.31
+     - -54.01
+   * - SRAM to response register
+     - +27.48
+     - -54.09
+   * - grant into a centre register
+     - -69.28
+     - -60.25
+   * - into the L2 engine
+     - -61.16
+     - -45.47
+   * - flush hold to slice pin
+     - -77.63 (from the stage's list)
+     - -18.57
+   * - from the core reset
+     - -59.57
+     - -37.20
+
+What limits each class, as far as it was read:
+
+- Port to slice pin: the ``rz_`` inputs from the north edge into the south
+  slices, as before. The tree now puts the slices within 17 ps of the top's
+  registers, so what is left is the path inside the top (the port's wire
+  over the north slice, the crossing cell and the spine repeater) against
+  its share of the budget. It was not read further in this run.
+- Flush hold: the square at the middle took 59 ps off. The path still runs
+  through a chain of seven cells from the register's ``QN`` (722 ps from the
+  clock edge to slice 4's pin), which was not read further. The RTL change
+  (the flush registered beside each slice) was not made, since the flow has
+  not yet been tried to its end on this path.
+- Spine register to SRAM, SRAM to response register and grant into a centre
+  register: in their worst paths the launching clock arrives about 100 ps
+  after the capturing one in the paths' own figures (slice 0's centre
+  register at 847.33 ps against slice 6's at 747.46 ps; slice 7's centre
+  register at 862.98 ps against bank 0's SRAM at 761.08 ps). The tree's
+  report of mean arrivals put nearly all centre registers within 30 ps of
+  their mean and each SRAM within 10 ps of its registers, so the gap is
+  larger than those means suggest. Whether it comes from the 5% derate on
+  an insertion of about 850 ps or from single branches was not worked
+  out.
+- Slice pin to port: slice 0's isolation flop into ``dc_wr_data[125]``,
+  through the isolation enable's buffer tree to the clamps.
+- Into the L2 engine and from the core reset: L2 port paths in the east
+  column, as before.
+
+Hold at SS and FF is met on these parasitics (+40.57 and +1.96 ps). 53
+pins exceed the slew limit (worst 539.84 ps), down from 101, and were not
+read further.
+
+Gate for detailed route
+-----------------------
+
+Global route has no overflow, and the tree is in, but WNS at SS on
+global-route parasitics is -74.11 ps against the -50 ps asked, so the gate
+is not met and the top's detailed route was not started. By the time the
+route stage ended (06:29 UTC) less than 90 minutes were left in any case.
+
+Congestion by region
+--------------------
+
+The region summary of the route stage found no overflow in any region, as
+in run top-spine-centre, so there is no congestion marker to draw and no
+congestion picture was made. A usage map by region from the router's heat
+map was tried in a probe session, but ``gui::dump_heatmap`` stops without
+the GUI (``GUI-0072``).
+
+Not run
+-------
+
+The top's detailed route, the clock report and sign-off's clocks check, and
+the slices-off and BIST runs on this netlist were not run. The repair
+stage's class probe was skipped to save time, and the route stage's probe
+stopped after the classes and windows on a report of its own (the SRAM
+arrivals after bank 1 and the detailed ``rz_`` path were not printed). The
+five centre registers outside their window at the tree stage and the 10
+outside at SS at the route stage were not named. The first two tree
+databases (lead faults) were kept in the build folder only. Moving
+``slices_idle`` and ``all_flushed`` with the flush hold, the ``rz_`` path
+inside the top, the isolation enable's tree and the derate's share of the
+spine's misses are the next steps.

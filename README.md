@@ -27,7 +27,7 @@ clock-pin slew, 35 SE-pin slews and the strip fault, each in
 `runs/index.rst`. The slice RTL is frozen at a3b79aa and the top RTL stands
 at 19c5279 (the function of b132c87, comments since); the slice's flow
 figures come from commits b772bf2 to fd80553 (run slice-default-rule) and
-the top's from runs top-spine-centre and top-tree-leaves.
+the top's from runs top-spine-centre, top-tree-leaves and top-tree-routed.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -115,7 +115,21 @@ Open:
   column (-67.13 ps), the L2 port paths (-61.16 and -59.57 ps), 101 pins
   over the slew limit, and 205 `clk` port registers outside their window on
   global-route parasitics, all of them strip request registers of slices
-  0, 4 (early) and 5 (late). The top's RTL is not frozen.
+  0, 4 (early) and 5 (late). Run top-tree-routed then placed each slice's
+  stages of `slices_idle` and `slices_flushed` in its strip and the flush
+  hold at the middle of the spine, and balanced the tree again on
+  global-route wires of its own database, where every `clk` port register
+  lies within 30 ps of its mean at SS and FF and each slice within 17 ps of
+  the top's boundary registers. After repair on the route stage's
+  global-route wires WNS at SS is -74.11 ps (from -81.34 ps), hold is met
+  at both corners (+1.96 ps at FF) and no port register lies outside its
+  window, so the gate is still not met. Left: the `rz_` inputs into the south slices (-74.11 ps), the grants
+  into the centre registers and the SRAM legs (-60.25 and -54 ps, with
+  about 100 ps between launch and capture clocks in their paths), slice
+  0's isolation enable into `dc_wr_` (-48.77 ps), the L2 port paths
+  (-45.47 and -37.20 ps), the flush hold (-18.57 ps from -77.63 ps), the
+  eight-way AND into `slices_idle` now that its stages sit in the strips,
+  and 53 pins over the slew limit. The top's RTL is not frozen.
 - The functional modes' multicycle on chain inputs rests on scan_en being
   held at 0. The floorplan check's `scan_enable` item traces every scan
   flop's SE and now each slice's `scan_en` pin through buffers to the
