@@ -46,7 +46,7 @@ The first placement (both slice stages in their strips) read +3.13 ps at SS
 with ideal clocks, against -5.93 ps in run top-spine-centre, and every
 stage of ``slices_idle`` and ``slices_flushed`` now stands in its slice's
 strip (``empty_idle[0]`` at (130.1, 226.8) um beside slice 0, where run
-top-spine-centre had it at (358.1, 223.3) um).
+top-spine-centre had it at (365.6, 221.9) um).
 
 Its tree stage took 36 min, 7 of them in the routed balance. Global route
 found what the M5 estimate hid, and the routed steps brought it back:
