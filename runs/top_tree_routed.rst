@@ -397,12 +397,23 @@ What limits each class, as far as it was read:
   register: in their worst paths the launching clock arrives about 100 ps
   after the capturing one in the paths' own figures (slice 0's centre
   register at 847.33 ps against slice 6's at 747.46 ps; slice 7's centre
-  register at 862.98 ps against bank 0's SRAM at 761.08 ps). The tree's
-  report of mean arrivals put nearly all centre registers within 30 ps of
-  their mean and each SRAM within 10 ps of its registers, so the gap is
-  larger than those means suggest. Whether it comes from the 5% derate on
-  an insertion of about 850 ps or from single branches was not worked
-  out.
+  register at 862.98 ps against bank 0's SRAM at 761.08 ps). A probe with
+  the clock expanded on the grant path shows that the two registers take
+  their clock within 6 ps of each other (847.3 and 853.0 ps at SS), and
+  that the gap is the 5% derate: the capture's early clock runs about 10%
+  faster than the launch's late one over the whole 850 ps, and pessimism
+  removal gives back only the 60.81 ps up to ``clk_register_root``. Below
+  that point the two clocks part through about 340 ps of trunk, tap delay
+  stages (three on column 1's tap) and tree, which leaves some 40 ps of
+  derate on every spine path between columns. Keeping the balance stages
+  above the point where the columns part would shrink it, and was not
+  tried.
+
+  .. code-block:: text
+
+     launch  507.14 ^ clk_register_root/Y   846.16 ^ clkbuf_leaf_3_clk_register_tap_net_1/Y
+     capture 1446.32 ^ clk_register_root/Y  1743.62 ^ clkbuf_leaf_22_clk_register_tap_net_2/Y
+             60.81 clock reconvergence pessimism   -60.25 slack (VIOLATED)
 - Slice pin to port: slice 0's isolation flop into ``dc_wr_data[125]``,
   through the isolation enable's buffer tree to the clamps.
 - Into the L2 engine and from the core reset: L2 port paths in the east

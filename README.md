@@ -121,15 +121,17 @@ Open:
   global-route wires of its own database, where every `clk` port register
   lies within 30 ps of its mean at SS and FF and each slice within 17 ps of
   the top's boundary registers. After repair on the route stage's
-  global-route wires WNS at SS is -74.11 ps (from -81.34 ps), hold is met
-  at both corners (+1.96 ps at FF) and no port register lies outside its
-  window, so the gate is still not met. Left: the `rz_` inputs into the south slices (-74.11 ps), the grants
-  into the centre registers and the SRAM legs (-60.25 and -54 ps, with
-  about 100 ps between launch and capture clocks in their paths), slice
-  0's isolation enable into `dc_wr_` (-48.77 ps), the L2 port paths
-  (-45.47 and -37.20 ps), the flush hold (-18.57 ps from -77.63 ps), the
-  eight-way AND into `slices_idle` now that its stages sit in the strips,
-  and 53 pins over the slew limit. The top's RTL is not frozen.
+  global-route wires WNS at SS is -74.11 ps (from -81.34 ps), hold is met at
+  both corners (+1.96 ps at FF) and no port register lies outside its
+  window, so the gate is still not met. Left: the `rz_` inputs into the
+  south slices (-74.11 ps), the grants into the centre registers
+  (-60.25 ps, about 40 ps of it the 5% derate on the 340 ps of tree below
+  the register root where the columns part) and the SRAM legs (-54 ps,
+  not read this way), slice 0's isolation
+  enable into `dc_wr_` (-48.77 ps), the L2 port paths (-45.47 and -37.20
+  ps), the flush hold (-18.57 ps from -77.63 ps), the eight-way AND into
+  `slices_idle` now that its stages sit in the strips, and 53 pins over the
+  slew limit. The top's RTL is not frozen.
 - The functional modes' multicycle on chain inputs rests on scan_en being
   held at 0. The floorplan check's `scan_enable` item traces every scan
   flop's SE and now each slice's `scan_en` pin through buffers to the
