@@ -6,8 +6,8 @@ which put each slice's stages of ``slices_idle`` and ``slices_flushed``
 (``u_flush_control.empty_idle[k]`` and ``empty_flushed[k]``) in slice k's
 strip, and builds the new tree on it, first in the form that 5c8365f
 corrected. A second placement adds the flush hold's square of 56a950b, and
-carries the trees of 5c8365f and f1c58ce through repair and the route
-stage. Synthesis, floorplan, grid and scan are
+takes the tree of 5c8365f (stopped before repair) and then that of
+f1c58ce, which went on through repair and the route stage. Synthesis, floorplan, grid and scan are
 those of run top-spine-centre (copied from its build folder, since the RTL
 has changed only in comments since b132c87). The slice views are the same
 as in runs top-spine-centre and top-tree-leaves: the placed views in
