@@ -1,11 +1,11 @@
 # PLACEMENT REGIONS
 # Each bank's arbiter, request multiplexer and read-owner register go beside
 # its SRAM pair, each slice's strip request register, isolation and control
-# flops, clamps and its stage of slices_idle beside its pin edge, every
-# requester's centre request register, grant replica and response register
-# at the spine's centre, and the L2 engine itself beside its pins. Left
-# free, the placer gathers the crossbar in the middle of the spine, between
-# SRAMs that block M1 to M4.
+# flops, clamps and its stages of slices_idle and slices_flushed beside its
+# pin edge, every requester's centre request register, grant replica and
+# response register at the spine's centre, and the L2 engine itself beside
+# its pins. Left free, the placer gathers the crossbar in the middle of the
+# spine, between SRAMs that block M1 to M4.
 # The regions are sized for their cells, clear of the macros and their halos.
 #
 # The global placer cannot place a group itself: it charges each region with
@@ -28,11 +28,14 @@ proc owner_of {inst} {
     return centre
   }
   if {[regexp {^g_slice\[(\d+)\]\.} $name -> slice]
-    || [regexp {^u_flush_control\.empty_idle\[(\d+)\]} $name -> slice]} {
+    || [regexp {^u_flush_control\.empty_(?:idle|flushed)\[(\d+)\]} $name -> slice]} {
     return slice$slice
   }
   if {[regexp {^u_l2_engine\.} $name]} {
     return l2
+  }
+  if {[regexp {^u_flush_control\.(ctl_flush|age)} $name]} {
+    return flush
   }
   return ""
 }
@@ -108,7 +111,7 @@ foreach inst [$block getInsts] {
   if {$owner eq "" && [dict exists $label [$inst getName]]} {
     set owner [dict get $label [$inst getName]]
   }
-  if {![regexp {^(bank\d+|slice\d+|centre|l2)$} $owner]} {
+  if {![regexp {^(bank\d+|slice\d+|centre|l2|flush)$} $owner]} {
     continue
   }
   dict lappend members $owner $inst
@@ -234,6 +237,21 @@ if {[dict exists $members centre]} {
   set height [expr {ceil([dict get $member_area centre] / $region_density / ($right - $left) / $row_height) * $row_height}]
   set bottom [row_edge [expr {($left + $right) / 2}] [expr {$middle_y - $height / 2}] above]
   dict set boxes centre [list $left $bottom $right [expr {$bottom + $height}]]
+}
+
+# The flush hold drives the ctl_flush pin of every slice, so its register
+# and settle count sit in a small square in the spine at the middle of the
+# slice columns, in the first rows at or above its centre line. Beside the
+# flush control in the east column the register reached the pins of slices
+# 4 and 0 across the die and missed by 77.63 ps (run top-spine-centre),
+# while its path east to the sequencer has a whole cycle.
+if {[dict exists $members flush] && [dict exists $boxes centre]} {
+  lassign [dict get $boxes centre] x1 y1 x2 y2
+  set side [expr {max(sqrt([dict get $member_area flush] / $region_density), 4.0)}]
+  set middle_x [expr {($x1 + $x2) / 2}]
+  set height [expr {ceil($side / $row_height) * $row_height}]
+  set bottom [row_edge $middle_x [expr {($y1 + $y2 - $height) / 2}] above]
+  dict set boxes flush [list [expr {$middle_x - $side / 2}] $bottom [expr {$middle_x + $side / 2}] [expr {$bottom + $height}]]
 }
 
 # The L2 engine itself stays square against the east edge, centred on its
