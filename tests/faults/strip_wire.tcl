@@ -6,14 +6,28 @@ set text [read $input]
 close $input
 regexp {UNITS DISTANCE MICRONS ([0-9]+)} $text -> dbu
 
-# The first two pins on M5 give a gap to put the wire in.
-set pins [regexp -all -inline {LAYER M5 \( (-?[0-9]+) -?[0-9]+ \) \( (-?[0-9]+) -?[0-9]+ \) \+ PLACED \( (-?[0-9]+) (-?[0-9]+) \)} $text]
+# Two neighbouring M5 pins at least three tracks apart give a gap, and the
+# wire goes on the track next to the first of them.
+set pins [regexp -all -inline {LAYER M5 \( (-?[0-9]+) -?[0-9]+ \) \( (-?[0-9]+) -?[0-9]+ \)\s+\+ (?:PLACED|FIXED) \( (-?[0-9]+) (-?[0-9]+) \)} $text]
 if {[llength $pins] < 10} {
   error "fewer than two M5 pins found in $source_dir/final.def"
 }
-lassign [lrange $pins 1 4] x0 x1 first_x first_y
-set second_x [lindex $pins 7]
-set x [expr {($first_x + $second_x) / 2}]
+set centres {}
+foreach {all low high x y} $pins {
+  lappend centres $x
+  set first_y $y
+}
+set centres [lsort -integer -unique $centres]
+set x ""
+foreach left [lrange $centres 0 end-1] right [lrange $centres 1 end] {
+  if {$right - $left >= 144} {
+    set x [expr {$left + 48}]
+    break
+  }
+}
+if {$x eq ""} {
+  error "no gap of three tracks between M5 pins in $source_dir/final.def"
+}
 set y0 [expr {$first_y + $dbu / 10}]
 set y1 [expr {$first_y + $dbu / 2}]
 
