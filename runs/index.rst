@@ -328,6 +328,15 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 0
      - 0 (route 31 min 44 s at 12 threads, ECO route 38 min 59 s); sign-off drc and lvs pass on the GDS of fd80553
      - 8,834 um2, 62.4% after the ECO (sign-off)
+   * - slice-register-balance
+     - the slice from its tree: ICGx8DC leaf gates, every register balanced to the median at SS, SLVT in repair, pin strip blocked track by track (b66b9ae to 0d5b543), ECO with SLVT enable gates and shared hold cells made buffers (3834340)
+     - tree, repair, global route, detailed route, ECO, GDS, final views, whole sign-off run
+     - -2.47 at global route before hold repair, -54.39 after it; sign-off after the ECO -2.51
+     - -3.849 at global route; sign-off 3 endpoints, -0.004 in all
+     - sign-off +1.69 FF, +6.28 SS
+     - 0
+     - 0 (route 38 min 29 s of passes at 10 threads, ECO route 37 min 16 s); sign-off drc and lvs pass
+     - 8,902 um2, 62.9% after the ECO (sign-off)
    * - top-slice-m6
      - as top-region-spread, flow of 8b5fbf0 (slice M6 obstruction moved to the top)
      - place, global route estimate

@@ -232,3 +232,102 @@ wire of the slice's own on M5 in the pin strip off the pins:
 Own checks on the final database: SLVT 2.90% of cells (1,627 of 56,164;
 ``scripts/slvt_share.tcl``), port registers within 19.0 ps of their mean at
 SS and 13.0 ps at FF (``scripts/clock_report.tcl``).
+
+Sign-off
+--------
+
+The whole run (``make signoff-slice``, that is ``signoff run
+signoff/hsu_slice.toml --record``, modes ``func`` and ``shift``) on this
+database, its GDS and its final views ended in SIGNOFF FAIL with 24 checks
+passed. ``runs/signoff.csv`` holds its figures. Excerpts:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 551 s
+   PASS  drc          3 of 3 items passed, 1274 s
+   PASS  routing      6 of 6 items passed, 1372 s
+   PASS  gatesim      24 of 24 items passed, 1832 s
+   PASS  ir           2 of 2 items passed, 1959 s
+   FAIL  electrical   12 of 15 items passed, 425 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[3]
+   FAIL  slack        35 of 38 items passed, 439 s
+           fail setup/func/SS: -0.002505 ns (at least 0), dc_rsp_data[52] to u_queue.rsp_data[52]$_DFF_P_/D; 3 of 23413 endpoints miss, by 0.004098 ns in all
+   OPEN  clocks       8 of 10 items passed, 2673 s
+           fail slew/func/TT: 73.361 ps (at most 60), scan_lockup_112/CLK; 46 of 11794 pins over
+   OPEN  faults       3 of 4 items passed, 206 s
+           error strip_wire: the fault's build failed ... "fewer than two M5 pins found in $source_dir/final.def"
+   SIGNOFF FAIL hsu_slice (not signed off): 24 passed; failed: slack, electrical; open: clocks, faults
+
+The remaining items of ``slack`` and ``electrical`` were pending rows for
+hold and ``SE``-pin slew under which nothing fails any more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - slice-default-rule (89ea4a0)
+     - slice-register-balance (3834340)
+   * - setup WNS at SS / TT / FF, func
+     - -27.46 / +92.55 / +144.01 ps
+     - -2.51 / +91.16 / +130.29 ps
+   * - setup endpoints missing at SS, total
+     - 127, 749.5 ps
+     - 3, 4.1 ps
+   * - hold WNS at FF / SS, func
+     - -2.69 / +28.06 ps
+     - +1.69 / +6.28 ps
+   * - hold WNS at FF, shift
+     - -2.87 ps
+     - +3.94 ps
+   * - clock latency, skew, port-register skew
+     - 380.4, 104.5, 36.2 ps
+     - 414.7, 61.1, 20.5 ps
+   * - clock-pin slew at TT
+     - 79.0 ps, 35 pins over 60 ps
+     - 73.4 ps, 46 pins over 60 ps
+   * - ``SE`` pins over 320 ps at SS
+     - 35
+     - 0
+   * - power in the workload window, clock network, leakage
+     - 11.86, 5.58 mW, not recorded
+     - 12.58, 6.05, 0.46 mW
+   * - static IR drop at the workload's power
+     - 0.79% (5.00 mV)
+     - 1.03% (6.47 mV), limit 1.2%
+   * - placed cells, utilization, wire
+     - 55,670, 62.4%, not recorded
+     - 56,164, 62.9%, 393,744 um
+
+The worst setup path is an input. ``dc_rsp_data[52]`` passes a
+``HB4xp67`` hold cell (92 ps) and its ``BUFx2`` input buffer, which drives
+16 fF in 85 ps, into ``u_queue.rsp_data[52]``. The hold cell comes from the
+hold repair ahead of the route, which takes ``HB3xp67`` and ``HB4xp67`` for
+misses of a few picoseconds. The 46 clock pins over 60 ps at TT, lock-up latches
+among them, were not traced to their drivers. ``scan_in[3]`` drives its
+chain's first ``SI`` pin directly: the chains are stitched on the built
+tree, after the input buffers, and in this run that input met hold without
+a scan hold buffer, which had stood between in the earlier runs.
+
+The strip fault had never been built: its script looked for pins placed
+``PLACED`` where the DEF has them ``FIXED``, and took the second pin's x
+from the wrong field, which put the wire on a pin's own track. It now
+plants a wire on the track next to a pin with a free track beyond it, and
+``signoff run --only faults`` on the same database catches it (4 of 5
+items, the fifth being the stale pending row, now removed).
+
+Own checks on the final database: idle standard-cell power 10.41% of full
+load (``scripts/idle_power.sh``: 1.297 mW idle, 12.457 mW in the workload,
+limit 15%); SLVT 2.90%; port registers within 19.0 ps (SS) and 13.0 ps (FF)
+of their mean. ``make handoff-slice`` gathered the GDS, LEF, Liberty and
+latency files at SS, TT and FF, netlist, SPEF, SDC by mode, the sign-off
+setup and hold reports by mode at SS and FF and the IR-drop results.
+
+Not done
+--------
+
+The hold repair of the tree and route stages still takes ``HB3xp67`` and
+``HB4xp67``; the smaller cells rerun the slice from its tree. The ECO
+buffers output ports only, so an input port that meets logic after
+stitching (``scan_in[3]``) has no buffer. The 46 clock pins over the slew
+limit were not read. The top still uses the slice's global-route views;
+the final views of this run are valid and in the build folder.
