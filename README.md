@@ -19,28 +19,29 @@ the middle of the spine, and the east column.
 
 ## Targets
 
-Nothing is signed off. The slice has a GDS and a whole `signoff` run on the
-ECO of run slice-default-rule (commit 89ea4a0, its GDS and the drc, lvs and
-faults checks again on fd80553), which failed on setup at SS, hold at FF,
-clock-pin slew, 35 SE-pin slews and the strip fault, each in
-`signoff/pending`; the top has neither. Figures come from the runs named in
-`runs/index.rst`. The slice RTL is frozen at a3b79aa and the top RTL stands
-at 19c5279 (the function of b132c87, comments since); the slice's flow
-figures come from commits b772bf2 to fd80553 (run slice-default-rule) and
-the top's from runs top-spine-centre, top-tree-leaves and top-tree-routed.
+Nothing is signed off. The slice has a GDS, valid final views and a whole
+`signoff` run on the ECO of run slice-register-balance (flow of 3834340,
+records and pending rows at e2dd7a8), which failed on setup at SS by
+2.51 ps on 3 endpoints, 46 clock pins over the slew limit at TT and one
+scan input without a port buffer, each in `signoff/pending`; the top has
+neither. Figures come from the runs named in `runs/index.rst`. The slice
+RTL is frozen at a3b79aa and the top RTL stands at 19c5279 (the function
+of b132c87, comments since); the slice's flow figures come from commits
+666c344 to 3834340 (run slice-register-balance) and the top's from runs
+top-spine-centre, top-tree-leaves and top-tree-routed.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| slice setup at SS | met (0 ps, 5% OCV) | sign-off -27.46 ps at SS, 127 endpoints (TT +92.55, FF +144.01 ps) | slice-default-rule, sign-off on 89ea4a0 | open |
-| slice hold at SS and FF | met | sign-off -2.69 ps at FF on 2 endpoints, +28.06 ps at SS | slice-default-rule, sign-off on 89ea4a0 | open |
-| slice port registers near their mean | sign-off's clocks check | passes; port-register skew 36.2 ps; own report within 22.1 ps at SS and 18.7 ps at FF | slice-default-rule, sign-off on 89ea4a0 | met |
-| slice clock-pin slew at TT | at most 60 ps (sign-off's clocks check) | 79.0 ps on 35 of 11,705 pins (112.9 ps on 5,268 before the strong leaf gates) | slice-default-rule, sign-off on 89ea4a0 | open |
-| slice global route | no overflow | 0 | slice-default-rule | met |
-| slice detailed route, DRC and LVS | no marker | router 0 after 7 passes in 31 min 44 s at 12 threads; sign-off routing, drc and lvs pass | slice-default-rule, sign-off on 89ea4a0 and fd80553 | met |
-| slice static IR drop | at most 1.2% | 0.79% (5.00 mV) at the workload's power, 11.86 mW | slice-default-rule, sign-off on 89ea4a0 | met |
-| slice idle standard-cell power | at most 15% of full load | 9.54% (1.125 of 11.790 mW) | `scripts/idle_power.sh` on the ECO of 89ea4a0 | met |
-| slice SLVT share | at most 28% | 0.00% | `scripts/slvt_share.tcl` on the ECO of 89ea4a0 | met |
-| slice die area | at most 15,561 um2 (locked goal) | 124.74 um square, 15,560 um2 (sign-off goals check) | slice-default-rule | met |
+| slice setup at SS | met (0 ps, 5% OCV) | sign-off -2.51 ps at SS, 3 endpoints, 4.1 ps in all (TT +91.16, FF +130.29 ps) | slice-register-balance, sign-off on 3834340 | open |
+| slice hold at SS and FF | met | sign-off +1.69 ps at FF, +6.28 ps at SS (shift +3.94 ps at FF) | slice-register-balance, sign-off on 3834340 | met |
+| slice port registers near their mean | sign-off's clocks check | passes; port-register skew 20.5 ps; own report within 19.0 ps at SS and 13.0 ps at FF | slice-register-balance, sign-off on 3834340 | met |
+| slice clock-pin slew at TT | at most 60 ps (sign-off's clocks check) | 73.4 ps on 46 of 11,794 pins | slice-register-balance, sign-off on 3834340 | open |
+| slice global route | no overflow | 0 | slice-register-balance | met |
+| slice detailed route, DRC and LVS | no marker | router 0 after 7 passes (38 min 29 s of passes at 10 threads); sign-off routing, drc and lvs pass | slice-register-balance, sign-off on 3834340 | met |
+| slice static IR drop | at most 1.2% | 1.03% (6.47 mV) at the workload's power, 12.58 mW | slice-register-balance, sign-off on 3834340 | met |
+| slice idle standard-cell power | at most 15% of full load | 10.41% (1.297 of 12.457 mW) | `scripts/idle_power.sh` on the ECO of 3834340 | met |
+| slice SLVT share | at most 28% | 2.90% (1,627 of 56,164 cells) | `scripts/slvt_share.tcl` on the ECO of 3834340 | met |
+| slice die area | at most 15,561 um2 (locked goal) | 124.74 um square, 15,560 um2 (sign-off goals check) | slice-register-balance | met |
 | top cells | at most 1.5 x 32,000 (size_ratio) | 36,617 placed on the 124 um slice, 1.14 x | top-124 | within the ratio |
 
 ## Closed and open
@@ -65,24 +66,22 @@ with bench, coverage and mutants rerun on b132c87.
 
 Open:
 
-- The slice's first full pass (issue: slice routed to GDS and signed off).
-  The tree builder's double-spacing rule on the slice's 542 clock nets was
-  what held the detailed route back (DR-33): without it the route reaches 0
-  markers in 31 min 44 s at 12 threads (run slice-default-rule). The ECO
-  stage times the routed slice on extracted wires read back as SPEF,
-  writes its database before extraction drops the router's patches, gives
-  leaf clock gates `ICGx8DC`, buffers every output port, pads hold and
-  routes all nets again; make builds it to GDS. The whole `signoff` run on
-  it passes 22 checks (routing, drc and lvs among them on the GDS of
-  fd80553) and fails on setup at SS (-27.46 ps), hold at FF (-2.69 ps),
-  clock-pin slew at TT (79.0 ps on 35 pins), 35 SE pins over 320 ps and
-  the strip fault, each in `signoff/pending`. The routed slice has 4 M5
-  wire points in the pin strip off the pins, which the routed views' strip
-  check refuses, so the final views in the build folder are not valid and
-  the top still uses the global-route views. Next: the tree stage builds
-  the strong leaf gates itself, an M5 blockage in the strip, and the
-  ECO's hold padding with a finer setup-room rule; then the slice's
-  closure and `make handoff`.
+- The slice's closure (issues: slice routed to GDS and signed off, and
+  closure). The slice builds by make to GDS and final views, and its whole
+  `signoff` run on the ECO of run slice-register-balance passes 24 checks,
+  hold at every corner, drc, lvs and the strip fault among them. The tree
+  stage now balances every register against the median arrival at SS
+  (clock skew 61.1 ps at sign-off, from 104.5 ps), repair may take SLVT
+  (2.90% of cells), the pin strip is blocked track by track for the route,
+  and the ECO gives late clock-gate enables the SLVT gate and turns shared
+  hold cells into buffers. Setup at SS misses by 2.51 ps on 3 input paths,
+  each behind an `HB4xp67` hold cell from the repair stages, 46 clock pins
+  (lock-up latches among them) exceed 60 ps at TT, and `scan_in[3]` reaches
+  its chain's first flop without a port buffer. Next: hold repair with
+  `HB1xp67` and `HB2xp67` only, which reruns the slice from its tree; an
+  input-port buffer in the ECO; the slew pins read by driver. `make
+  handoff-slice` gathers the slice's views and its sign-off reports. The
+  top still uses the slice's global-route views.
 - The top's placement and global route (issue: top through global route).
   Port cells are fixed under their M7 tracks (DR-30, run top-port-cells),
   each bank's logic sits over its logic column, groups are spread by rank
@@ -227,6 +226,10 @@ the slices-off, store BIST, control-output and test-mode runs, the scan shift th
 every chain (`make check-scan-slice` in Icarus, `check-scan-top` in
 Verilator), flat timing across
 both levels (`make check-flat-timing`), and the SLVT, clock, idle-power and
-combined-IR figures (`make check-metrics`). `make handoff` gathers each
-level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and the top's
-UPF. `make model` runs the protocol models.
+combined-IR figures (`make check-metrics`). `make handoff` (or
+`handoff-slice` and `handoff-top` alone) gathers each level's GDS, LEF,
+Liberty at SS, TT and FF, the slice's latency files, netlist, SPEF, SDC by
+mode, the top's UPF, the level's last sign-off setup and hold reports by
+mode at SS and FF and its IR-drop results, with a manifest naming the
+commit; a level without a sign-off run is not handed off. `make model` runs
+the protocol models.
