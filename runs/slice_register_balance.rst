@@ -322,6 +322,13 @@ of their mean. ``make handoff-slice`` gathered the GDS, LEF, Liberty and
 latency files at SS, TT and FF, netlist, SPEF, SDC by mode, the sign-off
 setup and hold reports by mode at SS and FF and the IR-drop results.
 
+The final netlist holds 365 hold cells: 354 ``HB4xp67`` named by the
+repair stages' hold repair (``hold12972`` onwards, on the ``rz_`` inputs
+among others), and the ECO's 9 ``HB1xp67``, 1 ``HB2xp67`` and 1
+``HB3xp67``. The tree's and route's repair logs report 42 and 57 hold
+buffers inserted and 20 and 12 scan-input buffers, which do not account for
+all of the 354; where the rest were inserted was not traced.
+
 Not done
 --------
 
