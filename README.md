@@ -62,7 +62,11 @@ crossbar grant replicas (DR-29), the L2 engine's second registers (DR-31)
 and clamps closed by `rst_n` (DR-32), with bench, coverage and mutants rerun
 on them; the crossbar's centre stage, with the sequencer's slice controls
 and each strip's reset registered beside the slice (run top-spine-centre),
-with bench, coverage and mutants rerun on b132c87.
+with bench, coverage and mutants rerun on b132c87; the slice's first full
+pass, built by make to GDS and valid final views with a whole `signoff`
+run recorded and its hand-off (run slice-register-balance); the top's
+`clk` port registers within 30 ps of their mean on global-route wires
+(DR-34, run top-tree-routed).
 
 Open:
 
