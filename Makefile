@@ -145,7 +145,7 @@ $(SLICE_BUILD)/detail_route.odb: $(SLICE_BUILD)/route.odb $(SLICE_BUILD)/detail_
 # The ECO stage repairs what extracted parasitics show on the routed
 # database, routes the changed nets again and fills.
 $(SLICE_BUILD)/final.stamp: FORCE
-	$(call stamp,$(SLICE_SETTINGS) flow/scripts/flavours.tcl flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/route_layers.tcl flow/scripts/clock_balance.tcl constraints/hsu_slice_func.sdc constraints/hsu_slice_budgets.sdc)
+	$(call stamp,$(SLICE_SETTINGS) flow/scripts/flavours.tcl flow/scripts/eco.tcl flow/scripts/eco_fixes.tcl flow/scripts/gate_clones.tcl flow/scripts/extract.tcl flow/scripts/route_layers.tcl flow/scripts/clock_balance.tcl constraints/hsu_slice_func.sdc constraints/hsu_slice_budgets.sdc)
 
 $(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/detail_route.odb $(SLICE_BUILD)/final.stamp
 	$(call SLICE_STAGE,eco,eco)
@@ -377,7 +377,7 @@ $(TOP_BUILD)/detail_route.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/detail_route.
 
 $(TOP_BUILD)/final.stamp: FORCE
 	$(call slice_views_present,$(SLICE_TREE_FILES))
-	$(call stamp,$(TOP_SETTINGS) flow/scripts/flavours.tcl flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/route_layers.tcl flow/scripts/clock_balance.tcl $(TOP_SDC) $(SLICE_TREE_FILES))
+	$(call stamp,$(TOP_SETTINGS) flow/scripts/flavours.tcl flow/scripts/eco.tcl flow/scripts/eco_fixes.tcl flow/scripts/gate_clones.tcl flow/scripts/extract.tcl flow/scripts/route_layers.tcl flow/scripts/clock_balance.tcl $(TOP_SDC) $(SLICE_TREE_FILES))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/detail_route.odb $(TOP_BUILD)/final.stamp
 	$(call TOP_TREE_STAGE,eco,flow/scripts/eco.tcl)

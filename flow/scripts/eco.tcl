@@ -249,6 +249,19 @@ foreach inst [$block getInsts] {
 }
 puts "leaf clock gates made $fast_gate_master for their enable's setup: $fast_gates"
 
+source [file join $flow_dir gate_clones.tcl]
+source [file join $flow_dir eco_fixes.tcl]
+# Sign-off limits clock-pin slew to 60 ps at TT, and the ECO times SS and
+# FF only: a leaf whose slowest clock pin exceeds the proxy at SS takes the
+# next drive up, or a leaf gate is split in two. On the slice's repair-stage
+# database the clock pins that pass 50 ps at TT took 1.23 to 1.31 times their
+# TT slew at SS (one session a corner, placement parasitics), so 70 ps at SS
+# stands for 57 ps at TT or less.
+set clock_slew_proxy 70
+set clock_buffer_steps {BUFx2 BUFx4 BUFx3 BUFx4 BUFx4 BUFx6f BUFx4f BUFx6f BUFx6f BUFx8 BUFx8 BUFx12f
+  BUFx10 BUFx12f BUFx12 BUFx16f BUFx12f BUFx16f}
+fix_clock_slew $clock_slew_proxy $clock_buffer_steps
+
 # SHARED HOLD CELLS
 # Hold repair before the route puts its weak hold cells on nets with several
 # loads as well: an HB4xp67 into four pins took 188 ps at SS on u_queue's slot
@@ -302,10 +315,17 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "output ports buffered: $port_buffers"
+buffer_input_ports $port_buffer_cell
 # The nets are routed again after repair, and scan_en's net came back with 35
 # gate SE pins over the 320 ps limit at SS, so repair keeps a margin.
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0 -max_iterations $route_repair_iterations -verbose
+# Hold cells on paths that still miss setup are made smaller where hold keeps
+# 3 ps above the padding margin below, for the change of the wires in the
+# route after the ECO.
+set eco_hold_margin 8
+set trimmed [trim_setup_paths $setup_margin $eco_hold_margin 3]
+verify_trims $trimmed $trim_originals $eco_hold_margin
 # Hold cells by their rising delay at FF and their falling delay at SS, late
 # derate included, into a small load (ps). An endpoint takes a cell only
 # where its setup slack at SS covers the slow delay and the setup margin.
