@@ -2,16 +2,16 @@ name,figure,value
 hsu_slice,bench_samples_per_clock,128
 hsu_slice,bench_workload_end_ns,1923.5
 hsu_slice,bench_workload_start_ns,772.5
-hsu_slice,cell_area_um2,8901.95
+hsu_slice,cell_area_um2,8904.31
 hsu_slice,core_area_um2,14240.9
 hsu_slice,die_area_um2,15560.1
 hsu_slice,excepted_endpoints,8
 hsu_slice,exceptions,4
-hsu_slice,hold_slack_ns,0.00169
+hsu_slice,hold_slack_ns,0.001485
 hsu_slice,max_delays_ns,11
 hsu_slice,period_ns,1
-hsu_slice,power_mw,12.5787
-hsu_slice,setup_slack_ns,-0.002505
+hsu_slice,power_mw,12.5987
+hsu_slice,setup_slack_ns,0.000452
 hsu_slice,synth_cells,54158
-hsu_slice,timed_endpoints,47416
-hsu_slice,wire_length_um,393744
+hsu_slice,timed_endpoints,47422
+hsu_slice,wire_length_um,393923
