@@ -19,29 +19,28 @@ the middle of the spine, and the east column.
 
 ## Targets
 
-Nothing is signed off. The slice has a GDS, valid final views and a whole
-`signoff` run on the ECO of run slice-register-balance (flow of 3834340,
-records and pending rows at e2dd7a8), which failed on setup at SS by
-2.51 ps on 3 endpoints, 46 clock pins over the slew limit at TT and one
-scan input without a port buffer, each in `signoff/pending`; the top has
-neither. Figures come from the runs named in `runs/index.rst`. The slice
-RTL is frozen at a3b79aa and the top RTL stands at 19c5279 (the function
-of b132c87, comments since); the slice's flow figures come from commits
-666c344 to 3834340 (run slice-register-balance) and the top's from runs
-top-spine-centre, top-tree-leaves and top-tree-routed.
+The slice is signed off: `signoff run` on the slice built by make from
+8eb7061 (run slice-eco-trims, records at 7e805ea and after) ends in
+SIGNOFF PASS with 28 checks. The top is not signed off: it is routed in
+detail on the route-stage views of that slice (run top-flush-centre), and
+its gate for detailed route (WNS at SS at least -50 ps on global-route
+parasitics) was missed three times, last at -66.65 ps. Figures come from
+the runs named in `runs/index.rst`. The slice RTL is frozen at a3b79aa and
+the top RTL stands at 19c5279 (the function of b132c87, comments since).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| slice setup at SS | met (0 ps, 5% OCV) | sign-off -2.51 ps at SS, 3 endpoints, 4.1 ps in all (TT +91.16, FF +130.29 ps) | slice-register-balance, sign-off on 3834340 | open |
-| slice hold at SS and FF | met | sign-off +1.69 ps at FF, +6.28 ps at SS (shift +3.94 ps at FF) | slice-register-balance, sign-off on 3834340 | met |
-| slice port registers near their mean | sign-off's clocks check | passes; port-register skew 20.5 ps; own report within 19.0 ps at SS and 13.0 ps at FF | slice-register-balance, sign-off on 3834340 | met |
-| slice clock-pin slew at TT | at most 60 ps (sign-off's clocks check) | 73.4 ps on 46 of 11,794 pins | slice-register-balance, sign-off on 3834340 | open |
-| slice global route | no overflow | 0 | slice-register-balance | met |
-| slice detailed route, DRC and LVS | no marker | router 0 after 7 passes (38 min 29 s of passes at 10 threads); sign-off routing, drc and lvs pass | slice-register-balance, sign-off on 3834340 | met |
-| slice static IR drop | at most 1.2% | 1.03% (6.47 mV) at the workload's power, 12.58 mW | slice-register-balance, sign-off on 3834340 | met |
-| slice idle standard-cell power | at most 15% of full load | 10.41% (1.297 of 12.457 mW) | `scripts/idle_power.sh` on the ECO of 3834340 | met |
-| slice SLVT share | at most 28% | 2.90% (1,627 of 56,164 cells) | `scripts/slvt_share.tcl` on the ECO of 3834340 | met |
-| slice die area | at most 15,561 um2 (locked goal) | 124.74 um square, 15,560 um2 (sign-off goals check) | slice-register-balance | met |
+| slice setup at SS | met (0 ps, 5% OCV) | sign-off +0.45 ps at SS (TT +88.02, FF +130.18 ps) | slice-eco-trims, sign-off on 8eb7061 | met |
+| slice hold at SS and FF | met | sign-off +1.49 ps at FF, +25.20 ps at SS (shift +2.23 ps at FF) | slice-eco-trims, sign-off on 8eb7061 | met |
+| slice port registers near their mean | sign-off's clocks check | passes; port-register skew 20.8 ps at SS | slice-eco-trims, sign-off on 8eb7061 | met |
+| slice clock-pin slew at TT | at most 60 ps (sign-off's clocks check) | 57.5 ps, none of 11,794 pins over | slice-eco-trims, sign-off on 8eb7061 | met |
+| slice global route | no overflow | 0 | slice-eco-trims (as slice-register-balance) | met |
+| slice detailed route, DRC and LVS | no marker | router 0 after the ECO's 5 passes; sign-off routing, drc and lvs pass | slice-eco-trims, sign-off on 8eb7061 | met |
+| slice static IR drop | at most 1.2% | 1.02% (6.46 mV) on VDD, 0.83% on VSS, at 12.6 mW | slice-eco-trims, sign-off on 8eb7061 | met |
+| slice idle standard-cell power | at most 15% of full load | 10.39% (1.297 of 12.480 mW) | `scripts/idle_power.sh` on the ECO of 8eb7061 | met |
+| slice SLVT share | at most 28% | 2.90% (1,627 of 56,169 cells) | `scripts/slvt_share.tcl` on the ECO of 8eb7061 | met |
+| slice die area | at most 15,561 um2 (locked goal) | 124.74 um square, 15,560 um2 (sign-off goals check) | slice-eco-trims | met |
+| top gate for detailed route | WNS at SS at least -50 ps on global-route parasitics, no overflow | -66.65 ps, TNS -13.0 ns, no overflow | top-flush-centre | open after three attempts |
 | top cells | at most 1.5 x 32,000 (size_ratio) | 36,617 placed on the 124 um slice, 1.14 x | top-124 | within the ratio |
 
 ## Closed and open
@@ -66,75 +65,41 @@ with bench, coverage and mutants rerun on b132c87; the slice's first full
 pass, built by make to GDS and valid final views with a whole `signoff`
 run recorded and its hand-off (run slice-register-balance); the top's
 `clk` port registers within 30 ps of their mean on global-route wires
-(DR-34, run top-tree-routed).
+(DR-34, run top-tree-routed); the slice signed off, SIGNOFF PASS on the
+ECO of 8eb7061 with its hand-off (run slice-eco-trims).
 
 Open:
 
-- The slice's closure (issues: slice routed to GDS and signed off, and
-  closure). The slice builds by make to GDS and final views, and its whole
-  `signoff` run on the ECO of run slice-register-balance passes 24 checks,
-  hold at every corner, drc, lvs and the strip fault among them. The tree
-  stage now balances every register against the median arrival at SS
-  (clock skew 61.1 ps at sign-off, from 104.5 ps), repair may take SLVT
-  (2.90% of cells), the pin strip is blocked track by track for the route,
-  and the ECO gives late clock-gate enables the SLVT gate and turns shared
-  hold cells into buffers. Setup at SS misses by 2.51 ps on 3 input paths,
-  each behind an `HB4xp67` hold cell from the repair stages, 46 clock pins
-  (lock-up latches among them) exceed 60 ps at TT, and `scan_in[3]` reaches
-  its chain's first flop without a port buffer. Next: hold repair with
-  `HB1xp67` and `HB2xp67` only, which reruns the slice from its tree; an
-  input-port buffer in the ECO; the slew pins read by driver. `make
-  handoff-slice` gathers the slice's views and its sign-off reports. The
-  top still uses the slice's global-route views.
-- The top's placement and global route (issue: top through global route).
-  Port cells are fixed under their M7 tracks (DR-30, run top-port-cells),
-  each bank's logic sits over its logic column, groups are spread by rank
-  and the spine is counted without grants, 101.79 um (run
-  top-region-spread). The top reads the slice's abstract without its M6
-  obstruction and blocks M6 over the slices itself, since the router kept
-  only 4 of 9 M7 tracks per gcell over a macro that obstructs M6 (run
-  top-slice-m6). The asynchronous inputs now count from their clock's
-  ideal edge, chain inputs have the shift period of setup in the
-  functional modes, and the tree legalizes the builder's buffers before it
-  splits branches (run top-port-timing). Every requester's arbitrated
-  request register, grant replica and response register now form a stage
-  at the spine's centre behind a strip register beside each slice, and the
-  sequencer's clock enable and slice reset and each strip's reset are
-  registered beside the slice (run top-spine-centre). On that RTL the
-  placement reads -5.93 ps at SS with ideal clocks, the tree's repair
-  -88.10 ps on `clk` (from -248.22 ps), worst on the `rz_` inputs into the
-  south slices and on `l2_req_ready`, with the spine's worst at -71.88 ps,
-  hold is met (+37.59 ps at SS, +6.46 ps at FF, 12 buffers and 180 on scan
-  inputs), 10 `clk` port registers lie more than 30 ps from their mean at
-  SS, and global route has no overflow (1,897,280 um). After repair on the
-  global-route wires WNS at SS is -81.34 ps and hold at FF -6.43 ps, so
-  the gate for the top's detailed route (no overflow, WNS at SS at least
-  -50 ps on global-route parasitics with the tree) is not met. What is
-  left: the `rz_` inputs into the south slices and slice 5's
-  `dc_wr_` outputs (-81.34 and -59.67 ps), `ctl_flush` from the east column
-  into slices 4 and 0 (-77.63 ps), clock skew between the centre registers
-  (86 ps on the grant into slice 2's, -69.28 ps) and at the SRAMs' own
-  leaves (bank 0, -68.31 ps), the `slices_idle` stage placed in the east
-  column (-67.13 ps), the L2 port paths (-61.16 and -59.57 ps), 101 pins
-  over the slew limit, and 205 `clk` port registers outside their window on
-  global-route parasitics, all of them strip request registers of slices
-  0, 4 (early) and 5 (late). Run top-tree-routed then placed each slice's
-  stages of `slices_idle` and `slices_flushed` in its strip and the flush
-  hold at the middle of the spine, and balanced the tree again on
-  global-route wires of its own database, where every `clk` port register
-  lies within 30 ps of its mean at SS and FF and each slice within 17 ps of
-  the top's boundary registers. After repair on the route stage's
-  global-route wires WNS at SS is -74.11 ps (from -81.34 ps), hold is met at
-  both corners (+1.96 ps at FF) and no port register lies outside its
-  window, so the gate is still not met. Left: the `rz_` inputs into the
-  south slices (-74.11 ps), the grants into the centre registers
-  (-60.25 ps, about 40 ps of it the 5% derate on the 340 ps of tree below
-  the register root where the columns part) and the SRAM legs (-54 ps,
-  not read this way), slice 0's isolation
-  enable into `dc_wr_` (-48.77 ps), the L2 port paths (-45.47 and -37.20
-  ps), the flush hold (-18.57 ps from -77.63 ps), the eight-way AND into
-  `slices_idle` now that its stages sit in the strips, and 53 pins over the
-  slew limit. The top's RTL is not frozen.
+- The slice is signed off (run slice-eco-trims), with thin margins:
+  setup at SS +0.45 ps on `rz_rmask[6]`, still behind a repair-stage
+  `HB4xp67` hold cell, and hold at FF +1.49 ps. Its ECO now upsizes or
+  splits leaf clock drivers whose pins pass 70 ps at SS (a stand-in for
+  60 ps at TT), makes hold cells on failing paths smaller where hold keeps
+  8 ps, and buffers input ports. Any change to the slice needs its
+  sign-off again, and flat timing (hold inside a block reads a few
+  picoseconds worse flat) has not run.
+- The top (issue: top through global route, routed and signed off). It is
+  rebuilt on the slice of run slice-eco-trims, with the slice's
+  route-stage views from its tree on, and `slices_idle` and `all_flushed`
+  beside the flush hold at the middle of the spine (run top-flush-centre).
+  Placement meets setup with ideal clocks (WNS 0.00), global route has no
+  overflow, and after repair on global-route wires WNS at SS is -66.65 ps
+  (TNS -13.0 ns), from -74.11 and -81.34 ps in the two attempts before, so
+  the gate of -50 ps stays missed after three attempts. Hold at FF reads
+  -6.53 ps there and 112 pins pass the 320 ps slew limit, both left to the
+  ECO. The worst classes: `rz_` inputs into the slices (-66.65 ps), the
+  BIST fail flags (-66.20 ps), the L2 engine and its centre register
+  (-59.53 ps), the L2 port outputs (-54.95 ps), the SRAM legs
+  (-42.72 ps), the grants into the centre registers (-37.27 ps). On the
+  port paths the route inside the top takes about 226 ps against the
+  plan's 200, and the rest is the 5% derate on the clock: the input delay
+  counts from a register with about 840 ps of latency at SS, the slice's
+  clock pin takes the early derate, and an input delay gets no
+  reconvergence credit, about 60 ps in all that the plan's budget table
+  does not count. A lower insertion delay at both levels would give it
+  back; the top's registers wait about 186 ps in six lead stages for the
+  slice's own 357.5 ps of tree. Detailed route, the ECO, GDS, views and a
+  whole `signoff` run at the top follow; the top's RTL is not frozen.
 - The functional modes' multicycle on chain inputs rests on scan_en being
   held at 0. The floorplan check's `scan_enable` item traces every scan
   flop's SE and now each slice's `scan_en` pin through buffers to the
@@ -148,8 +113,8 @@ Open:
   slice input registers at global route (run slice-hold-cells). On the
   routed slice sign-off's clocks check passes the port registers
   (port-register skew 36.2 ps, run slice-default-rule).
-- Detailed route, GDS and a whole `signoff` run at both levels; the
-  combined IR drop and flat timing need both levels routed.
+- Detailed route, GDS and a whole `signoff` run at the top; the combined
+  IR drop and flat timing need the top routed.
 - The power sequencer has no time-out on the regulator's handshake.
 - Mutant survivors, judged on the RTL:
   - Slice, `hsu_slice_queue.sv:269`, slot 11's load of `beats` from the
