@@ -34,7 +34,7 @@ proc owner_of {inst} {
   if {[regexp {^u_l2_engine\.} $name]} {
     return l2
   }
-  if {[regexp {^u_flush_control\.(ctl_flush|age)} $name]} {
+  if {[regexp {^u_flush_control\.(ctl_flush|age|all_flushed|slices_idle)} $name]} {
     return flush
   }
   return ""
@@ -244,7 +244,11 @@ if {[dict exists $members centre]} {
 # slice columns, in the first rows at or above its centre line. Beside the
 # flush control in the east column the register reached the pins of slices
 # 4 and 0 across the die and missed by 77.63 ps (run top-spine-centre),
-# while its path east to the sequencer has a whole cycle.
+# while its path east to the sequencer has a whole cycle. The eight-way ANDs
+# into all_flushed and slices_idle start at the per-slice stages in the
+# strips and stand with it: in the east column slices_idle missed by
+# 73.39 ps (run top-tree-routed), and from the middle the farthest strip is
+# half as far.
 if {[dict exists $members flush] && [dict exists $boxes centre]} {
   lassign [dict get $boxes centre] x1 y1 x2 y2
   set side [expr {max(sqrt([dict get $member_area flush] / $region_density), 4.0)}]
