@@ -1,0 +1,173 @@
+Top with the flush and idle ANDs at the spine's middle, third attempt at the route gate (top-flush-centre)
+========================================================================================================
+
+The top was built again from synthesis on a new machine with an empty
+build folder, on the RTL of 19c5279 (the function of b132c87). Its slice
+views come from the slice of run slice-eco-trims, built in the same
+session: the placed views for synthesis, floorplan and placement, and the
+route stage's views (``views_tree``, written one corner a session) for the
+tree and everything after, since the slice's final views did not exist yet
+when the top's tree started. Every stage of the top ran at 4 threads up to
+the route stage, and its detailed route at 8, each by its own ``make``
+command with ``SLICE_TREE_VIEWS=build/flow_slice/views_tree``.
+
+Change
+------
+
+Run top-tree-routed placed each slice's stages of ``slices_idle`` and
+``slices_flushed`` in its strip, which left the eight-way ANDs into
+``slices_idle`` and ``all_flushed`` in the east column (``slices_idle``
+-73.39 ps after the tree's repair). Both registers now join the flush hold
+in its square at the middle of the spine (``flow/hsu_top/regions.tcl``),
+so that the farthest strip is half as far from them. Nothing else in the
+top's scripts changed since run top-tree-routed.
+
+Placement
+---------
+
+With ideal clocks the placement meets setup at SS (WNS 0.00, TNS 0,
+against -6.15 ps in run top-tree-routed), 137,052 um2 of cells with the
+macros, 55%. The classes at placement (``place_classes_ss.txt``) are all
+positive; the flush hold to a slice pin has +147.94 ps.
+
+.. image:: images/top_flush_centre_place.png
+   :width: 700
+   :alt: hsu_top placed: two rows of four slices, the spine between them with the SRAM pairs, bank and slice groups coloured, the centre stage in grey and the east column
+
+Tree
+----
+
+The tree stage (``flow/hsu_top/clock_tree.tcl``, unchanged) ran from 16:29
+to 16:49 UTC:
+
+.. code-block:: text
+
+   trunk: 6 buffers, 4 taps, centre at 314.1 um
+   clk_register_tap_0: 360 registers ... clk_register_tap_east: 825 registers
+   tree balance stages: 7
+   slice registers 186.3 ps at SS and 98.6 ps at FF after the top's before the lead
+   lead stage 6, BUFx3_ASAP7_75t_L ahead of clk_register_root: slice registers -8.9 ps at SS and 8.5 ps at FF after the top's
+   routed lead round 3, 1 stages: slice registers -0.8 ps at SS and 8.3 ps at FF after the top's
+   port registers clk slow: 1731, mean 859.0, from 837.2 to 892.1 ps, 6 more than 30 ps from the mean
+   port registers clk fast: 1731, mean 466.1, from 446.4 to 489.8 ps, 0 more than 30 ps from the mean
+   centre registers slow: 2646, mean 860.9, from 844.4 to 896.0 ps, 9 more than 30 ps from the mean
+
+The repair stage after it (16:49 to 16:58 UTC) put 265 buffers on scan
+inputs and 6 hold buffers, and ended at -68.54 ps at SS (TNS -32.8 ns)
+with every ``clk`` port register within 30 ps of its mean at both corners.
+
+Route stage
+-----------
+
+The route stage (16:58 to 17:21 UTC) left global route with no overflow
+in any region (``route_congestion.rpt.regions.txt`` lists none), 1,900,948
+um of wire:
+
+.. code-block:: text
+
+   Total         24854312       3139978           12.63%             0 /  0 /  0
+   [INFO RSZ-0038] Inserted 104 buffers in 95 nets.
+   [INFO RSZ-0051] Resized 597 instances: 23 up, 0 up match, 0 down, 574 VT
+   [INFO RSZ-0032] Inserted 168 hold buffers.
+   tns max -13025.89
+   wns max -66.65
+   ff hold: clk -6.53
+   port registers clk slow: 1731, mean 849.3, from 825.1 to 892.2 ps, 7 more than 30 ps from the mean
+   port registers clk fast: 1731, mean 456.9, from 440.3 to 479.5 ps, 0 more than 30 ps from the mean
+
+.. list-table:: Route stage on global-route parasitics, three attempts at the gate
+   :header-rows: 1
+
+   * - figure
+     - top-spine-centre
+     - top-tree-routed
+     - top-flush-centre
+   * - global route overflow
+     - 0
+     - 0
+     - 0
+   * - WNS at SS
+     - -81.34 ps
+     - -74.11 ps
+     - -66.65 ps
+   * - TNS at SS
+     - -45.7 ns
+     - -38.6 ns
+     - -13.0 ns
+   * - hold at SS and FF
+     - +39.12, -6.43 ps
+     - +40.57, +1.96 ps
+     - +40.84, -6.53 ps
+   * - ``clk`` port registers outside 30 ps, SS and FF
+     - 205, 0
+     - 0, 0
+     - 7, 0
+   * - pins over the 320 ps slew limit
+     - 101
+     - 53
+     - 112 (worst 490.60 ps)
+
+The 100 worst endpoints at SS (``route_setup_ss.txt``) by class:
+
+.. code-block:: text
+
+   class                          endpoints  worst (ps)  endpoint
+   port to slice pin (rz_)                2     -66.65   g_slice[5].u_slice/rz_front[2]
+   BIST fail flags                        3     -66.20   u_bist.bist_fail[7]
+   L2 engine and its centre register     35     -59.53   u_engine_request.req_banks[1]
+   L2 port outputs                        2     -54.95   l2_rsp_ready, -48.68 l2_req_valid
+   spine register to SRAM                42     -42.72   g_bank[0].u_bank.u_ram/wd_in[38]
+   grant into a centre register          14     -37.27   g_slice[7].u_centre_request.req_data[61]
+   crossbar owner and arbiter             2     -32.46   u_crossbar.g_requester[8].owner[1]
+
+``slices_idle`` and ``all_flushed`` are no longer among them; the grants
+into the centre registers went from -60.25 to -37.27 ps and the SRAM legs
+from -54.01 to -42.72 ps, both with the same tree scripts, and what moved
+them was not read. The BIST fail flags are new among the worst.
+
+What limits the port paths
+--------------------------
+
+The repair stage's report gives the worst ``rz_`` path in full
+(``cts_setup_ss.txt``, placement parasitics):
+
+.. code-block:: text
+
+                        840.31  840.31   clock network delay (propagated)
+                        500.00 1340.31 v input external delay
+     1   24.27  141.24   99.14 1439.45 v rz_front[62] (in)
+     1   17.47   34.43   59.37 1498.82 v input1463/Y (BUFx6f_ASAP7_75t_L)
+     1    2.43   19.64   67.18 1566.00 v port_repeater_658/Y (BUFx2_ASAP7_75t_L)
+                                1566.25   data arrival time
+                        438.85 1438.85   clock network delay (propagated)
+                        -30.00 1408.85   clock uncertainty
+                          0.00 1408.85   clock reconvergence pessimism
+                         88.85 1497.71   library setup time
+                                -68.54   slack (VIOLATED)
+
+The path inside the top takes 225.7 ps against the plan's 200 ps route
+share (99.14 ps of it is the budget's ``BUFx2`` driver into the 24 fF of
+the port's M7 wire over the north slice). The rest of the miss is the
+derate on the clock: the input delay counts from the register nearest the
+mean arrival, whose 840.31 ps of latency carries the 5% late derate, the
+slice's clock pin its 5% early derate, and an input delay gets no
+reconvergence credit (0.00 above), so about 40 ps of late derate on the
+launch and 20 ps of early derate on the capture fall on every port path
+into a slice. The plan's budget table leaves 40 ps of margin and counts no
+derate on the clock. What would move it: a lower insertion delay at both
+levels (each 100 ps less on the reference register gives back about 5 ps
+on each side), since the top's registers wait for the slice's own 357.5 ps
+of tree through six lead stages (about 186 ps at SS) ahead of the register
+root.
+
+Gate
+----
+
+Global route has no overflow and the tree is in, but WNS at SS on
+global-route parasitics is -66.65 ps against the -50 ps asked. Three
+different attempts at its causes have been recorded (run top-spine-centre:
+the centre stage; run top-tree-routed: the tree balanced on global-route
+wires and the flush hold at the middle; this run: the idle and flush ANDs
+at the middle), each of which moved WNS (-81.34, -74.11, -66.65 ps), and
+the miss is now set by the derate above. The gate stays open with this
+figure in the README and the detailed route went ahead.
