@@ -392,6 +392,25 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - not run
      - 137,271 um2 with macros, 55%
 
+   * - slice-eco-trims
+     - ``hsu_slice``, RTL of a3b79aa, flow of 8eb7061 (ECO fixes), rebuilt from synthesis
+     - to GDS, final views and a whole sign-off run
+     - sign-off +0.45 at SS; the ECO's own reading -1.80
+     - 0.0 at sign-off
+     - sign-off +1.49 ps at FF, +25.20 ps at SS
+     - 0
+     - 0 after the ECO's route; sign-off drc and lvs pass
+     - 8,904.3 um2, SIGNOFF PASS
+   * - top-flush-centre
+     - ``hsu_top`` at 19c5279, regions of 1bde86f (idle and flush ANDs at the middle), slice views of slice-eco-trims (placed, then route stage)
+     - place, clock tree, repair, global route with repair on its wires, detailed route
+     - 0.00 placed (ideal clocks); -68.54 after the tree's repair; -66.65 on global-route parasitics
+     - -32.8 after the tree's repair; -13.0 at the route stage
+     - +40.84 ps at SS, -6.53 ps at FF at the route stage
+     - 0
+     - see the record
+     - 137,267 um2 with macros, 55%
+
 Records:
 
 - :doc:`slice_place_16`
@@ -433,3 +452,6 @@ Records:
 - :doc:`top_spine_centre`
 - :doc:`top_tree_leaves`
 - :doc:`top_tree_routed`
+- :doc:`slice_register_balance`
+- :doc:`slice_eco_trims`
+- :doc:`top_flush_centre`
