@@ -530,6 +530,17 @@ south slice on M7, and a south-row slice's ``rz_`` route about the same. The
 slice SDC sets its input and output delays to the outside and route columns
 together.
 
+The table counts no derate on the clock, and the built design shows that
+it has to. A port budget counts from the register nearest the mean clock
+arrival, whose whole latency (about 840 ps at SS on the top of run
+top-flush-centre) takes the 5% late derate, while the slice's clock pin
+takes the early derate, and an input delay gets no reconvergence credit for
+the trunk the two share. On the top's ports into the slices that is about
+60 ps, more than the row's 40 ps margin: there the worst ``rz_`` path
+missed by 66.65 ps on global-route parasitics with 226 ps of route against
+its 200 ps share. Each 100 ps less insertion delay on the reference register
+and on the slice's clock gives back about 5 ps on each side.
+
 Floorplan
 ---------
 
