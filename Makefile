@@ -369,18 +369,24 @@ $(TOP_BUILD)/route.stamp: FORCE
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.stamp
 	$(call TOP_TREE_STAGE,route,flow/scripts/route.tcl)
 
+# The top's router stalled at about 1,270 markers from its ninth pass on,
+# most of them M5 to M7 spacing and shorts against VDD and VSS where the
+# port routes come down at the slices' pin edges (run top-flush-centre), so
+# the detailed route and the ECO's route stop after a bounded number of
+# passes and their markers stand in the report.
+TOP_DROUTE_END_ITER ?= 4
 $(TOP_BUILD)/detail_route.stamp: FORCE
-	$(call stamp,$(TOP_SETTINGS) flow/scripts/detail_route.tcl)
+	$(call stamp,$(TOP_SETTINGS) flow/scripts/detail_route.tcl,end_iter $(TOP_DROUTE_END_ITER))
 
 $(TOP_BUILD)/detail_route.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/detail_route.stamp
-	$(call TOP_TREE_STAGE,detail_route,flow/scripts/detail_route.tcl)
+	DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(call TOP_TREE_STAGE,detail_route,flow/scripts/detail_route.tcl)
 
 $(TOP_BUILD)/final.stamp: FORCE
 	$(call slice_views_present,$(SLICE_TREE_FILES))
-	$(call stamp,$(TOP_SETTINGS) flow/scripts/flavours.tcl flow/scripts/eco.tcl flow/scripts/eco_fixes.tcl flow/scripts/gate_clones.tcl flow/scripts/extract.tcl flow/scripts/route_layers.tcl flow/scripts/clock_balance.tcl $(TOP_SDC) $(SLICE_TREE_FILES))
+	$(call stamp,$(TOP_SETTINGS) flow/scripts/flavours.tcl flow/scripts/eco.tcl flow/scripts/eco_fixes.tcl flow/scripts/gate_clones.tcl flow/scripts/extract.tcl flow/scripts/route_layers.tcl flow/scripts/clock_balance.tcl $(TOP_SDC) $(SLICE_TREE_FILES),end_iter $(TOP_DROUTE_END_ITER))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/detail_route.odb $(TOP_BUILD)/final.stamp
-	$(call TOP_TREE_STAGE,eco,flow/scripts/eco.tcl)
+	ECO_DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(call TOP_TREE_STAGE,eco,flow/scripts/eco.tcl)
 
 # The slices go in as instances of the routed slice's GDS.
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/scripts/stream.sh flow/scripts/def_stubs.py

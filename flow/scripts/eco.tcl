@@ -374,7 +374,13 @@ foreach net [[ord::get_db_block] getNets] {
 # DETAILED ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_routing_layer-$max_routing_layer
-detailed_route -or_seed 42 -verbose 1 -drc_report_iter_step 5 \
+# ECO_DROUTE_END_ITER bounds the passes where a level's router stalls (the
+# top's Makefile rule sets it); without it the router runs to its end.
+set eco_bound {}
+if {[info exists ::env(ECO_DROUTE_END_ITER)] && $::env(ECO_DROUTE_END_ITER) ne ""} {
+  set eco_bound [list -droute_end_iter $::env(ECO_DROUTE_END_ITER)]
+}
+detailed_route -or_seed 42 -verbose 1 -drc_report_iter_step 5 {*}$eco_bound \
   -output_drc [report_file eco_drc.rpt]
 
 # FILL
