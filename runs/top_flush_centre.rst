@@ -171,3 +171,32 @@ wires and the flush hold at the middle; this run: the idle and flush ANDs
 at the middle), each of which moved WNS (-81.34, -74.11, -66.65 ps), and
 the miss is now set by the derate above. The gate stays open with this
 figure in the README and the detailed route went ahead.
+
+Detailed route
+--------------
+
+The first detailed route (8 threads, ``flow/scripts/detail_route.tcl`` to
+its end) took 3 min for pin access and 28 min for its first pass, and then
+stalled:
+
+.. code-block:: text
+
+   pass      0       1      2      3      4      5      6     ...  12     13
+   markers   21,625  6,027  5,454  1,913  1,503  1,408  1,350 ...  1,271  1,268
+   ended     18:05   18:36  18:44  18:49  18:52  18:55  18:57 ...  19:12  19:19 UTC
+
+   pass 13 by type and layer:
+   Metal Spacing M5  213    Short M6  211    Metal Spacing M7  201
+   Lef58EolKeepOut M6  189  Metal Spacing M6  124   Lef58CutSpacingTable V6  79
+   nets most named: VDD 269, VSS 244, then the slices' instances and port nets
+   (rz_front, dc_wr_data, dc_rsp_data)
+
+The markers gather in two bands at y of about 130 and 230 um, the spine's
+edges beside the slices' pin edges, where the port routes come down from
+M7 through M6 and M5 to the port cells beside the power straps. The run
+was stopped after pass 13, which left no database, since from pass 9 on
+each pass cleared fewer than 15 markers. The detailed route and the ECO's
+route at the top now stop after 4 passes (``TOP_DROUTE_END_ITER``,
+b3e0aa2), and the route was started again at 14 threads. The cause at the
+pin edges, the power straps against the port routes' vias, was not
+changed in this run.
