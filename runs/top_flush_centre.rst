@@ -199,4 +199,9 @@ each pass cleared fewer than 15 markers. The detailed route and the ECO's
 route at the top now stop after 4 passes (``TOP_DROUTE_END_ITER``,
 b3e0aa2), and the route was started again at 14 threads. The cause at the
 pin edges, the power straps against the port routes' vias, was not
-changed in this run.
+changed in this run. A reading of the pass-13 report points at the top's
+own grid: the M5 markers name VDD or VSS in 24 nm boxes at y = 131.046 um,
+the south slices' pin edge, beside slice pins (``depth_raw``,
+``st_rsp_data``), and the slice's abstract carries its supply on M6 only,
+so the shapes are the top's M5 straps meeting the slices' M5 pins at the
+edge. Stopping those straps short of the pin edges is the next step.
