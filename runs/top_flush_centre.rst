@@ -205,3 +205,12 @@ the south slices' pin edge, beside slice pins (``depth_raw``,
 ``st_rsp_data``), and the slice's abstract carries its supply on M6 only,
 so the shapes are the top's M5 straps meeting the slices' M5 pins at the
 edge. Stopping those straps short of the pin edges is the next step.
+
+The bounded route (14 threads, 19:23 to 20:13 UTC, 48 min 46 s of
+routing) repeated the first run's markers pass for pass and stopped after
+pass 4 with 1,503 markers, 1,803,585 um of wire and 625,900 vias:
+
+.. code-block:: text
+
+   pass      0       1      2      3      4
+   markers   21,625  6,027  5,454  1,913  1,503
