@@ -126,6 +126,10 @@ proc fix_clock_slew {threshold buffer_steps} {
   }
   foreach leaf $leaves {
     lassign $leaf inst master slew
+    if {[$inst isDoNotTouch]} {
+      lappend left [format "%s %s %.1f (dont_touch)" [$inst getName] $master $slew]
+      continue
+    }
     set stem [regsub {_ASAP7_75t_[A-Z]+$} $master ""]
     set suffix [regsub {^.*_ASAP7_75t_} $master ""]
     if {[dict exists $buffer_steps $stem]} {
@@ -214,7 +218,9 @@ proc trim_setup_paths {margin hold_margin rounds} {
         if {$out eq "NULL" || $out eq ""} {
           continue
         }
-        if {[dict exists $touched $name]} {
+        # Cells that the flow fixed in place and size (the top's port cells)
+        # are left as they are.
+        if {[dict exists $touched $name] || [$inst isDoNotTouch]} {
           continue
         }
         if {[lsearch -exact $hold_order $stem] > 0} {
