@@ -214,3 +214,13 @@ pass 4 with 1,503 markers, 1,803,585 um of wire and 625,900 vias:
 
    pass      0       1      2      3      4
    markers   21,625  6,027  5,454  1,913  1,503
+
+ECO
+---
+
+The first ECO on that database (14 threads, from 20:13 UTC) upsized 2
+leaf clock buffers over 70 ps at SS, buffered 5 output ports and 1 input
+port, then stopped in the setup trim on ``ODB-0368`` when it tried to swap
+``port_repeater_658``, a port cell that the flow holds dont_touch. The trim
+and the clock-slew fix now leave dont_touch cells alone (4b53873), and the
+ECO was started again at 20:27 UTC.

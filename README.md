@@ -98,8 +98,12 @@ Open:
   reconvergence credit, about 60 ps in all that the plan's budget table
   does not count. A lower insertion delay at both levels would give it
   back; the top's registers wait about 186 ps in six lead stages for the
-  slice's own 357.5 ps of tree. Detailed route, the ECO, GDS, views and a
-  whole `signoff` run at the top follow; the top's RTL is not frozen.
+  slice's own 357.5 ps of tree. The top's detailed route stalled at about
+  1,270 markers (M5 to M7 spacing and shorts against VDD and VSS where the
+  top's M5 straps meet the slices' M5 pins at their edges), so the route
+  and the ECO's route at the top stop after pass 4 (1,503 markers); moving
+  those straps off the pin edges is the next step. The ECO, GDS, views and
+  a whole `signoff` run at the top follow; the top's RTL is not frozen.
 - The functional modes' multicycle on chain inputs rests on scan_en being
   held at 0. The floorplan check's `scan_enable` item traces every scan
   flop's SE and now each slice's `scan_en` pin through buffers to the
