@@ -186,6 +186,13 @@ proc pad_hold {margin setup_room cells rounds} {
         continue
       }
       set iterm [sta::sta_to_db_pin $pin]
+      # A macro's pin takes no buffer ahead of it (RSZ-3017 on a slice's
+      # pm_ready at the top); its miss stays in the report.
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        incr skipped
+        puts [format "hold round %d: %s misses %.1f ps at a macro pin, not padded" $round $name $miss]
+        continue
+      }
       incr padded
       insert_buffer -net [sta::find_net [[$iterm getNet] getName]] -buffer_cell $chosen \
         -load_pins [list $pin] -buffer_name eco_hold_${round}_$padded -net_name eco_hold_net_${round}_$padded
