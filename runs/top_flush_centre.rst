@@ -224,3 +224,11 @@ port, then stopped in the setup trim on ``ODB-0368`` when it tried to swap
 ``port_repeater_658``, a port cell that the flow holds dont_touch. The trim
 and the clock-slew fix now leave dont_touch cells alone (4b53873), and the
 ECO was started again at 20:27 UTC.
+
+The second ECO read the extracted wires, upsized 2 leaf clock buffers and
+100 ``BUFx2`` (hold buffers and input buffers on the BIST fail flags and
+the L2 engine's paths among them, none reverted for hold), and stopped in
+hold padding on ``RSZ-3017``: a hold miss at slice 0's ``pm_ready`` pin,
+where no buffer can go ahead of a macro's pin. Padding now skips a macro's
+pin and reports its miss (7b4ee5e), and the ECO was started a third time
+at 20:52 UTC.
