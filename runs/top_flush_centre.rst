@@ -232,3 +232,14 @@ hold padding on ``RSZ-3017``: a hold miss at slice 0's ``pm_ready`` pin,
 where no buffer can go ahead of a macro's pin. Padding now skips a macro's
 pin and reports its miss (7b4ee5e), and the ECO was started a third time
 at 20:52 UTC.
+
+On the extracted wires of the bounded route the third ECO read WNS
+-81.00 ps at SS (TNS -30.7 ns) and hold -50.33 ps at FF
+(``eco_before.txt``). It upsized 2 leaf clock buffers over 70 ps at SS
+(94.3 and 81.7 ps), buffered 5 output ports and ``scan_en`` (6 loads),
+repaired 324 slew violations with 297 buffers, resized 506 cells and
+cloned 22 for setup, and padded no hold: all 313 endpoints that miss the
+5 ps hold margin are slices' input pins (``rz_``, ``dc_rsp_data``,
+``pm_ready``), where no buffer can go ahead of the pin. Padding those on
+their driver's side of the net is the next step for hold at the top.
+2,699 nets changed.
