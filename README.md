@@ -102,8 +102,12 @@ Open:
   1,270 markers (M5 to M7 spacing and shorts against VDD and VSS where the
   top's M5 straps meet the slices' M5 pins at their edges), so the route
   and the ECO's route at the top stop after pass 4 (1,503 markers); moving
-  those straps off the pin edges is the next step. The ECO, GDS, views and
-  a whole `signoff` run at the top follow; the top's RTL is not frozen.
+  those straps off the pin edges is the next step. On the bounded route's
+  extracted wires the ECO reads -81.00 ps at SS and -50.33 ps hold at FF;
+  every hold miss is at a slice input pin, where no buffer goes ahead of
+  the pin, so hold needs padding on the driver's side of those nets. The
+  ECO's route, GDS, views, flat timing and a whole `signoff` run at the top
+  are still to come; the top's RTL is not frozen.
 - The functional modes' multicycle on chain inputs rests on scan_en being
   held at 0. The floorplan check's `scan_enable` item traces every scan
   flop's SE and now each slice's `scan_en` pin through buffers to the
