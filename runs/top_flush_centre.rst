@@ -243,3 +243,31 @@ cloned 22 for setup, and padded no hold: all 313 endpoints that miss the
 ``pm_ready``), where no buffer can go ahead of the pin. Padding those on
 their driver's side of the net is the next step for hold at the top.
 2,699 nets changed.
+
+The third ECO ran to its end (20:52 to 21:58 UTC; its route bounded to
+passes 0 to 4). It left 2,054 markers (``eco_drc.rpt``), and on the
+extracted wires read back (``eco_after.txt``):
+
+.. code-block:: text
+
+   tns max -18063.93
+   wns max -154.70
+   worst slack min -47.47
+   ss hold: clk 6.59    ff setup: clk 159.62
+
+Setup at SS is worse after the ECO than before it (-81.00 ps), and the
+paths that make the -154.70 ps were not read. Hold at FF is -47.47 ps, at
+the slices' input pins as before.
+
+Two stages after the ECO failed, and neither was fixed in this run:
+
+- ``make gds-top``: KLayout stopped on ``Duplicate MACRO name: hsu_slice``
+  while it read ``hsu_slice_top.lef``. The top's stream reads the slice's
+  abstract twice.
+- ``make views-final-top``: the views script's pin-edge check, written for
+  the slice, stopped on the top's pins ("signal pins on edges {right bottom
+  top} and layers {M4 M7}, where one edge and one layer are expected").
+
+So the top has no GDS, no final views and no sign-off run yet. The flat
+timing and the slices-off and BIST runs on its final netlist, which
+wait for those views, did not run.
