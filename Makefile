@@ -388,10 +388,13 @@ $(TOP_BUILD)/final.stamp: FORCE
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/detail_route.odb $(TOP_BUILD)/final.stamp
 	ECO_DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(call TOP_TREE_STAGE,eco,flow/scripts/eco.tcl)
 
-# The slices go in as instances of the routed slice's GDS.
+# The slices go in as instances of the routed slice's GDS. KLayout takes
+# the slice's abstract from the top's own copy beside the DEF
+# (hsu_slice_top.lef), and named a second time it stopped on a duplicate
+# macro (run top-flush-centre).
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/scripts/stream.sh flow/scripts/def_stubs.py
 	$(call slice_views_present,$(SLICE_BUILD)/final.gds)
-	STREAM_LEFS="$(abspath $(SLICE_LEF)) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef" \
+	STREAM_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef" \
 	STREAM_GDS="$(abspath $(SLICE_BUILD)/final.gds)" \
 	  flow/scripts/stream.sh hsu_top $(TOP_BUILD) $(TOP_BUILD)/final.def $@
 
