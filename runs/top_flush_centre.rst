@@ -268,6 +268,16 @@ Two stages after the ECO failed, and neither was fixed in this run:
   the slice, stopped on the top's pins ("signal pins on edges {right bottom
   top} and layers {M4 M7}, where one edge and one layer are expected").
 
-So the top has no GDS, no final views and no sign-off run yet. The flat
-timing and the slices-off and BIST runs on its final netlist, which
-wait for those views, did not run.
+The top's stream then named no slice LEF of its own, since KLayout takes
+the top's copy beside the DEF, and ``make gds-top`` wrote the top's GDS
+(199 MB) from the ECO's database (22:23 UTC). Its DRC and LVS were not
+run. The final views still stop on the pin-edge check, so the top has no
+final views and no sign-off run yet. The flat timing and the slices-off
+and BIST runs on its final netlist wait for those views and did not run.
+
+The picture is the top's final database as the placement picture draws
+it: cells, fill and groups, with no wires drawn.
+
+.. image:: images/top_flush_centre_final.png
+   :width: 700
+   :alt: hsu_top after the ECO: slices, SRAM pairs, coloured groups and fill over the spine and the east column, wires not drawn

@@ -23,7 +23,8 @@ The slice is signed off: `signoff run` on the slice built by make from
 8eb7061 (run slice-eco-trims, records at 7e805ea and after) ends in
 SIGNOFF PASS with 28 checks. The top is not signed off: it is routed in
 detail (bounded to 4 passes, 2,054 markers after its ECO) on the
-route-stage views of that slice, with no GDS yet (run top-flush-centre), and
+route-stage views of that slice, with a GDS but no sign-off run (run
+top-flush-centre), and
 its gate for detailed route (WNS at SS at least -50 ps on global-route
 parasitics) was missed three times, last at -66.65 ps. Figures come from
 the runs named in `runs/index.rst`. The slice RTL is frozen at a3b79aa and
@@ -108,11 +109,10 @@ Open:
   every hold miss is at a slice input pin, where no buffer goes ahead of
   the pin, so hold needs padding on the driver's side of those nets. After
   the ECO the top reads -154.70 ps at SS and -47.47 ps hold at FF with
-  2,054 route markers, and its next two stages fail: the GDS stage reads
-  the slice's abstract twice (KLayout: duplicate macro `hsu_slice`), and
-  the final views stop on the views script's slice-only pin-edge check. The
-  top has no GDS, final views, flat timing or `signoff` run yet, and its
-  RTL is not frozen.
+  2,054 route markers. `make gds-top` writes its GDS once the stream no
+  longer names the slice's abstract twice, but the final views stop on
+  the views script's slice-only pin-edge check, so the top has no final
+  views, flat timing or `signoff` run yet, and its RTL is not frozen.
 - The functional modes' multicycle on chain inputs rests on scan_en being
   held at 0. The floorplan check's `scan_enable` item traces every scan
   flop's SE and now each slice's `scan_en` pin through buffers to the
