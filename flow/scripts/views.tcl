@@ -164,11 +164,18 @@ set handle [open $lib_file w]
 puts -nonewline $handle $text
 close $handle
 
-# The abstract's obstructions stop where the block's shapes stop, which left
-# strips of 1.1 um at the sides and 2.1 um at the far edge that the top's
-# router used to cross a slice on layers that the slice fills. Each layer's
-# obstruction is widened to the whole outline.
-if {$view_corner eq "SS"} {
+# The top's abstract goes to chip integration as written: its pins stand
+# on all four edges and on two layers.
+if {$view_corner eq "SS" && $level ne "hsu_slice"} {
+  write_abstract_lef -bloat_occupied_layers [file join $view_dir $level.lef]
+}
+
+# The slice's abstract is read by the top's router. Its obstructions stop
+# where the block's shapes stop, which left strips of 1.1 um at the sides and
+# 2.1 um at the far edge that the top's router used to cross a slice on
+# layers that the slice fills. Each layer's obstruction is widened to the
+# whole outline.
+if {$view_corner eq "SS" && $level eq "hsu_slice"} {
   set lef [file join $view_dir $level.lef]
   write_abstract_lef -bloat_occupied_layers $lef
   set box [[ord::get_db_block] getDieArea]
