@@ -383,10 +383,13 @@ $(TOP_BUILD)/detail_route.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/detail_route.
 
 $(TOP_BUILD)/final.stamp: FORCE
 	$(call slice_views_present,$(SLICE_TREE_FILES))
-	$(call stamp,$(TOP_SETTINGS) flow/scripts/flavours.tcl flow/scripts/eco.tcl flow/scripts/eco_fixes.tcl flow/scripts/gate_clones.tcl flow/scripts/extract.tcl flow/scripts/route_layers.tcl flow/scripts/clock_balance.tcl $(TOP_SDC) $(SLICE_TREE_FILES),end_iter $(TOP_DROUTE_END_ITER))
+	$(call stamp,$(TOP_SETTINGS) flow/scripts/flavours.tcl flow/scripts/eco.tcl flow/scripts/eco_fixes.tcl flow/scripts/gate_clones.tcl flow/scripts/extract.tcl flow/scripts/route_layers.tcl flow/scripts/clock_balance.tcl flow/hsu_top/final_abstract.tcl $(TOP_SDC) $(SLICE_TREE_FILES) $(SLICE_TREE_VIEWS)/hsu_slice.lef,end_iter $(TOP_DROUTE_END_ITER))
 
+# The ECO's database is then read again from its DEF with the routed slice's
+# own abstract (final_abstract.tcl).
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/detail_route.odb $(TOP_BUILD)/final.stamp
 	ECO_DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(call TOP_TREE_STAGE,eco,flow/scripts/eco.tcl)
+	$(call TOP_TREE_STAGE,final_abstract,flow/hsu_top/final_abstract.tcl)
 
 # The slices go in as instances of the routed slice's GDS. KLayout takes
 # the slice's abstract from the top's own copy beside the DEF

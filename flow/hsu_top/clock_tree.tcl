@@ -56,7 +56,10 @@ foreach sram $srams {
 foreach gate $slice_gates {
   [$gate findITerm CLK] disconnect
 }
-set register_root [new_clock_net clk_register_root]
+# The net takes a name of its own: in Verilog a net and an instance of one
+# module share a name space, and the final netlist with both named
+# clk_register_root stopped sign-off's gate-level simulation.
+set register_root [new_clock_net clk_register_root_net]
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isInputSignal]} {
     $iterm disconnect

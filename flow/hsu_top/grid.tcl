@@ -133,6 +133,97 @@ foreach inst $slices {
 # close the gap.
 pdngen -skip_trim
 
+# STRAP ENDS AT THE SLICES
+# The top's M5 and M7 straps in the spine ran up to the slices' edges. An M5
+# strap's end then abutted the slices' M5 pins, and an M7 strap's end stood
+# across the M7 tracks that come over a slice and drop to the spine's port
+# cells, so the detailed route of run top-flush-centre kept most of its
+# markers in a band a micron deep along those edges (1,363 of 2,054 after
+# its ECO). Each such end is taken back from the edge, with the vias under
+# or over the part removed.
+proc trim_strap_ends {net layer_name length} {
+  global block tech slices
+  set layer [$tech findLayer $layer_name]
+  set cut [expr {round($length * 1000)}]
+  set touch 300
+  set trimmed 0
+  set vias 0
+  foreach swire [[$block findNet $net] getSWires] {
+    set zones {}
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $layer} {
+        continue
+      }
+      set x1 [$wire xMin]
+      set x2 [$wire xMax]
+      set y1 [$wire yMin]
+      set y2 [$wire yMax]
+      set centre [expr {($x1 + $x2) / 2}]
+      set new_y1 $y1
+      set new_y2 $y2
+      foreach inst $slices {
+        set box [$inst getBBox]
+        if {$centre <= [$box xMin] || $centre >= [$box xMax]} {
+          continue
+        }
+        if {abs($y1 - [$box yMax]) <= $touch} {
+          set new_y1 [expr {$y1 + $cut}]
+        }
+        if {abs($y2 - [$box yMin]) <= $touch} {
+          set new_y2 [expr {$y2 - $cut}]
+        }
+      }
+      if {$new_y1 == $y1 && $new_y2 == $y2} {
+        continue
+      }
+      if {$new_y1 > $y1} {
+        lappend zones [list $x1 $y1 $x2 $new_y1]
+      }
+      if {$new_y2 < $y2} {
+        lappend zones [list $x1 $new_y2 $x2 $y2]
+      }
+      set type [$wire getWireShapeType]
+      odb::dbSBox_destroy $wire
+      if {$new_y2 - $new_y1 > $cut} {
+        odb::dbSBox_create $swire $layer $x1 $new_y1 $x2 $new_y2 $type
+      }
+      incr trimmed
+    }
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        continue
+      }
+      # Only a via that lands on the trimmed layer goes: the stack below it
+      # stays joined to the rails.
+      set via [$wire getTechVia]
+      if {$via eq "NULL"} {
+        set via [$wire getBlockVia]
+      }
+      if {[$via getBottomLayer] ne $layer && [$via getTopLayer] ne $layer} {
+        continue
+      }
+      set vx [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      set vy [expr {([$wire yMin] + [$wire yMax]) / 2}]
+      foreach zone $zones {
+        lassign $zone x1 y1 x2 y2
+        if {$vx >= $x1 && $vx <= $x2 && $vy >= $y1 && $vy <= $y2} {
+          odb::dbSBox_destroy $wire
+          incr vias
+          break
+        }
+      }
+    }
+  }
+  puts "$net $layer_name: $trimmed strap ends taken [format %.1f $length] um back from the slices, $vias vias removed"
+  if {$trimmed == 0} {
+    error "no $net $layer_name strap ends at a slice edge"
+  }
+}
+foreach net {VDD VSS} {
+  trim_strap_ends $net M5 $strap_end_clearance(M5)
+  trim_strap_ends $net M7 $strap_end_clearance(M7)
+}
+
 # JOINS
 # pdngen keeps its straps a micron clear of each slice grid, so the slices'
 # VSS straps are joined to the top's across that gap. The switched straps,

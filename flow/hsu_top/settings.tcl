@@ -56,6 +56,9 @@ set core_straps {
 set upper_width {M7 0.544 M8 1.6 M9 1.6}
 set upper_pitch {M8 8.0 M9 8.0}
 set slice_m7_pitch 10.8
+# The top's M5 and M7 straps in the spine stop this far short of a slice's
+# edge, clear of its M5 pins and of the M7 tracks that drop to the port cells.
+array set strap_end_clearance {M5 1.5 M7 3.0}
 set bump_pitch 40.0
 set bump_pad 16.0
 

@@ -402,7 +402,32 @@ foreach cell $filler_cells {
   }
 }
 filler_placement [lsort -unique $fillers]
+# global_connect skips a do-not-touch instance (ODB-0383), which left the
+# top's 4,940 port cells with their supply pins on no net (run
+# top-flush-centre), so the mark is lifted while the supplies are joined.
+set untouchable {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend untouchable $inst
+  }
+}
 global_connect
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
+}
+set unsupplied {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unsupplied [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[llength $unsupplied]} {
+  error "[llength $unsupplied] supply pins on no net: [lrange $unsupplied 0 9]"
+}
+puts "supply pins joined, [llength $untouchable] do-not-touch instances among them"
 check_placement -verbose
 if {[info exists pin_strip_blockage] && $pin_strip_blockage} {
   open_pin_strip
