@@ -123,6 +123,12 @@ set scan_hold_buffer BUFx2_ASAP7_75t_R     ;# one on a scan input that misses ho
 
 # ROUTING
 set route_repair_iterations 100        ;# repair on routed wires moved WNS by nothing in 300 iterations on the slice
+# The ECO's repair of run top-flush-centre put 276 BUFx2 on long spine nets
+# (the route stage's own repair had chosen BUFx10 to BUFx24 there), and after
+# the route that followed they drove up to 55 fF at 450 to 570 ps: the worst
+# setup path went from -81.00 to -154.70 ps through one. The ECO's repair
+# takes no buffer below these.
+set eco_repair_dont_use {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}
 set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 # The global router blocks the top layer of its range over a macro whose
 # obstructions reach the layer below it, which left M7 no tracks over the

@@ -325,8 +325,15 @@ puts "output ports buffered: $port_buffers"
 buffer_input_ports $port_buffer_cell
 # The nets are routed again after repair, and scan_en's net came back with 35
 # gate SE pins over the 320 ps limit at SS, so repair keeps a margin.
+if {[info exists eco_repair_dont_use]} {
+  set_dont_use $eco_repair_dont_use
+}
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0 -max_iterations $route_repair_iterations -verbose
+if {[info exists eco_repair_dont_use]} {
+  unset_dont_use $eco_repair_dont_use
+  set_dont_use $dont_use_cells
+}
 # Hold cells on paths that still miss setup are made smaller where hold keeps
 # 3 ps above the padding margin below, for the change of the wires in the
 # route after the ECO.
