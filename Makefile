@@ -373,8 +373,10 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.stamp
 # most of them M5 to M7 spacing and shorts against VDD and VSS where the
 # port routes come down at the slices' pin edges (run top-flush-centre), so
 # the detailed route and the ECO's route stop after a bounded number of
-# passes and their markers stand in the report.
-TOP_DROUTE_END_ITER ?= 4
+# passes and their markers stand in the report. Passes after the fourth took
+# 1.5 to 4 minutes there at 14 threads; with the straps taken back from the
+# pin edges the bound is 12.
+TOP_DROUTE_END_ITER ?= 12
 $(TOP_BUILD)/detail_route.stamp: FORCE
 	$(call stamp,$(TOP_SETTINGS) flow/scripts/detail_route.tcl,end_iter $(TOP_DROUTE_END_ITER))
 
