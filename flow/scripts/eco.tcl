@@ -138,6 +138,63 @@ proc delay_early_port_registers {window buffer_cells rounds} {
 }
 
 # HOLD PADDING
+# The input pin of the buffer that alone drives a net with one load, or "".
+proc buffer_input_of {net} {
+  if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 2} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set inputs {}
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend inputs $input
+      }
+    }
+    if {[[$inst getMaster] isBlock] || [llength $inputs] != 1
+        || ![string match BUF* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    return [lindex $inputs 0]
+  }
+  return ""
+}
+
+# A hold cell ahead of a pin whose instance or net may be do-not-touch (the
+# top's port cells and their wires). The mark is lifted for the insertion and
+# given to the new cell and its net as well, so that later repair leaves them.
+proc pad_ahead_of {iterm cell name net_name} {
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  set held [expr {[$inst isDoNotTouch] || [$net isDoNotTouch]}]
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+  insert_buffer -net [sta::find_net [$net getName]] -buffer_cell $cell -load_pins [list $pin] \
+    -buffer_name $name -net_name $net_name
+  # insert_buffer may append a number to the names given, so the new cell is
+  # found as the driver of the pin's new net.
+  set new_net [$iterm getNet]
+  set new_inst ""
+  foreach other [$new_net getITerms] {
+    if {[$other isOutputSignal]} {
+      set new_inst [$other getInst]
+    }
+  }
+  if {$new_net eq $net || $new_inst eq ""} {
+    error "no hold cell ahead of [$inst getName]"
+  }
+  if {$held} {
+    foreach object [list $inst $net $new_inst $new_net] {
+      $object setDoNotTouch 1
+    }
+  }
+  return $new_inst
+}
+
 # Hold repair inserted no cell on extracted wires, so each endpoint that
 # misses hold gets a hold cell at its own input, sized to the miss at the
 # fast corner, where its setup slack at the slow corner leaves room.
@@ -187,10 +244,20 @@ proc pad_hold {margin setup_room cells rounds} {
       }
       set iterm [sta::sta_to_db_pin $pin]
       # A macro's pin takes no buffer ahead of it (RSZ-3017 on a slice's
-      # pm_ready at the top); its miss stays in the report.
+      # pm_ready at the top). Where the pin is the only load of a buffer, the
+      # hold cell goes ahead of that buffer instead: all 313 hold misses of
+      # the top's ECO in run top-flush-centre were slice input pins, each
+      # behind its own port buffer, with 77 ps or more of setup slack at SS.
       if {[[[$iterm getInst] getMaster] isBlock]} {
-        incr skipped
-        puts [format "hold round %d: %s misses %.1f ps at a macro pin, not padded" $round $name $miss]
+        set feed [buffer_input_of [$iterm getNet]]
+        if {$feed eq ""} {
+          incr skipped
+          puts [format "hold round %d: %s misses %.1f ps at a macro pin with no single buffer ahead, not padded" \
+            $round $name $miss]
+          continue
+        }
+        incr padded
+        pad_ahead_of $feed $chosen eco_hold_${round}_$padded eco_hold_net_${round}_$padded
         continue
       }
       incr padded
