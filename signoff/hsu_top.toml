@@ -66,12 +66,15 @@ to_ns = "workload_end_ns"
 macro_mw.fakeram_256x64 = 3.0
 
 # OWN CHECKS
-# The slices-off run fails when one clamp's isolate input is cut.
+# The slices-off run fails when one clamp's isolate input is cut. It runs on
+# the routed top's flat netlist from its final views: the probes name flops
+# from the top down, and the synthesized netlist keeps the arbiters as
+# modules of their own.
 [[fault]]
 name = "slices_off_cut_clamp"
-build = "tclsh tests/faults/slices_off_cut_clamp.tcl build/flow_top/synth.v"
-command = "tests/slices_off/run.sh netlist build/flow_top/synth.v"
-needs = ["build/flow_top/synth.v"]
+build = "tclsh tests/faults/slices_off_cut_clamp.tcl build/flow_top/views_final/hsu_top.v"
+command = "tests/slices_off/run.sh netlist build/flow_top/views_final/hsu_top.v"
+needs = ["build/flow_top/views_final/hsu_top.v"]
 says = "CHECK FAIL slices_off_netlist"
 
 # The scan-enable check fails when a slice's scan_en leaves the top's

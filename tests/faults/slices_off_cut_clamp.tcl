@@ -1,5 +1,5 @@
 # deliberate test bug: cuts the isolate input of one clamp in the top netlist, in place
-#   tclsh tests/faults/slices_off_cut_clamp.tcl build/flow_top/synth.v
+#   tclsh tests/faults/slices_off_cut_clamp.tcl build/flow_top/views_final/hsu_top.v
 # Slice 3's st_req_valid then passes its unknown value to the spine request register.
 
 set netlist [lindex $argv 0]
