@@ -739,7 +739,21 @@ the worst paths, 14 endpoints at up to -9.9 ps with ideal clocks, ran from
 the lanes' writer table to the queue's beat buffer, inside the slice and
 within reach of timing repair. From here a change to the slice's RTL needs a
 reason from a report, a review finding or a failing test, named in its commit
-message. The top's RTL is frozen once the top's routed timing has been read.
+message.
+
+The whole design's RTL is frozen at commit 19c5279: the slice's RTL of
+a3b79aa and the top's RTL of b132c87, with comments since. The top's routed
+timing was read path by path on the final database of run
+top-flush-centre and in its first whole sign-off run. Its setup misses at
+SS, -154.70 ps at worst, run through the centre stage's legs to and from the
+SRAMs and the L2 engine's replica of the arbiters, and were made by the
+ECO's weak buffers on long spine nets and by the route's detours, not by a
+path that the RTL asks to cross the spine twice in a cycle. Its hold misses
+at FF are the slices' input pins, one port buffer behind the port, with 77
+ps or more of setup slack at SS. Neither needs a change of cycles. From here
+a change to either level's RTL needs a reason from a report, a review
+finding or a failing test, named in its commit message, with the bench,
+coverage and mutants run again.
 
 Protocol models
 ---------------

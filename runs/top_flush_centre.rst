@@ -281,3 +281,84 @@ it: cells, fill and groups, with no wires drawn.
 .. image:: images/top_flush_centre_final.png
    :width: 700
    :alt: hsu_top after the ECO: slices, SRAM pairs, coloured groups and fill over the spine and the east column, wires not drawn
+
+Final views and the first whole sign-off run at the top
+-------------------------------------------------------
+
+With the views script's pin-strip section limited to the slice (e07089c),
+the top's final views were written from this run's final database, one
+openroad session a corner, with the routed slice's views under the eight
+instances (22:40 UTC on 2026-12-22). The view session read -44.67 ps of hold
+at FF. Its input checks kept the writer's values on every input (the
+section that takes them again with OCV found no clock on the top's
+inputs), which the view's Liberty carries as written.
+
+``signoff run signoff/hsu_top.toml --record -j 6`` then ran on this
+database (22:43 to 00:08 UTC; 1 h 25 min, 85 minutes of it DRC on 541 of
+2,701 windows). It ended in SIGNOFF FAIL with 13 checks passed:
+
+.. code-block:: text
+
+   PASS  lock, size, design (14 of 14), placement (4 of 4), bench (16 of 16),
+         coverage (3 of 3), corners, mutants (2 of 2), constrained, exceptions,
+         sdc (30 of 30), levels, goals (2 of 2)
+   ERROR rtl, structure, crossings, equiv, gatesim (12 of 13), power, ir
+         yosys: Cannot add cell `\clk_register_root' because a signal with
+         the same name was already created
+   FAIL  macros    lef/hsu_slice: 7 differences from the LEF that the layout was made with
+   FAIL  grid      9880 supply pins are on no net of their kind
+   FAIL  parasitics  clk_register_root at SS, TT and FF
+   FAIL  routing   4 of 35 items; 214 shorts
+   FAIL  drc       3 of 16 items (M7.S.2 258, M6.S.1 84, V6.S 62, ...)
+   FAIL  lvs       115 shorts
+   FAIL  slack     setup/func/SS -0.1547 ns, 859 of 13,332 endpoints, 17.82 ns in all
+                   hold/func/FF -0.037356 ns, 254 endpoints; hold/func/TT -0.009561 ns
+                   output_setup/func/SS -0.007214 ns
+   FAIL  clocks    port_skew/func/SS/clk 0.08921 ns (slice 4's clock_on_q); slew/TT 78.641 ps, 24 pins
+   FAIL  electrical  slew/func/SS 987 pins over, worst 0.5727 ns
+   ERROR faults    top_strap_pitch (patch context), slices_off_cut_clamp (clean run)
+   figures: setup_slack_ns=-0.1547 hold_slack_ns=-0.037356 wire_length_um=1.799e+06
+            cell_area_um2=6728.9 synth_cells=35995 bench_samples_per_clock=128
+
+Each failure was read to its cause:
+
+- The tree builder named a net and its driving buffer both
+  ``clk_register_root``, which Verilog does not allow (one name space for
+  both), so every check that reads the final netlist stopped. The net is
+  ``clk_register_root_net`` from 16daeb4.
+- global_connect skips do-not-touch instances (ODB-0383 in the ECO's log):
+  the 4,940 port cells had their supply pins on no net. The ECO lifts the
+  mark while it joins the supplies (16daeb4).
+- The top's database holds the slice as the placed slice's abstract less
+  its M6 obstruction, which sign-off compares with the routed slice's
+  hand-off abstract. ``final_abstract.tcl`` reads the ECO's DEF again with
+  the routed slice's abstract (16daeb4); tried on this run's DEF it read all
+  407,068 components and 53,212 nets.
+- Setup: the worst paths run through 276 BUFx2 that the ECO's repair put on
+  long spine nets, where the route stage's repair had used BUFx10 to BUFx24:
+  after the ECO's route ``wire42992`` drove 54.4 fF at 448.5 ps into slice
+  3's response register (-154.70 ps), and ``wire42981`` 36.7 fF at 246.7 ps
+  on the engine grant's leg (-126.3 ps). By class on sign-off's SS figures:
+  response registers -154.7 ps (26), engine and its centre registers
+  -126.3 ps (205), bank inputs -102.3 ps (69), centre request registers
+  -85.0 ps (539), slice input pins -23.0 ps (15), BIST fail flags -6.0 ps (3).
+  The top's ECO takes no BUFx2 or BUFx3 from d2772c8.
+- Hold: every miss at FF is a slice input pin behind its own port buffer.
+  The 254 endpoints have 77 ps (median 129 ps) of setup slack at SS, so
+  padding fits. The ECO now puts the hold cell ahead of the port buffer
+  (cec9f8c).
+- Routing, DRC and LVS: the route and the ECO's route stop after pass 4,
+  and most markers lie along the slices' pin edges (see above); the strap
+  ends are taken back from 16daeb4.
+- Clocks: slice 4's clock-enable register is one of sign-off's 388 port
+  registers and 89 ps early; the flow balances its own set of 1,731 and
+  leaves it out. 24 clock pins pass 60 ps at TT. Neither was worked on.
+- Faults: the strap-pitch patch's context was brought up to date, and the
+  cut-clamp fault runs on the routed top's flat netlist, since the
+  slices-off probes name flops from the top down and the synthesized
+  netlist keeps the arbiters as modules (7002a2f).
+
+Every failing item stands in ``signoff/pending`` with its figure. The
+slices-off and BIST runs on this run's final netlist did not run, since
+Icarus refuses the same name clash (``'clk_register_root' has already been
+declared in this scope``).
