@@ -21,14 +21,14 @@ the middle of the spine, and the east column.
 
 The slice is signed off: `signoff run` on the slice built by make from
 8eb7061 (run slice-eco-trims, records at 7e805ea and after) ends in
-SIGNOFF PASS with 28 checks. The top is not signed off: it is routed in
-detail (bounded to 4 passes, 2,054 markers after its ECO) on the
-route-stage views of that slice, with a GDS but no sign-off run (run
-top-flush-centre), and
-its gate for detailed route (WNS at SS at least -50 ps on global-route
-parasitics) was missed three times, last at -66.65 ps. Figures come from
-the runs named in `runs/index.rst`. The slice RTL is frozen at a3b79aa and
-the top RTL stands at 19c5279 (the function of b132c87, comments since).
+SIGNOFF PASS with 28 checks. The top is not signed off. Its first whole
+`signoff run` (run top-flush-centre, on the top routed in detail with 4
+passes and its ECO, recorded at fcaeb15) ends in SIGNOFF FAIL with 13 checks
+passed, and every failing item stands in `signoff/pending`. Its gate for
+detailed route (WNS at SS at least -50 ps on global-route parasitics) was
+missed three times, last at -66.65 ps. Figures come from the runs named in
+`runs/index.rst`. The whole design's RTL is frozen at 19c5279 (the slice's
+RTL of a3b79aa, the top's of b132c87, comments since).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -43,6 +43,12 @@ the top RTL stands at 19c5279 (the function of b132c87, comments since).
 | slice SLVT share | at most 28% | 2.90% (1,627 of 56,169 cells) | `scripts/slvt_share.tcl` on the ECO of 8eb7061 | met |
 | slice die area | at most 15,561 um2 (locked goal) | 124.74 um square, 15,560 um2 (sign-off goals check) | slice-eco-trims | met |
 | top gate for detailed route | WNS at SS at least -50 ps on global-route parasitics, no overflow | -66.65 ps, TNS -13.0 ns, no overflow | top-flush-centre | open after three attempts |
+| top setup at SS | met (0 ps, 5% OCV) | sign-off -154.70 ps, 859 of 13,332 endpoints | top-flush-centre, sign-off at fcaeb15 | open |
+| top hold at FF | met | sign-off -37.36 ps, 254 endpoints, all slice input pins | top-flush-centre, sign-off at fcaeb15 | open |
+| top detailed route, DRC and LVS | no marker | 2,054 router markers after the ECO (route bounded to 4 passes), 214 shorts; drc fails 13 rules; lvs 115 shorts | top-flush-centre, sign-off at fcaeb15 | open |
+| top clocks | sign-off's clocks check | port-register skew 89.2 ps at SS (one register), 24 clock pins over 60 ps at TT (78.6 ps) | top-flush-centre, sign-off at fcaeb15 | open |
+| top static IR, combined IR, power | at most 1.2%; combined at most 3% | not measured: the final netlist could not be read (net and instance both `clk_register_root`) | top-flush-centre, sign-off at fcaeb15 | open |
+| top die area | locked goal | passes (sign-off goals, 2 of 2) | top-flush-centre, sign-off at fcaeb15 | met |
 | top cells | at most 1.5 x 32,000 (size_ratio) | 36,617 placed on the 124 um slice, 1.14 x | top-124 | within the ratio |
 
 ## Closed and open
@@ -109,10 +115,20 @@ Open:
   every hold miss is at a slice input pin, where no buffer goes ahead of
   the pin, so hold needs padding on the driver's side of those nets. After
   the ECO the top reads -154.70 ps at SS and -47.47 ps hold at FF with
-  2,054 route markers. `make gds-top` writes its GDS once the stream no
-  longer names the slice's abstract twice, but the final views stop on
-  the views script's slice-only pin-edge check, so the top has no final
-  views, flat timing or `signoff` run yet, and its RTL is not frozen.
+  2,054 route markers. `make gds-top` writes its GDS, and the final views
+  are written once the views script's pin-strip section applies to the
+  slice only (e07089c). The first whole `signoff run` at the top (recorded
+  at fcaeb15) fails in 17 checks, each read to its cause in the run
+  record: a net and an instance both named `clk_register_root` stopped
+  every check that reads the final netlist (rtl, structure, crossings,
+  equiv, gatesim, power, ir, parasitics); 4,940 do-not-touch port cells
+  had no supply connection (grid); the slice master in the database was
+  the placed slice's abstract (macros); the ECO's 276 BUFx2 on long spine
+  nets made the worst setup path and the slew misses; the hold misses are
+  the slices' input pins, with room for padding; the bounded route left
+  the markers, shorts and DRC along the slices' pin edges. Each has a fix
+  in the flow from 16daeb4 to 7002a2f, and the top is being built again
+  with them on the routed slice's views (run top-strap-ends).
 - The functional modes' multicycle on chain inputs rests on scan_en being
   held at 0. The floorplan check's `scan_enable` item traces every scan
   flop's SE and now each slice's `scan_en` pin through buffers to the
@@ -126,8 +142,10 @@ Open:
   slice input registers at global route (run slice-hold-cells). On the
   routed slice sign-off's clocks check passes the port registers
   (port-register skew 36.2 ps, run slice-default-rule).
-- Detailed route, GDS and a whole `signoff` run at the top; the combined
-  IR drop and flat timing need the top routed.
+- The combined IR drop needs the top's own drop from sign-off, which run
+  top-flush-centre could not give (its netlist could not be read). The
+  slices-off and store BIST runs on the final top netlist wait for a
+  netlist that Icarus reads, for the same reason.
 - The power sequencer has no time-out on the regulator's handshake.
 - Mutant survivors, judged on the RTL:
   - Slice, `hsu_slice_queue.sv:269`, slot 11's load of `beats` from the
