@@ -125,6 +125,28 @@ if {$parasitics} {
 }
 read_sdc $sdc
 
+# The functional SDCs give every chain input ten cycles, naming each slice's
+# scan inputs as endpoints, which they are where the slice is a macro. Flat,
+# they are hierarchical pins and the SDC's exception misses them (STA-1551),
+# which timed slice 0's chain leg at 1 ns (-439.1 ps at SS, run
+# top-flush-centre). The same multicycle is set through those pins here.
+if {$mode in {func func_off}} {
+  set flat_scan_inputs {}
+  foreach slice $slices {
+    foreach pin [get_pins -quiet [get_full_name $slice]/scan_in*] {
+      lappend flat_scan_inputs $pin
+    }
+  }
+  if {[llength $slices] && ![llength $flat_scan_inputs]} {
+    fail "no scan inputs found on the slices"
+  }
+  if {[llength $flat_scan_inputs]} {
+    set_multicycle_path -setup 10 -through $flat_scan_inputs
+    set_multicycle_path -hold 9 -through $flat_scan_inputs
+    puts "FLAT chain multicycle through [llength $flat_scan_inputs] slice scan inputs"
+  }
+}
+
 # OpenSTA passes no clock edge through an ASAP7 clock gate whose SE is held
 # at 1, which would leave every register behind a gate untimed in shift. The
 # shift mode is therefore timed with scan_en free: each scan flop's SI path
