@@ -375,8 +375,8 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.stamp
 # the detailed route and the ECO's route stop after a bounded number of
 # passes and their markers stand in the report. Passes after the fourth took
 # 1.5 to 4 minutes there at 14 threads; with the straps taken back from the
-# pin edges the bound is 12.
-TOP_DROUTE_END_ITER ?= 12
+# pin edges the bound is 8.
+TOP_DROUTE_END_ITER ?= 8
 $(TOP_BUILD)/detail_route.stamp: FORCE
 	$(call stamp,$(TOP_SETTINGS) flow/scripts/detail_route.tcl,end_iter $(TOP_DROUTE_END_ITER))
 
