@@ -362,3 +362,30 @@ Every failing item stands in ``signoff/pending`` with its figure. The
 slices-off and BIST runs on this run's final netlist did not run, since
 Icarus refuses the same name clash (``'clk_register_root' has already been
 declared in this scope``).
+
+Flat timing
+-----------
+
+``make check-flat-timing`` for func at SS and FF (``FLAT_BUILD`` of its
+own, one thread a session) on this run's final views, with the routed
+slice's netlist and SPEF under every instance. Both sessions fail, as they
+must on this netlist: 196 messages from ``read_spef`` and the driver of
+``clk_register_root`` not annotated, from the same name clash. Their
+figures:
+
+.. code-block:: text
+
+   FIGURE flat_func_ss_setup_wns_ps -439.1     FIGURE flat_func_ff_setup_wns_ps -0.6
+   FIGURE flat_func_ss_hold_wns_ps 28.3        FIGURE flat_func_ff_hold_wns_ps -35.9
+   FLAT into slices hold -35.9 ps at g_slice[4].u_slice/u_reset_sync.stage1$_DFF_PN0_/RESETN (FF)
+
+The hold figure at FF (-35.9 ps into the slices) is within 1.5 ps of the
+top's own sign-off (-37.36 ps at a slice input pin). The setup figure at SS
+is not comparable: the functional SDC gives the chain inputs ten cycles by
+naming each slice's scan inputs as endpoints, which flat they are not
+(STA-1551), so slice 0's chain leg was timed at 1 ns and ends at an SI pin
+with -439.1 ps. The flat script sets the same multicycle through those pins
+from f9e3454. A second SS session to confirm it was stopped: a flat session
+holds about 18 GB, and two of them beside the top's detailed route of run
+top-strap-ends had the route killed by the out-of-memory killer. The shift
+and func_off sessions did not run.
