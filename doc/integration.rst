@@ -144,10 +144,11 @@ channels.
 
 The static IR limit is 1.2% of 0.63 V inside the top, from the bumps to the
 slice pins, and 1.2% inside the slice (Power section of the plan). The
-routed slice drops 0.79% at the workload's power (sign-off on the ECO of
-commit 89ea4a0, run slice-default-rule). The top's drop on VDD and VDD_SW on
-the current floorplan, and the combined figure at 1.25 times the peak
-workload, are not measured. The SRAM's view has no power, so the top's
+signed-off slice drops 1.02% (6.46 mV) on VDD and 0.83% on VSS at 12.6 mW
+(run slice-eco-trims, sign-off on the ECO of 8eb7061). The top's drop on VDD
+and VDD_SW, and the combined figure at 1.25 times the peak workload, are
+not measured: the top's first sign-off run (run top-flush-centre) could not
+read its final netlist, whose tree named a net and an instance alike. The SRAM's view has no power, so the top's
 sign-off configuration loads each instance with the 3 mW at 1 GHz that the
 specification gives.
 
@@ -623,9 +624,11 @@ Verification status
      - open
      - no netlist of the current RTL was simulated
    * - either run on the routed top
-     - not run
-     - open
-     - the routed top does not exist yet
+     - final netlist of run top-flush-centre
+     - not run: Icarus refuses the netlist (a net and an instance both
+       named ``clk_register_root``), renamed for the next top run
+     - run top-flush-centre, section Final views and the first whole
+       sign-off run at the top
 
 ``make check-slices-off`` and ``make check-bist`` take the netlist from
 ``SLICES_OFF_NETLIST`` and ``BIST_NETLIST``. Both default to the routed
