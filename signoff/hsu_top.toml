@@ -23,6 +23,52 @@ sdc = ["constraints/hsu_top_shift.sdc"]
 [vars]
 slice_views = "build/flow_slice/views_final"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["l2_req_addr[0]", "l2_req_addr[1]", "l2_req_addr[2]"]
+reason = "l2_req_addr is the byte address of a 64-bit word (interface note, L2 port), so its three low bits are always zero"
+
+# CLOCK AND RESET CROSSINGS
+# clk and pclk are unrelated; rst_n, presetn and pwr_sw_good are asynchronous
+# (interface note, Clocks and Resets).
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_sw_good"]
+to = ["u_power_sequencer.u_good_sync.stage1"]
+reason = "the regulator's power-good answer, asynchronous to clk, into the sequencer's two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.bist_done", "u_bist.bist_fail", "u_command_sync.aborted", "u_command_sync.acknowledge",
+        "u_command_sync.request", "u_flush_control.slices_idle", "u_l2_engine.store_valid",
+        "u_power_sequencer.isolated"]
+reason = "status bits from clk read over APB through one two-stage synchronizer each, and the command handshake's request (pclk to clk) and acknowledge (clk to pclk)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command_sync.command_hold", "u_command_sync.clear_value_hold", "u_command_sync.bin_hold",
+        "u_command_sync.fill_base_hold", "u_command_sync.wb_base_hold"]
+reason = "the command's payload, loaded in pclk with the request and held until the acknowledge returns; clk copies it only on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.rst_n_sync", "u_apb_reset.stage1"]
+reason = "APB reset, asserted at once and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.rst_n_sync", "u_core_reset.stage1"]
+reason = "core reset, asserted at once and released through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["g_slice[*].isolate_q", "g_slice[*].strip_rst_n"]
+reason = "rst_n sets each slice's isolation flop and clears its strip reset at once, so the clamps close before any clk edge (DR-32); both leave reset at a clk edge from the synchronized core reset. The slices-off run and the bench cover it"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"

@@ -133,6 +133,89 @@ foreach inst $slices {
 # close the gap.
 pdngen -skip_trim
 
+# NO CORE STRAP ACROSS A SLICE
+# The top's copy of the slice abstract has no M6 obstruction (slice_abstract.py
+# makes it a routing obstruction of the top), so pdngen ran the core grid's
+# horizontal M6 straps across the whole die and over every slice, where they
+# lie on the slice's own M6 (run top-strap-ends: sign-off's routing check
+# found 27 of them against the slice's M6 obstruction, and lvs a short from
+# VDD to VSS through the inside of slices 0 and 1). Each such strap is cut
+# where it passes a slice, a clearance short of its edges, with the vias that
+# land on the part removed.
+proc cut_straps_over_slices {net layer_name clearance} {
+  global block tech slices
+  set layer [$tech findLayer $layer_name]
+  set gap [expr {round($clearance * 1000)}]
+  set cut 0
+  set vias 0
+  foreach swire [[$block findNet $net] getSWires] {
+    set zones {}
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $layer} {
+        continue
+      }
+      set x1 [$wire xMin]
+      set x2 [$wire xMax]
+      set y1 [$wire yMin]
+      set y2 [$wire yMax]
+      set spans {}
+      foreach inst $slices {
+        set box [$inst getBBox]
+        set sx1 [expr {[$box xMin] - $gap}]
+        set sx2 [expr {[$box xMax] + $gap}]
+        if {$y2 <= [$box yMin] || $y1 >= [$box yMax] || $x2 <= $sx1 || $x1 >= $sx2} {
+          continue
+        }
+        lappend spans [list [expr {max($x1, $sx1)}] [expr {min($x2, $sx2)}]]
+      }
+      if {![llength $spans]} {
+        continue
+      }
+      set type [$wire getWireShapeType]
+      odb::dbSBox_destroy $wire
+      set start $x1
+      foreach span [lsort -integer -index 0 $spans] {
+        lassign $span low high
+        if {$low - $start > $gap} {
+          odb::dbSBox_create $swire $layer $start $y1 $low $y2 $type
+        }
+        lappend zones [list $low $y1 $high $y2]
+        set start [expr {max($start, $high)}]
+      }
+      if {$x2 - $start > $gap} {
+        odb::dbSBox_create $swire $layer $start $y1 $x2 $y2 $type
+      }
+      incr cut [llength $spans]
+    }
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        continue
+      }
+      set via [$wire getTechVia]
+      if {$via eq "NULL"} {
+        set via [$wire getBlockVia]
+      }
+      if {[$via getBottomLayer] ne $layer && [$via getTopLayer] ne $layer} {
+        continue
+      }
+      set vx [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      set vy [expr {([$wire yMin] + [$wire yMax]) / 2}]
+      foreach zone $zones {
+        lassign $zone zx1 zy1 zx2 zy2
+        if {$vx >= $zx1 && $vx <= $zx2 && $vy >= $zy1 && $vy <= $zy2} {
+          odb::dbSBox_destroy $wire
+          incr vias
+          break
+        }
+      }
+    }
+  }
+  puts "$net $layer_name: $cut strap crossings of a slice cut, $vias vias removed"
+}
+foreach net {VDD VSS} {
+  cut_straps_over_slices $net M6 $strap_slice_clearance
+}
+
 # STRAP ENDS AT THE SLICES
 # The top's M5 and M7 straps in the spine ran up to the slices' edges. An M5
 # strap's end then abutted the slices' M5 pins, and an M7 strap's end stood

@@ -59,6 +59,7 @@ set slice_m7_pitch 10.8
 # The top's M5 and M7 straps in the spine stop this far short of a slice's
 # edge, clear of its M5 pins and of the M7 tracks that drop to the port cells.
 array set strap_end_clearance {M5 1.5 M7 3.0}
+set strap_slice_clearance 0.5          ;# um a core M6 strap stops short of a slice on either side
 set bump_pitch 40.0
 set bump_pad 16.0
 
