@@ -409,7 +409,16 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - +40.84 ps at SS, -6.53 ps at FF at the route stage
      - 0
      - see the record
-     - 137,267 um2 with macros, 55%
+     - 137,267 um2 with macros, 55%; first whole sign-off at the top, SIGNOFF FAIL (13 checks passed)
+   * - top-strap-ends
+     - ``hsu_top`` at 19c5279, flow of 3ef6461 (strap ends off the slices' pin edges, ECO without BUFx2, hold ahead of port buffers), routed slice's final views from the tree on
+     - place to GDS, final views, sign-off without drc
+     - -82.22 on global-route parasitics; -86.32 after the ECO; sign-off -86.33
+     - -20.85 at the route stage; -11.67 at sign-off
+     - sign-off met at every corner (+4.98 ps)
+     - 0
+     - 0 after the detailed route's 9 passes; 41 after the ECO's route; 27 M6 strap shorts over the slices found by sign-off
+     - 137,256 um2 with macros, 55%; SIGNOFF FAIL without drc (11 checks passed)
 
 Records:
 
@@ -455,3 +464,4 @@ Records:
 - :doc:`slice_register_balance`
 - :doc:`slice_eco_trims`
 - :doc:`top_flush_centre`
+- :doc:`top_strap_ends`

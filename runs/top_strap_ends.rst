@@ -112,8 +112,8 @@ On the final flat netlist (``build/flow_top/views_final/hsu_top.v``):
      HANDSHAKE POWER_UP pwr_sw_en rose at 9929.0 ns, pwr_sw_good rose at 10132.0 ns,
                isolation released at 10156.0 ns
    tests/bist/run.sh netlist         CHECK PASS bist_netlist
-     4 runs: a clean store, and stuck bits in bank 0, and in banks 1 to 7, each
-     failing exactly the banks that hold them
+     4 runs: a clean store twice, a stuck bit in bank 0, and one in banks 1 to 7,
+     each failing exactly the banks that hold it
 
 Sign-off
 --------

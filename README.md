@@ -22,13 +22,18 @@ the middle of the spine, and the east column.
 The slice is signed off: `signoff run` on the slice built by make from
 8eb7061 (run slice-eco-trims, records at 7e805ea and after) ends in
 SIGNOFF PASS with 28 checks. The top is not signed off. Its first whole
-`signoff run` (run top-flush-centre, on the top routed in detail with 4
-passes and its ECO, recorded at fcaeb15) ends in SIGNOFF FAIL with 13 checks
-passed, and every failing item stands in `signoff/pending`. Its gate for
-detailed route (WNS at SS at least -50 ps on global-route parasitics) was
-missed three times, last at -66.65 ps. Figures come from the runs named in
-`runs/index.rst`. The whole design's RTL is frozen at 19c5279 (the slice's
-RTL of a3b79aa, the top's of b132c87, comments since).
+`signoff run` (run top-flush-centre, recorded at fcaeb15) ended in SIGNOFF
+FAIL with 13 checks passed. The top was then built again by `make` from
+the committed flow of 3ef6461 on the routed slice's views (run
+top-strap-ends, record at f248d67): its detailed route ends with no marker,
+hold is met at every corner, and the slices-off and store BIST runs pass
+on its final netlist; a sign-off run without drc ends in SIGNOFF FAIL with
+11 checks passed, on setup at SS (-86.33 ps), slew, IR, clocks and
+shorts, each in `signoff/pending`. Its gate for detailed route (WNS at SS
+at least -50 ps on global-route parasitics) was missed three times, last
+at -66.65 ps (-82.22 ps in run top-strap-ends). Figures come from the runs
+named in `runs/index.rst`. The whole design's RTL is frozen at 19c5279 (the
+slice's RTL of a3b79aa, the top's of b132c87, comments since).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -43,11 +48,16 @@ RTL of a3b79aa, the top's of b132c87, comments since).
 | slice SLVT share | at most 28% | 2.90% (1,627 of 56,169 cells) | `scripts/slvt_share.tcl` on the ECO of 8eb7061 | met |
 | slice die area | at most 15,561 um2 (locked goal) | 124.74 um square, 15,560 um2 (sign-off goals check) | slice-eco-trims | met |
 | top gate for detailed route | WNS at SS at least -50 ps on global-route parasitics, no overflow | -66.65 ps, TNS -13.0 ns, no overflow | top-flush-centre | open after three attempts |
-| top setup at SS | met (0 ps, 5% OCV) | sign-off -154.70 ps, 859 of 13,332 endpoints | top-flush-centre, sign-off at fcaeb15 | open |
-| top hold at FF | met | sign-off -37.36 ps, 254 endpoints, all slice input pins | top-flush-centre, sign-off at fcaeb15 | open |
-| top detailed route, DRC and LVS | no marker | 2,054 router markers after the ECO (route bounded to 4 passes), 214 shorts; drc fails 13 rules; lvs 115 shorts | top-flush-centre, sign-off at fcaeb15 | open |
-| top clocks | sign-off's clocks check | port-register skew 89.2 ps at SS (one register), 24 clock pins over 60 ps at TT (78.6 ps) | top-flush-centre, sign-off at fcaeb15 | open |
-| top static IR, combined IR, power | at most 1.2%; combined at most 3% | not measured: the final netlist could not be read (net and instance both `clk_register_root`) | top-flush-centre, sign-off at fcaeb15 | open |
+| top setup at SS | met (0 ps, 5% OCV) | sign-off -86.33 ps, 665 of 13,332 endpoints (-154.70 ps in top-flush-centre) | top-strap-ends, sign-off without drc | open |
+| top hold at SS, TT and FF | met | met at every corner, worst +4.98 ps (-37.36 ps at FF in top-flush-centre) | top-strap-ends, sign-off without drc | met in that run |
+| top detailed route | no marker | 0 after the route's 9 passes; 41 after the ECO's route, in the bank logic | top-strap-ends | open |
+| top routing shorts and LVS | no short | 27 core M6 straps over the slices, 7 lvs shorts (VDD to VSS through slices 0 and 1); the grid now cuts those straps (16e5201), not built yet | top-strap-ends, sign-off without drc | open |
+| top DRC | no marker | not run on top-strap-ends; 13 rules failed in top-flush-centre | top-flush-centre, sign-off at fcaeb15 | open |
+| top clocks | sign-off's clocks check | port-register skew 63.2 ps at SS (one register), 22 clock pins over 60 ps at TT (74.3 ps) | top-strap-ends, sign-off without drc | open |
+| top slew | at most 320 ps | 713 pins over at SS, worst 465 ps | top-strap-ends, sign-off without drc | open |
+| top static IR drop | at most 1.2% | VDD 2.79%, VSS 2.98%, VDD_SW 1.61% at 162.4 mW | top-strap-ends, sign-off without drc | open |
+| combined static IR at 1.25 x peak | at most 3% | VDD 3.49%, VDD_SW 3.29% | `scripts/combined_ir.py` on slice-eco-trims and top-strap-ends | open |
+| slices-off and store BIST on the final top netlist | pass | both pass (0 unknowns; BIST fails exactly the banks with a stuck bit) | top-strap-ends | met |
 | top die area | locked goal | passes (sign-off goals, 2 of 2) | top-flush-centre, sign-off at fcaeb15 | met |
 | top cells | at most 1.5 x 32,000 (size_ratio) | 36,617 placed on the 124 um slice, 1.14 x | top-124 | within the ratio |
 
@@ -86,49 +96,33 @@ Open:
   8 ps, and buffers input ports. Any change to the slice needs its
   sign-off again, and flat timing (hold inside a block reads a few
   picoseconds worse flat) has not run.
-- The top (issue: top through global route, routed and signed off). It is
-  rebuilt on the slice of run slice-eco-trims, with the slice's
-  route-stage views from its tree on, and `slices_idle` and `all_flushed`
-  beside the flush hold at the middle of the spine (run top-flush-centre).
-  Placement meets setup with ideal clocks (WNS 0.00), global route has no
-  overflow, and after repair on global-route wires WNS at SS is -66.65 ps
-  (TNS -13.0 ns), from -74.11 and -81.34 ps in the two attempts before, so
-  the gate of -50 ps stays missed after three attempts. Hold at FF reads
-  -6.53 ps there and 112 pins pass the 320 ps slew limit, both left to the
-  ECO. The worst classes: `rz_` inputs into the slices (-66.65 ps), the
-  BIST fail flags (-66.20 ps), the L2 engine and its centre register
-  (-59.53 ps), the L2 port outputs (-54.95 ps), the SRAM legs
-  (-42.72 ps), the grants into the centre registers (-37.27 ps). On the
-  port paths the route inside the top takes about 226 ps against the
-  plan's 200, and the rest is the 5% derate on the clock: the input delay
-  counts from a register with about 840 ps of latency at SS, the slice's
-  clock pin takes the early derate, and an input delay gets no
-  reconvergence credit, about 60 ps in all that the plan's budget table
-  does not count. A lower insertion delay at both levels would give it
-  back; the top's registers wait about 186 ps in six lead stages for the
-  slice's own 357.5 ps of tree. The top's detailed route stalled at about
-  1,270 markers (M5 to M7 spacing and shorts against VDD and VSS where the
-  top's M5 straps meet the slices' M5 pins at their edges), so the route
-  and the ECO's route at the top stop after pass 4 (1,503 markers); moving
-  those straps off the pin edges is the next step. On the bounded route's
-  extracted wires the ECO reads -81.00 ps at SS and -50.33 ps hold at FF;
-  every hold miss is at a slice input pin, where no buffer goes ahead of
-  the pin, so hold needs padding on the driver's side of those nets. After
-  the ECO the top reads -154.70 ps at SS and -47.47 ps hold at FF with
-  2,054 route markers. `make gds-top` writes its GDS, and the final views
-  are written once the views script's pin-strip section applies to the
-  slice only (e07089c). The first whole `signoff run` at the top (recorded
-  at fcaeb15) fails in 17 checks, each read to its cause in the run
-  record: a net and an instance both named `clk_register_root` stopped
-  every check that reads the final netlist (rtl, structure, crossings,
-  equiv, gatesim, power, ir, parasitics); 4,940 do-not-touch port cells
-  had no supply connection (grid); the slice master in the database was
-  the placed slice's abstract (macros); the ECO's 276 BUFx2 on long spine
-  nets made the worst setup path and the slew misses; the hold misses are
-  the slices' input pins, with room for padding; the bounded route left
-  the markers, shorts and DRC along the slices' pin edges. Each has a fix
-  in the flow from 16daeb4 to 7002a2f, and the top is being built again
-  with them on the routed slice's views (run top-strap-ends).
+- The top (issues: top routed and signed off; closure). Run top-strap-ends
+  (record at f248d67) is the top built by `make` from committed files
+  (flow of 3ef6461) on the routed slice's final views. Taking the top's M5
+  and M7 straps back from the slices' pin edges let the detailed route end
+  with no marker after 9 passes, where run top-flush-centre's stalled at
+  about 1,270. After the ECO (no BUFx2 or BUFx3 in its repair, hold cells
+  ahead of the slices' port buffers) hold is met at every corner at
+  sign-off, and setup at SS is -86.33 ps (665 endpoints): the response
+  registers (-86.3 ps), the SRAM inputs (-82.3 ps) and the slices' input
+  pins (-80.8 ps, 301 endpoints). On the port paths about 60 ps of 5%
+  derate on the clock's insertion is not in the plan's budget (run
+  top-flush-centre); a lower insertion delay at both levels is the lever,
+  and the register tree's balance at SS on extracted wires (263 of 1,731
+  port registers more than 30 ps from their mean, none at FF) was not
+  worked on. Open as well: static IR (VDD 2.79%, VSS 2.98%, VDD_SW 1.61%,
+  worst at the clock trunk in the middle of the spine) and the combined
+  figure (3.49% and 3.29%); 713 slew pins; 22 clock pins over 60 ps at TT;
+  one port register 63.2 ps early; 41 markers after the ECO's route in the
+  bank logic; and the core grid's M6 straps over the slices, which
+  sign-off found as 27 routing shorts and a VDD to VSS short in lvs. The
+  grid now cuts them (16e5201, checked on the floorplan only), so the next
+  top build starts from the grid stage. drc, mutants, coverage and faults
+  did not run on run top-strap-ends, and flat timing did not run on it: a
+  flat session holds about 18 GB. In run top-flush-centre flat hold at FF
+  (-35.9 ps) was within 1.5 ps of the top's own (-37.36 ps); its flat setup
+  at SS was not comparable until the chain multicycle was set through the
+  slices' scan inputs (f9e3454).
 - The functional modes' multicycle on chain inputs rests on scan_en being
   held at 0. The floorplan check's `scan_enable` item traces every scan
   flop's SE and now each slice's `scan_en` pin through buffers to the
@@ -142,10 +136,6 @@ Open:
   slice input registers at global route (run slice-hold-cells). On the
   routed slice sign-off's clocks check passes the port registers
   (port-register skew 36.2 ps, run slice-default-rule).
-- The combined IR drop needs the top's own drop from sign-off, which run
-  top-flush-centre could not give (its netlist could not be read). The
-  slices-off and store BIST runs on the final top netlist wait for a
-  netlist that Icarus reads, for the same reason.
 - The power sequencer has no time-out on the regulator's handshake.
 - Mutant survivors, judged on the RTL:
   - Slice, `hsu_slice_queue.sv:269`, slot 11's load of `beats` from the
