@@ -147,8 +147,10 @@ slice pins, and 1.2% inside the slice (Power section of the plan). The
 signed-off slice drops 1.02% (6.46 mV) on VDD and 0.83% on VSS at 12.6 mW
 (run slice-eco-trims, sign-off on the ECO of 8eb7061). The top's drop on VDD
 and VDD_SW, and the combined figure at 1.25 times the peak workload, are
-not measured: the top's first sign-off run (run top-flush-centre) could not
-read its final netlist, whose tree named a net and an instance alike. The SRAM's view has no power, so the top's
+not met: on the routed top of run top-strap-ends, sign-off reads 2.79% on
+VDD, 2.98% on VSS and 1.61% on VDD_SW at 162.4 mW, worst at the clock trunk
+in the middle of the spine, and the combined figure at 1.25 times the peak
+workload is 3.49% on VDD and 3.29% on VDD_SW against 3%. The SRAM's view has no power, so the top's
 sign-off configuration loads each instance with the 3 mW at 1 GHz that the
 specification gives.
 
@@ -623,10 +625,20 @@ Verification status
      - not run
      - open
      - no netlist of the current RTL was simulated
-   * - either run on the routed top
-     - final netlist of run top-flush-centre
+   * - slices-off four-state run with the regulator handshake
+     - final netlist of the routed top (run top-strap-ends, RTL of 19c5279)
+     - pass, both starts, 0 unknowns in 5,213 state elements; the rail's
+       handshake seen on ``pwr_sw_en`` and ``pwr_sw_good``
+     - run top-strap-ends, section GDS, views and the final netlist's
+       simulations
+   * - store BIST
+     - final netlist of the routed top (run top-strap-ends)
+     - pass on a clean store; a stuck bit fails exactly the banks that hold it
+     - the same
+   * - either run on the routed top of run top-flush-centre
+     - its final netlist
      - not run: Icarus refuses the netlist (a net and an instance both
-       named ``clk_register_root``), renamed for the next top run
+       named ``clk_register_root``), renamed since
      - run top-flush-centre, section Final views and the first whole
        sign-off run at the top
 
