@@ -175,3 +175,12 @@ Flat timing did not run on this database: a flat session holds about
 .. image:: images/top_strap_ends_final.png
    :width: 700
    :alt: hsu_top after the ECO of run top-strap-ends: slices with their grid, SRAM pairs, coloured bank and slice groups, the centre stage in grey, and the east column
+
+Faults
+------
+
+``signoff run signoff/hsu_top.toml --only faults`` on this run's files
+(03:42 to 03:48 UTC): all eight of the top's faults are caught, among them
+the strap-pitch patch on the changed settings and the cut clamp on the
+routed top's flat netlist, which errored in run top-flush-centre's sign-off.
+Their two pending rows are removed.
