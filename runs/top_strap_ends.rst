@@ -184,3 +184,40 @@ Faults
 the strap-pitch patch on the changed settings and the cut clamp on the
 routed top's flat netlist, which errored in run top-flush-centre's sign-off.
 Their two pending rows are removed.
+
+Flat timing
+-----------
+
+``make -k -j2 NUM_CORES=1 build/flat_timing/func.SS.log
+build/flat_timing/func.FF.log`` on this run's final views, with the routed
+slice's netlist and SPEF under every instance (03:41 to 04:10 UTC, about
+18 GB a session). Every net was annotated and ``read_spef`` gave no message;
+the chain multicycle was set through the 32 slice scan inputs.
+
+.. code-block:: text
+
+   FIGURE flat_func_ss_setup_wns_ps -118.6    FIGURE flat_func_ss_setup_tns_ps -41774.8
+   FIGURE flat_func_ss_hold_wns_ps 28.3       FIGURE flat_func_ff_setup_wns_ps 108.2
+   FIGURE flat_func_ff_hold_wns_ps -5.5       FIGURE flat_func_ff_hold_tns_ps -10.9
+   FLAT into slices setup -118.6 ps at g_slice[1].u_slice/u_input.in_zpass[12]$_DFF_P_/D (SS)
+
+Against the two levels' own sign-off: hold at FF reads -5.5 ps flat where
+the top passes with +4.98 ps and the slice with +1.49 ps, about 10 ps
+apart, near the 4 to 6 ps by which hold inside a block reads worse flat.
+Setup at SS reads -118.6 ps flat against -80.8 ps for the same class at the
+top (a slice's input pin). The flat path was read: the port's input delay
+counts from the register tree's late arrival (764.0 ps, plus 500 ps) and the
+slice's input register is captured at an early 654.4 ps with no
+reconvergence credit, so the 5% derate falls on both whole clock paths; the
+top times the same path only to the slice's pin, against the view's setup
+value. The part of the 37.8 ps that each of these takes was not separated.
+The setup and func_off and shift sessions did not run.
+
+The same path shows a weakness of the ECO's new hold padding: at slice 1's
+``rz_zpass[12]`` pin it put three HB1xp67 ahead of the port buffer, one in
+each round, and the first takes the port's long wire at 334 ps of slew,
+so the three add 145.7 ps at SS where the padding's table counts 35 ps
+each. Hold at FF is met, but the 301 slice input pins that miss setup at SS
+(-80.8 ps, against -23.0 ps in run top-flush-centre) come from it. The
+padding needs the cell's delay at its real input slew and one sized cell
+in place of a stack; that is for the next top ECO.
