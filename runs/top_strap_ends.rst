@@ -211,7 +211,7 @@ slice's input register is captured at an early 654.4 ps with no
 reconvergence credit, so the 5% derate falls on both whole clock paths; the
 top times the same path only to the slice's pin, against the view's setup
 value. The part of the 37.8 ps that each of these takes was not separated.
-The setup and func_off and shift sessions did not run.
+The func_off and shift sessions did not run.
 
 The same path shows a weakness of the ECO's new hold padding: at slice 1's
 ``rz_zpass[12]`` pin it put three HB1xp67 ahead of the port buffer, one in

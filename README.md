@@ -118,11 +118,16 @@ Open:
   sign-off found as 27 routing shorts and a VDD to VSS short in lvs. The
   grid now cuts them (16e5201, checked on the floorplan only), so the next
   top build starts from the grid stage. drc, mutants, coverage and faults
-  did not run on run top-strap-ends, and flat timing did not run on it: a
-  flat session holds about 18 GB. In run top-flush-centre flat hold at FF
-  (-35.9 ps) was within 1.5 ps of the top's own (-37.36 ps); its flat setup
-  at SS was not comparable until the chain multicycle was set through the
-  slices' scan inputs (f9e3454).
+  did not run on run top-strap-ends (all eight faults are caught in an
+  `--only faults` run on it). Flat timing at SS and FF on it (a session
+  holds about 18 GB) reads hold at FF -5.5 ps, about 10 ps below the two
+  levels' own, and setup at SS -118.6 ps against -80.8 ps at the top for
+  the same slice input pin, where the derate falls on both whole clock
+  paths. That path also shows a weakness of the ECO's new hold padding:
+  it stacked three HB1xp67 ahead of a port buffer, the first at 334 ps of
+  input slew, adding 145.7 ps at SS where its table counts 35 ps each;
+  the 301 slice input pins that miss setup at SS come from it. The func_off
+  and shift flat sessions did not run.
 - The functional modes' multicycle on chain inputs rests on scan_en being
   held at 0. The floorplan check's `scan_enable` item traces every scan
   flop's SE and now each slice's `scan_en` pin through buffers to the
