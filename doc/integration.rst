@@ -432,8 +432,8 @@ against 11 cycles, Miss latency section of the plan).
 The L2 engine's bank requests pass one register beside the engine and one
 at the spine's centre, and its read data comes back through a response
 register at the centre and one in the engine. Its write-back keeps at most
-four store reads in flight over a six-cycle round trip, so the 2,048-word
-write-back of a bin change takes at least about 3,100 cycles, and longer
+four store reads in flight over a seven-cycle round trip, so the 2,048-word
+write-back of a bin change takes at least about 3,600 cycles, and longer
 while ``l2_req_ready`` is low. The centre response register costs about 512
 of them (bench ``+test=workload`` ends at 5,809 cycles with it and at 5,297
 without it).

@@ -481,7 +481,8 @@ An access to any other address, or a write to ``ID`` or ``STATUS``, ends with
      - a BIST command has completed since the core reset
    * - 5
      - ``idle``
-     - every slice holds no quad and no store request
+     - 1 when every slice holds no quad and no store request, and 0 while
+       the slices are off
    * - 15:8
      - ``bist_fail``
      - bank k failed the last BIST
@@ -489,7 +490,8 @@ An access to any other address, or a write to ``ID`` or ``STATUS``, ends with
 After both resets ``STATUS`` reads ``aborted = 1`` and the rest 0 until the
 power-up that follows ``rst_n`` completes, then ``slices_on = 1``. Bits 1 to
 15 are copies from the ``clk`` domain, taken when ``busy`` is 0 and at most
-four ``pclk`` cycles old.
+four ``pclk`` cycles old. While ``busy`` reads 1, bits 1 to 15 may still show
+the copy taken when the command was written.
 
 .. list-table:: CMD
    :header-rows: 1
@@ -516,7 +518,8 @@ four ``pclk`` cycles old.
      - ``BIST``
      - run March C- on every bank
 
-A legal command is ``WRITEBACK``, ``FILL`` or ``CLEAR`` alone,
+A ``CMD`` write is decoded on bits 5:0 alone. A legal command is
+``WRITEBACK``, ``FILL`` or ``CLEAR`` alone,
 ``WRITEBACK | FILL``, ``WRITEBACK | CLEAR``, or ``POWER_DOWN``, ``POWER_UP`` or
 ``BIST`` alone. A write to ``CMD`` of any other value, or while ``busy`` reads
 1, ends with ``apb_pslverr = 1`` and starts nothing. ``busy`` reads 1 in every
@@ -527,6 +530,10 @@ does not change a running command.
 
 Commands
 --------
+
+A command other than ``POWER_UP`` stops the slices taking quads at most eight
+``clk`` cycles after the ``pclk`` edge that completes its ``CMD`` write. Quads
+taken before then are finished by its flush.
 
 A store command (any command with ``WRITEBACK``, ``FILL`` or ``CLEAR``) runs
 these steps in order:
@@ -577,7 +584,8 @@ Resets
        flight, dirty summaries and outstanding depth-cache and L2 transfers
        are dropped; the partners on those ports are reset with it and drop
        theirs. A running command stops and is not run again.
-       ``store_valid`` becomes 0. ``aborted`` becomes 1.
+       ``store_valid`` becomes 0. ``aborted`` becomes 1. ``dc_bin``
+       becomes 0.
    * - ``rst_n`` released
      - The sequencer runs the power-up sequence. The slices then stay
        flushed and take no quad until a fill or clear has completed.
@@ -621,18 +629,28 @@ Where requests meet
      - runs, with the flush step already met
    * - ``POWER_DOWN`` while off, ``POWER_UP`` while on
      - completes at once
+   * - ``POWER_DOWN`` or ``POWER_UP`` during the power-up that follows
+       ``rst_n``
+     - acts once that power-up has completed
 
 Latency and rate
 ----------------
 
 Each slice takes one quad per cycle while its pass-mask and depth-cache
 partners keep ``ready`` at 1 and answer reads within 16 cycles, counted from
-the ``dc_rd`` transfer to the ``dc_rsp`` transfer. The one exception is a quad
-on the beat that the quad just before it writes, which costs one extra
-cycle. With no
-other traffic, a quad whose tile is not
-in the slice's summary cache produces its pass mask at most 7 cycles later
-than the same quad would if the tile were cached.
+the ``dc_rd`` transfer to the ``dc_rsp`` transfer, and while the quads' tiles
+are in its summary cache. The one exception is a quad on the beat of the quad
+just before it when that quad may write: it covers a sample, its write mask is
+not 0, and its face has an operation other than KEEP on a covered sample
+(``sfail``, ``zfail`` where ``zpass[i]`` is 0, ``zpass`` where ``zpass[i]`` is
+1), whatever its compare function and whether or not a sample changes. Over
+any run of back-to-back quads the slice loses at most one cycle for each such
+quad, not necessarily at that quad.
+
+With no other traffic, a quad whose tile is not in the slice's summary cache
+produces its pass mask at most 7 cycles later than the same quad would if the
+tile were cached. Which entry a miss replaces is free among those with no quad
+in flight.
 
 Slice ports
 -----------
@@ -700,6 +718,7 @@ quad is in flight, every cached summary has been written back and
 invalidated, and every store and depth-cache request has been accepted with
 no read outstanding. It falls within two cycles of ``ctl_flush`` falling.
 
-A store read returns its word five cycles after the request pin's transfer
-when no other requester uses the bank. Store requests leave a slice in order,
-one per cycle.
+For a store read, ``st_rsp_valid`` is sampled 1 at the fourth ``clk`` edge
+after the request's transfer edge when no other requester uses the bank, and
+later under contention. Store requests leave a slice in order, at most one per
+cycle.

@@ -218,9 +218,10 @@ Slice pipeline:
 - S2 reads the entry after the S6 merge of the same cycle, and sees the
   writers where they stand at the start of the cycle. A filled Q2 slot lets its
   quad leave the head in the next cycle.
-- A miss takes the first invalid entry, else the first valid entry with no
-  quad in flight. The message model lets a miss choose any entry with no
-  fill pending, and finds no error.
+- Which entry a miss replaces is free among those with no quad in flight.
+  The pipeline model takes the first invalid entry, else the first valid
+  entry with no quad in flight. The message model lets a miss choose any
+  entry with no fill pending. Neither finds an error.
 
 What the models leave out
 -------------------------
