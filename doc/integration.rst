@@ -503,15 +503,41 @@ Some cases are not handled by the sequencer:
 UPF and clamps
 --------------
 
-``constraints/hsu_top.upf`` has a domain ``PD_TOP`` for the block on VDD and
-one domain for each slice, ``PD_SLICE_0`` to ``PD_SLICE_7``. A power switch
-``sw_slices`` stands for the regulator, with VDD as its input supply, VDD_SW
-as its output, ``pwr_sw_en`` as its control and ``pwr_sw_good`` as its
-acknowledge. The block holds no switch cell, so the UPF maps none. Each
-slice domain's outputs are isolated in the parent, clamped to 0, by that
-slice's ``isolate`` net (``g_slice[k].isolate``), active high. The two
-supplies appear only at the switch. The UPF has no supply sets or power
-states, because OpenROAD reads none.
+The hand-off UPF (``constraints/hsu_top.upf``) is written to UPF 2.1 (IEEE
+1801-2013). It has supply ports VDD, VDD_SW and VSS, each on the supply net
+of its own name, and one supply set for each rail with VSS as its ground.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - elements
+     - primary supply
+     - supply states
+   * - ``PD_TOP``
+     - the block except the slices
+     - VDD, VSS
+     - on
+   * - ``PD_SLICE_0`` to ``PD_SLICE_7``
+     - ``g_slice[k].u_slice``, one slice each
+     - VDD_SW, VSS
+     - on, off
+
+The supplies are on at 0.70 V, the PDK's nominal voltage. The block has two
+power states, ``SLICES_ON`` and ``SLICES_OFF``, with VDD on in both, and
+every slice domain is on or off with VDD_SW. VDD_SW is switched outside the
+block by the board regulator on ``pwr_sw_en`` and ``pwr_sw_good`` (Power-up
+and power-down above), so the UPF has no power switch. Each slice domain's
+outputs are isolated in the parent, clamped to 0 with VDD as the isolation
+supply, by that slice's ``isolate`` net (``g_slice[k].isolate``), active
+high. The names are those of the hand-off netlist.
+
+The flow reads no UPF. No power-aware simulation or low-power check has
+been run on the file. The installed OpenROAD's ``read_upf`` rejects it at
+``upf_version``, since it supports neither the supply commands nor the
+``-supply`` and ``-isolation_supply_set`` options. With those taken out it
+accepts the domains and isolation strategies, so that check covers only
+their syntax.
 
 The clamps are in the RTL, one ``AND2x2`` on VDD for every slice output, 293
 a slice and 2,344 in all (slices-off run on the RTL of commit 666c344). They
