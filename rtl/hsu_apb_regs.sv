@@ -2,6 +2,7 @@
 module hsu_apb_regs (
   input  logic         pclk,
   input  logic         prst_n,
+  input  logic         core_prst_n,   // rst_n, released on pclk
 
   // APB
   input  logic         apb_psel,
@@ -42,6 +43,7 @@ module hsu_apb_regs (
   localparam logic [11:0] ADDR_WB_BASE     = 12'h018;
 
   logic        access;
+  logic        command_held;
   logic        known;
   logic        read_only;
   logic        legal;
@@ -112,8 +114,10 @@ module hsu_apb_regs (
   end
 
   // Wait states until the reset synchronizer releases, so that no access completes in reset and
-  // the presetn pin reaches only the synchronizer.
-  assign apb_pready = prst_n;
+  // the presetn pin reaches only the synchronizer. A CMD write also waits while the clk side
+  // is in reset, and is then taken like any other.
+  assign command_held = apb_psel & apb_pwrite & apb_paddr == ADDR_CMD & ~core_prst_n;
+  assign apb_pready = prst_n & ~command_held;
   assign apb_prdata = (access && !apb_pwrite) ? read_data : '0;
   assign apb_pslverr = access & error;
 

@@ -5,6 +5,7 @@ module hsu_command_sync #(
   // PCLK SIDE
   input  logic                   pclk,
   input  logic                   prst_n,
+  input  logic                   core_prst_n,     // rst_n, released on pclk
   input  logic                   command_write,   // accepted CMD write
   input  logic [5:0]             command_in,
   input  logic [7:0]             clear_value_in,
@@ -43,8 +44,10 @@ module hsu_command_sync #(
   logic [31:14] fill_base_hold;
   logic [31:14] wb_base_hold;
 
+  // A request still waiting when rst_n is asserted is dropped here, since the clk side never
+  // takes a request that is high across its reset.
   always_ff @(posedge pclk) begin
-    if (!prst_n) begin
+    if (!prst_n || !core_prst_n) begin
       request <= 1'b0;
     end else if (command_write) begin
       request <= 1'b1;
@@ -72,6 +75,8 @@ module hsu_command_sync #(
   // PCLK STATUS
   // Status bits are copied only after busy has been low for two cycles, so that every bit
   // changed by the command has come through its synchronizer. busy covers that wait.
+  localparam logic [STATUS_BITS-1:0] STATUS_RESET = STATUS_BITS'(1);   // aborted alone
+
   logic [STATUS_BITS-1:0] status_sync;
 
   for (genvar i = 0; i < STATUS_BITS; i++) begin : g_status
@@ -85,29 +90,36 @@ module hsu_command_sync #(
   assign busy_now = request | acknowledge_sync;
 
   always_ff @(posedge pclk) begin
-    busy_last <= busy_now;
-    busy_before <= busy_last;
+    if (!prst_n) begin
+      busy_last <= 1'b0;
+      busy_before <= 1'b0;
+    end else begin
+      busy_last <= busy_now;
+      busy_before <= busy_last;
+    end
   end
 
   assign busy = busy_now | busy_last | busy_before;
 
+  // The copy holds the clk side's reset value while core_prst_n is low, and not under prst_n,
+  // so that presetn alone still shows the live status. The status synchronizers lose their
+  // power-on contents in the same two pclk edges that release core_prst_n.
   always_ff @(posedge pclk) begin
-    if (!busy_now && !busy_last) begin
+    if (!core_prst_n) begin
+      status_copy <= STATUS_RESET;
+    end else if (!busy_now && !busy_last) begin
       status_copy <= status_sync;
     end
   end
 
   // CLK ACCEPT
   // A request counts as new only after the synchronized request has been low for four cycles
-  // since the last accept or the start of rst_n. A request raised before rst_n is therefore
-  // acknowledged after reset but never run.
+  // since the last accept or rst_n. A request raised before rst_n is therefore never run nor
+  // acknowledged, and the pclk side drops it.
   logic       request_sync;
   logic       armed;
-  logic [2:0] recent;   // request, accept or reset start in each of the last three cycles
-  logic       reset_last;
-  logic       reset_start;
+  logic [2:0] recent;   // request or accept in each of the last three cycles
   logic       accept;
-  logic       discard;
 
   hsu_sync2 u_request_sync (
     .clk      (clk),
@@ -115,20 +127,14 @@ module hsu_command_sync #(
     .sync_out (request_sync)
   );
 
-  always_ff @(posedge clk) begin
-    reset_last <= rst_n;
-  end
-
-  assign reset_start = ~rst_n & reset_last;
   assign accept = request_sync & armed & ~acknowledge;
-  assign discard = request_sync & ~armed & ~acknowledge;
 
   always_ff @(posedge clk) begin
-    recent <= {recent[1:0], reset_start | accept | request_sync};
+    recent <= {recent[1:0], accept | request_sync};
   end
 
   always_ff @(posedge clk) begin
-    if (reset_start || accept) begin
+    if (!rst_n || accept) begin
       armed <= 1'b0;
     end else if (recent == 3'b000 && !request_sync) begin
       armed <= 1'b1;
@@ -147,7 +153,7 @@ module hsu_command_sync #(
       end else if (done) begin
         running <= 1'b0;
       end
-      if (accept || discard) begin
+      if (accept) begin
         acknowledge <= 1'b1;
       end else if (!request_sync && !running) begin
         acknowledge <= 1'b0;

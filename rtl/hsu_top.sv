@@ -82,6 +82,7 @@ module hsu_top
   // RESETS
   logic core_rst_n;
   logic apb_rst_n;
+  logic core_apb_rst_n;   // core reset as the pclk side sees it
 
   hsu_reset_sync u_core_reset (
     .clk         (clk),
@@ -93,6 +94,12 @@ module hsu_top
     .clk         (pclk),
     .rst_n_async (presetn),
     .rst_n_sync  (apb_rst_n)
+  );
+
+  hsu_reset_sync u_core_apb_reset (
+    .clk         (pclk),
+    .rst_n_async (rst_n),
+    .rst_n_sync  (core_apb_rst_n)
   );
 
   // REGISTERS AND COMMAND HANDSHAKE
@@ -118,6 +125,7 @@ module hsu_top
   hsu_apb_regs u_apb_regs (
     .pclk          (pclk),
     .prst_n        (apb_rst_n),
+    .core_prst_n   (core_apb_rst_n),
     .apb_psel      (apb_psel),
     .apb_penable   (apb_penable),
     .apb_pwrite    (apb_pwrite),
@@ -146,6 +154,7 @@ module hsu_top
   ) u_command_sync (
     .pclk           (pclk),
     .prst_n         (apb_rst_n),
+    .core_prst_n    (core_apb_rst_n),
     .command_write  (command_write),
     .command_in     (apb_command),
     .clear_value_in (apb_clear_value),

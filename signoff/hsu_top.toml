@@ -64,6 +64,12 @@ to = ["u_core_reset.rst_n_sync", "u_core_reset.stage1"]
 reason = "core reset, asserted at once and released through its own synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_apb_reset.rst_n_sync", "u_core_apb_reset.stage1"]
+reason = "core reset as the register file sees it, asserted at once and released through its own synchronizer on pclk; it holds CMD writes and the pclk status copy while the clk side is in reset"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n"]
 to = ["g_slice[*].isolate_q", "g_slice[*].strip_rst_n"]
