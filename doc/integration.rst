@@ -642,9 +642,9 @@ Resets
        partners on those ports must be reset with it. A running command
        stops and is not run again, a command still waiting in the handshake
        is not run, and ``aborted`` reads 1. A ``CMD`` written while
-       ``rst_n`` is asserted is acknowledged but not run either, unless its
-       request reaches the ``clk`` side after the core reset synchronizer
-       has released. ``store_valid`` falls. The clamps close at once, before any ``clk`` edge. On release
+       ``rst_n`` is asserted waits with ``apb_pready`` at 0 until two
+       ``pclk`` edges after ``rst_n`` rises, and is then taken and run like
+       any other. ``store_valid`` falls. The clamps close at once, before any ``clk`` edge. On release
        the sequencer runs power-up, and the slices take no quad until a
        ``FILL`` or ``CLEAR``.
    * - ``presetn``

@@ -364,9 +364,10 @@ requests within a fill or a write-back is free.
      - out
 
 The register file answers every access with no wait state once it is out of
-reset. ``apb_pready`` is 0 while ``presetn`` is asserted and until the register
-file's reset synchronizer releases, two ``pclk`` edges after ``presetn`` rises.
-An access in that time is extended by wait states.
+reset, except a ``CMD`` write close to ``rst_n`` (section Resets).
+``apb_pready`` is 0 while ``presetn`` is asserted and until the register
+file's reset synchronizer releases, two ``pclk`` edges after ``presetn``
+rises. An access in that time is extended by wait states.
 
 .. list-table:: Power, clocks, resets and test, east edge
    :header-rows: 1
@@ -581,6 +582,11 @@ Resets
    * - ``rst_n`` released
      - The sequencer runs the power-up sequence. The slices then stay
        flushed and take no quad until a fill or clear has completed.
+   * - ``CMD`` write from ``rst_n`` asserted until two ``pclk`` edges
+       after it rises
+     - ``apb_pready`` stays 0 until then. The write is then taken like any
+       other, and its command runs even while the power-up is still in
+       progress.
    * - ``presetn`` asserted
      - The APB registers return to their reset values. A running command
        runs to its end, and ``busy`` reads 1 until it has. A ``CMD`` write
