@@ -610,9 +610,32 @@ module hsu_tb;
     end
   end
 
+  // A presetn pulse may fall between two pclk edges.
+  always @(negedge presetn)
+    release_edges = 0;
+
   function automatic bit apb_in_reset();
     return !presetn || release_edges < 2;
   endfunction
+
+  // pclk edges since rst_n rose. A CMD write may wait while the core side is
+  // in reset and for a few edges after, until the register file's copy of
+  // rst_n releases.
+  localparam int CORE_RELEASE_EDGES = 5;
+  localparam int CORE_WAIT_LIMIT = 100;
+  int core_edges;
+  initial
+    core_edges = 0;
+
+  always @(posedge pclk) begin
+    if (!rst_n)
+      core_edges = 0;
+    else if (core_edges < 16)
+      core_edges++;
+  end
+
+  always @(negedge rst_n)
+    core_edges = 0;
 
   always @(negedge pclk) begin
     if (checks_on && ((!presetn && preset_edges >= 1) || (presetn && release_edges < 2)) && apb_pready !== 1'b0)
@@ -633,6 +656,8 @@ module hsu_tb;
   longint unsigned apb_end_cycle;     // core cycle of the edge that ended the last access
   int apb_wait_states;
   int apb_last_waits;
+  logic apb_last_error;
+  int apb_either_index;               // access whose pslverr may be either value
   bit apb_start_now;
   event apb_kick;
 
@@ -641,10 +666,13 @@ module hsu_tb;
     logic ready;
     logic error;
     bit in_reset;
+    bit core_held;
     apb_posted = 0;
     apb_done = 0;
     apb_wait_states = 0;
     apb_last_waits = 0;
+    apb_last_error = 1'b0;
+    apb_either_index = -1;
     apb_start_now = 1'b0;
     forever begin
       @(posedge pclk or apb_kick);
@@ -663,7 +691,8 @@ module hsu_tb;
         #(0.25);
         apb_penable = 1'b1;
 
-        // wait states only while the register file is in reset
+        // wait states only while the register file is in reset, or for a
+        // CMD write while the core side is
         apb_last_waits = 0;
         forever begin
           @(negedge pclk);
@@ -671,14 +700,15 @@ module hsu_tb;
           error = apb_pslverr;
           apb_last_rdata = apb_prdata;
           in_reset = apb_in_reset();
+          core_held = request.write && request.addr == REG_CMD && core_edges < CORE_RELEASE_EDGES;
           @(posedge pclk);
           apb_end_cycle = cycle;
           #(0.25);
           if (ready === 1'b1)
             break;
-          if (!in_reset || apb_last_waits >= 8) begin
-            fail($sformatf("APB %s %03h: apb_pready %b in the access phase, register file out of reset",
-                           request.write ? "write" : "read", request.addr, ready));
+          if (!(in_reset && apb_last_waits < 8) && !(core_held && apb_last_waits < CORE_WAIT_LIMIT)) begin
+            fail($sformatf("APB %s %03h: apb_pready %b in the access phase after %0d wait states, register file out of reset",
+                           request.write ? "write" : "read", request.addr, ready, apb_last_waits));
             break;
           end
           apb_last_waits++;
@@ -686,7 +716,8 @@ module hsu_tb;
         end
         apb_psel = 1'b0;
         apb_penable = 1'b0;
-        if (error !== request.expect_error)
+        apb_last_error = error;
+        if (error !== request.expect_error && apb_done != apb_either_index)
           fail($sformatf("APB %s %03h data %08h: pslverr %b, expected %b", request.write ? "write" : "read",
                          request.addr, request.data, error, request.expect_error));
         if (request.write && !request.expect_error)
@@ -900,13 +931,7 @@ module hsu_tb;
   endtask
 
   // STORE COMMANDS
-  // The slices may still take quads for a few cycles after the CMD write,
-  // which belong to the old bin. The model switches images 32 cycles later,
-  // well before the shortest command (a clear of 256 cycles) can end.
-  task automatic issue_command(input logic [5:0] cmd, input bit expect_quick = 1'b0,
-                               input logic [5:0] follow = 6'd0);
-    logic [31:0] status;
-    int first;
+  task automatic expect_command(input logic [5:0] cmd);
     bit store;
     store = |cmd[2:0];
     cmd_running = cmd;
@@ -930,6 +955,18 @@ module hsu_tb;
       end
       l2_allowed = cmd[0] || cmd[1];
     end
+  endtask
+
+  // The slices may still take quads for a few cycles after the CMD write,
+  // which belong to the old bin. The model switches images 32 cycles later,
+  // well before the shortest command (a clear of 256 cycles) can end.
+  task automatic issue_command(input logic [5:0] cmd, input bit expect_quick = 1'b0,
+                               input logic [5:0] follow = 6'd0);
+    logic [31:0] status;
+    int first;
+    bit store;
+    store = |cmd[2:0];
+    expect_command(cmd);
 
     // CMD, then STATUS and any second command with no idle cycle
     first = apb_posted;
@@ -2166,6 +2203,119 @@ module hsu_tb;
       fail($sformatf("STATUS %08h after rst_n alone, expected 0000000a", status));
   endtask
 
+  // A CMD write while rst_n is held either ends with pslverr and starts
+  // nothing, or is taken and runs once rst_n is released. The write starts
+  // delay_cycles into the reset, or, with lead_ns above 0, its third pclk
+  // edge, where it ends without wait states, falls lead_ns before rst_n rises.
+  // rst_n is held about 300 ns either way.
+  int core_write_delays [] = '{2, 5, 8, 12};
+  real core_write_leads [] = '{0.4, 1.5, 2.8};
+
+  task automatic forget_command();
+    cmd_window = 1'b0;
+    wb_expected = 1'b0;
+    fill_expected = 1'b0;
+    l2_allowed = 1'b0;
+    unblock_kind = 0;
+    quads_blocked = 1'b1;
+    switch_pending = 1'b0;
+  endtask
+
+  task automatic command_in_core_reset(input int delay_cycles, input real lead_ns);
+    logic [31:0] status;
+    int first;
+    bit refused;
+    int waits;
+    string when;
+    for (int k = 0; k < slice_count; k++)
+      queue_random(k, 80, 6, 30);
+    wait_cycles(60);
+
+    #(0.29);
+    rst_n = 1'b0;
+    drop_core_state();
+    expect_command(CMD_CLEAR);
+    first = apb_posted;
+    apb_either_index = first;
+    if (lead_ns > 0.0) begin
+      when = $sformatf("%.1f ns before rst_n rose", lead_ns);
+      repeat (27) @(posedge pclk);
+      #(1.0);
+      apb_post(1'b1, REG_CMD, {26'd0, CMD_CLEAR}, 1'b0);
+      repeat (3) @(posedge pclk);
+      #(lead_ns);
+      rst_n = 1'b1;
+      apb_wait(first + 1);
+    end else begin
+      when = $sformatf("%0d clk cycles into rst_n", delay_cycles);
+      wait_cycles(delay_cycles);
+      #(0.2);
+      apb_start_now = 1'b1;
+      apb_post(1'b1, REG_CMD, {26'd0, CMD_CLEAR}, 1'b0);
+      fork
+        begin
+          #(300.0);
+          rst_n = 1'b1;
+        end
+        apb_wait(first + 1);
+      join
+    end
+    refused = apb_last_error;
+    waits = apb_last_waits;
+    apb_either_index = -1;
+
+    // refused: nothing runs, and the quads stay held off until a later clear
+    if (refused) begin
+      $display("CMD CLEAR written %s: pslverr after %0d wait states", when, waits);
+      forget_command();
+      read_status(status);
+      expect_status_bit(status, ST_BUSY, 1'b0, "busy after a refused CMD");
+      wait_power_up(status);
+      wait_cycles(400);
+      read_status(status);
+      if (status[ST_BUSY] || !status[ST_ABORTED] || status[ST_STORE_VALID])
+        fail($sformatf("CMD CLEAR written %s ended with pslverr, then STATUS %08h", when, status));
+      run_command(CMD_CLEAR);
+      wait_drained(20000);
+      return;
+    end
+
+    // taken: it must run after the release
+    switch_images(CMD_CLEAR);
+    wait_not_busy(3000, status);
+    if (status[ST_ABORTED] || !status[ST_STORE_VALID]) begin
+      fail($sformatf("CMD CLEAR written %s ended without error after %0d wait states and never ran: STATUS %08h once busy fell",
+                     when, waits, status));
+      forget_command();
+      wait_power_up(status);
+      run_command(CMD_CLEAR);
+    end else begin
+      $display("CMD CLEAR written %s: taken after %0d wait states and run", when, waits);
+      finish_command(3000);
+    end
+    wait_drained(20000);
+  endtask
+
+  // A CMD write in the first pclk cycle after a long rst_n is taken and runs.
+  task automatic command_after_core_reset(input bit start_now);
+    int waits;
+    string start;
+    start = start_now ? "at once" : "from the next edge";
+    for (int k = 0; k < slice_count; k++)
+      queue_random(k, 80, 6, 30);
+    wait_cycles(60);
+    core_reset(300);
+    if (start_now)
+      #(0.2);
+    apb_start_now = start_now;
+    waits = apb_wait_states;
+    issue_command(CMD_CLEAR);
+    $display("CMD CLEAR in the first pclk cycle after rst_n rose, %s: %0d wait states",
+             start, apb_wait_states - waits);
+    finish_command(3000);
+    wait_drained(20000);
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] status;
     set_partners(1, 16, 70, 20);
@@ -2201,6 +2351,17 @@ module hsu_tb;
     setup_registers(8'h09, 16'h0008, 32'h0, 32'h0);
     run_command(CMD_CLEAR);
     wait_drained(40000);
+
+    // CMD writes while rst_n is held, early in the reset and just before its end
+    foreach (core_write_delays[i]) begin
+      command_in_core_reset(core_write_delays[i], 0.0);
+      if (i < core_write_leads.size())
+        command_in_core_reset(0, core_write_leads[i]);
+    end
+
+    // CMD in the first pclk cycle after rst_n rises
+    command_after_core_reset(1'b1);
+    command_after_core_reset(1'b0);
     final_writeback(32'h02c0_0000);
   endtask
 
@@ -2212,9 +2373,99 @@ module hsu_tb;
     apb_expect(REG_WB_BASE, 32'h0);
   endtask
 
+  // Both resets pulsed for at most one pclk period, with a command waiting,
+  // a clear running, or the bench idle after a clear, so that any pclk flop
+  // that the pulse does not reach still holds a busy or status bit at 1.
+  // presetn rises lag_ns after rst_n and STATUS is read in the first pclk
+  // cycle after, at once or from the next edge.
+  real pulse_phase [] = '{0.6, 3.9, 1.1, 5.2, 1.3, 7.1, 9.4, 2.4, 4.7};
+  real pulse_width [] = '{1.0, 9.9, 4.2, 2.5, 7.3, 6.0, 1.7, 8.6, 3.4};
+  real pulse_lag [] = '{0.0, 3.0, 1.4, 2.2, 0.5, 2.9, 1.0, 0.0, 0.9};
+
+  task automatic pulse_both_resets(input int round);
+    logic [31:0] status;
+    string setting;
+    setup_registers(8'(8'h30 + round), 16'(16'h0040 + round), 32'h0, 32'h0);
+    run_command(CMD_CLEAR);
+    case (round % 3)
+      0: begin
+        setting = "a CLEAR just written";
+        expect_command(CMD_CLEAR);
+        apb_post(1'b1, REG_CMD, {26'd0, CMD_CLEAR}, 1'b0);
+        wait (apb_done == apb_posted);
+      end
+      1: begin
+        setting = "a CLEAR running";
+        issue_command(CMD_CLEAR);
+        repeat (6) @(posedge pclk);
+      end
+      default: begin
+        setting = "idle after a CLEAR";
+        @(posedge pclk);
+      end
+    endcase
+
+    #(pulse_phase[round]);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    drop_core_state();
+    #(pulse_width[round]);
+    rst_n = 1'b1;
+    #(pulse_lag[round]);
+    presetn = 1'b1;
+    shadow_clear_value = '0;
+    shadow_bin = '0;
+    shadow_fill_base = '0;
+    shadow_wb_base = '0;
+    apb_start_now = round[0];
+    read_status(status);
+    $display("both resets for %.1f ns with %s, presetn %.1f ns after rst_n: first STATUS %08h",
+             pulse_width[round], setting, pulse_lag[round], status);
+    if (status !== 32'h2)
+      fail($sformatf("STATUS %08h in the first read after both resets pulsed for %.1f ns with %s (presetn %.1f ns after rst_n), expected 00000002",
+                     status, pulse_width[round], setting, pulse_lag[round]));
+
+    // and the same in every later read until the power-up completes
+    for (int polls = 1; polls < 400; polls++) begin
+      read_status(status);
+      if (status[ST_SLICES_ON])
+        break;
+      if (status !== 32'h2) begin
+        fail($sformatf("STATUS %08h in read %0d after both resets pulsed, before the power-up, expected 00000002",
+                       status, polls + 1));
+        break;
+      end
+    end
+    wait_power_up(status);
+    if ((status & ~32'h20) !== 32'h0a)
+      fail($sformatf("STATUS %08h after the power-up that followed the pulse, expected 0000000a", status));
+  endtask
+
+  // At power-on the resets fall before the first clock edge, so every flop
+  // still holds its start value when the pulse ends.
+  task automatic power_on_pulse();
+    logic [31:0] status;
+    #(0.1);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    #(0.2);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(4.0);
+    rst_n = 1'b1;
+    #(1.5);
+    presetn = 1'b1;
+    read_status(status);
+    $display("both resets for 4.0 ns at power-on, presetn 1.5 ns after rst_n: first STATUS %08h", status);
+    if (status !== 32'h2)
+      fail($sformatf("STATUS %08h in the first read after both resets pulsed for 4.0 ns at power-on, expected 00000002",
+                     status));
+  endtask
+
   task automatic test_apb_reset();
     logic [31:0] status;
     set_partners(1, 16, 80, 10);
+    power_on_pulse();
     both_resets();
     setup_registers(8'h05, 16'h0009, 32'h0, 32'h0);
     run_command(CMD_CLEAR);
@@ -2257,6 +2508,10 @@ module hsu_tb;
     apb_reset(4, 1'b1);
     issue_command(CMD_WRITEBACK);
     finish_command(3000);
+
+    // both resets pulsed
+    foreach (pulse_width[round])
+      pulse_both_resets(round);
     $display("apb_reset: %0d wait states in all", apb_wait_states);
   endtask
 
