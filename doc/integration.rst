@@ -367,9 +367,9 @@ The asynchronous ports count from their clock's ideal edge instead. Each is
 bounded to one period of its clock with the clock latency ignored, and has
 no hold check.
 
-- ``rst_n`` reaches the core reset synchronizer, and it also sets the eight
-  isolation flops and clears the eight strip reset stages beside the slices
-  directly.
+- ``rst_n`` reaches the core reset synchronizer and the register file's copy
+  of it on ``pclk``, and it also sets the eight isolation flops and clears
+  the eight strip reset stages beside the slices directly.
 - ``presetn`` reaches only the register file's reset synchronizer.
 - ``pwr_sw_good`` reaches only a two-flop synchronizer in the sequencer.
 - ``pwr_sw_en`` leaves a register of the sequencer, through an OR with
@@ -555,10 +555,11 @@ no state.
 Scan
 ----
 
-Every functional flop is a scan flop except the twenty that have an
+Every functional flop is a scan flop except the 22 that have an
 asynchronous set or reset, because no ASAP7 scan flop has one:
 
-- the four flops of the core and APB reset synchronizers
+- the six flops of the core and APB reset synchronizers and of the core
+  reset's copy on ``pclk``
 - the eight strip reset stages, one beside each slice
 - the eight isolation flops
 
