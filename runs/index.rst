@@ -473,6 +473,15 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - not run
      - not run
      - 137,286 um2, 54%
+   * - top-reset-mends
+     - ``hsu_top`` RTL of b934f42 (46 top clock gates and the register file's reset mends), flow of a9b4b65, built by make on a new machine with the slice built again (SIGNOFF PASS)
+     - place to the route stage; detailed route and later running
+     - -179.70 placed (ideal clocks); -213.11 after the tree's repair; -257.88 on global-route parasitics
+     - -220.23 after the tree's repair; -247.49 at the route stage
+     - -11.45 ps at FF at the route stage
+     - 0
+     - not yet
+     - 137,656 um2 with macros, 54%
 
 Records:
 
@@ -524,3 +533,4 @@ Records:
 - :doc:`top_column_trunk`
 - :doc:`top_clock_gates`
 - :doc:`top_centre_rows`
+- :doc:`top_reset_mends`

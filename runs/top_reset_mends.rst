@@ -1,0 +1,121 @@
+Top on the gated RTL with the reset mends (top-reset-mends)
+==========================================================
+
+This is the first whole build of the top on its RTL with the 46 clock gates
+(604e037) and the mends of the register file's resets (8a0f5b0). Both
+levels were built by ``make`` on a new machine with an empty ``build/``:
+the slice from its synthesis, the top from its synthesis at b934f42, and
+the top's tree and later stages at 412fb93, which differs from b934f42 only
+in the integration note. The flow is that of run top-clock-gates (the tree
+of a9b4b65), with no change for this run.
+
+RTL since run top-sram-grid
+---------------------------
+
+- 46 clock gates over 3,265 of the top's flops (run top-clock-gates).
+- The first ``STATUS`` read after both resets reads ``aborted = 1`` and the
+  rest 0 however short the resets are. ``busy_last`` and ``busy_before``
+  are reset with the register file, the ``STATUS`` copy holds its reset
+  value while the core reset's copy on ``pclk`` is asserted, the ``pclk``
+  request is cleared by that copy, and the ``clk`` side no longer
+  acknowledges a request that was high across its reset.
+- A ``CMD`` write while ``rst_n`` is asserted, and up to two ``pclk`` edges
+  after it rises, is held in wait states by that copy
+  (``u_core_apb_reset``) and is then taken and run. Other accesses get no
+  new wait state.
+
+The bench's ``apb_reset`` run now pulses both resets for 1 to 9.9 ns with
+a command written, running or done, and reads ``STATUS`` in the first
+``pclk`` cycle after ``presetn`` rises. Its ``core_reset`` run writes a
+``CLEAR`` 2 to 12 cycles into a 300 ns ``rst_n`` and up to 2.8 ns before
+it rises, and fails on a write that completes without error and never
+runs. On the RTL before the mends both runs failed (``STATUS 00000000``
+and ``0000003d`` in the first read, and ``CMD CLEAR written 2 clk cycles
+into rst_n ended without error after 0 wait states and never ran``); on
+the merged RTL all 16 bench items pass.
+
+Function checks
+---------------
+
+``signoff run signoff/hsu_top.toml --only lock,design,bench,coverage,mutants
+-j 3`` on b934f42:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 267 s
+   PASS  coverage     3 of 3 items passed, 297 s
+   PASS  mutants      2 of 2 items passed, 1039 s
+   lines 99.832 % (1186 of 1188), branches 99.601 % (499 of 501)
+   mutants 28 of 30 caught, 17 of 20 in control logic
+
+The uncovered branch new in this RTL is the ``else`` arm of the gated
+command copy (``hsu_command_sync.sv``), whose clock runs only on an
+accept. The survivors are those listed in the README, at
+``hsu_top.sv:451`` for slice 6's strip reset. The slice's function checks
+(``signoff/hsu_slice.toml``, whose bench holds the top's RTL) pass: bench
+15 of 15, lines and branches 100%, mutants 30 of 30 and 19 of 20. The RTL
+runs of the project's own checks pass: slices-off (0 unknowns), store
+BIST (4 runs), control outputs at both levels (0 unknowns) and test mode
+(6 cases, 0 mismatches).
+
+The slice on this machine
+-------------------------
+
+The slice was built again by ``make`` at 10 threads (place 13 min, tree to
+final views 80 min beside other jobs). Its whole ``signoff run`` ends in
+SIGNOFF PASS with 28 checks and the figures of run slice-eco-trims: setup
++0.452 ps at SS, hold +1.485 ps at FF, 12.599 mW, so ``runs/signoff.csv``
+did not change. The scan shift through its chains on its final netlist
+passes (``make check-scan-slice``, Icarus).
+
+Top stages
+----------
+
+Synthesis to the stitched database ran at 5 threads (35 min), the tree,
+repair and route stage at 8 (52 min, beside the slice's sign-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-sram-grid
+     - top-reset-mends
+   * - WNS at SS, placed (ideal clocks)
+     - 0.00 ps
+     - -179.70 ps
+   * - WNS and TNS at SS after the tree's repair
+     - -96.03 ps
+     - -213.11 ps, -220.23 ns
+   * - WNS and TNS at SS, route stage
+     - -80.91 ps, -31.84 ns
+     - -257.88 ps, -247.49 ns
+   * - hold at FF, route stage
+     - -2.63 ps
+     - -11.45 ps (541 hold buffers, 2,055 scan inputs buffered)
+   * - global-route overflow
+     - none
+     - none
+
+Every stage's worst setup endpoints are the L2 engine's spine request
+registers (``u_engine_request.req_data``), on paths from a slice's centre
+request register through the engine's grant replica. That class read
+-179.70 ps already at placement, with ideal clocks, where run
+top-sram-grid's placement met every class. The wires of the path are
+long (an ``AO21x1`` with 155 ps on its input wire), so the placement of
+the engine's requester against the centre stage differs from that run's.
+The worst hold at FF is slice 6's strip request registers.
+
+The tree
+--------
+
+The stage's own report, on global-route wires, puts the port registers of
+``clk`` within 30 ps of their mean (857.0 ps at SS, 462.9 ps at FF) and
+each slice's registers within 14 ps of the top's boundary registers. A
+probe on ``clock_tree.odb`` with placement parasitics (a ``/var/cache``
+script, not a flow report, so its absolute figures are not comparable with
+the stage's) reads the top's 3,265 gated registers at a mean of 1054.7 ps
+at SS (median 1062.4, 90th percentile 1096.7 ps) and its 1,767 free
+``clk`` registers at 1026.3 ps (median 1010.2, 90th percentile 1071.8 ps),
+so the gated registers come about 28 ps later on average. Each gate hangs
+on its tap's net, and its registers get the gate's own delay (about 100 ps
+at SS) and the builder's tree below it in place of the tap's cluster tree.
