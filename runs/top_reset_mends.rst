@@ -105,6 +105,31 @@ long (an ``AO21x1`` with 155 ps on its input wire), so the placement of
 the engine's requester against the centre stage differs from that run's.
 The worst hold at FF is slice 6's strip request registers.
 
+The placement was run again in a copy at 6 threads (``place.tcl`` on the
+same ``scan.odb``, as run top-sram-grid's thread count) and read exactly
+the same -179.70 ps and -112.43 ns, so the thread count does not explain
+it. A probe of that path's cells on the copy's ``place.odb`` (placement
+parasitics, a ``/var/cache`` script) gives their places:
+
+.. code-block:: text
+
+   arrival (ps)  x (um)  y (um)  pin
+      80.1        centre          g_slice[0].u_centre_request.req_banks[5] QN
+     262.0       368.7   157.9    _29671_/A
+     470.5                        u_engine_grant.g_bank[5].u_arbiter/_141_/Y
+     599.5       381.2   230.8    place34517/A
+     831.6       690.6   249.5    _42640_/A        (OR2, east column)
+    1066.2       692.4   248.7    place34093/Y
+    1257.0       426.6   217.1    _42752_/B        (AO21 into req_data[31])
+
+The grant leaves the centre stage for the east column, where ``_42640_``
+drives the select of 64 ``OA211`` cells that stand beside the L2 engine's
+data, and each bit comes back some 265 um to the engine requester's head
+register in the centre group. The select's round trip of about 530 um is
+the miss. Which change since run top-sram-grid moved that multiplexer east
+(the gated RTL's enables or the owner labels that ``regions.tcl`` gives a
+cell driving both the centre and the L2 engine) was not traced.
+
 The tree
 --------
 
