@@ -144,3 +144,22 @@ at SS (median 1062.4, 90th percentile 1096.7 ps) and its 1,767 free
 so the gated registers come about 28 ps later on average. Each gate hangs
 on its tap's net, and its registers get the gate's own delay (about 100 ps
 at SS) and the builder's tree below it in place of the tap's cluster tree.
+
+Detailed route
+--------------
+
+``make NUM_CORES=14 detail-route-top`` ran from 05:48 to 07:12 UTC (84
+minutes, its first 25 beside the placement copy). The router's markers by
+pass were 22,535, 6,201, 5,268, 1,355, 655, 460, 327, 257 and 129. Of the
+last 129 (65 end-of-line keep-out, 25 shorts, 16 end-of-line spacing, 15
+metal spacing, 8 cut spacing), 120 lie in x 300 to 350 um, y 150 to
+200 um, bank 4 and 5's logic column, where run top-sram-grid's markers
+were too. On the extracted wires before the ECO (``eco_before.txt``):
+
+.. code-block:: text
+
+   tns max -186889.06
+   wns max -185.27
+   ss hold  clk   1.98
+   ff hold  clk -12.95
+   _37246_/B1   320.00  682.92 -362.92 (VIOLATED)   worst slew at SS

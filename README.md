@@ -37,6 +37,13 @@ slice's RTL is frozen at a3b79aa. The top's RTL gained 46 clock gates at
 604e037 (merged in ed00a90) for its idle power, with the top's and the
 slice's bench, coverage and mutants run again on it; every top figure from
 run top-sram-grid comes from the top's RTL before the gates (b132c87).
+Run top-reset-mends builds both levels by `make` on the top's current RTL
+(the gates and the register file's reset mends, b934f42): the slice signs
+off again with the same figures, and the top's own stages read -257.88 ps
+at the route stage and -185.27 ps on the detailed route's wires, with 129
+router markers. Its ECO and whole sign-off are the next figures of this
+table; until they are recorded the top rows below are those of run
+top-sram-grid.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -89,7 +96,14 @@ pass, built by make to GDS and valid final views with a whole `signoff`
 run recorded and its hand-off (run slice-register-balance); the top's
 `clk` port registers within 30 ps of their mean on global-route wires
 (DR-34, run top-tree-routed); the slice signed off, SIGNOFF PASS on the
-ECO of 8eb7061 with its hand-off (run slice-eco-trims).
+ECO of 8eb7061 with its hand-off (run slice-eco-trims); the register
+file's resets: the first `STATUS` read after both resets however short
+they are, and a `CMD` write while `rst_n` is asserted held in wait states
+and then run, with the bench's `apb_reset` and `core_reset` runs failing on
+the RTL before the mends and bench, coverage and mutants passing on
+b934f42 (run top-reset-mends); the hand-off UPF with its supply ports and
+nets, each domain's primary supply, VDD as the isolation supply and the
+power states with the slices on and off.
 
 Open:
 
@@ -101,7 +115,7 @@ Open:
   8 ps, and buffers input ports. Any change to the slice needs its
   sign-off again, and flat timing (hold inside a block reads a few
   picoseconds worse flat) has not run.
-- The top (issue: closure). Run top-sram-grid (record
+- The top's closure. Run top-sram-grid (record
   `runs/top_sram_grid.rst`) is the top built by `make` from dae1c5a on the
   signed-off slice's final views. Its core M6 straps now stop at the slices,
   so the VDD to VSS shorts are gone, and the ECO's clock-slew fix brought
@@ -164,6 +178,18 @@ Open:
   `func_off` reads the same two figures flat. The `shift` flat session
   cannot time the slices (their gates pass no clock with `scan_en` held)
   and fails by design.
+- Run top-reset-mends (the gated RTL with the reset mends) placed with
+  -179.70 ps at SS on ideal clocks, where run top-sram-grid placed with
+  every path met, and it repeats exactly at 6 threads. Its worst path
+  takes the engine's grant from the centre stage to a 64-bit multiplexer
+  that the placer put beside the L2 engine in the east column, and back
+  to the engine requester's head register, about 530 um in all. The
+  detailed route's 120 of 129 markers are again in bank 4 and 5's logic
+  column.
+- Layouts tried and not taken stay as patches in `runs/`, outside the
+  build and CI: `top_edge_rows.patch` applies at 2204d15,
+  `top_column_trunk.patch` at f60efcc and `top_centre_rows.patch` at
+  60acbdf, and each also applies at b934f42.
 - The functional modes' multicycle on chain inputs rests on scan_en being
   held at 0. The floorplan check's `scan_enable` item traces every scan
   flop's SE and now each slice's `scan_en` pin through buffers to the
