@@ -8,20 +8,14 @@ isolation clamps and store BIST on the always-on supply VDD. What is seen at
 the ports and registers is specified in the interface note, and the
 structure behind it in the plan.
 
-The design is not signed off. The figures below come from run
-top-sram-grid, the top built by make from dae1c5a (the flow of 5fe1c74) on
-the signed-off slice, routed, with its final views and a whole sign-off run.
-That run reads -130.98 ps of setup at SS, -2.68 ps of hold at FF on one
-scan path, and a static IR drop above the top's share (see Supplies), and
-its ECO left markers and shorts at the two ends of the logic column between
-the SRAMs of banks 4 and 5. The README lists every open item. Where a
-figure comes from an earlier run, it names that run.
-
-Since that run the top's RTL has gained 46 clock gates over 3,265 of its
-5,205 flops (604e037), each with ``scan_en`` on its test pin. Ports, modes
-and behaviour at the ports are unchanged, but the views handed off from run
-top-sram-grid are of the top without them, and no routed top with them
-exists yet.
+The design is not signed off. The views handed off come from run
+top-reset-mends, the top built by make from b934f42 on the signed-off
+slice, with its 46 clock gates and the register file's reset mends,
+routed, with its final views and a whole sign-off run. The README gives
+that run's sign-off figures and lists every open item. The floorplan and
+pin figures below are the same in that run and in run top-sram-grid,
+which they name; where a figure comes from another earlier run, it names
+that run.
 
 Outline
 -------

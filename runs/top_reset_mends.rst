@@ -163,3 +163,67 @@ were too. On the extracted wires before the ECO (``eco_before.txt``):
    ss hold  clk   1.98
    ff hold  clk -12.95
    _37246_/B1   320.00  682.92 -362.92 (VIOLATED)   worst slew at SS
+
+ECO
+---
+
+``make NUM_CORES=14 final-top`` ran from 07:12 to 08:54 UTC (102 minutes).
+Its clock-slew fix upsized 11 leaves and split 4 (``clk_register_tap_2``
+read 234.1 ps at SS before it), and its hold rounds left 123 endpoints
+without setup room to pad. Its route of the changed nets went 26,132,
+8,874, 7,750, 2,582, 1,746, 1,288, 987, 819 and 747 markers by pass; 746
+of the last 747 lie in x 300 to 350 um, bank 4 and 5's logic column. On
+its extracted wires (``eco_after.txt``):
+
+.. code-block:: text
+
+   tns max -86555.99
+   wns max -836.54
+   ss hold  clk  -33.24        ff hold  clk  -30.31
+   ff setup clk -315.98
+   _32127_/C1     320.00 1674.97 -1354.97 (VIOLATED)
+   wire39892/A    320.00 1639.99 -1319.99 (VIOLATED)
+   place37871/A   320.00 1454.19 -1134.19 (VIOLATED)
+
+TNS fell from -186.9 to -86.6 ns, but WNS went from -185.27 to -836.54 ps
+and FF setup failed, on a few nets whose slew passed 1 ns. Those nets were
+not traced. As in run top-sram-grid, the ECO legalizes every cell again and
+routes every changed net through bank 4 and 5's column, and this time that
+cost far more.
+
+Own checks on the final netlists
+--------------------------------
+
+Run from the final views after ``make -j4 NUM_CORES=3 gds-top
+views-final-top`` (08:54 to 08:56):
+
+.. code-block:: text
+
+   tests/bist/run.sh netlist                CHECK PASS bist_netlist (4 runs)
+   tests/xcheck/run.sh top-netlist          CHECK PASS, 0 unknowns
+   tests/xcheck/run.sh slice-netlist        CHECK PASS, 0 unknowns
+   make check-scan-top                      CHECK PASS, 21 chains, 170 to 5,564 flops, 0 failing
+   make check-slvt                          top 0.00%, slice 2.90%, design 2.59% (PASS)
+   tests/slices_off/run.sh netlist          CHECK FAIL slices_off_netlist: 1824 unknown values
+                                            at top flops or outputs in cycle 1, isolation 1
+   make check-clocks                        port registers at SS spread 46.4 ps (FAIL, 30),
+                                            at FF 25.6 ps (PASS); boundary offset FAIL
+                                            (hsu_slice_ss.latency missing in the placed views)
+
+The slices-off failure is new with the top's clock gates. Every unknown is
+a register behind a gate (the centre requesters' ``skid_banks`` and
+``skid_data`` first), and the run gives a random start to the flops that it
+finds by name (5,184 of 5,206) but not to the latch inside each ``ICGx``
+cell. Whether the latch's unknown start alone explains it, or a gate
+enable that the unknown slice outputs reach, was not traced; the RTL run
+of the same check passes. The clock check's boundary offset reads the
+slice's latency beside the placed views that ``SLICE_LIB`` names by
+default, where none is written, so it did not run; it needs the final
+views' folder.
+
+The first whole ``signoff run`` (``-j 8``, started 08:56 beside these
+checks) was stopped by the kernel for memory at 08:59, after design, bench,
+coverage, equiv, structure, crossings and placement had passed; its yosys
+processes held about 11 GB each. It was started again alone at ``-j 6`` at
+09:08, and the flat timing and idle-power runs that had started were
+stopped so that it has the memory.
