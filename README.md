@@ -69,7 +69,7 @@ top-sram-grid.
 | combined static IR at 1.25 x peak | at most 3% | VDD 3.19%, VDD_SW 3.24% (3.49% and 3.29% in top-strap-ends) | `scripts/combined_ir.py` on the sign-offs of dae1c5a | open |
 | top idle standard-cell power | at most 15% of full load | 38.67% (4.343 of 11.233 mW) at the clock tree with 46 gates over 3,265 flops; 58.93% on the final database of top-sram-grid, without gates | `scripts/idle_power_top.sh` on top-clock-gates' `clock_tree.odb` | open |
 | idle standard-cell power, eight slices and the top | at most 15% of full load | 13.25% at the top's clock tree with its gates (slice 10.39%); 16.55% with top-sram-grid's final database | `scripts/idle_power_top.sh` on top-clock-gates' `clock_tree.odb` | open until a final database reads it |
-| slices-off and store BIST on the final top netlist | pass | both pass (0 unknowns; BIST fails exactly the banks with a stuck bit) | top-sram-grid | met |
+| slices-off and store BIST on the final top netlist | pass | BIST passes (4 runs); slices-off fails with 1,824 unknowns in cycle 1, all at registers behind the top's clock gates (top-sram-grid, without gates: both passed) | top-reset-mends | open |
 | top die area | locked goal | 732.672 x 366.660 um, 268,642 um2; passes (sign-off goals, 2 of 2) | top-sram-grid, sign-off on dae1c5a | met |
 | top cells | at most 1.5 x 32,000 (size_ratio) | 36,617 placed on the 124 um slice, 1.14 x | top-124 | within the ratio |
 
