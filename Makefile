@@ -609,7 +609,8 @@ check-slvt:
 check-clocks:
 	LEVEL=hsu_slice BUILD_DIR=$(SLICE_BUILD) CLOCK_ODB=$(METRIC_SLICE_ODB) \
 	  $(OPENROAD) -exit -no_init scripts/clock_report.tcl
-	LEVEL=hsu_top BUILD_DIR=$(TOP_BUILD) CLOCK_ODB=$(METRIC_TOP_ODB) $(SLICE_VIEWS) \
+	LEVEL=hsu_top BUILD_DIR=$(TOP_BUILD) CLOCK_ODB=$(METRIC_TOP_ODB) SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \
+	  SLICE_LIB=$(abspath $(SLICE_TREE_VIEWS))/hsu_slice_ss.lib SLICE_VIEW_DIR=$(abspath $(SLICE_TREE_VIEWS)) \
 	  $(OPENROAD) -exit -no_init scripts/clock_report.tcl
 
 # The top's check reads the slice's figures from the slice check's saved

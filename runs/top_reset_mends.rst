@@ -216,10 +216,13 @@ a register behind a gate (the centre requesters' ``skid_banks`` and
 finds by name (5,184 of 5,206) but not to the latch inside each ``ICGx``
 cell. Whether the latch's unknown start alone explains it, or a gate
 enable that the unknown slice outputs reach, was not traced; the RTL run
-of the same check passes. The clock check's boundary offset reads the
-slice's latency beside the placed views that ``SLICE_LIB`` names by
-default, where none is written, so it did not run; it needs the final
-views' folder.
+of the same check passes. The clock check's boundary offset read the
+slice's latency beside the placed views that ``SLICE_LIB`` named by
+default, where none is written, so it failed without a figure. The
+Makefile now gives the top's clock check the final views' folder
+(``SLICE_TREE_VIEWS``), and ``scripts/clock_report.tcl`` run so on the
+final database reads the boundary offset at 18.1 ps at SS and 23.9 ps at
+FF (both pass, 30 ps) and the port-register spread as before.
 
 The first whole ``signoff run`` (``-j 8``, started 08:56 beside these
 checks) was stopped by the kernel for memory at 08:59, after design, bench,
