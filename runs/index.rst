@@ -475,13 +475,13 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 137,286 um2, 54%
    * - top-reset-mends
      - ``hsu_top`` RTL of b934f42 (46 top clock gates and the register file's reset mends), flow of a9b4b65, built by make on a new machine with the slice built again (SIGNOFF PASS)
-     - place to the route stage; detailed route and later running
-     - -179.70 placed (ideal clocks); -213.11 after the tree's repair; -257.88 on global-route parasitics
-     - -220.23 after the tree's repair; -247.49 at the route stage
-     - -11.45 ps at FF at the route stage
+     - place to GDS, final views, whole sign-off
+     - -179.70 placed (ideal clocks); -213.11 after the tree's repair; -257.88 on global-route parasitics; -185.27 on the detailed route's wires; -836.54 after the ECO; sign-off -836.54 at SS, -538.01 at TT, -328.95 at FF
+     - -247.49 at the route stage; -186.89 before the ECO; -86.56 after it; sign-off -81.69
+     - sign-off -33.24 ps at SS, -29.06 ps at TT on a scan input, met at FF
      - 0
-     - not yet
-     - 137,656 um2 with macros, 54%
+     - 129 after the detailed route's 9 passes; 747 after the ECO's route, 746 in bank 4 and 5's column; 84 lvs shorts
+     - 137,656 um2 with macros at the route stage, 54%; SIGNOFF FAIL
 
 Records:
 

@@ -230,3 +230,46 @@ coverage, equiv, structure, crossings and placement had passed; its yosys
 processes held about 11 GB each. It was started again alone at ``-j 6`` at
 09:08, and the flat timing and idle-power runs that had started were
 stopped so that it has the memory.
+
+Sign-off
+--------
+
+``signoff run signoff/hsu_top.toml --record -j 6``, alone from 09:08 UTC.
+Its failing items, from its log (each now a row of ``signoff/pending``):
+
+.. code-block:: text
+
+   FAIL  slack        46 of 63 items passed
+     setup/func/SS   -0.83654 ns, g_slice[7].u_centre_request.req_data[23] to
+                     g_bank[0].u_bank.u_ram/wd_in[23]; 1487 of 13377 endpoints, 81.69 ns in all
+     setup/func/TT   -0.53801 ns, same path; 10 endpoints
+     setup/func/FF   -0.32895 ns, same path; 7 endpoints
+     hold/func/SS    -0.033241 ns, g_slice[6].u_centre_request.skid_data[11] to
+                     g_slice[5].u_centre_request.skid_data[14]/SI; 1 endpoint
+     hold/func/TT    -0.029056 ns, same path; 12 endpoints
+     output_setup/func/SS  -0.087675 ns, g_slice[1].isolate_q to dc_wr_data[166]; 72 of 1827
+     (func_off and shift read the same)
+   OPEN  electrical   slew/func/SS 743 pins over, worst _32127_/C1 1.675 ns (136 at TT, 114 at FF)
+   OPEN  lvs          shorts: 84, VDD to net37831 among them
+   OPEN  ir           drop/VDD 2.4411 % at input306, drop/VSS 2.8468 % at clk_register_root,
+                      drop/VDD_SW 1.5702 % at g_slice[3].u_slice
+   OPEN  routing      4 of 30 items passed: the ECO route's markers by rule and layer
+   OPEN  clocks       port_skew/func/SS/clk 0.060152 ns, u_l2_engine.rsp_open early; 2 of 388
+   PASS  design, bench (16), coverage, mutants, gatesim (24), equiv, crossings (11),
+         structure, placement, grid, macros, corners, power, sdc, constrained, exceptions
+
+Against run top-sram-grid the top is worse on setup at every corner, on
+hold and slew, and on routing, and better on VSS IR (2.85% against 3.85%).
+The worst setup path is the ECO's: -185.27 ps on the detailed route's
+wires before it. The gate for detailed route was missed at the route
+stage (-257.88 ps); the run went on to the ECO and sign-off because the
+RTL mends needed a routed top signed off again, and this is that record.
+
+Not run
+-------
+
+- Flat timing and the idle-power and combined-IR checks on this top: they
+  were stopped when the first sign-off ran out of memory, and there was no
+  time for them after the second.
+- The cause of the ECO's 1 ns slews and of the placement's engine path
+  was read only as far as this record says.

@@ -37,13 +37,14 @@ slice's RTL is frozen at a3b79aa. The top's RTL gained 46 clock gates at
 604e037 (merged in ed00a90) for its idle power, with the top's and the
 slice's bench, coverage and mutants run again on it; every top figure from
 run top-sram-grid comes from the top's RTL before the gates (b132c87).
-Run top-reset-mends builds both levels by `make` on the top's current RTL
-(the gates and the register file's reset mends, b934f42): the slice signs
-off again with the same figures, and the top's own stages read -257.88 ps
-at the route stage and -185.27 ps on the detailed route's wires, with 129
-router markers. Its ECO and whole sign-off are the next figures of this
-table; until they are recorded the top rows below are those of run
-top-sram-grid.
+Run top-reset-mends builds both levels by `make` on a new machine on the
+top's current RTL (the gates and the register file's reset mends,
+b934f42): the slice signs off again with the same figures, and the top's
+whole `signoff run` ends in SIGNOFF FAIL, worse than run top-sram-grid on
+setup (-836.54 ps at SS, and TT and FF fail too), hold (-33.24 ps at SS),
+slew and routing, better on VSS IR. Its top rows below are that run's, and
+each failing item stands in `signoff/pending` with its figure. The
+hand-off views now come from it.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -57,15 +58,15 @@ top-sram-grid.
 | slice idle standard-cell power | at most 15% of full load | 10.39% (1.297 of 12.480 mW) | `scripts/idle_power.sh` on the ECO of 8eb7061 | met |
 | slice SLVT share | at most 28% | 2.90% (1,627 of 56,169 cells) | `scripts/slvt_share.tcl` on the ECO of 8eb7061 | met |
 | slice die area | at most 15,561 um2 (locked goal) | 124.74 um square, 15,560 um2 (sign-off goals check) | slice-eco-trims | met |
-| top gate for detailed route | WNS at SS at least -50 ps on global-route parasitics, no overflow | -66.65 ps, TNS -13.0 ns, no overflow (-80.91 ps in top-sram-grid) | top-flush-centre | open after three attempts |
-| top setup at SS | met (0 ps, 5% OCV) | sign-off -130.98 ps, 1,783 of 13,332 endpoints (-86.33 ps in top-strap-ends); output budgets -29.78 ps on 10 of 1,827 | top-sram-grid, sign-off on dae1c5a | open |
-| top hold at SS, TT and FF | met | -2.68 ps at FF on one scan path, met elsewhere | top-sram-grid, sign-off on dae1c5a | open |
-| top detailed route | no marker | 43 after the route's 9 passes; 1,357 after the ECO's route, 1,356 of them in the centre stage | top-sram-grid | open |
-| top routing shorts and LVS | no short | no VDD to VSS short; 81 signal shorts in lvs, the router's, in the centre stage | top-sram-grid, sign-off on dae1c5a | open |
-| top DRC | no marker | 100 markers in 6 spacing rules (M4.S.2 62, M5.S.2 16, V4 16, V5 3, M6.S.2 2), 99 of them in the centre stage at x 336 to 346 um, y 205 to 209 um, and one V6 in a grid via array (13 rules in top-flush-centre) | top-sram-grid, sign-off on dae1c5a | open |
-| top clocks | sign-off's clocks check | port-register skew 56.2 ps at SS (16 of 388 registers, the L2 engine's skid); clock-pin slew passes | top-sram-grid, sign-off on dae1c5a | open |
-| top slew | at most 320 ps | 731 pins over at SS, worst 460 ps (104 at TT, 65 at FF) | top-sram-grid, sign-off on dae1c5a | open |
-| top static IR drop | at most 1.2% | VDD 2.55%, VSS 3.85% at the clock root in the spine's middle, VDD_SW 1.57% | top-sram-grid, sign-off on dae1c5a | open |
+| top gate for detailed route | WNS at SS at least -50 ps on global-route parasitics, no overflow | -257.88 ps, TNS -247.5 ns, no overflow (-80.91 ps in top-sram-grid, -66.65 ps in top-flush-centre) | top-reset-mends | open after three attempts |
+| top setup at SS, TT and FF | met (0 ps, 5% OCV) | sign-off -836.54 ps at SS, 1,487 of 13,377 endpoints, 81.69 ns in all; -538.01 ps at TT and -328.95 ps at FF on the same path into bank 0's SRAM; -185.27 ps on the detailed route's wires before the ECO; output budgets -87.68 ps on 72 of 1,827 (top-sram-grid: -130.98 ps at SS, met at TT and FF) | top-reset-mends, sign-off on b934f42 | open |
+| top hold at SS, TT and FF | met | -33.24 ps at SS and -29.06 ps at TT on a centre skid register's scan input (12 endpoints at TT), met at FF | top-reset-mends, sign-off on b934f42 | open |
+| top detailed route | no marker | 129 after the route's 9 passes; 747 after the ECO's route, 746 of them in bank 4 and 5's logic column | top-reset-mends | open |
+| top routing shorts and LVS | no short | 84 shorts in lvs, one of them VDD to a signal net, all the ECO route's; sign-off routing 26 of 30 items fail | top-reset-mends, sign-off on b934f42 | open |
+| top DRC | no marker | see the run record (sign-off's drc on top-reset-mends); top-sram-grid: 100 markers in 6 rules | top-reset-mends | open |
+| top clocks | sign-off's clocks check | port-register skew 60.2 ps at SS (2 of 388, the L2 engine's rsp_open early); clock-pin slew passes | top-reset-mends, sign-off on b934f42 | open |
+| top slew | at most 320 ps | 743 pins over at SS, worst 1.675 ns (136 at TT, 114 at FF) | top-reset-mends, sign-off on b934f42 | open |
+| top static IR drop | at most 1.2% | VDD 2.44%, VSS 2.85% at the clock root in the spine's middle, VDD_SW 1.57% | top-reset-mends, sign-off on b934f42 | open |
 | combined static IR at 1.25 x peak | at most 3% | VDD 3.19%, VDD_SW 3.24% (3.49% and 3.29% in top-strap-ends) | `scripts/combined_ir.py` on the sign-offs of dae1c5a | open |
 | top idle standard-cell power | at most 15% of full load | 38.67% (4.343 of 11.233 mW) at the clock tree with 46 gates over 3,265 flops; 58.93% on the final database of top-sram-grid, without gates | `scripts/idle_power_top.sh` on top-clock-gates' `clock_tree.odb` | open |
 | idle standard-cell power, eight slices and the top | at most 15% of full load | 13.25% at the top's clock tree with its gates (slice 10.39%); 16.55% with top-sram-grid's final database | `scripts/idle_power_top.sh` on top-clock-gates' `clock_tree.odb` | open until a final database reads it |
