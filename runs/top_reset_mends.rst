@@ -234,7 +234,7 @@ stopped so that it has the memory.
 Sign-off
 --------
 
-``signoff run signoff/hsu_top.toml --record -j 6``, alone from 09:08 UTC.
+``signoff run signoff/hsu_top.toml --record -j 6``, alone from 09:08 to 10:48 UTC (100 minutes, drc's 548 windows the last 45).
 Its failing items, from its log (each now a row of ``signoff/pending``):
 
 .. code-block:: text
@@ -255,6 +255,11 @@ Its failing items, from its log (each now a row of ``signoff/pending``):
                       drop/VDD_SW 1.5702 % at g_slice[3].u_slice
    OPEN  routing      4 of 30 items passed: the ECO route's markers by rule and layer
    OPEN  clocks       port_skew/func/SS/clk 0.060152 ns, u_l2_engine.rsp_open early; 2 of 388
+   OPEN  drc          rule/M4.S.2 34, M4.AUX.3 2, M4.S.1 2, M5.S.2 4, M6.S.2 4,
+                      V4.S.1-2-3 4, V6.S.1-2-3 1, at x 334 to 348 um
+   FAIL  faults       slices_off_cut_clamp: the command fails without the fault
+   SIGNOFF FAIL hsu_top (not signed off): 22 passed; failed: slack, faults;
+     open: routing, ir, drc, lvs, clocks, electrical
    PASS  design, bench (16), coverage, mutants, gatesim (24), equiv, crossings (11),
          structure, placement, grid, macros, corners, power, sdc, constrained, exceptions
 

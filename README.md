@@ -40,7 +40,9 @@ run top-sram-grid comes from the top's RTL before the gates (b132c87).
 Run top-reset-mends builds both levels by `make` on a new machine on the
 top's current RTL (the gates and the register file's reset mends,
 b934f42): the slice signs off again with the same figures, and the top's
-whole `signoff run` ends in SIGNOFF FAIL, worse than run top-sram-grid on
+whole `signoff run` ends in SIGNOFF FAIL (22 checks passed; failed: slack
+and faults, whose slices-off fault cannot show while the slices-off run
+fails on the gated netlist), worse than run top-sram-grid on
 setup (-836.54 ps at SS, and TT and FF fail too), hold (-33.24 ps at SS),
 slew and routing, better on VSS IR. Its top rows below are that run's, and
 each failing item stands in `signoff/pending` with its figure. The
@@ -63,7 +65,7 @@ hand-off views now come from it.
 | top hold at SS, TT and FF | met | -33.24 ps at SS and -29.06 ps at TT on a centre skid register's scan input (12 endpoints at TT), met at FF | top-reset-mends, sign-off on b934f42 | open |
 | top detailed route | no marker | 129 after the route's 9 passes; 747 after the ECO's route, 746 of them in bank 4 and 5's logic column | top-reset-mends | open |
 | top routing shorts and LVS | no short | 84 shorts in lvs, one of them VDD to a signal net, all the ECO route's; sign-off routing 26 of 30 items fail | top-reset-mends, sign-off on b934f42 | open |
-| top DRC | no marker | see the run record (sign-off's drc on top-reset-mends); top-sram-grid: 100 markers in 6 rules | top-reset-mends | open |
+| top DRC | no marker | 51 markers in 7 rules (M4.S.2 34, M4.AUX.3 2, M4.S.1 2, M5.S.2 4, M6.S.2 4, V4.S.1-2-3 4, V6.S.1-2-3 1), at x 334 to 348 um in bank 4 and 5's column (top-sram-grid: 100 in 6 rules) | top-reset-mends, sign-off on b934f42 | open |
 | top clocks | sign-off's clocks check | port-register skew 60.2 ps at SS (2 of 388, the L2 engine's rsp_open early); clock-pin slew passes | top-reset-mends, sign-off on b934f42 | open |
 | top slew | at most 320 ps | 743 pins over at SS, worst 1.675 ns (136 at TT, 114 at FF) | top-reset-mends, sign-off on b934f42 | open |
 | top static IR drop | at most 1.2% | VDD 2.44%, VSS 2.85% at the clock root in the spine's middle, VDD_SW 1.57% | top-reset-mends, sign-off on b934f42 | open |
