@@ -396,7 +396,7 @@ by their record in runs/.
        its read data passes a register at the centre and one beside the
        engine. The second register stood at the spine's east end until run
        top-port-timing, where its legs to the west banks missed by up to
-       248.22 ps. Write-back runs four reads over a six-cycle round trip, and
+       248.22 ps. Write-back runs four reads over a seven-cycle round trip, and
        fill and clear still end only when both request registers are empty.
      - Bench ``+test=bins +seed=14``, ``+test=flush +seed=20`` and every run
        that ends in a write-back, fill or clear, which check every L2 word,

@@ -418,10 +418,9 @@ the slice's pin edge, and the centre register toward the middle of the
 spine. Each centre register is freed by its own copy of the eight bank
 arbiters placed beside it, and an RTL assertion checks in every cycle of
 every bench run that each copy grants exactly as the banks do. The grant
-order at a bank stays the round robin of the interface note. A store read
-returns five cycles after its request, and a miss's pass mask leaves 6
-cycles after a hit's, within the limit of 7 (bench ``+test=miss``, 17
-against 11 cycles, Miss latency section of the plan).
+order at a bank stays the round robin of the interface note. A miss's pass
+mask leaves 6 cycles after a hit's, within the limit of 7 (bench
+``+test=miss``, 17 against 11 cycles, Miss latency section of the plan).
 
 The L2 engine's bank requests pass one register beside the engine and one
 at the spine's centre, and its read data comes back through a response

@@ -283,15 +283,16 @@ the centre registers among themselves or against the SRAMs' own leaves.
 Miss latency
 ~~~~~~~~~~~~
 
-From the slice's request pin to its response pin takes five cycles without
-contention: the strip register, the centre register, the SRAM's input, the
-response register and the slice's input register. The slice adds one cycle
-from tag miss to request pin and one from response pin to the entry, so a
-miss is usable seven cycles after S1, with or without a dirty victim, because
-the read leaves before the write-back. The grant replicas add no cycle. The
-limit itself is counted at the pass mask, as the interface note gives it, and
-there a miss comes 6 cycles after a hit (bench ``+test=miss``: 17 against 11
-cycles, 16 before the centre stage), one cycle inside the limit of 7.
+From the slice's request pin to its response pin takes four cycles without
+contention (the strip register, the centre register, the SRAM's input and
+the response register), and the slice's input register makes five. The
+slice adds one cycle from tag miss to request pin and one from response pin
+to the entry, so a miss is usable seven cycles after S1, with or without a
+dirty victim, because the read leaves before the write-back. The grant
+replicas add no cycle. The limit itself is counted at the pass mask, as the
+interface note gives it, and there a miss comes 6 cycles after a hit
+(bench ``+test=miss``: 17 against 11 cycles, 16 before the centre stage),
+one cycle inside the limit of 7.
 
 L2 engine and commands
 ~~~~~~~~~~~~~~~~~~~~~~
