@@ -62,6 +62,7 @@ set clamps {}
 set rams {}
 set unnamed 0
 set flop_bits 0
+set clock_gates 0
 
 if {$mode eq "rtl"} {
   set enum_types {}
@@ -156,6 +157,17 @@ if {$mode eq "rtl"} {
     }
     if {$cell eq "fakeram_256x64"} {
       lappend rams $path
+      continue
+    }
+    # A clock gate's latch is held open through the start pulse, so that the
+    # registers behind it take their drawn start as the free ones do: a
+    # register powers up at 0 or 1 whatever its clock does. The clock is low
+    # after the pulse, so the released latch follows its enable from then on.
+    if {[regexp {^ICGx[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)$} $cell -> flavour]} {
+      set inner [expr {$flavour eq "R" ? "${path}.int_fwire_test" : "${path}.u_cell.int_fwire_test"}]
+      lappend forces "    force $inner = 1'b1;"
+      lappend starts "    release $inner;"
+      incr clock_gates
       continue
     }
     if {![regexp {^(DFF|SDF|DHL|DLL)[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)$} $cell -> kind flavour]} {
@@ -265,4 +277,4 @@ foreach ram $rams {
 puts $handle "endtask"
 close $handle
 
-puts "probes: [llength $checks] flops, [llength $rams] SRAMs, [llength $clamps] clamp pins, [expr {[llength $checks] - $unnamed}] random starts"
+puts "probes: [llength $checks] flops, [llength $rams] SRAMs, [llength $clamps] clamp pins, [expr {[llength $checks] - $unnamed}] random starts, $clock_gates clock gates open for the start"
