@@ -374,14 +374,18 @@ proc move_into_regions {} {
   }
 }
 
+# The engine requester's registers are held in the centre box with the
+# banks and strips. Its requests come from the L2 engine at the east edge,
+# and left free its gated skid entry followed them there, some 265 um from
+# its head register (run top-reset-mends).
 proc hold_members {status} {
   global members
   dict for {owner cells} $members {
-    if {$owner eq "centre"} {
-      continue
-    }
     foreach inst $cells {
-      $inst setPlacementStatus $status
+      if {$owner ne "centre" || ([string match {u_engine_request.*} [$inst getName]] \
+        && [[$inst getMaster] isSequential])} {
+        $inst setPlacementStatus $status
+      }
     }
   }
 }
