@@ -62,7 +62,7 @@ hand-off views now come from it.
 | slice die area | at most 15,561 um2 (locked goal) | 124.74 um square, 15,560 um2 (sign-off goals check) | slice-eco-trims | met |
 | top gate for detailed route | WNS at SS at least -50 ps on global-route parasitics, no overflow | -257.88 ps, TNS -247.5 ns, no overflow (-80.91 ps in top-sram-grid, -66.65 ps in top-flush-centre) | top-reset-mends | open after three attempts |
 | top setup at SS, TT and FF | met (0 ps, 5% OCV) | sign-off -836.54 ps at SS, 1,487 of 13,377 endpoints, 81.69 ns in all; -538.01 ps at TT and -328.95 ps at FF on the same path into bank 0's SRAM; -185.27 ps on the detailed route's wires before the ECO; output budgets -87.68 ps on 72 of 1,827 (top-sram-grid: -130.98 ps at SS, met at TT and FF) | top-reset-mends, sign-off on b934f42 | open |
-| top hold at SS, TT and FF | met | -33.24 ps at SS and -29.06 ps at TT on a centre skid register's scan input (12 endpoints at TT), met at FF | top-reset-mends, sign-off on b934f42 | open |
+| top hold at SS, TT and FF | met | -33.24 ps at SS, -29.06 ps at TT (12 endpoints) and -28.25 ps at FF (28 endpoints) on centre skid registers' scan inputs (top-sram-grid: -2.68 ps at FF on one scan path, met at SS and TT) | top-reset-mends, sign-off on b934f42 | open |
 | top detailed route | no marker | 129 after the route's 9 passes; 747 after the ECO's route, 746 of them in bank 4 and 5's logic column | top-reset-mends | open |
 | top routing shorts and LVS | no short | 84 shorts in lvs, one of them VDD to a signal net, all the ECO route's; sign-off routing 26 of 30 items fail | top-reset-mends, sign-off on b934f42 | open |
 | top DRC | no marker | 51 markers in 7 rules (M4.S.2 34, M4.AUX.3 2, M4.S.1 2, M5.S.2 4, M6.S.2 4, V4.S.1-2-3 4, V6.S.1-2-3 1), at x 334 to 348 um in bank 4 and 5's column (top-sram-grid: 100 in 6 rules) | top-reset-mends, sign-off on b934f42 | open |
@@ -72,7 +72,7 @@ hand-off views now come from it.
 | combined static IR at 1.25 x peak | at most 3% | VDD 3.19%, VDD_SW 3.24% (3.49% and 3.29% in top-strap-ends) | `scripts/combined_ir.py` on the sign-offs of dae1c5a | open |
 | top idle standard-cell power | at most 15% of full load | 38.67% (4.343 of 11.233 mW) at the clock tree with 46 gates over 3,265 flops; 58.93% on the final database of top-sram-grid, without gates | `scripts/idle_power_top.sh` on top-clock-gates' `clock_tree.odb` | open |
 | idle standard-cell power, eight slices and the top | at most 15% of full load | 13.25% at the top's clock tree with its gates (slice 10.39%); 16.55% with top-sram-grid's final database | `scripts/idle_power_top.sh` on top-clock-gates' `clock_tree.odb` | open until a final database reads it |
-| slices-off and store BIST on the final top netlist | pass | BIST passes (4 runs); slices-off fails with 1,824 unknowns in cycle 1, all at registers behind the top's clock gates (top-sram-grid, without gates: both passed) | top-reset-mends | open |
+| slices-off and store BIST on the final top netlist | pass | BIST passes (4 runs); slices-off passes from both starts with 0 unknowns since the run holds each clock gate's latch open for the start pulse (8439a63; 1,824 unknowns at registers behind the gates before), and fails with slice 3's clamp cut | top-reset-mends' final netlist | met on that netlist |
 | top die area | locked goal | 732.672 x 366.660 um, 268,642 um2; passes (sign-off goals, 2 of 2) | top-sram-grid, sign-off on dae1c5a | met |
 | top cells | at most 1.5 x 32,000 (size_ratio) | 36,617 placed on the 124 um slice, 1.14 x | top-124 | within the ratio |
 
@@ -189,6 +189,15 @@ Open:
   to the engine requester's head register, about 530 um in all. The
   detailed route's 120 of 129 markers are again in bank 4 and 5's logic
   column.
+- Run top-engine-hold (record `runs/top_engine_hold.rst`) holds the
+  engine requester's registers in the centre box (b17010a) and places with
+  -17.51 ps at SS on ideal clocks, every crossbar class met. Its route stage
+  reads -175.86 ps and hold -93.32 ps at FF: the top's clock gates hang
+  unbuffered on their columns' tap nets, the centre column's tap drives 23
+  of them over 100 x 96 um, and on global-route parasitics their clock pins
+  see 525 to 554 ps and their registers come 130 ps early to 120 ps late
+  against the free ones. That tree mend is the next step; the run's detailed
+  route, ECO and sign-off were started on the route stage as it stands.
 - Layouts tried and not taken stay as patches in `runs/`, outside the
   build and CI: `top_edge_rows.patch` applies at 2204d15,
   `top_column_trunk.patch` at f60efcc and `top_centre_rows.patch` at
