@@ -8,14 +8,15 @@ switched supply VDD_SW around the top (`hsu_top`), which holds the summary
 store of eight 256x64 SRAMs, the bank crossbar, the L2 port, the APB register
 file, the power sequencer, the isolation clamps and the store's BIST.
 
-<img src="runs/images/top_sram_grid_final.png" width="600" alt="hsu_top after the ECO of run top-sram-grid: eight slices in two rows with their grid, the SRAM pairs in the spine with their own grids, coloured bank and slice groups, the centre stage in grey, and the east column">
+<img src="runs/images/top_reset_mends_final.png" width="600" alt="hsu_top after the ECO of run top-reset-mends, the layout handed off: eight slices in two rows with their grid, the SRAM pairs in the spine with their own grids, coloured bank and slice groups, the centre stage in grey, and the L2 engine's group at the east edge">
 
-The picture is the routed top of run top-sram-grid after its ECO: two rows
-of four slices, the spine between them with a pair of SRAMs and its bank
-logic under each column, each slice's strip register, controls and clamps
-in its coloured strip along its pin edge, the requesters' centre registers,
-replicas and response registers in grey over the middle of the spine, and
-the east column.
+The picture is the routed top of run top-reset-mends after its ECO, whose
+views are the hand-off: two rows of four slices, the spine between them
+with a pair of SRAMs and its bank logic under each column, each slice's
+strip register, controls and clamps in its coloured strip along its pin
+edge, the requesters' centre registers, replicas and response registers in
+grey over the middle of the spine, and the L2 engine's group at the east
+edge (`flow/hsu_top/image.py` on its `final.def`).
 
 ## Targets
 
