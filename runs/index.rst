@@ -484,12 +484,12 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 137,656 um2 with macros at the route stage, 54%; SIGNOFF FAIL
    * - top-engine-hold
      - ``hsu_top`` RTL of b934f42, the engine requester's registers held in the centre box (b17010a), run top-reset-mends' synthesis to scan databases and slice
-     - place, tree, route stage (detailed route and on in progress, see the record)
-     - -17.51 placed (ideal clocks); -81.05 after the tree's repair; -175.86 on global-route parasitics
-     - -0.02 placed; -48.18 after the tree's repair; -182.53 at the route stage
-     - -52.51 ps at SS and -93.32 ps at FF at the route stage, at registers behind top clock gates
+     - place, tree, route stage, detailed route; ECO stopped in its route's fifth pass (7,809 markers), no sign-off
+     - -17.51 placed (ideal clocks); -81.05 after the tree's repair; -175.86 on global-route parasitics; -161.14 on the detailed route's wires; -41.74 after the ECO's repair, before its route
+     - -0.02 placed; -48.18 after the tree's repair; -182.53 at the route stage; -134.33 on the detailed route's wires
+     - -52.51 ps at SS and -93.32 ps at FF at the route stage, -34.91 and -67.25 ps on the detailed route's wires, at registers behind top clock gates
      - 0
-     - not yet
+     - 427 after the detailed route's 9 passes, 402 in bank 4 and 5's column
      - 137,621 um2 with macros at the route stage, 54%
 
 Records:

@@ -181,11 +181,54 @@ the 30 whose wires were taken off, and ended with no marker. Run top-sram-grid h
 traced. The ECO of this run is the committed one, which routes every net
 again.
 
-Detailed route and on
----------------------
+Detailed route and ECO
+----------------------
 
-``make NUM_CORES=14 detail-route-top`` started at 16:57 UTC on the route
-stage above, although the stage missed the gate for detailed route, so that
-the placement's mend is carried to a routed and signed-off database in this
-session; the ECO, the final views, the whole sign-off and the own checks
-follow it in one chain. Their figures are added here as they end.
+``make NUM_CORES=14 detail-route-top`` ran from 16:57 to 18:40 UTC on the
+route stage above, although the stage missed the gate for detailed route,
+so that the placement's mend could reach a routed database in this session.
+Its markers by pass were 24,653, 7,054, 7,031, 1,828, 1,246, 932, 700, 540
+and 427 (run top-reset-mends: 22,535 to 129). Of the last 427, 402 lie in
+x = 300 to 350 um, y = 150 to 200 um, bank 4 and 5's logic column, where
+every earlier top run had its markers. A probe of the cells there (x = 325
+to 355 um, y = 145 to 200 um) reads 534 um2 of cells in 1,067 um2 of rows
+(50%; run top-reset-mends 46%), most of them unnamed crossbar logic, so the
+spot is short of tracks for the crossbar's wires into the bank
+multiplexers rather than of rows. On the extracted wires before the ECO
+(``eco_before.txt``):
+
+.. code-block:: text
+
+   tns max -134334.44
+   wns max -161.14
+   ss hold  clk  -34.91        ff hold  clk  -67.25
+   place39702/A   320.00  611.14  -291.14 (VIOLATED)   worst slew at SS
+
+``make NUM_CORES=14 final-top`` started at 18:40. The ECO upsized 12 clock
+leaves and split 6, made 8 leaf gates ``ICGx8DC``, and its repair on the
+extracted wires took WNS from -161.14 to -41.74 ps and TNS to -1.12 ns; its
+hold rounds padded 743, 114 and 14 endpoints and left 178 without setup
+room. The clock changes moved the ``clk`` port registers from 711.4 to
+827.4 ps (463 outside 30 ps of the mean) to 663.2 to 807.4 ps (863
+outside). It changed 6,061 nets, and its route of every net went 35,394,
+15,215, 15,095, 9,112 and 7,809 markers in its first five passes (run
+top-reset-mends: 26,132 to 1,746), the fifth taking 25 minutes. It was
+stopped at 20:45, with three passes left and no prospect of a routed
+database near run top-reset-mends' 747 markers, so no final database, view
+or sign-off comes from this run. The run's ``detail_route.odb`` stays in
+the build folder.
+
+What this run leaves for the next
+---------------------------------
+
+- The placement mend stands (b17010a).
+- The tree stage must drive the top gates through buffering sized on the
+  wires the router gives them: on global-route parasitics the centre
+  column's tap net reaches 23 gates over 100 x 96 um, and the gated
+  registers come 130 ps early to 120 ps late against the free ones, which
+  is this run's setup and hold at the route stage and most of the ECO's
+  clock changes.
+- Bank 4 and 5's logic column is short of tracks; every ECO route spends
+  its passes there.
+- The ECO routes every net again; keeping the unchanged wires does not
+  work on the top with its incremental global route (traced no further).

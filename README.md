@@ -197,8 +197,13 @@ Open:
   unbuffered on their columns' tap nets, the centre column's tap drives 23
   of them over 100 x 96 um, and on global-route parasitics their clock pins
   see 525 to 554 ps and their registers come 130 ps early to 120 ps late
-  against the free ones. That tree mend is the next step; the run's detailed
-  route, ECO and sign-off were started on the route stage as it stands.
+  against the free ones. Its detailed route left 427 markers, 402 in bank
+  4 and 5's column, and its ECO, whose repair reached -41.74 ps on the
+  extracted wires, was stopped in the fifth pass of its route at 7,809
+  markers, so it has no final database or sign-off and the hand-off stays
+  run top-reset-mends'. The next steps are the tree's buffering of the top
+  gates and tracks in bank 4 and 5's column; the slices-off run's mend
+  (8439a63) and the placement's (b17010a) stand.
 - Layouts tried and not taken stay as patches in `runs/`, outside the
   build and CI: `top_edge_rows.patch` applies at 2204d15,
   `top_column_trunk.patch` at f60efcc and `top_centre_rows.patch` at
