@@ -61,7 +61,7 @@ hand-off views now come from it.
 | slice idle standard-cell power | at most 15% of full load | 10.39% (1.297 of 12.480 mW) | `scripts/idle_power.sh` on the ECO of 8eb7061 | met |
 | slice SLVT share | at most 28% | 2.90% (1,627 of 56,169 cells) | `scripts/slvt_share.tcl` on the ECO of 8eb7061 | met |
 | slice die area | at most 15,561 um2 (locked goal) | 124.74 um square, 15,560 um2 (sign-off goals check) | slice-eco-trims | met |
-| top gate for detailed route | WNS at SS at least -50 ps on global-route parasitics, no overflow | -257.88 ps, TNS -247.5 ns, no overflow (-80.91 ps in top-sram-grid, -66.65 ps in top-flush-centre) | top-reset-mends | open after three attempts |
+| top gate for detailed route | WNS at SS at least -50 ps on global-route parasitics, no overflow | -175.86 ps, TNS -182.5 ns, no overflow, with the top gates' registers 130 ps early to 120 ps late (top-reset-mends -257.88 ps, top-sram-grid -80.91 ps, top-flush-centre -66.65 ps) | top-engine-hold | open after three attempts |
 | top setup at SS, TT and FF | met (0 ps, 5% OCV) | sign-off -836.54 ps at SS, 1,487 of 13,377 endpoints, 81.69 ns in all; -538.01 ps at TT and -328.95 ps at FF on the same path into bank 0's SRAM; -185.27 ps on the detailed route's wires before the ECO; output budgets -87.68 ps on 72 of 1,827 (top-sram-grid: -130.98 ps at SS, met at TT and FF) | top-reset-mends, sign-off on b934f42 | open |
 | top hold at SS, TT and FF | met | -33.24 ps at SS, -29.06 ps at TT (12 endpoints) and -28.25 ps at FF (28 endpoints) on centre skid registers' scan inputs (top-sram-grid: -2.68 ps at FF on one scan path, met at SS and TT) | top-reset-mends, sign-off on b934f42 | open |
 | top detailed route | no marker | 129 after the route's 9 passes; 747 after the ECO's route, 746 of them in bank 4 and 5's logic column | top-reset-mends | open |
