@@ -69,8 +69,10 @@ foreach iterm [$clock_net getITerms] {
 puts "slice gates [llength $slice_gates], SRAMs [llength $srams] off the register tree"
 
 # TOP GATES
-# The top's own gates move to the register root with the registers, and the
-# builder grows a tree below each of them from its tap.
+# The top's own gates move to the register root with the registers. Each
+# column's gates then take a gate tap of their own beside the column's
+# register tap, and the builder grows a tree from that gate tap to the
+# gates and one below each gate.
 set top_gates [dict create]
 foreach iterm [$register_root getITerms] {
   set inst [$iterm getInst]
@@ -217,6 +219,7 @@ foreach x $column_x next [lrange $column_x 1 end] {
   }
 }
 set column_sinks [dict create]
+set column_gates [dict create]
 foreach iterm [$register_root getITerms] {
   if {![$iterm isInputSignal]} {
     continue
@@ -231,7 +234,11 @@ foreach iterm [$register_root getITerms] {
     }
     incr index
   }
-  dict lappend column_sinks $column $iterm
+  if {[dict exists $top_gates [[$iterm getInst] getName]]} {
+    dict lappend column_gates $column $iterm
+  } else {
+    dict lappend column_sinks $column $iterm
+  }
 }
 
 set centre_x [lindex [$centre getLocation] 0]
@@ -250,36 +257,55 @@ if {[dict exists $column_sinks east]} {
   dict set tap_nets clk_register_tap_east $east_net
 }
 set register_taps [dict create]
-set gate_taps [dict create]
 dict for {column sinks} $column_sinks {
   set net [dict get $tap_nets clk_register_tap_$column]
   foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $net
   }
-  # A top gate's registers count with the tap that feeds the gate.
-  set names {}
-  foreach iterm $sinks {
-    set name [[$iterm getInst] getName]
-    lappend names $name
-    if {[dict exists $top_gates $name]} {
-      lappend names {*}[dict get $top_gates $name]
-      dict set gate_taps $name $net
-    }
-  }
-  dict set register_taps clk_register_tap_$column $names
+  dict set register_taps clk_register_tap_$column [lmap iterm $sinks {[$iterm getInst] getName}]
   puts "clk_register_tap_$column: [llength $sinks] registers"
 }
 
+# GATE TAPS
+# With the gates on the register taps' nets, the centre column's tap drove
+# 23 gates over 100 by 96 um; on global-route wires their clock pins saw
+# 525 to 554 ps of slew, and the registers behind them came at 748 to
+# 1,004 ps at SS against about 880 ps for the free ones (run
+# top-engine-hold). With a tree of the builder's own below each register
+# tap, the gated registers came 60 ps late (run top-clock-gates), and the
+# leaf balance only adds delay. So each column's gates take a tap of their
+# own at their centroid, fed from the input of the column's register tap:
+# the gate and register trees start from one net, and the tree balance
+# below brings each gate's registers and each register tree to the latest
+# of them, ahead of the register tap or of the gate's clock pin.
+set gate_tap_nets {}
+dict for {column gates} $column_gates {
+  set register_tap [$block findInst clk_register_tap_$column]
+  set input [[$register_tap findITerm A] getNet]
+  set locations [lmap iterm $gates {[$iterm getInst] getLocation}]
+  set x [expr {round([tcl::mathop::+ {*}[lmap location $locations {lindex $location 0}]] / double([llength $locations]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap location $locations {lindex $location 1}]] / double([llength $locations]))}]
+  set net [new_clock_net clk_gate_tap_net_$column]
+  new_buffer clk_gate_tap_$column $clock_tap_buffer $input $net [clear_of_srams $x $y] $y
+  foreach iterm $gates {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend gate_tap_nets $net
+  puts [format "clk_gate_tap_%s: %d gates at %.1f, %.1f um" $column [llength $gates] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
 # TREES
-# Only the register taps, the top gates' outputs and pclk are listed, so the
-# builder leaves the trunks as placed. It takes a gate's clock pin as a sink
-# of its tap and builds no tree below the gate unless the gate's output is
-# listed too. The names go in joined, since a listed name with escaped
+# Only the register and gate taps, the top gates' outputs and pclk are
+# listed, so the builder leaves the trunks as placed. It takes a gate's clock
+# pin as a sink of its gate tap and builds no tree below the gate unless the
+# gate's output is listed too. The names go in joined, since a listed name with escaped
 # brackets comes in braces, which the builder does not find (CTS-0056).
 repair_clock_inverters
 set pclk_net [[$block findBTerm pclk] getNet]
-set tree_nets [lmap tap [dict keys $register_taps] {[dict get $tap_nets $tap] getName}]
+set tree_nets [concat [lmap tap [dict keys $register_taps] {[dict get $tap_nets $tap] getName}] \
+  [lmap net $gate_tap_nets {$net getName}]]
 set gated_nets {}
 foreach gate [dict keys $top_gates] {
   lappend gated_nets [[[$block findInst $gate] findITerm GCLK] getNet]
@@ -289,38 +315,6 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -clk_nets [join [concat $tree_nets [lmap net $gated_nets {$net getName}] [$pclk_net getName]]]
 set_propagated_clock [all_clocks]
-
-# TOP GATES ON THEIR TAPS
-# The builder hangs a tap's gates on a small tree of their own, and the
-# registers behind them came up to 60 ps after the free ones at SS, which the
-# leaf balance cannot take back since it only adds delay (run
-# top-clock-gates). Each gate's clock pin goes back to its tap's net, and the
-# buffers left without a load go.
-set regated 0
-set dropped 0
-dict for {name tap_net} $gate_taps {
-  set clock_pin [[$block findInst $name] findITerm CLK]
-  set net [$clock_pin getNet]
-  if {$net eq $tap_net} {
-    continue
-  }
-  $clock_pin disconnect
-  $clock_pin connect $tap_net
-  incr regated
-  while {![llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
-      break
-    }
-    set inst [$driver getInst]
-    set input [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr dropped
-    set net $input
-  }
-}
-puts "top gates back on their taps: $regated, $dropped buffers without a load removed"
 
 # The trunks take the register trees' own rule.
 set clock_rule [[$block findNet [lindex $tree_nets 0]] getNonDefaultRule]
@@ -466,11 +460,14 @@ estimate_parasitics -placement
 proc pin_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
-set fixed_buffers [concat [lmap inst $trunk_buffers {$inst getName}] [dict keys $register_taps]]
+set fixed_buffers [concat [lmap inst $trunk_buffers {$inst getName}] [dict keys $register_taps] \
+  [lmap net $gate_tap_nets {[[$net getFirstOutput] getInst] getName}]]
 set branches [dict create]
 foreach leaf $leaves {
   set driver [[[$leaf findITerm A] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [[$driver getInst] getName] ni $fixed_buffers} {
+  # A gate that drives a leaf is no branch to copy.
+  if {$driver ne "NULL" && [[$driver getInst] getName] ni $fixed_buffers
+    && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     dict lappend branches [[$driver getInst] getName] $leaf
   }
 }
@@ -507,7 +504,8 @@ puts "branches split: $split"
 # is brought to the latest tree by single-load stages ahead of it, of the
 # size and flavour that leaves the worse corner nearer. Wire-heavy trees
 # scale less from SS to FF than the others, so the best stage is not always
-# the strongest.
+# the strongest. Each top gate counts as a tree of its own, by the mean of
+# all its registers, and takes its stages ahead of its clock pin.
 proc mean_arrival {pins property} {
   set values [lmap pin $pins {get_property $pin $property}]
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
@@ -537,6 +535,18 @@ dict for {tap names} $register_taps {
     }
   }
 }
+dict for {gate names} $top_gates {
+  set pins [pins_of_clock [clock_pins_of $names] clk]
+  if {![llength $pins]} {
+    error "$gate gates no clk register"
+  }
+  dict set tree_pins $gate $pins
+}
+# The pin that a tree's stages go ahead of
+proc tree_input {tree} {
+  global top_gates
+  return [expr {[dict exists $top_gates $tree] ? "$tree/CLK" : "$tree/A"}]
+}
 proc tree_offset {tap corner} {
   global tree_pins latest_tree
   set property [dict get {ss arrival_max_rise ff arrival_min_rise} $corner]
@@ -549,7 +559,7 @@ proc tree_cost {tap} {
 proc report_trees {} {
   global tree_pins latest_tree
   dict for {tap pins} $tree_pins {
-    puts [format "%s: %d port registers, %.1f ps at SS and %.1f ps at FF from %s" $tap [llength $pins] \
+    puts [format "%s: %d registers, %.1f ps at SS and %.1f ps at FF from %s" $tap [llength $pins] \
       [tree_offset $tap ss] [tree_offset $tap ff] $latest_tree]
   }
 }
@@ -563,39 +573,89 @@ dict for {tap pins} $tree_pins {
 }
 report_trees
 set delay_stages {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L}
+# The stages go in by rounds: each round reads every tree once, and ahead of
+# each tree that is early at both corners it puts the stages that four
+# fifths of the nearer corner's lead takes, at the delay that the tree's
+# last stages added, or one stage where none were added yet. One stage at a
+# time with a trial of six cells took some 30 s a stage here, an estimate
+# of the parasitics and a timing update each, and the gates take hundreds.
+# A first stage can add little, since it also takes the tree's input off a
+# long net, and counted at that delay five grant gates and bank 4's ended
+# 70 to 100 ps late at SS; a stage counts at least a chain stage's delay.
+set tree_stage_cell BUFx2_ASAP7_75t_L
+set least_stage_delay {12.0 6.0}      ;# ps at SS and FF
 set tree_stages 0
-foreach tap [dict keys $tree_pins] {
-  set inst [$block findInst $tap]
-  while {[tree_offset $tap ss] < 0 && [tree_offset $tap ff] < 0 && $tree_stages < 40} {
-    set cost [tree_cost $tap]
-    set name ${tap}_delay_[incr tree_stages]
-    insert_buffer -net [sta::find_net [[[$inst findITerm A] getNet] getName]] \
-      -buffer_cell [lindex $delay_stages 0] -load_pins [list [sta::find_pin $tap/A]] \
-      -buffer_name $name -net_name ${name}_net
-    set stage [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
-    $stage setLocation {*}[$inst getLocation]
-    estimate_parasitics -placement
-    set best ""
-    foreach master $delay_stages {
-      $stage swapMaster [$db findMaster $master]
-      set trial [tree_cost $tap]
-      if {$best eq "" || $trial < $best_cost} {
-        set best $master
-        set best_cost $trial
-      }
-    }
-    if {$best_cost >= $cost} {
-      remove_stage $stage
-      incr tree_stages -1
-      estimate_parasitics -placement
-      break
-    }
-    $stage swapMaster [$db findMaster $best]
-    estimate_parasitics -placement
+set tree_stage_limit 800
+set stage_delays [dict create]
+proc tree_run {tree count name_prefix counter} {
+  upvar #0 $counter stages
+  set pin_name [tree_input $tree]
+  set load [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+  for {set step 0} {$step < $count} {incr step} {
+    set name ${name_prefix}_[incr stages]
+    insert_buffer -net [sta::find_net [[$load getNet] getName]] -buffer_cell $::tree_stage_cell \
+      -load_pins [list [sta::find_pin $pin_name]] -buffer_name $name -net_name ${name}_net
+    [[[$load getNet] getFirstOutput] getInst] setLocation {*}[[$load getInst] getLocation]
   }
 }
-if {$tree_stages >= 40} {
-  error "the register trees do not converge"
+proc tree_offsets {} {
+  global tree_pins
+  set offsets [dict create]
+  foreach tree [dict keys $tree_pins] {
+    dict set offsets $tree [list [tree_offset $tree ss] [tree_offset $tree ff]]
+  }
+  return $offsets
+}
+# Stages that a tree early by ss and ff ps takes this round
+proc stages_wanted {tree ss ff limit} {
+  global stage_delays
+  if {$ss >= 0 || $ff >= 0} {
+    return 0
+  }
+  if {![dict exists $stage_delays $tree]} {
+    return 1
+  }
+  lassign [dict get $stage_delays $tree] stage_ss stage_ff
+  lassign $::least_stage_delay least_ss least_ff
+  set stage_ss [expr {max($stage_ss, $least_ss)}]
+  set stage_ff [expr {max($stage_ff, $least_ff)}]
+  return [expr {min($limit, int(floor(0.8 * min(-$ss / $stage_ss, -$ff / $stage_ff))))}]
+}
+# The delay that the last round's stages added to each tree
+proc measure_stages {before after added} {
+  global stage_delays
+  dict for {tree count} $added {
+    lassign [dict get $before $tree] ss_before ff_before
+    lassign [dict get $after $tree] ss_after ff_after
+    set stage_ss [expr {($ss_after - $ss_before) / $count}]
+    set stage_ff [expr {($ff_after - $ff_before) / $count}]
+    if {$stage_ss > 2.0 && $stage_ff > 1.0} {
+      dict set stage_delays $tree [list $stage_ss $stage_ff]
+    }
+  }
+}
+set offsets [tree_offsets]
+for {set round 1} {$round <= 12} {incr round} {
+  set tree_added [dict create]
+  dict for {tree figures} $offsets {
+    set count [stages_wanted $tree {*}$figures 16]
+    if {$count > 0} {
+      tree_run $tree $count clk_tree_delay tree_stages
+      dict set tree_added $tree $count
+    }
+  }
+  if {![dict size $tree_added] || $tree_stages >= $tree_stage_limit} {
+    break
+  }
+  estimate_parasitics -placement
+  set before $offsets
+  set offsets [tree_offsets]
+  measure_stages $before $offsets $tree_added
+  puts [format "tree balance round %d: %d stages ahead of %d trees" $round \
+    [tcl::mathop::+ {*}[dict values $tree_added]] [dict size $tree_added]]
+}
+if {$tree_stages >= $tree_stage_limit} {
+  error "the register and gate trees do not converge"
 }
 report_trees
 puts "tree balance stages: $tree_stages"
@@ -889,10 +949,16 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
   begin_change
+  set before [tree_offsets]
+  set tree_added [dict create]
   foreach tap $early_taps {
-    routed_stage $tap/A
+    lassign [dict get $before $tap] ss ff
+    set count [expr {max(1, [stages_wanted $tap [expr {$ss + $routed_step}] [expr {$ff + $routed_step / 2}] 8])}]
+    tree_run $tap $count clk_routed routed_stages
+    dict set tree_added $tap $count
   }
   end_change
+  measure_stages $before [tree_offsets] $tree_added
   puts "routed tap round $round: [join $early_taps {, }]"
 }
 report_trees
@@ -1005,7 +1071,7 @@ for {set round 1} {$round <= 3} {incr round} {
 # WINDOW AT BOTH CORNERS
 # Figures from here on are on global-route wires.
 puts [format "trunks %d, SRAM %d, branch copies %d, tree balance %d, SRAM balance %d, slice balance %d, lead %d and routed balance %d buffers" \
-  [expr {[llength $trunk_buffers] + [llength $taps] + [dict size $register_taps] + 1}] [llength $srams] $split \
+  [expr {[llength $trunk_buffers] + [llength $taps] + [dict size $register_taps] + [llength $gate_tap_nets] + 1}] [llength $srams] $split \
   $tree_stages $sram_stages $added $lead_stages $routed_stages]
 foreach {corner property} {ss arrival_max_rise ff arrival_min_rise} {
   set registers [mean_arrival $register_pins $property]
