@@ -375,8 +375,14 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.stamp
 # the detailed route and the ECO's route stop after a bounded number of
 # passes and their markers stand in the report. Passes after the fourth took
 # 1.5 to 4 minutes there at 14 threads; with the straps taken back from the
-# pin edges the bound is 8.
+# pin edges the bound is 8. The detailed route's wires only feed the ECO's
+# extraction and are routed again there, so the bound of 8 stays for it. The
+# ECO's route is the one handed off: in run top-engine-hold the detailed
+# route still lost a fifth of its markers with each pass from the fifth to
+# the eighth (932, 700, 540, 427), at about 5 minutes a pass, so the ECO
+# takes 14 passes.
 TOP_DROUTE_END_ITER ?= 8
+TOP_ECO_DROUTE_END_ITER ?= 14
 $(TOP_BUILD)/detail_route.stamp: FORCE
 	$(call stamp,$(TOP_SETTINGS) flow/scripts/detail_route.tcl,end_iter $(TOP_DROUTE_END_ITER))
 
@@ -385,12 +391,12 @@ $(TOP_BUILD)/detail_route.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/detail_route.
 
 $(TOP_BUILD)/final.stamp: FORCE
 	$(call slice_views_present,$(SLICE_TREE_FILES))
-	$(call stamp,$(TOP_SETTINGS) flow/scripts/flavours.tcl flow/scripts/eco.tcl flow/scripts/eco_fixes.tcl flow/scripts/gate_clones.tcl flow/scripts/extract.tcl flow/scripts/route_layers.tcl flow/scripts/clock_balance.tcl flow/hsu_top/final_abstract.tcl $(TOP_SDC) $(SLICE_TREE_FILES) $(SLICE_TREE_VIEWS)/hsu_slice.lef,end_iter $(TOP_DROUTE_END_ITER))
+	$(call stamp,$(TOP_SETTINGS) flow/scripts/flavours.tcl flow/scripts/eco.tcl flow/scripts/eco_fixes.tcl flow/scripts/gate_clones.tcl flow/scripts/extract.tcl flow/scripts/route_layers.tcl flow/scripts/clock_balance.tcl flow/hsu_top/final_abstract.tcl $(TOP_SDC) $(SLICE_TREE_FILES) $(SLICE_TREE_VIEWS)/hsu_slice.lef,end_iter $(TOP_ECO_DROUTE_END_ITER))
 
 # The ECO's database is then read again from its DEF with the routed slice's
 # own abstract (final_abstract.tcl).
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/detail_route.odb $(TOP_BUILD)/final.stamp
-	ECO_DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(call TOP_TREE_STAGE,eco,flow/scripts/eco.tcl)
+	ECO_DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) $(call TOP_TREE_STAGE,eco,flow/scripts/eco.tcl)
 	$(call TOP_TREE_STAGE,final_abstract,flow/hsu_top/final_abstract.tcl)
 
 # The slices go in as instances of the routed slice's GDS. KLayout takes
