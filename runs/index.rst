@@ -491,6 +491,15 @@ the clock tree, so placed runs give none. Areas are standard-cell areas.
      - 0
      - 427 after the detailed route's 9 passes, 402 in bank 4 and 5's column
      - 137,621 um2 with macros at the route stage, 54%
+   * - top-gate-taps
+     - ``hsu_top`` RTL of b934f42, the top gates on gate taps of their own with their registers in the tree balance (81737bc), run top-engine-hold's synthesis to stitch databases and run top-reset-mends' slice
+     - tree, route stage, detailed route, ECO (route of 14 passes, 154afa7)
+     - -90.10 after the tree's repair; -139.30 on global-route parasitics; -109.26 on the detailed route's wires; -82.89 after the ECO's repair, before its route
+     - -39.63 after the tree's repair; -40.50 at the route stage; -53.03 on the detailed route's wires; -7.52 after the ECO's repair
+     - +24.43 ps at SS and -7.30 ps at FF at the route stage, -16.85 and -8.29 ps on the detailed route's wires
+     - 0
+     - 388 after the detailed route's 9 passes, 370 in bank 4 and 5's column
+     - 137,583 um2 with macros at the route stage, 54%
 
 Records:
 
@@ -544,3 +553,4 @@ Records:
 - :doc:`top_centre_rows`
 - :doc:`top_reset_mends`
 - :doc:`top_engine_hold`
+- :doc:`top_gate_taps`

@@ -32,8 +32,8 @@ path, 731 slew pins, static IR, port-register skew, the ECO route's shorts
 and markers in the centre stage, and DRC, each in `signoff/pending`. The
 VDD to VSS shorts and the 22 slow clock pins of run top-strap-ends are gone.
 The gate for detailed route (WNS at SS at least -50 ps on global-route
-parasitics) was missed three times, last at -66.65 ps (-80.91 ps in run
-top-sram-grid). Figures come from the runs named in `runs/index.rst`. The
+parasitics) was missed by every top run from top-flush-centre (-66.65 ps)
+on, last by run top-gate-taps (-139.30 ps). Figures come from the runs named in `runs/index.rst`. The
 slice's RTL is frozen at a3b79aa. The top's RTL gained 46 clock gates at
 604e037 (merged in ed00a90) for its idle power, with the top's and the
 slice's bench, coverage and mutants run again on it; every top figure from
@@ -61,7 +61,7 @@ hand-off views now come from it.
 | slice idle standard-cell power | at most 15% of full load | 10.39% (1.297 of 12.480 mW) | `scripts/idle_power.sh` on the ECO of 8eb7061 | met |
 | slice SLVT share | at most 28% | 2.90% (1,627 of 56,169 cells) | `scripts/slvt_share.tcl` on the ECO of 8eb7061 | met |
 | slice die area | at most 15,561 um2 (locked goal) | 124.74 um square, 15,560 um2 (sign-off goals check) | slice-eco-trims | met |
-| top gate for detailed route | WNS at SS at least -50 ps on global-route parasitics, no overflow | -175.86 ps, TNS -182.5 ns, no overflow, with the top gates' registers 130 ps early to 120 ps late (top-reset-mends -257.88 ps, top-sram-grid -80.91 ps, top-flush-centre -66.65 ps) | top-engine-hold | open after three attempts |
+| top gate for detailed route | WNS at SS at least -50 ps on global-route parasitics, no overflow | -139.30 ps, TNS -40.5 ns, no overflow; every gate's registers within 837.7 to 881.7 ps at SS; the worst paths are output budgets from the core reset and hold buffers on the engine's bank select (top-engine-hold -175.86 ps, top-reset-mends -257.88 ps, top-sram-grid -80.91 ps, top-flush-centre -66.65 ps) | top-gate-taps | open after four attempts |
 | top setup at SS, TT and FF | met (0 ps, 5% OCV) | sign-off -836.54 ps at SS, 1,487 of 13,377 endpoints, 81.69 ns in all; -538.01 ps at TT and -328.95 ps at FF on the same path into bank 0's SRAM; -185.27 ps on the detailed route's wires before the ECO; output budgets -87.68 ps on 72 of 1,827 (top-sram-grid: -130.98 ps at SS, met at TT and FF) | top-reset-mends, sign-off on b934f42 | open |
 | top hold at SS, TT and FF | met | -33.24 ps at SS, -29.06 ps at TT (12 endpoints) and -28.25 ps at FF (28 endpoints) on centre skid registers' scan inputs (top-sram-grid: -2.68 ps at FF on one scan path, met at SS and TT) | top-reset-mends, sign-off on b934f42 | open |
 | top detailed route | no marker | 129 after the route's 9 passes; 747 after the ECO's route, 746 of them in bank 4 and 5's logic column | top-reset-mends | open |
@@ -192,18 +192,22 @@ Open:
   column.
 - Run top-engine-hold (record `runs/top_engine_hold.rst`) holds the
   engine requester's registers in the centre box (b17010a) and places with
-  -17.51 ps at SS on ideal clocks, every crossbar class met. Its route stage
-  reads -175.86 ps and hold -93.32 ps at FF: the top's clock gates hang
-  unbuffered on their columns' tap nets, the centre column's tap drives 23
-  of them over 100 x 96 um, and on global-route parasitics their clock pins
-  see 525 to 554 ps and their registers come 130 ps early to 120 ps late
-  against the free ones. Its detailed route left 427 markers, 402 in bank
-  4 and 5's column, and its ECO, whose repair reached -41.74 ps on the
-  extracted wires, was stopped in the fifth pass of its route at 7,809
-  markers, so it has no final database or sign-off and the hand-off stays
-  run top-reset-mends'. The next steps are the tree's buffering of the top
-  gates and tracks in bank 4 and 5's column; the slices-off run's mend
-  (8439a63) and the placement's (b17010a) stand.
+  -17.51 ps at SS on ideal clocks, every crossbar class met; its route stage
+  read -175.86 ps, since the top's clock gates hung unbuffered on their
+  columns' tap nets and their registers came 130 ps early to 120 ps late.
+- Run top-gate-taps (record `runs/top_gate_taps.rst`) gives each column's
+  gates a gate tap of their own and balances every gate's registers with
+  the register trees (81737bc). At its route stage every gate's registers
+  come within 837.7 to 881.7 ps at SS, and it reads -139.30 ps, TNS
+  -40.5 ns and hold -7.30 ps at FF; its detailed route left 388 markers,
+  370 in bank 4 and 5's logic column, and reads -109.26 ps and hold
+  -16.85 ps at SS on its extracted wires. Its ECO, whose route now takes 14
+  passes (154afa7), had not ended when these figures were written, so the
+  hand-off is still run top-reset-mends'. The rest of the route stage's
+  setup misses are the output budgets of `l2_rsp_ready` and `l2_req_valid`
+  from the core reset, and hold buffers that the tree's repair put on the
+  engine's bank select ahead of the grant. Bank 4 and 5's column is still
+  short of tracks.
 - Layouts tried and not taken stay as patches in `runs/`, outside the
   build and CI: `top_edge_rows.patch` applies at 2204d15,
   `top_column_trunk.patch` at f60efcc and `top_centre_rows.patch` at
