@@ -258,8 +258,9 @@ The slice clock gates are fed ahead of the top's registers by the slice's
 insertion, so that the registers on both sides of every slice boundary and
 the top's port registers lie within 30 ps of each other. Each SRAM takes its
 clock from a leaf of its own on the register tree. In the RTL with the
-top's own clock gates (after run top-sram-grid), each gate hangs on its
-column's register tap, with a tree of its own below it.
+top's own clock gates (after run top-sram-grid), each column's gates hang on
+a gate tap of their own, fed beside the column's register tap, with a tree
+from the gate tap to the gates and one below each gate.
 
 .. list-table:: Insertion
    :header-rows: 1

@@ -704,19 +704,20 @@ tap at each column's x and one more at the centroid of the east column's
 registers. Each tap gets its own tree over the registers in its column's share
 of the spine. A single tree over the whole spine fed its far leaves from
 branches up to 180 um away, and left 85 port registers more than 30 ps after
-their mean (run top-port-registers). The top's own clock gates hang on the
-tap of their column beside its register tree, each with a tree of its own
-below it. The tree builder puts a tap's gates on a small tree of their own,
-which clocked the registers behind them up to 60 ps late, so each gate's
-clock pin goes back to the tap's net (run top-clock-gates). After the trees
-are built, four steps bring the port registers together at SS and at FF:
+their mean (run top-port-registers). The top's own clock gates take a gate tap
+for each column, fed from the net that feeds the column's register tap, with
+a tree from the gate tap to the gates and one below each gate. Hung straight
+on the register tap's net, the centre column's 23 gates saw over 500 ps of
+clock slew on global-route wires and their registers came 130 ps early to
+120 ps late (run top-engine-hold). After the trees are built, four steps
+bring the port registers together at SS and at FF:
 
 - Each SRAM gets a leaf buffer of its own, since its 25 fF clock pin would
   slow a register leaf by 15 to 25 ps.
 - A branch whose leaves see their clock more than 10 ps apart hands the late
   ones to a copy of itself placed at their centroid.
-- Each tap is delayed by single-load stages until its port registers meet
-  those of the latest tree.
+- Each tap, and each gate by the mean of all its registers, is delayed by
+  single-load stages until it meets the latest of them.
 - Leaves whose port registers are still early get a delay buffer.
 
 These steps work on an M5 estimate of the clock wires, which misses the

@@ -154,3 +154,13 @@ hold rounds padded 25 and 1 endpoints, none without setup room, and sized
 13 buffers ahead of macro pins (run top-engine-hold: 743, 114 and 14
 padded, 178 without room). It changed 2,604 nets (run top-engine-hold
 6,061), and its route of every net started at 00:27.
+
+The same probe on ``detail_route.odb`` with its extracted wires
+(``detail_route.spef``) places the spread: the east column comes early. The
+east register tap's registers read 678.5 ps at SS, the L2 engine's data
+gate's 686.8 ps, its request skid gate's 697.0 ps and the command sync's copy
+gate's 680.3 ps, where the other register taps read 730.7 to 748.4 ps and
+the other gates 722.9 to 767.7 ps; at FF the east groups read 353 to
+361 ps against 366 to 394 ps. The east column hangs on the longest run of
+the trunk, whose wire the global route's parasitics (on which the tree
+stage balances) make slower than extraction does.
