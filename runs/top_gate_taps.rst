@@ -164,3 +164,39 @@ the other gates 722.9 to 767.7 ps; at FF the east groups read 353 to
 361 ps against 366 to 394 ps. The east column hangs on the longest run of
 the trunk, whose wire the global route's parasitics (on which the tree
 stage balances) make slower than extraction does.
+
+The ECO's route of every net went 29,678, 12,348, 12,198, 6,941 and 5,704
+markers in its first five passes (00:27 to 02:02; run top-engine-hold:
+35,394 to 7,809; the detailed route of this run: 24,054 to 1,189), at 12 to
+28 minutes a pass. Its report after the fifth pass (``eco_drc.rpt-5.rpt``)
+puts 4,770 of its 5,325 markers in x = 300 to 350 um, y = 150 to 200 um,
+bank 4 and 5's logic column, and 544 more just north of it. Only 20 of the
+191 clock nets with a non-default rule have a pin there, so the clock's
+rule is not what fills the spot. The route was still running when this
+record was written (nine passes left, about 10 minutes each), followed in
+the same script by the GDS, the final views and a whole sign-off at 6 jobs;
+the session ends before the sign-off can end.
+
+What this run leaves for the next
+---------------------------------
+
+- The tree's mend stands (81737bc): every gate's registers within 44 ps of
+  each other at SS on global-route wires, hold nearly met at the route
+  stage, and an ECO that padded 26 endpoints where run top-engine-hold's
+  padded 871.
+- If the ECO's route ends, its final database, GDS and views are in the
+  build folder; the whole sign-off and the project's own checks are then
+  to run on them, and the hand-off moves only if the sign-off shows this
+  run no worse than run top-sram-grid.
+- Bank 4 and 5's logic column is the router's bottleneck in every pass of
+  every top route, and worse after the ECO than after the detailed route
+  (4,770 markers there after five passes against the detailed route's 370
+  at its end). Its tracks, not the clock, are the next mend.
+- On the extracted wires the east column's registers come 40 to 50 ps
+  before the others at SS, since the tree stage balances on global-route
+  parasitics that make the long east run of the trunk slower than it is.
+  The ECO's balance on extracted wires removes only ``delaybuf_*`` cells,
+  and the top sets no ``clock_balance_buffer``, so it leaves the spread.
+- The route stage's setup misses: the output budgets of ``l2_rsp_ready``
+  and ``l2_req_valid`` from the core reset's fan-out, and the tree's hold
+  buffers on the engine's bank select ahead of the grant.

@@ -201,13 +201,16 @@ Open:
   come within 837.7 to 881.7 ps at SS, and it reads -139.30 ps, TNS
   -40.5 ns and hold -7.30 ps at FF; its detailed route left 388 markers,
   370 in bank 4 and 5's logic column, and reads -109.26 ps and hold
-  -16.85 ps at SS on its extracted wires. Its ECO, whose route now takes 14
-  passes (154afa7), had not ended when these figures were written, so the
-  hand-off is still run top-reset-mends'. The rest of the route stage's
-  setup misses are the output budgets of `l2_rsp_ready` and `l2_req_valid`
-  from the core reset, and hold buffers that the tree's repair put on the
-  engine's bank select ahead of the grant. Bank 4 and 5's column is still
-  short of tracks.
+  -16.85 ps at SS on its extracted wires. Its ECO's repair reached
+  -82.89 ps with 26 hold pads; its route, which now takes 14 passes
+  (154afa7), stood at 5,704 markers after five, 4,770 of them in bank 4 and
+  5's column, and had not ended when these figures were written, so the
+  hand-off is still run top-reset-mends'. That column's tracks are the next
+  mend. The rest of the route stage's setup misses are the output budgets
+  of `l2_rsp_ready` and `l2_req_valid` from the core reset, and hold
+  buffers that the tree's repair put on the engine's bank select ahead of
+  the grant; on the extracted wires the east column's registers come 40 to
+  50 ps early at SS.
 - Layouts tried and not taken stay as patches in `runs/`, outside the
   build and CI: `top_edge_rows.patch` applies at 2204d15,
   `top_column_trunk.patch` at f60efcc and `top_centre_rows.patch` at
