@@ -137,6 +137,13 @@ before the ECO (``eco_before.txt``):
 against run top-engine-hold's -161.14 ps, -134.33 ns and hold -34.91 ps at
 SS and -67.25 ps at FF.
 
+.. image:: images/top_gate_taps_detail_route.png
+   :width: 600
+   :alt: hsu_top after this run's detailed route: two rows of four slices, the spine with its SRAM pairs and bank logic, the centre stage in grey over the third column, the L2 engine's group at the east edge
+
+The detailed route's layout (``flow/hsu_top/image.py`` on a DEF written
+from ``detail_route.odb``), before the ECO.
+
 ECO
 ---
 
