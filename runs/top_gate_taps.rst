@@ -207,3 +207,12 @@ What this run leaves for the next
 - The route stage's setup misses: the output budgets of ``l2_rsp_ready``
   and ``l2_req_valid`` from the core reset's fan-out, and the tree's hold
   buffers on the engine's bank select ahead of the grant.
+- The ECO routes every net again. Run top-engine-hold left open why an ECO
+  that keeps the unchanged wires failed on the top but not on
+  OpenROAD-flow-scripts' ``gcd``, and guessed at the incremental global
+  route. On the same ``gcd`` (a scratch build), 20 buffers put in under
+  ``global_route -start_incremental``, legalized, and routed after
+  ``global_route -end_incremental`` with every other wire kept (348 of 451
+  nets kept their wires, every net had guides) ended with 57 markers after
+  the first pass and 0 after the second. The incremental global route alone
+  is therefore not the cause; the difference was not traced further.
