@@ -179,10 +179,12 @@ markers in its first five passes (00:27 to 02:02; run top-engine-hold:
 puts 4,770 of its 5,325 markers in x = 300 to 350 um, y = 150 to 200 um,
 bank 4 and 5's logic column, and 544 more just north of it. Only 20 of the
 191 clock nets with a non-default rule have a pin there, so the clock's
-rule is not what fills the spot. The route was still running when this
-record was written (nine passes left, about 10 minutes each), followed in
-the same script by the GDS, the final views and a whole sign-off at 6 jobs;
-the session ends before the sign-off can end.
+rule is not what fills the spot. The next three passes went 5,325, 5,137
+and 4,640 (to 02:33), some 8% a pass, so the route will end far above run
+top-reset-mends' 747 markers. It was left to run (six passes left, about
+10 minutes each), followed in the same script by the GDS, the final views
+and a whole sign-off at 6 jobs; the session ends before the sign-off can
+end.
 
 What this run leaves for the next
 ---------------------------------
