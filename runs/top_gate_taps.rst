@@ -182,9 +182,11 @@ bank 4 and 5's logic column, and 544 more just north of it. Only 20 of the
 rule is not what fills the spot. The next three passes went 5,325, 5,137
 and 4,640 (to 02:33), some 8% a pass, so the route will end far above run
 top-reset-mends' 747 markers. It was left to run (six passes left, about
-10 minutes each), followed in the same script by the GDS, the final views
-and a whole sign-off at 6 jobs; the session ends before the sign-off can
-end.
+10 minutes each), followed in the same script by the GDS and the final
+views, and the project's light checks on its netlist after them. No
+sign-off was started: it could not end before the session does, and a run
+empties the sign-off folder whose run top-reset-mends results
+``signoff/pending`` cites.
 
 What this run leaves for the next
 ---------------------------------
