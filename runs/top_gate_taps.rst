@@ -181,9 +181,12 @@ bank 4 and 5's logic column, and 544 more just north of it. Only 20 of the
 191 clock nets with a non-default rule have a pin there, so the clock's
 rule is not what fills the spot. The next three passes went 5,325, 5,137
 and 4,640 (to 02:33), some 8% a pass, so the route will end far above run
-top-reset-mends' 747 markers. It was left to run (six passes left, about
-10 minutes each), followed in the same script by the GDS and the final
-views, and the project's light checks on its netlist after them. No
+top-reset-mends' 747 markers. It was left to run, followed in the same
+script by the GDS and the final views, and the project's light checks on
+its netlist after them. Its next passes went 4,399, 3,931 and 3,184 (to
+03:50), at 12 to 25 minutes a pass, and its twelfth pass was still running
+at 04:19, so the session's end stops it before its final database is
+written. No
 sign-off was started: it could not end before the session does, and a run
 empties the sign-off folder whose run top-reset-mends results
 ``signoff/pending`` cites.

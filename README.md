@@ -204,8 +204,8 @@ Open:
   -16.85 ps at SS on its extracted wires. Its ECO's repair reached
   -82.89 ps with 26 hold pads; its route, which now takes 14 passes
   (154afa7), stood at 5,704 markers after five, 4,770 of them in bank 4 and
-  5's column, and at 4,640 after eight, and had not ended when these
-  figures were written, so the hand-off is still run top-reset-mends'. That column's tracks are the next
+  5's column, and at 3,184 after eleven, and the session's end stops it
+  before its final database, so the hand-off is still run top-reset-mends'. That column's tracks are the next
   mend. The rest of the route stage's setup misses are the output budgets
   of `l2_rsp_ready` and `l2_req_valid` from the core reset, and hold
   buffers that the tree's repair put on the engine's bank select ahead of
